@@ -1,0 +1,309 @@
+Equuleus-WOU interface
+======================
+
+The write ordering unit ``wou`` takes posted writes from the transaction
+layer on its west edge, translates each write's I/O virtual address through a
+PASID-tagged translation cache, and sends the writes to the coherent mesh on
+its east edge. Misses are walked by the IOMMU walker on the north edge, which
+also carries PASID invalidations. Configuration and status use a register port
+on the south edge, in its own clock domain.
+
+This document defines everything that can be seen at the ports and in the
+registers. It is the reference for the testbench and the reference model.
+
+Parameters
+----------
+
+============== ======= =====================================================
+Parameter      Value   Meaning
+============== ======= =====================================================
+``NUM_SLOTS``  64      Slot registers, and so the number of PASIDs that can
+                       hold lines at once (48 to 64 are accepted).
+``NUM_LINES``  128     Write buffer lines of 64 bytes.
+``NUM_MISSES`` 8       Miss entries, and so outstanding walker requests.
+``MESH_CREDITS`` 16    Mesh credits after reset.
+============== ======= =====================================================
+
+Ports
+-----
+
+Every ``core_clk`` port is sampled and driven on the rising edge of
+``core_clk``; every ``reg_`` port on the rising edge of ``reg_clk``. Every
+output is driven from a register, except that ready and valid outputs are
+also forced low while their domain's reset is asserted (see `Resets`_).
+
+West edge, transaction layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ===== =============================================
+Port                Dir   Width Meaning
+=================== ===== ===== =============================================
+``tl_valid``        in    1     A beat is offered.
+``tl_ready``        out   1     The block takes the beat in this cycle.
+``tl_last``         in    1     Last beat of the write.
+``tl_pasid``        in    20    Process address space ID.
+``tl_addr``         in    64    I/O virtual byte address of the beat.
+``tl_be``           in    32    Byte enables of the 32-byte half.
+``tl_data``         in    256   Data of the 32-byte half.
+=================== ===== ===== =============================================
+
+A beat is transferred in each cycle in which ``tl_valid`` and ``tl_ready``
+are both high. ``tl_ready`` does not depend on ``tl_valid`` in the same
+cycle. A write is one or two beats in one aligned 64-byte line:
+
+* A one-beat write has ``tl_last`` high. ``tl_addr[5]`` selects the half
+  that it carries.
+* A two-beat write gives the lower half first with ``tl_addr[5]`` low and
+  ``tl_last`` low, then the upper half with ``tl_addr[5]`` high and
+  ``tl_last`` high. Both beats carry the same PASID and the same
+  ``tl_addr[63:6]``.
+
+``tl_addr[4:0]`` is ignored. A beat with every byte enable low is legal and
+is sent to the mesh as it is.
+
+**Beats that break the rules.** The first beat of a write with ``tl_last``
+low is taken as the lower half, and the next beat as the upper half,
+whatever their ``tl_addr[5]`` says. The second beat's PASID and line address
+are ignored, and the write keeps those of its first beat. Each beat that
+differs from the rules above (``tl_addr[5]`` high on a first beat with
+``tl_last`` low, ``tl_addr[5]`` low on a second beat, or a different PASID or
+line address on a second beat) increments ``BEAT_ERRORS`` and is otherwise
+handled as stated. A write is never dropped.
+
+East edge, mesh
+~~~~~~~~~~~~~~~
+
+=================== ===== ===== =============================================
+Port                Dir   Width Meaning
+=================== ===== ===== =============================================
+``mesh_valid``      out   1     A flit is sent in this cycle.
+``mesh_last``       out   1     Last flit of the write.
+``mesh_addr``       out   52    Physical byte address of the flit's half.
+``mesh_be``         out   32    Byte enables.
+``mesh_data``       out   256   Data.
+``mesh_credit``     in    1     One credit is returned in this cycle.
+=================== ===== ===== =============================================
+
+Each beat leaves as one flit, so a two-beat write gives two flits and a
+one-beat write one, each flit with the beat's byte enables and data.
+``mesh_addr`` is ``{ppn[39:0], tl_addr[11:6], half, 5'b0}``, where ``ppn``
+is the physical page of the translation and ``half`` is the flit's half
+(0 for the lower). ``mesh_last`` is high on the write's last flit. The two
+flits of a write are sent in consecutive flits of the mesh: no flit of
+another write is sent between them, although a cycle without a credit may
+separate them. There is no ready: the block sends a flit only when it holds a
+credit. The credit counter starts at ``MESH_CREDITS`` after reset, loses one
+for each flit sent and gains one in each cycle with ``mesh_credit`` high. A
+credit returned while the counter is at ``MESH_CREDITS`` is lost.
+
+North edge, walker
+~~~~~~~~~~~~~~~~~~
+
+======================= ===== ===== =========================================
+Port                    Dir   Width Meaning
+======================= ===== ===== =========================================
+``wlk_req_valid``       out   1     A walk is requested.
+``wlk_req_ready``       in    1     The walker takes the request.
+``wlk_req_tag``         out   3     Miss entry that owns the walk.
+``wlk_req_pasid``       out   20    PASID of the write.
+``wlk_req_vpn``         out   52    Virtual page, ``tl_addr[63:12]``.
+``wlk_req_did``         out   16    Second-stage domain ID of the slot.
+``wlk_req_did_valid``   out   1     ``wlk_req_did`` is known.
+``wlk_rsp_valid``       in    1     A walk result is offered.
+``wlk_rsp_ready``       out   1     The block takes the result.
+``wlk_rsp_tag``         in    3     Miss entry of the request.
+``wlk_rsp_ppn``         in    40    Physical page, ``pa[51:12]``.
+``wlk_rsp_did``         in    16    Second-stage domain ID used by the walk.
+``wlk_rsp_fault``       in    1     The walk failed.
+======================= ===== ===== =========================================
+
+Both channels are valid/ready. A request holds its fields while
+``wlk_req_valid`` is high and not taken. At most one request per tag is
+outstanding. The walker may answer requests in any order, at any latency.
+A response whose tag has no outstanding request is taken and ignored.
+``wlk_req_did_valid`` is high only when the slot has recorded a domain ID
+from a response of its current epoch (see `Translation`_).
+
+North edge, invalidations
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================= ===== ===== =========================================
+Port                    Dir   Width Meaning
+======================= ===== ===== =========================================
+``inv_req_valid``       in    1     An invalidation of one PASID is offered.
+``inv_req_ready``       out   1     The block takes it.
+``inv_req_pasid``       in    20    PASID to invalidate.
+``inv_ack_valid``       out   1     An invalidation is complete.
+``inv_ack_ready``       in    1     The source takes the acknowledgement.
+``inv_ack_pasid``       out   20    PASID of the completed invalidation.
+======================= ===== ===== =========================================
+
+One invalidation is handled at a time: ``inv_req_ready`` stays low from the
+request's handshake until its acknowledgement's handshake.
+
+South edge, register port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ===== =============================================
+Port                Dir   Width Meaning
+=================== ===== ===== =============================================
+``reg_req``         in    1     An access is requested.
+``reg_we``          in    1     The access is a write.
+``reg_addr``        in    16    Byte address, a multiple of 4.
+``reg_wdata``       in    32    Write data.
+``reg_ack``         out   1     The access is complete (one cycle).
+``reg_rdata``       out   32    Read data, valid while ``reg_ack`` is high.
+=================== ===== ===== =============================================
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds all four until it sees ``reg_ack`` high, which lasts one
+``reg_clk`` cycle. The host drops ``reg_req`` in the cycle after the ack and
+keeps it low for at least one cycle before the next access. ``reg_rdata`` is
+0 when ``reg_ack`` is low and after a write. The access is carried out in the
+``core_clk`` domain, so its latency is a few cycles of each clock.
+``reg_addr[1:0]`` is ignored.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ===== =============================================
+Port                Dir   Width Meaning
+=================== ===== ===== =============================================
+``core_clk``        in    1     900 MHz core clock.
+``reg_clk``         in    1     200 MHz register clock, asynchronous.
+``core_rst_n``      in    1     Reset of the ``core_clk`` domain, active low.
+``reg_rst_n``       in    1     Reset of the ``reg_clk`` domain, active low.
+``scan_en``         in    1     Scan shift enable; low in functional use.
+``scan_in``         in    16    Scan chain inputs.
+``scan_out``        out   16    Scan chain outputs (low until stitched).
+=================== ===== ===== =============================================
+
+Ordering
+--------
+
+Writes of one PASID leave the east edge in the order of their handshakes on
+the west edge, each write's flits together. Writes of different PASIDs may
+leave in any order. The drain takes the slots whose oldest write is
+translated and complete in round-robin order, one write at a time.
+
+A write is complete when its last beat has been taken. A write can't leave
+before it is complete.
+
+Translation
+-----------
+
+The translation cache holds completed translations, each for one slot, one
+epoch and one virtual page. A write hits when a valid entry of its set
+(``tl_addr[19:12] ^ tl_pasid[7:0]``) matches its slot, the slot's current
+epoch and ``tl_addr[63:20]``. A write whose first beat binds a slot always
+misses.
+
+On a miss the block allocates a miss entry for the slot, epoch and virtual
+page, or joins the entry that already holds all three, and sends one walker
+request per entry. The response fills the cache and the slot's domain ID,
+but only if the slot's epoch is still the entry's epoch, and translates every
+write that waits on the entry or joins it later, including a write that joins
+in the cycle of the response. An entry is freed when its last waiting write
+has left. A response with ``wlk_rsp_fault`` high marks every write on the
+entry faulted.
+
+A faulted write is retired when it reaches the head of its PASID's order: it
+sends no flit, increments ``FAULTS``, and its PASID and first beat's address
+are captured in ``FAULT_PASID`` and ``FAULT_ADDR_LO``/``FAULT_ADDR_HI``.
+
+Invalidations
+-------------
+
+An invalidation takes its place in the order of writes: a write whose
+handshake comes before the invalidation's is earlier, and a write whose
+handshake comes in the same cycle or later is later. When ``inv_req_valid``
+and ``tl_valid`` are both high, the block takes only one of them in a cycle.
+
+When the PASID holds no slot, or its slot holds no earlier write that has not
+left, the acknowledgement is offered at once. Otherwise it is offered when
+the last earlier write of that PASID has left (its last flit sent, or
+retired). An invalidation also makes every translation of the PASID stale
+and clears its domain ID, so a later write of the PASID misses and is walked
+again with ``wlk_req_did_valid`` low, and can't join a miss entry made before
+the invalidation. Later writes never delay the acknowledgement.
+
+Slots
+-----
+
+A PASID takes a slot at its first write. A slot is free, active or in
+teardown. If no slot is free, the least recently used active slot that holds
+no write (not yet left), no miss entry and no pending invalidation is taken.
+If no slot can be taken, ``tl_ready`` stays low until one can. Rebinding a
+slot makes its old translations stale and clears its domain ID.
+
+Flow control
+------------
+
+``tl_ready`` is low when the next beat might not find a buffer line, a miss
+entry or a slot, while the translation cache is being cleared or flushed, and
+during reset. ``inv_req_ready`` is low while an invalidation is outstanding,
+while the cache is cleared, and during reset. ``wlk_rsp_ready`` is low while
+the cache is cleared and during reset.
+
+Resets
+------
+
+Each domain has its own reset. A reset is asserted asynchronously and
+released through a two-stage synchronizer in its own domain.
+
+``core_rst_n``
+  Must be held low for at least 4 ``core_clk`` cycles. From its falling edge
+  ``tl_ready``, ``mesh_valid``, ``wlk_req_valid``, ``wlk_rsp_ready``,
+  ``inv_req_ready`` and ``inv_ack_valid`` are low. Every write, miss entry,
+  slot binding, credit and counter is lost, and the credit counter restarts
+  at ``MESH_CREDITS``. The transaction layer, the mesh, the walker and the
+  invalidation source must be reset with ``core_rst_n``. After release the
+  block clears the translation cache and the context and domain memories
+  (256 cycles), and ``tl_ready``, ``inv_req_ready`` and ``wlk_rsp_ready``
+  rise when that sweep ends. A register access in flight completes after the
+  sweep, reading the reset values.
+
+``reg_rst_n``
+  Must be held low for at least 4 ``reg_clk`` cycles. ``reg_ack`` is low
+  during it. A register access in flight is abandoned, and a write in flight
+  may or may not take effect. The ``core_clk`` domain keeps running.
+
+Registers
+---------
+
+Accesses to an address not listed read 0 and ignore writes. Counters are 32
+bits, wrap at 2\ :sup:`32`, and are cleared by reset and by ``CONTROL.clear``.
+
+========= ================= ===== ===========================================
+Address   Name              Kind  Fields
+========= ================= ===== ===========================================
+0x0000    ``ID``            RO    0x574F_0001
+0x0004    ``CONTROL``       RW    [0] ``flush``: write 1 to flush the
+                                  translation cache (reads 0). [1] ``clear``:
+                                  write 1 to clear every counter and the
+                                  fault capture (reads 0).
+0x0008    ``STATUS``        RO    [0] ready: the reset sweep has ended.
+                                  [1] flush or sweep running. [2] an
+                                  invalidation is outstanding. [15:8] free
+                                  lines (0 to 128). [22:16] bound slots.
+0x000C    ``CREDITS``       RO    [4:0] mesh credits held.
+0x0010    ``WRITES``        RO    Writes taken on the west edge.
+0x0014    ``FLITS``         RO    Flits sent on the east edge.
+0x0018    ``MISSES``        RO    Writes that missed in the cache.
+0x001C    ``WALKS``         RO    Walker requests sent.
+0x0020    ``FAULTS``        RO    Writes retired as faulted.
+0x0024    ``INVALIDATIONS`` RO    Invalidations acknowledged.
+0x0028    ``BEAT_ERRORS``   RO    Beats that broke the beat rules.
+0x002C    ``FAULT_PASID``   RO    [31] valid, [19:0] PASID of the first
+                                  faulted write since reset or clear.
+0x0030    ``FAULT_ADDR_LO`` RO    ``tl_addr[31:0]`` of that write.
+0x0034    ``FAULT_ADDR_HI`` RO    ``tl_addr[63:32]`` of that write.
+0x0100 +  ``SLOT[s]``       RO    For slot s (0 to ``NUM_SLOTS`` - 1):
+4s                                [31:30] state (0 free, 1 active,
+                                  2 teardown), [27:20] writes held,
+                                  [19:0] PASID.
+========= ================= ===== ===========================================
+
+A flush makes every cached translation invalid (256 cycles) while writes are
+held off, and is also started by the block itself before any slot's epoch
+wraps from 255 to 0.
