@@ -14,15 +14,15 @@ registers. It is the reference for the testbench and the reference model.
 Parameters
 ----------
 
-============== ======= =====================================================
-Parameter      Value   Meaning
-============== ======= =====================================================
-``NUM_SLOTS``  64      Slot registers, and so the number of PASIDs that can
-                       hold lines at once (48 to 64 are accepted).
-``NUM_LINES``  128     Write buffer lines of 64 bytes.
-``NUM_MISSES`` 8       Miss entries, and so outstanding walker requests.
-``MESH_CREDITS`` 16    Mesh credits after reset.
-============== ======= =====================================================
+================ ======= ===================================================
+Parameter        Value   Meaning
+================ ======= ===================================================
+``NUM_SLOTS``    64      Slot registers, and so the number of PASIDs that can
+                         hold lines at once (48 to 64 are accepted).
+``NUM_LINES``    128     Write buffer lines of 64 bytes.
+``NUM_MISSES``   8       Miss entries, and so outstanding walker requests.
+``MESH_CREDITS`` 16      Mesh credits after reset.
+================ ======= ===================================================
 
 Ports
 -----
@@ -260,8 +260,8 @@ released through a two-stage synchronizer in its own domain.
   invalidation source must be reset with ``core_rst_n``. After release the
   block clears the translation cache and the context and domain memories
   (256 cycles), and ``tl_ready``, ``inv_req_ready`` and ``wlk_rsp_ready``
-  rise when that sweep ends. A register access in flight completes after the
-  sweep, reading the reset values.
+  rise when that sweep ends. A register access in flight completes once the
+  reset has ended, on the registers' reset values.
 
 ``reg_rst_n``
   Must be held low for at least 4 ``reg_clk`` cycles. ``reg_ack`` is low
@@ -307,3 +307,153 @@ Address   Name              Kind  Fields
 A flush makes every cached translation invalid (256 cycles) while writes are
 held off, and is also started by the block itself before any slot's epoch
 wraps from 255 to 0.
+
+Collisions
+----------
+
+This section gives the outcome wherever two requests can meet on one PASID,
+line, slot, miss entry, memory or reset. Where it says that the order is
+free, the testbench and the reference model must accept every order that
+the rule allows.
+
+Same PASID
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Writes of one PASID in consecutive cycles
+     - They leave in handshake order, as in `Ordering`_.
+   * - A write and an invalidation of one PASID offered in one cycle
+     - Only one is taken in a cycle. Which one is free, and the one taken
+       first is the earlier. A request that stays offered is taken even
+       while the other one also stays offered.
+   * - An invalidation taken between the two beats of a write
+     - A write is ordered by its first beat's handshake, so the write is
+       earlier and the acknowledgement waits until it has left.
+   * - Two invalidations of one PASID
+     - The second is taken only after the first's acknowledgement handshake,
+       and is acknowledged at once if no write of the PASID has been taken
+       between them.
+
+Same line
+~~~~~~~~~
+
+Two writes to one line are two writes. Each takes its own buffer line and
+sends its own flits, and they are never merged, even where their byte
+enables overlap. Writes of one PASID to one line leave in handshake order,
+so the mesh sees the later write's data last. Writes of different PASIDs to
+one physical line leave in either order.
+
+Same slot
+~~~~~~~~~
+
+A write counts as held by its slot from the cycle in which its first beat is
+matched to the slot until its last flit is sent or it is retired, including while its flits wait in the
+drain for a credit. ``SLOT[s]`` counts it as a write held for that time. A
+slot that holds a write, a miss entry or an outstanding invalidation is never
+taken for another PASID.
+
+A write of a PASID that takes a slot over from another PASID never hits a
+translation of the slot's earlier PASID. This holds for the write that binds
+the slot and for every write behind it, however close, and whatever the
+translation cache holds for the same set and page.
+
+A write whose PASID loses its slot to another PASID before the write is
+matched binds a slot again and misses.
+
+Same miss entry
+~~~~~~~~~~~~~~~
+
+While a miss entry is held, every write of its slot, epoch and virtual page
+that misses is translated from it, and no second walker request is sent for
+that page and epoch. This includes a write that joins in the cycle of the
+response and a write that was looked up before the response filled the
+cache. A fault response marks every such write faulted, including those that
+join after the response.
+
+A response whose entry belongs to an older epoch of the slot (after an
+invalidation or a rebinding) still translates the writes that wait on it,
+which are earlier writes, with its page or fault. It fills nothing and
+records no domain ID. Writes of the new epoch send their own request, so the
+walker can see two requests for one PASID and page outstanding at once,
+under different tags.
+
+Same memory
+~~~~~~~~~~~
+
+The translation cache, context and domain memories have one port each. A
+walker response's fill, an epoch change, a flush and the reset sweep all win
+over the lookup of a write, which then waits at the west edge with
+``tl_ready`` low. Such a conflict can delay a write and never changes the
+order of writes, their translation or their data.
+
+A walker response taken while a flush runs translates the writes that wait
+on its entry and records the domain ID as at any other time, but does not
+fill the cache. ``CONTROL.flush`` written while a
+flush or the reset sweep runs has no further effect, because the cache is
+empty when that one ends.
+
+Invalidation against writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An earlier write is still earlier while it waits for a walk, while it waits
+at the head of its PASID's order, and while its flits wait for a mesh
+credit. An earlier write that waits for a walk leaves with the result of its
+own walk, even when the response comes after the invalidation.
+
+``inv_ack_valid`` is never high before the cycle in which the last flit of
+the last earlier write is sent, or that write is retired. Later writes of the
+PASID may leave before the acknowledgement is taken.
+
+Walker response against lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of the same slot, epoch and page that is looked up in the cycle of a
+fill, or before it, misses and takes the responded entry's result, as in
+`Same miss entry`_. A write looked up after the fill hits. Either way it
+sends no walker request and its flits are the same, so only ``MISSES`` tells
+the two apart.
+
+Mesh credits
+~~~~~~~~~~~~
+
+A credit returned in the cycle in which a flit is sent is counted, so the
+counter is unchanged in that cycle. Such a credit is not lost, even when the
+counter was at ``MESH_CREDITS`` before the flit.
+
+Register access against reset and clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An access that the ``core_clk`` domain had already carried out when
+``core_rst_n`` was asserted is not in flight in the sense of `Resets`_. Its
+``reg_ack`` can come during the reset, with the value read before it.
+
+A register read returns the value that the register held in one
+``core_clk`` cycle between ``reg_req`` rising and ``reg_ack``. The fields of
+``STATUS`` are all taken in one cycle, and so are those of ``SLOT[s]``.
+
+An event in the cycle in which ``CONTROL.clear`` takes effect is not counted,
+and a faulted write retired in that cycle is not captured.
+
+An access started in the first ``reg_clk`` cycle after either reset ends is
+carried out normally. It may be acknowledged later than usual, while the
+block finishes an abandoned access or waits out the end of ``core_rst_n``.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``core_rst_n`` is asserted, ``tl_valid``, ``wlk_req_ready``,
+``wlk_rsp_valid``, ``inv_req_valid``, ``inv_ack_ready`` and ``mesh_credit``
+are ignored. The counters and the fault capture are cleared by
+``core_rst_n`` and by ``CONTROL.clear`` only.
+
+``reg_rst_n`` alone changes nothing in the ``core_clk`` domain but an access
+in flight. Writes, flits, walks, invalidations, counters and the fault
+capture go on as if it had not been asserted.
+
+When both resets are asserted, each domain behaves as it does alone, and the
+register port is idle once both have ended.
