@@ -1,0 +1,17 @@
+# Equuleus-WOU build
+
+BUILD ?= build
+THREADS ?= 4
+
+.PHONY: all
+all: synth place
+
+include tools/tools.mk
+include tb/bench.mk
+include flow/flow.mk
+include model/model.mk
+
+# Landing checks
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

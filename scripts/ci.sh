@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Landing checks, one line of verdict each
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+passed=0
+failed=0
+mkdir -p build/ci
+
+run_step() {
+  local name="$1"
+  shift
+  echo "=== step: $name"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name: PASS ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# Check lock, design and bench
+run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench -j "$threads" --out build/ci/signoff_function
+
+# Run the flow through global placement
+run_step flow_place make place THREADS="$threads"
+
+# Prove the placed netlist equal to the RTL
+run_step equivalence make equiv-place THREADS="$threads"
+
+# Judge constraints and taps on the placed design
+run_step signoff_early signoff run signoff/wou.toml --early build/layout/3_place.def -j "$threads" --out build/ci/signoff_early
+
+# Hold the placed design to the floorplan and scan targets
+run_step floorplan_check python3 scripts/check_floorplan.py build/layout/3_place.def
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
