@@ -261,7 +261,9 @@ released through a two-stage synchronizer in its own domain.
   block clears the translation cache and the context and domain memories
   (256 cycles), and ``tl_ready``, ``inv_req_ready`` and ``wlk_rsp_ready``
   rise when that sweep ends. A register access in flight completes once the
-  reset has ended, on the registers' reset values.
+  reset has ended. A read then returns either the value before the reset or
+  the reset value, and a write to ``CONTROL`` may take effect twice, which
+  has no further effect because both of its bits are commands.
 
 ``reg_rst_n``
   Must be held low for at least 4 ``reg_clk`` cycles. ``reg_ack`` is low
@@ -429,8 +431,8 @@ Register access against reset and clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An access that the ``core_clk`` domain had already carried out when
-``core_rst_n`` was asserted is not in flight in the sense of `Resets`_. Its
-``reg_ack`` can come during the reset, with the value read before it.
+``core_rst_n`` was asserted can be acknowledged during the reset, with the
+value read before it, or carried out again after the reset.
 
 A register read returns the value that the register held in one
 ``core_clk`` cycle between ``reg_req`` rising and ``reg_ack``. The fields of
