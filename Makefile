@@ -7,6 +7,7 @@ THREADS ?= 4
 all: synth place
 
 include tools/tools.mk
+include tools/sim.mk
 include tb/bench.mk
 include flow/flow.mk
 include model/model.mk

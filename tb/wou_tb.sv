@@ -1,0 +1,2349 @@
+// Write ordering unit testbench
+`timescale 1ns/1ps
+
+`define TB_FAIL(message) begin tb_errors++; $error message; end
+
+module wou_tb;
+
+  localparam int          NUM_SLOTS    = 64;
+  localparam int          NUM_LINES    = 128;
+  localparam int          MESH_CREDITS = 16;
+  localparam int          SWEEP_CYCLES = 256;
+  localparam bit [31:0]   ID_VALUE     = 32'h574F_0001;
+
+  localparam bit [15:0] ADDR_ID            = 16'h0000;
+  localparam bit [15:0] ADDR_CONTROL       = 16'h0004;
+  localparam bit [15:0] ADDR_STATUS        = 16'h0008;
+  localparam bit [15:0] ADDR_CREDITS       = 16'h000C;
+  localparam bit [15:0] ADDR_WRITES        = 16'h0010;
+  localparam bit [15:0] ADDR_FLITS         = 16'h0014;
+  localparam bit [15:0] ADDR_MISSES        = 16'h0018;
+  localparam bit [15:0] ADDR_WALKS         = 16'h001C;
+  localparam bit [15:0] ADDR_FAULTS        = 16'h0020;
+  localparam bit [15:0] ADDR_INVALIDATIONS = 16'h0024;
+  localparam bit [15:0] ADDR_BEAT_ERRORS   = 16'h0028;
+  localparam bit [15:0] ADDR_FAULT_PASID   = 16'h002C;
+  localparam bit [15:0] ADDR_FAULT_ADDR_LO = 16'h0030;
+  localparam bit [15:0] ADDR_FAULT_ADDR_HI = 16'h0034;
+  localparam bit [15:0] ADDR_SLOT          = 16'h0100;
+
+  // Clocks and resets
+  real    core_period;
+  real    core_high;
+  real    core_low;
+  int     half_ps;
+  logic   core_clk;
+  logic   reg_clk;
+  logic   core_rst_n;
+  logic   reg_rst_n;
+
+  // West edge
+  logic         tl_valid;
+  logic         tl_ready;
+  logic         tl_last;
+  logic [19:0]  tl_pasid;
+  logic [63:0]  tl_addr;
+  logic [31:0]  tl_be;
+  logic [255:0] tl_data;
+
+  // East edge
+  logic         mesh_valid;
+  logic         mesh_last;
+  logic [51:0]  mesh_addr;
+  logic [31:0]  mesh_be;
+  logic [255:0] mesh_data;
+  logic         mesh_credit;
+
+  // North edge
+  logic         wlk_req_valid;
+  logic         wlk_req_ready;
+  logic [2:0]   wlk_req_tag;
+  logic [19:0]  wlk_req_pasid;
+  logic [51:0]  wlk_req_vpn;
+  logic [15:0]  wlk_req_did;
+  logic         wlk_req_did_valid;
+  logic         wlk_rsp_valid;
+  logic         wlk_rsp_ready;
+  logic [2:0]   wlk_rsp_tag;
+  logic [39:0]  wlk_rsp_ppn;
+  logic [15:0]  wlk_rsp_did;
+  logic         wlk_rsp_fault;
+  logic         inv_req_valid;
+  logic         inv_req_ready;
+  logic [19:0]  inv_req_pasid;
+  logic         inv_ack_valid;
+  logic         inv_ack_ready;
+  logic [19:0]  inv_ack_pasid;
+
+  // South edge
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  wou dut (
+    .core_clk          (core_clk),
+    .reg_clk           (reg_clk),
+    .core_rst_n        (core_rst_n),
+    .reg_rst_n         (reg_rst_n),
+    .tl_valid          (tl_valid),
+    .tl_ready          (tl_ready),
+    .tl_last           (tl_last),
+    .tl_pasid          (tl_pasid),
+    .tl_addr           (tl_addr),
+    .tl_be             (tl_be),
+    .tl_data           (tl_data),
+    .mesh_valid        (mesh_valid),
+    .mesh_last         (mesh_last),
+    .mesh_addr         (mesh_addr),
+    .mesh_be           (mesh_be),
+    .mesh_data         (mesh_data),
+    .mesh_credit       (mesh_credit),
+    .wlk_req_valid     (wlk_req_valid),
+    .wlk_req_ready     (wlk_req_ready),
+    .wlk_req_tag       (wlk_req_tag),
+    .wlk_req_pasid     (wlk_req_pasid),
+    .wlk_req_vpn       (wlk_req_vpn),
+    .wlk_req_did       (wlk_req_did),
+    .wlk_req_did_valid (wlk_req_did_valid),
+    .wlk_rsp_valid     (wlk_rsp_valid),
+    .wlk_rsp_ready     (wlk_rsp_ready),
+    .wlk_rsp_tag       (wlk_rsp_tag),
+    .wlk_rsp_ppn       (wlk_rsp_ppn),
+    .wlk_rsp_did       (wlk_rsp_did),
+    .wlk_rsp_fault     (wlk_rsp_fault),
+    .inv_req_valid     (inv_req_valid),
+    .inv_req_ready     (inv_req_ready),
+    .inv_req_pasid     (inv_req_pasid),
+    .inv_ack_valid     (inv_ack_valid),
+    .inv_ack_ready     (inv_ack_ready),
+    .inv_ack_pasid     (inv_ack_pasid),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  wou_ref_model #(.MESH_CREDITS(MESH_CREDITS)) model (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .tl_valid          (tl_valid),
+    .tl_ready          (tl_ready),
+    .tl_last           (tl_last),
+    .tl_pasid          (tl_pasid),
+    .tl_addr           (tl_addr),
+    .tl_be             (tl_be),
+    .tl_data           (tl_data),
+    .mesh_valid        (mesh_valid),
+    .mesh_last         (mesh_last),
+    .mesh_addr         (mesh_addr),
+    .mesh_be           (mesh_be),
+    .mesh_data         (mesh_data),
+    .mesh_credit       (mesh_credit),
+    .wlk_req_valid     (wlk_req_valid),
+    .wlk_req_ready     (wlk_req_ready),
+    .wlk_req_tag       (wlk_req_tag),
+    .wlk_req_pasid     (wlk_req_pasid),
+    .wlk_req_vpn       (wlk_req_vpn),
+    .wlk_req_did       (wlk_req_did),
+    .wlk_req_did_valid (wlk_req_did_valid),
+    .wlk_rsp_valid     (wlk_rsp_valid),
+    .wlk_rsp_ready     (wlk_rsp_ready),
+    .wlk_rsp_tag       (wlk_rsp_tag),
+    .wlk_rsp_did       (wlk_rsp_did),
+    .wlk_rsp_fault     (wlk_rsp_fault),
+    .inv_req_valid     (inv_req_valid),
+    .inv_req_ready     (inv_req_ready),
+    .inv_req_pasid     (inv_req_pasid),
+    .inv_ack_valid     (inv_ack_valid),
+    .inv_ack_ready     (inv_ack_ready),
+    .inv_ack_pasid     (inv_ack_pasid)
+  );
+
+  // Run state
+  string        test_name;
+  int unsigned  seed;
+  int unsigned  tb_errors;
+  longint       cycle;
+  longint       core_release_cycle;
+  bit           core_ready_seen;
+
+  function automatic int unsigned total_errors();
+    return tb_errors + model.errors;
+  endfunction
+
+  function automatic int unsigned rand_range(input int unsigned low, input int unsigned high);
+    return low + ($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit [255:0] random_data();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic bit [51:0] random_page();
+    return {$urandom, $urandom};
+  endfunction
+
+  // Clocks at unrelated phases
+  initial begin
+    core_period = 1.111;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    reg_clk = 1'b0;
+    half_ps = core_period * 500.0;
+    core_high = half_ps / 1000.0;
+    core_low = core_period - core_high;
+    #0.37;
+    forever begin
+      #(core_low);
+      core_clk = 1'b1;
+      #(core_high);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.93;
+    forever begin
+      #2.5;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Step to just after a core edge, once the agents have settled
+  task automatic core_tick(input int count);
+    repeat (count) begin
+      @(posedge core_clk);
+    end
+    #0.01;
+  endtask
+
+  // Print every transfer when asked
+  bit trace;
+
+  always @(posedge core_clk) begin
+    if (trace && core_rst_n) begin
+      if (tl_valid && tl_ready) begin
+        $display("[%0t] beat   pasid %05x addr %016x last %0d be %08x", $time, tl_pasid, tl_addr, tl_last, tl_be);
+      end
+      if (mesh_valid) begin
+        $display("[%0t] flit   addr %013x last %0d be %08x", $time, mesh_addr, mesh_last, mesh_be);
+      end
+      if (wlk_req_valid && wlk_req_ready) begin
+        $display("[%0t] walk   tag %0d pasid %05x vpn %013x did %04x valid %0d", $time, wlk_req_tag, wlk_req_pasid,
+                 wlk_req_vpn, wlk_req_did, wlk_req_did_valid);
+      end
+      if (wlk_rsp_valid && wlk_rsp_ready) begin
+        $display("[%0t] answer tag %0d ppn %010x did %04x fault %0d", $time, wlk_rsp_tag, wlk_rsp_ppn, wlk_rsp_did, wlk_rsp_fault);
+      end
+      if (inv_req_valid && inv_req_ready) begin
+        $display("[%0t] inv    pasid %05x", $time, inv_req_pasid);
+      end
+      if (inv_ack_valid && inv_ack_ready) begin
+        $display("[%0t] ack    pasid %05x", $time, inv_ack_pasid);
+      end
+    end
+  end
+
+  // Transaction layer
+  typedef struct {
+    bit         last;
+    bit [19:0]  pasid;
+    bit [63:0]  addr;
+    bit [31:0]  be;
+    bit [255:0] data;
+    int         gap;
+  } beat_t;
+
+  typedef struct {
+    bit [19:0] pasid;
+    bit [51:0] page;
+    bit [5:0]  line;
+    int        beats;
+    bit        half;
+    int        gap;
+    bit        full_be;
+    int        broken;
+  } write_request_t;
+
+  write_request_t write_requests [$];
+
+  beat_t        tl_queue [$];
+  bit           tl_taken;
+  int           tl_wait;
+  bit           tl_waiting;
+  longint       tl_last_taken_cycle;
+  longint       beat_cycles [$];
+  bit           log_beats;
+
+  always @(posedge core_clk) begin
+    if (tl_valid && tl_ready && core_rst_n) begin
+      tl_taken = 1'b1;
+      tl_last_taken_cycle = cycle;
+      if (log_beats) begin
+        beat_cycles.push_back(cycle);
+      end
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    write_requests.delete();
+    tl_queue.delete();
+    tl_taken = 1'b0;
+    tl_waiting = 1'b0;
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      tl_valid <= 1'b0;
+      tl_taken = 1'b0;
+    end else begin
+      if (tl_taken) begin
+        void'(tl_queue.pop_front());
+        tl_taken = 1'b0;
+        tl_waiting = 1'b0;
+      end
+      expand_requests();
+      if (tl_queue.size() > 0) begin
+        if (!tl_waiting) begin
+          tl_wait = tl_queue[0].gap;
+          tl_waiting = 1'b1;
+        end
+        if (tl_wait > 0) begin
+          tl_wait = tl_wait - 1;
+          tl_valid <= 1'b0;
+        end else begin
+          tl_valid <= 1'b1;
+          tl_last <= tl_queue[0].last;
+          tl_pasid <= tl_queue[0].pasid;
+          tl_addr <= tl_queue[0].addr;
+          tl_be <= tl_queue[0].be;
+          tl_data <= tl_queue[0].data;
+        end
+      end else begin
+        tl_valid <= 1'b0;
+        tl_last <= 1'($urandom);
+        tl_pasid <= 20'($urandom);
+        tl_addr <= {$urandom, $urandom};
+        tl_be <= $urandom;
+      end
+    end
+  end
+
+  // Turn the queued writes into beats, breaking the beat rules where asked
+  function automatic void expand_requests();
+    while (write_requests.size() > 0) begin
+      write_request_t request;
+      beat_t beat;
+      request = write_requests.pop_front();
+      beat.pasid = request.pasid;
+      beat.gap = request.gap;
+      beat.be = request.full_be ? 32'hffff_ffff : $urandom;
+      beat.data = random_data();
+      beat.last = request.beats == 1;
+      beat.addr = {request.page, request.line, request.beats == 1 ? request.half : request.broken == 0, 5'($urandom)};
+      tl_queue.push_back(beat);
+      if (request.beats == 2) begin
+        beat.gap = 0;
+        beat.last = 1'b1;
+        beat.be = request.full_be ? 32'hffff_ffff : $urandom;
+        beat.data = random_data();
+        beat.addr = {request.page, request.line, request.broken != 1, 5'($urandom)};
+        if (request.broken == 2) begin
+          beat.pasid = request.pasid ^ 20'h00401;
+        end
+        if (request.broken == 3) begin
+          beat.addr[63:6] = beat.addr[63:6] ^ 58'h1;
+        end
+        tl_queue.push_back(beat);
+      end
+    end
+  endfunction
+
+  // Queue one write, lower half first when it has two beats
+  function automatic void send_write(input bit [19:0] pasid, input bit [51:0] page, input bit [5:0] line,
+                                     input int beats, input bit half, input int gap, input bit full_be);
+    write_requests.push_back('{pasid: pasid, page: page, line: line, beats: beats, half: half,
+                               gap: gap, full_be: full_be, broken: -1});
+  endfunction
+
+  function automatic void send_random_write(input bit [19:0] pasid, input bit [51:0] page, input int gap);
+    int       beats;
+    bit       half;
+    bit [5:0] line;
+    bit       full_be;
+    beats = 1 + ($urandom & 1);
+    half = 1'($urandom);
+    line = 6'($urandom);
+    full_be = ($urandom & 3) == 0;
+    send_write(pasid, page, line, beats, half, gap, full_be);
+  endfunction
+
+  // Queue a two-beat write that breaks the beat rules in one of four ways
+  function automatic void send_broken_write(input bit [19:0] pasid, input bit [51:0] page, input int kind);
+    bit [5:0] line;
+    line = 6'($urandom);
+    write_requests.push_back('{pasid: pasid, page: page, line: line, beats: 2, half: 1'b0,
+                               gap: 0, full_be: 1'b0, broken: kind});
+  endfunction
+
+  function automatic int tl_pending();
+    return write_requests.size() + tl_queue.size() + (tl_valid ? 1 : 0);
+  endfunction
+
+  task automatic wait_tl_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (tl_pending() > 0 && waited < limit) begin
+      core_tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      `TB_FAIL(("west edge: %0d beats still not taken after %0d cycles", tl_pending(), limit))
+    end
+  endtask
+
+  // Walker
+  typedef struct {
+    bit [2:0]  tag;
+    bit [19:0] pasid;
+    bit [51:0] vpn;
+    bit [39:0] ppn;
+    bit [15:0] did;
+    bit        fault;
+    longint    due;
+    bit        held;
+  } walk_t;
+
+  typedef struct {
+    bit [2:0]  tag;
+    bit [19:0] pasid;
+    bit [51:0] vpn;
+    bit [15:0] did;
+    bit        did_valid;
+    longint    cycle;
+  } request_t;
+
+  walk_t        walker_list [$];
+  request_t     request_log [$];
+  int           walker_min;
+  int           walker_max;
+  int           walker_ready_percent;
+  bit           walker_hold;
+  bit           walker_bogus;
+  bit           walker_offering;
+  bit           walker_offering_bogus;
+  int           walker_offer_index;
+  bit [2:0]     walker_offer_tag;
+
+  always @(negedge core_rst_n) begin
+    walker_list.delete();
+    walker_offering = 1'b0;
+    walker_offering_bogus = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (wlk_rsp_valid && wlk_rsp_ready) begin
+        if (!walker_offering_bogus) begin
+          foreach (walker_list[i]) begin
+            if (walker_list[i].tag == wlk_rsp_tag) begin
+              walker_list.delete(i);
+              break;
+            end
+          end
+        end
+        walker_offering = 1'b0;
+        walker_offering_bogus = 1'b0;
+      end
+      if (wlk_req_valid && wlk_req_ready) begin
+        walk_t walk;
+        walk.tag = wlk_req_tag;
+        walk.pasid = wlk_req_pasid;
+        walk.vpn = wlk_req_vpn;
+        model.walk_result(wlk_req_pasid, wlk_req_vpn, walk.ppn, walk.did, walk.fault);
+        walk.due = cycle + rand_range(walker_min, walker_max);
+        walk.held = walker_hold;
+        walker_list.push_back(walk);
+        request_log.push_back('{tag: wlk_req_tag, pasid: wlk_req_pasid, vpn: wlk_req_vpn,
+                                did: wlk_req_did, did_valid: wlk_req_did_valid, cycle: cycle});
+      end
+    end
+  end
+
+  int walks_peak;
+
+  always @(posedge core_clk) begin
+    if (walker_list.size() > walks_peak) begin
+      walks_peak = walker_list.size();
+    end
+  end
+
+  function automatic bit tag_outstanding(input bit [2:0] tag);
+    foreach (walker_list[i]) begin
+      if (walker_list[i].tag == tag) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      wlk_req_ready <= 1'b0;
+      wlk_rsp_valid <= 1'b0;
+      walker_offering = 1'b0;
+      walker_offering_bogus = 1'b0;
+    end else begin
+      if (!walker_offering) begin
+        int candidates [$];
+        candidates.delete();
+        foreach (walker_list[i]) begin
+          if (!walker_list[i].held && walker_list[i].due <= cycle) begin
+            candidates.push_back(i);
+          end
+        end
+        if (walker_bogus && ($urandom % 50) == 0 && walker_list.size() < 8) begin
+          bit [2:0] tag;
+          tag = 3'($urandom);
+          while (tag_outstanding(tag)) begin
+            tag = tag + 3'd1;
+          end
+          walker_offering = 1'b1;
+          walker_offering_bogus = 1'b1;
+          wlk_rsp_valid <= 1'b1;
+          wlk_rsp_tag <= tag;
+          wlk_rsp_ppn <= {$urandom, $urandom};
+          wlk_rsp_did <= $urandom;
+          wlk_rsp_fault <= $urandom;
+        end else if (candidates.size() > 0) begin
+          walk_t walk;
+          walk = walker_list[candidates[$urandom % candidates.size()]];
+          walker_offering = 1'b1;
+          wlk_rsp_valid <= 1'b1;
+          wlk_rsp_tag <= walk.tag;
+          wlk_rsp_ppn <= walk.ppn;
+          wlk_rsp_did <= walk.did;
+          wlk_rsp_fault <= walk.fault;
+        end else begin
+          wlk_rsp_valid <= 1'b0;
+          wlk_rsp_tag <= $urandom;
+          wlk_rsp_ppn <= {$urandom, $urandom};
+          wlk_rsp_did <= $urandom;
+          wlk_rsp_fault <= $urandom;
+        end
+      end
+      // Hold requests off while a made-up response is offered, so its tag stays free
+      if (walker_offering_bogus) begin
+        wlk_req_ready <= 1'b0;
+      end else begin
+        wlk_req_ready <= ($urandom % 100) < walker_ready_percent;
+      end
+    end
+  end
+
+  function automatic void walker_release_all();
+    foreach (walker_list[i]) begin
+      walker_list[i].held = 1'b0;
+      walker_list[i].due = cycle;
+    end
+  endfunction
+
+  // Release the response of one page so that it is offered in the next cycle
+  function automatic void walker_release_page(input bit [19:0] pasid, input bit [51:0] vpn);
+    foreach (walker_list[i]) begin
+      if (walker_list[i].pasid == pasid && walker_list[i].vpn == vpn) begin
+        walker_list[i].held = 1'b0;
+        walker_list[i].due = cycle;
+      end
+    end
+  endfunction
+
+  function automatic bit walk_waiting(input bit [19:0] pasid, input bit [51:0] vpn);
+    foreach (walker_list[i]) begin
+      if (walker_list[i].pasid == pasid && walker_list[i].vpn == vpn) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_walk(input bit [19:0] pasid, input bit [51:0] vpn, input int limit);
+    int waited;
+    waited = 0;
+    while (!walk_waiting(pasid, vpn) && waited < limit) begin
+      core_tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      `TB_FAIL(("no walk for PASID 0x%05x page 0x%013x within %0d cycles", pasid, vpn, limit))
+    end
+  endtask
+
+  function automatic void walker_setup(input int low, input int high, input int ready_percent);
+    walker_min = low;
+    walker_max = high;
+    walker_ready_percent = ready_percent;
+  endfunction
+
+  // Mesh
+  longint       credit_due [$];
+  int           mesh_min;
+  int           mesh_max;
+  bit           mesh_frozen;
+  int           extra_credits;
+  longint       flit_cycles [$];
+  bit           log_flits;
+  longint       flits_seen;
+  longint       mesh_quiet;
+
+  always @(negedge core_rst_n) begin
+    credit_due.delete();
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (mesh_valid) begin
+        credit_due.push_back(cycle + rand_range(mesh_min, mesh_max));
+        flits_seen <= flits_seen + 1;
+        mesh_quiet <= 0;
+        if (log_flits) begin
+          flit_cycles.push_back(cycle);
+        end
+      end else if (!mesh_credit) begin
+        mesh_quiet <= mesh_quiet + 1;
+      end else begin
+        mesh_quiet <= 0;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    mesh_credit <= 1'b0;
+    if (core_rst_n) begin
+      if (!mesh_frozen && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        mesh_credit <= 1'b1;
+      end else if (extra_credits > 0 && credit_due.size() == 0 && model.credits_out == 0 && mesh_quiet > 8) begin
+        // Return a credit beyond the counter only while the block holds every credit
+        extra_credits = extra_credits - 1;
+        mesh_credit <= 1'b1;
+      end
+    end
+  end
+
+  function automatic void mesh_setup(input int low, input int high);
+    mesh_min = low;
+    mesh_max = high;
+  endfunction
+
+  // Invalidation source
+  typedef struct {
+    bit [19:0] pasid;
+    int        gap;
+  } invalidation_t;
+
+  invalidation_t inv_queue [$];
+  bit           inv_taken;
+  int           inv_wait;
+  bit           inv_waiting;
+  int           inv_ack_percent;
+  longint       inv_acks;
+
+  always @(negedge core_rst_n) begin
+    inv_queue.delete();
+    inv_taken = 1'b0;
+    inv_waiting = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (inv_req_valid && inv_req_ready) begin
+        inv_taken = 1'b1;
+      end
+      if (inv_ack_valid && inv_ack_ready) begin
+        inv_acks = inv_acks + 1;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      inv_req_valid <= 1'b0;
+      inv_ack_ready <= 1'b0;
+      inv_taken = 1'b0;
+    end else begin
+      inv_ack_ready <= ($urandom % 100) < inv_ack_percent;
+      if (inv_taken) begin
+        void'(inv_queue.pop_front());
+        inv_taken = 1'b0;
+        inv_waiting = 1'b0;
+      end
+      if (inv_queue.size() > 0) begin
+        if (!inv_waiting) begin
+          inv_wait = inv_queue[0].gap;
+          inv_waiting = 1'b1;
+        end
+        if (inv_wait > 0) begin
+          inv_wait = inv_wait - 1;
+          inv_req_valid <= 1'b0;
+        end else begin
+          inv_req_valid <= 1'b1;
+          inv_req_pasid <= inv_queue[0].pasid;
+        end
+      end else begin
+        inv_req_valid <= 1'b0;
+        inv_req_pasid <= 20'($urandom);
+      end
+    end
+  end
+
+  function automatic void send_invalidation(input bit [19:0] pasid, input int gap);
+    inv_queue.push_back('{pasid: pasid, gap: gap});
+  endfunction
+
+  task automatic wait_invalidations(input int limit);
+    int waited;
+    waited = 0;
+    while ((inv_queue.size() > 0 || inv_req_valid || model.inv_busy) && waited < limit) begin
+      core_tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      `TB_FAIL(("invalidations not complete after %0d cycles", limit))
+      recover();
+    end
+  endtask
+
+  // Reset the core domain after a hang, so that the later steps of a failed run still report
+  task automatic recover();
+    $display("[%0t] resetting the core domain to go on after the failure", $time);
+    core_reset(8);
+    wait_core_ready();
+  endtask
+
+  // Register host
+  bit           reg_ack_last;
+
+  // Check the acknowledge rules on every edge
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (reg_ack) begin
+        `TB_FAIL(("reg_ack high during reg_rst_n"))
+      end
+      reg_ack_last <= 1'b0;
+    end else begin
+      if (reg_ack && reg_ack_last) begin
+        `TB_FAIL(("reg_ack high for more than one cycle"))
+      end
+      if (reg_ack && !reg_req) begin
+        `TB_FAIL(("reg_ack with no access requested"))
+      end
+      if (!reg_ack && reg_rdata != 32'h0) begin
+        `TB_FAIL(("reg_rdata 0x%08x while reg_ack is low", reg_rdata))
+      end
+      if (reg_ack && reg_we && reg_rdata != 32'h0) begin
+        `TB_FAIL(("reg_rdata 0x%08x on a write acknowledgement", reg_rdata))
+      end
+      reg_ack_last <= reg_ack;
+    end
+  end
+
+  // Serve register accesses from one process, so that the access sequence exists once
+  bit           host_go;
+  bit           host_write;
+  bit [15:0]    host_address;
+  bit [31:0]    host_wdata;
+  bit [31:0]    host_rdata;
+  bit           host_done;
+  int           host_cycles;
+
+  initial begin
+    int waited;
+    host_go = 1'b0;
+    forever begin
+      wait (host_go);
+      host_done = 1'b0;
+      host_rdata = 32'h0;
+      @(negedge reg_clk);
+      if (reg_rst_n) begin
+        reg_req <= 1'b1;
+        reg_we <= host_write;
+        reg_addr <= host_address;
+        reg_wdata <= host_wdata;
+        waited = 0;
+        forever begin
+          @(posedge reg_clk);
+          if (!reg_rst_n) begin
+            break;
+          end
+          if (reg_ack) begin
+            host_done = 1'b1;
+            host_rdata = reg_rdata;
+            host_cycles = waited + 1;
+            break;
+          end
+          waited++;
+          if (waited > 2000) begin
+            `TB_FAIL(("register access to 0x%04x not acknowledged after %0d reg_clk cycles", host_address, waited))
+            break;
+          end
+        end
+        @(negedge reg_clk);
+        reg_req <= 1'b0;
+        reg_we <= 1'($urandom);
+        reg_addr <= 16'($urandom);
+        reg_wdata <= $urandom;
+        @(negedge reg_clk);
+      end
+      host_go = 1'b0;
+    end
+  end
+
+  // Run one access, with done low when a register reset abandoned it
+  task automatic reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit done);
+    wait (!host_go);
+    host_write = write;
+    host_address = address;
+    host_wdata = data;
+    host_go = 1'b1;
+    wait (!host_go);
+    read_data = host_rdata;
+    done = host_done;
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] value);
+    bit done;
+    reg_access(1'b0, address, 32'h0, value, done);
+    if (!done) begin
+      `TB_FAIL(("read of 0x%04x abandoned", address))
+    end
+  endtask
+
+  task automatic reg_write(input bit [15:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit done;
+    reg_access(1'b1, address, value, unused, done);
+    if (!done) begin
+      `TB_FAIL(("write of 0x%04x abandoned", address))
+    end
+  endtask
+
+  task automatic reg_expect(input bit [15:0] address, input bit [31:0] expected,
+                            input bit [31:0] mask, input string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      `TB_FAIL(("register %s (0x%04x) reads 0x%08x, expected 0x%08x under mask 0x%08x",
+                name, address, value, expected, mask))
+    end
+  endtask
+
+  // Resets
+
+  // Check the ready and valid outputs just after a reset falls
+  always @(negedge core_rst_n) begin
+    #0.02;
+    if (tl_ready || mesh_valid || wlk_req_valid || wlk_rsp_ready || inv_req_ready || inv_ack_valid) begin
+      `TB_FAIL(("core ready or valid output high %0t after core_rst_n fell", 0.02))
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    #0.02;
+    if (reg_ack) begin
+      `TB_FAIL(("reg_ack high just after reg_rst_n fell"))
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_cycle = cycle;
+    core_ready_seen = 1'b0;
+  end
+
+  // Check that the readies wait for the reset sweep
+  always @(posedge core_clk) begin
+    if (core_rst_n && !core_ready_seen) begin
+      if (tl_ready || inv_req_ready || wlk_rsp_ready) begin
+        core_ready_seen <= 1'b1;
+        if (cycle - core_release_cycle < SWEEP_CYCLES - 6) begin
+          `TB_FAIL(("ready rose %0d cycles after core_rst_n, before the %0d-cycle sweep could end",
+                    cycle - core_release_cycle, SWEEP_CYCLES))
+        end
+      end else if (cycle - core_release_cycle > SWEEP_CYCLES + 200) begin
+        core_ready_seen <= 1'b1;
+        `TB_FAIL(("ready not high %0d cycles after core_rst_n", cycle - core_release_cycle))
+      end
+    end
+  end
+
+  task automatic core_reset(input real low_cycles);
+    core_rst_n = 1'b0;
+    #(low_cycles * core_period);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(input real low_cycles);
+    reg_rst_n = 1'b0;
+    #(low_cycles * 5.0);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (!(core_rst_n && tl_ready) && waited < SWEEP_CYCLES + 400) begin
+      core_tick(1);
+      waited++;
+    end
+    core_tick(2);
+  endtask
+
+  // Drain and counters
+  bit           drain_go;
+  int           drain_limit;
+
+  initial begin
+    int waited;
+    drain_go = 1'b0;
+    forever begin
+      wait (drain_go);
+      mesh_frozen = 1'b0;
+      walker_hold = 1'b0;
+      walker_release_all();
+      wait_tl_idle(drain_limit);
+      waited = 0;
+      while ((model.pending_writes() > 0 || model.inv_busy || inv_queue.size() > 0 || walker_list.size() > 0)
+             && waited < drain_limit) begin
+        core_tick(1);
+        waited++;
+      end
+      core_tick(40);
+      void'(model.lost_writes(1));
+      if (waited >= drain_limit) begin
+        `TB_FAIL(("drain not done after %0d cycles: %0d writes, %0d walks, invalidation busy %0d",
+                  drain_limit, model.pending_writes(), walker_list.size(), model.inv_busy))
+        recover();
+      end
+      drain_go = 1'b0;
+    end
+  end
+
+  // Let every write leave and check that none was lost
+  task automatic drain(input int limit);
+    drain_limit = limit;
+    drain_go = 1'b1;
+    wait (!drain_go);
+  endtask
+
+  // Compare the counters with the model once the block is idle
+  bit           counters_go;
+
+  initial begin
+    bit [31:0] value;
+    bit [31:0] walks;
+    counters_go = 1'b0;
+    forever begin
+      wait (counters_go);
+
+      reg_expect(ADDR_WRITES, model.count_writes, 32'hffff_ffff, "WRITES");
+      reg_expect(ADDR_FLITS, model.count_flits, 32'hffff_ffff, "FLITS");
+      reg_read(ADDR_WALKS, walks);
+      if (walks != model.count_walks) begin
+        `TB_FAIL(("register WALKS reads %0d, %0d walks were taken", walks, model.count_walks))
+      end
+      reg_read(ADDR_MISSES, value);
+      if (value < walks || value > model.count_writes) begin
+        `TB_FAIL(("register MISSES reads %0d, outside %0d walks to %0d writes", value, walks, model.count_writes))
+      end
+      reg_expect(ADDR_FAULTS, model.count_faulted, 32'hffff_ffff, "FAULTS");
+      reg_expect(ADDR_INVALIDATIONS, model.count_invalidations, 32'hffff_ffff, "INVALIDATIONS");
+      reg_expect(ADDR_BEAT_ERRORS, model.count_beat_errors, 32'hffff_ffff, "BEAT_ERRORS");
+      reg_read(ADDR_FAULT_PASID, value);
+      if (value[31] != (model.count_faulted > 0)) begin
+        `TB_FAIL(("FAULT_PASID valid bit %0d with %0d faulted writes", value[31], model.count_faulted))
+      end
+      reg_expect(ADDR_CREDITS, MESH_CREDITS, 32'h1f, "CREDITS");
+      reg_expect(ADDR_STATUS, {9'h0, 7'h0, 8'(NUM_LINES), 5'h0, 3'b001}, 32'h0000_ff07, "STATUS");
+      $display("[%0t] counters: %0d writes, %0d flits, %0d walks, %0d faults, %0d invalidations, %0d beat errors",
+               $time, model.count_writes, model.count_flits, model.count_walks, model.count_faulted,
+               model.count_invalidations, model.count_beat_errors);
+      counters_go = 1'b0;
+    end
+  end
+
+  task automatic check_counters();
+    counters_go = 1'b1;
+    wait (!counters_go);
+  endtask
+
+
+  // Shared test steps
+  int unsigned pasid_count;
+
+  // Give a PASID not used before in this run
+  function automatic bit [19:0] fresh_pasid();
+    pasid_count++;
+    return 20'((pasid_count + 20'h00200) * 20'h9E3B5 + seed * 20'h3C1);
+  endfunction
+
+  task automatic wait_flits(input longint target, input int limit);
+    int waited;
+    waited = 0;
+    while (flits_seen < target && waited < limit) begin
+      core_tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      `TB_FAIL(("only %0d of %0d flits seen after %0d cycles", flits_seen, target, limit))
+    end
+  endtask
+
+  task automatic wait_credits_home(input int limit);
+    int waited;
+    waited = 0;
+    while (model.credits_out > 0 && waited < limit) begin
+      core_tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      `TB_FAIL(("%0d mesh credits still out after %0d cycles", model.credits_out, limit))
+    end
+  endtask
+
+  function automatic void phase(input string name);
+    $display("[%0t] %s: %s (cycle %0d, %0d errors so far)", $time, test_name, name, cycle, total_errors());
+  endfunction
+
+  function automatic void phase_number(input string name, input int number);
+    $display("[%0t] %s: %s %0d (cycle %0d, %0d errors so far)", $time, test_name, name, number, cycle, total_errors());
+  endfunction
+
+  // Freeze the mesh once a given number of credits is out
+  task automatic freeze_after(input int credits_left, input bit [19:0] pasid, input bit [51:0] page);
+    int sent;
+    mesh_frozen = 1'b1;
+    core_tick(10);
+    sent = MESH_CREDITS - model.credits_out - credits_left;
+    for (int i = 0; i < sent; i++) begin
+      send_write(pasid, page, 6'(i), 1, 1'b0, 0, 1'b1);
+    end
+    wait_flits(flits_seen + sent, 2000);
+    core_tick(5);
+  endtask
+
+  // Sustained hits, latency and throughput
+  task automatic test_workload();
+    bit [19:0] pasids [4];
+    bit [51:0] pages [16];
+    longint    latency;
+    longint    worst;
+    longint    first;
+    longint    final_cycle;
+    real       rate;
+    int        writes;
+
+    walker_setup(2, 6, 100);
+    mesh_setup(2, 6);
+    pasids = '{20'h00A01, 20'h01B02, 20'h12C03, 20'hF3D04};
+    for (int i = 0; i < 16; i++) begin
+      pages[i] = random_page();
+    end
+
+    phase("warm the pages");
+    for (int i = 0; i < 16; i++) begin
+      send_write(pasids[i % 4], pages[i], 6'(i), 2, 1'b0, 0, 1'b1);
+    end
+    drain(5000);
+
+    phase("latency of single writes");
+    worst = 0;
+    log_beats = 1'b1;
+    log_flits = 1'b1;
+    for (int i = 0; i < 32; i++) begin
+      beat_cycles.delete();
+      flit_cycles.delete();
+      send_write(pasids[i % 4], pages[i % 16], 6'($urandom), (i % 2) + 1, 1'($urandom), 0, 1'b1);
+      drain(2000);
+      if (beat_cycles.size() != flit_cycles.size()) begin
+        `TB_FAIL(("latency write %0d: %0d beats but %0d flits", i, beat_cycles.size(), flit_cycles.size()))
+      end else begin
+        foreach (beat_cycles[b]) begin
+          latency = flit_cycles[b] - beat_cycles[b] - 1;
+          if (latency > worst) begin
+            worst = latency;
+          end
+        end
+      end
+    end
+    $display("[%0t] worst hit latency %0d cycles", $time, worst);
+
+    phase("sustained two-beat hits");
+    beat_cycles.delete();
+    flit_cycles.delete();
+    writes = 2400;
+    for (int n = 0; n < writes; n++) begin
+      send_write(pasids[n % 4], pages[n % 16], 6'(n), 2, 1'b0, 0, 1'b1);
+    end
+    drain(30000);
+    log_beats = 1'b0;
+    log_flits = 1'b0;
+    if (flit_cycles.size() != 2 * writes) begin
+      `TB_FAIL(("%0d flits seen for %0d two-beat writes", flit_cycles.size(), writes))
+      rate = 0.0;
+    end else begin
+      first = flit_cycles[400];
+      final_cycle = flit_cycles[2 * writes - 401];
+      rate = 32.0 * (2 * writes - 800) / (final_cycle - first + 1);
+    end
+    $display("[%0t] steady window: flits 400 to %0d, %0d bytes", $time, 2 * writes - 401, 32 * (2 * writes - 800));
+    $display("FIGURE hit_bytes_per_cycle %0.2f", rate);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    check_counters();
+  endtask
+
+  // One- and two-beat mixes over more PASIDs than slots
+  task automatic test_mix();
+    bit [19:0] pasids [96];
+    bit [51:0] pages [96][2];
+    int        index;
+    bit [31:0] status;
+
+    walker_setup(1, 40, 80);
+    mesh_setup(1, 20);
+    walker_bogus = 1'b1;
+    inv_ack_percent = 70;
+    for (int i = 0; i < 96; i++) begin
+      pasids[i] = fresh_pasid();
+      pages[i][0] = random_page();
+      pages[i][1] = random_page();
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      phase_number("mixed writes", round);
+      for (int n = 0; n < 500; n++) begin
+        index = $urandom % 96;
+        if (($urandom % 100) < 5) begin
+          send_broken_write(pasids[index], pages[index][$urandom % 2], $urandom % 4);
+        end else begin
+          send_random_write(pasids[index], pages[index][$urandom % 2], ($urandom % 4 == 0) ? $urandom % 3 : 0);
+        end
+      end
+      drain(60000);
+    end
+
+    phase("check counters");
+    walker_bogus = 1'b0;
+    core_tick(20);
+    check_counters();
+    reg_read(ADDR_STATUS, status);
+    if (status[22:16] != NUM_SLOTS) begin
+      `TB_FAIL(("STATUS shows %0d bound slots after %0d PASIDs, expected %0d", status[22:16], 96, NUM_SLOTS))
+    end
+  endtask
+
+  // Misses, walker latency and faults
+  task automatic test_miss();
+    bit [19:0] pasid;
+    bit [19:0] pasids [8];
+    bit [51:0] page;
+    bit [51:0] good [2];
+    bit [51:0] bad [2];
+    longint    start;
+    bit [31:0] value;
+
+    phase("more cold pages than miss entries, slow walker");
+    walker_setup(100, 300, 100);
+    for (int i = 0; i < 8; i++) begin
+      pasids[i] = fresh_pasid();
+    end
+    walks_peak = 0;
+    for (int i = 0; i < 24; i++) begin
+      send_write(pasids[i % 8], random_page(), 6'($urandom), (i % 3 == 0) ? 2 : 1, 1'($urandom), 0, 1'b0);
+    end
+    drain(20000);
+    if (walks_peak != 8) begin
+      `TB_FAIL(("at most %0d walks were outstanding at once, with 8 miss entries and 24 cold pages", walks_peak))
+    end
+
+    // Put waiting lines at every depth of the buffer, half of them on faulting pages
+    phase("misses at every buffer depth");
+    walker_setup(20, 60, 100);
+    page = random_page();
+    for (int depth = 0; depth < NUM_LINES - 8; depth += 8) begin
+      freeze_after(0, pasids[0], page);
+      for (int i = 0; i < depth; i++) begin
+        send_write(pasids[i % 4], page, 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      for (int i = 0; i < 8; i++) begin
+        good[0] = random_page();
+        if ((i + depth / 8) % 2 == 1) begin
+          model.set_fault_page(pasids[4 + i / 2], good[0]);
+        end
+        send_write(pasids[4 + i / 2], good[0], 6'(i), 1 + i % 2, 1'b0, 0, 1'b0);
+        send_write(pasids[4 + i / 2], good[0], 6'(i + 8), 1, 1'b1, 0, 1'b0);
+      end
+      wait_stalled(2000);
+      drain(6000);
+    end
+
+    phase("faulting pages");
+    walker_setup(5, 30, 100);
+    reg_write(ADDR_CONTROL, 32'h2);
+    model.clear_counters();
+    pasid = fresh_pasid();
+    good[0] = random_page();
+    good[1] = random_page();
+    bad[0] = random_page();
+    bad[1] = random_page();
+    model.set_fault_page(pasid, bad[0]);
+    model.set_fault_page(pasid, bad[1]);
+    send_write(pasid, good[0], 6'd1, 1, 1'b0, 0, 1'b0);
+    send_write(pasid, bad[0], 6'd2, 1, 1'b1, 0, 1'b0);
+    send_write(pasid, good[1], 6'd3, 2, 1'b0, 0, 1'b0);
+    send_write(pasid, bad[0], 6'd4, 2, 1'b0, 0, 1'b0);
+    send_write(pasid, bad[1], 6'd5, 1, 1'b0, 0, 1'b0);
+    send_write(pasid, good[0], 6'd6, 2, 1'b0, 0, 1'b0);
+    send_write(pasid, bad[1], 6'd7, 2, 1'b0, 3, 1'b0);
+    send_write(pasid, good[1], 6'd8, 1, 1'b1, 0, 1'b0);
+    drain(5000);
+    reg_expect(ADDR_FAULTS, model.count_faulted, 32'hffff_ffff, "FAULTS");
+    reg_expect(ADDR_FAULT_PASID, {1'b1, 11'h0, pasid}, 32'hffff_ffff, "FAULT_PASID");
+    reg_expect(ADDR_FAULT_ADDR_LO, model.first_fault_address[31:0], 32'hffff_ffe0, "FAULT_ADDR_LO");
+    reg_expect(ADDR_FAULT_ADDR_HI, model.first_fault_address[63:32], 32'hffff_ffff, "FAULT_ADDR_HI");
+
+    // Land the walker response in each cycle of a cold-page stream
+    phase("walker response in each cycle of a cold-page stream");
+    walker_setup(1, 4, 100);
+    for (int offset = 0; offset < 16; offset++) begin
+      pasid = pasids[offset % 8];
+      page = random_page();
+      walker_hold = 1'b1;
+      log_beats = 1'b1;
+      beat_cycles.delete();
+      for (int i = 0; i < 12; i++) begin
+        send_write(pasid, page, 6'(i), 1, 1'($urandom), 0, 1'b0);
+      end
+      while (beat_cycles.size() == 0) begin
+        core_tick(1);
+      end
+      start = beat_cycles[0];
+      while (cycle < start + offset || !walk_waiting(pasid, page)) begin
+        core_tick(1);
+      end
+      walker_release_page(pasid, page);
+      walker_hold = 1'b0;
+      drain(4000);
+    end
+    log_beats = 1'b0;
+
+    // Join the entry around its response with a second line
+    phase("second line joins around the response");
+    for (int offset = -3; offset < 8; offset++) begin
+      pasid = pasids[(offset + 3) % 8];
+      page = random_page();
+      walker_hold = 1'b1;
+      send_write(pasid, page, 6'd10, 2, 1'b0, 0, 1'b0);
+      wait_walk(pasid, page, 200);
+      if (offset < 0) begin
+        send_write(pasid, page, 6'd11, 1, 1'b1, 0, 1'b0);
+        core_tick(-offset);
+        walker_release_page(pasid, page);
+      end else begin
+        walker_release_page(pasid, page);
+        core_tick(offset);
+        send_write(pasid, page, 6'd11, 1, 1'b1, 0, 1'b0);
+      end
+      walker_hold = 1'b0;
+      drain(4000);
+    end
+
+    phase("long and short walks out of order");
+    walker_setup(1, 200, 70);
+    for (int i = 0; i < 80; i++) begin
+      send_random_write(pasids[$urandom % 8], {44'h0, 8'($urandom % 24)} ^ 52'hA_5A5A_5A5A_0000, $urandom % 3);
+    end
+    drain(30000);
+    check_counters();
+  endtask
+
+  // Invalidations racing writes
+  task automatic test_invalidate();
+    bit [19:0] pasid;
+    bit [19:0] other;
+    bit [51:0] page;
+    bit [51:0] page_other;
+    bit [51:0] fresh;
+    int        marker;
+    longint    acks;
+
+    walker_setup(2, 10, 100);
+    mesh_setup(2, 8);
+    inv_ack_percent = 60;
+    other = fresh_pasid();
+    page_other = random_page();
+    send_write(other, page_other, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+
+    phase("invalidation in each cycle around a write of its PASID");
+    for (int binding = 0; binding < 2; binding++) begin
+      pasid = fresh_pasid();
+      page = random_page();
+      send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      for (int offset = -6; offset <= 6; offset++) begin
+        if (binding == 1) begin
+          pasid = fresh_pasid();
+          page = random_page();
+        end
+        send_write(pasid, page, 6'(offset + 8), (offset % 2 == 0) ? 2 : 1, 1'b1, offset < 0 ? -offset : 0, 1'b0);
+        send_write(pasid, page, 6'(offset + 20), 1, 1'b0, 0, 1'b0);
+        send_invalidation(pasid, offset > 0 ? offset : 0);
+        wait_invalidations(2000);
+        drain(3000);
+      end
+    end
+
+    phase("invalidation with the buffer full");
+    for (int variant = 0; variant < 3; variant++) begin
+      pasid = fresh_pasid();
+      page = random_page();
+      send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      mesh_frozen = 1'b1;
+      if (variant == 0) begin
+        send_write(pasid, page, 6'd1, 2, 1'b0, 0, 1'b0);
+      end
+      for (int i = 0; i < 150; i++) begin
+        send_write(other, page_other, 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      if (variant == 1) begin
+        send_write(pasid, page, 6'd2, 1, 1'b0, 0, 1'b0);
+      end
+      core_tick(200);
+      send_invalidation(pasid, 0);
+      if (variant == 2) begin
+        send_write(pasid, page, 6'd3, 1, 1'b0, 0, 1'b0);
+      end
+      core_tick(300);
+      mesh_frozen = 1'b0;
+      wait_invalidations(5000);
+      drain(10000);
+    end
+
+    phase("invalidation between a walk response and the departure of its lines");
+    pasid = fresh_pasid();
+    page = random_page();
+    freeze_after(0, other, page_other);
+    send_write(pasid, page, 6'd5, 2, 1'b0, 0, 1'b0);
+    wait_walk(pasid, page, 200);
+    while (walk_waiting(pasid, page)) begin
+      core_tick(1);
+    end
+    core_tick(10);
+    send_invalidation(pasid, 0);
+    send_write(pasid, page, 6'd6, 1, 1'b0, 2, 1'b0);
+    send_write(pasid, page, 6'd7, 2, 1'b0, 0, 1'b0);
+    core_tick(200);
+    drain(5000);
+
+    phase("response and invalidation in neighbouring cycles");
+    pasid = fresh_pasid();
+    send_write(pasid, random_page(), 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int offset = -3; offset <= 5; offset++) begin
+      page = random_page();
+      fresh = random_page();
+      walker_hold = 1'b1;
+      send_write(pasid, page, 6'd1, 1, 1'b0, 0, 1'b0);
+      wait_walk(pasid, page, 200);
+      if (!request_log[$].did_valid) begin
+        $display("[%0t] note: walk of PASID 0x%05x after a completed walk has wlk_req_did_valid low", $time, pasid);
+      end
+      if (offset <= 0) begin
+        send_invalidation(pasid, 0);
+        core_tick(-offset);
+        walker_release_page(pasid, page);
+      end else begin
+        walker_release_page(pasid, page);
+        core_tick(offset);
+        send_invalidation(pasid, 0);
+      end
+      walker_hold = 1'b0;
+      wait_invalidations(3000);
+      drain(2000);
+      marker = request_log.size();
+      walker_hold = 1'b1;
+      send_write(pasid, page, 6'd2, 1, 1'b0, 0, 1'b0);
+      send_write(pasid, fresh, 6'd3, 1, 1'b0, 0, 1'b0);
+      wait_walk(pasid, fresh, 300);
+      for (int i = marker; i < request_log.size(); i++) begin
+        if (request_log[i].pasid == pasid && request_log[i].did_valid) begin
+          `TB_FAIL(("offset %0d: walk of PASID 0x%05x page 0x%013x after the invalidation has wlk_req_did_valid high (domain 0x%04x)",
+                    offset, pasid, request_log[i].vpn, request_log[i].did))
+        end
+      end
+      walker_hold = 1'b0;
+      drain(2000);
+    end
+
+    phase("later writes do not delay the acknowledgement");
+    pasid = fresh_pasid();
+    page = random_page();
+    send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    freeze_after(2, other, page_other);
+    send_write(pasid, page, 6'd1, 1, 1'b0, 0, 1'b0);
+    wait_tl_idle(200);
+    send_invalidation(pasid, 0);
+    while (inv_queue.size() > 0) begin
+      core_tick(1);
+    end
+    for (int i = 0; i < 20; i++) begin
+      send_write(pasid, page, 6'(i + 2), 2, 1'b0, 0, 1'b0);
+    end
+    acks = inv_acks;
+    core_tick(500);
+    if (inv_acks == acks) begin
+      `TB_FAIL(("invalidation not acknowledged while only later writes of PASID 0x%05x wait", pasid))
+    end
+    drain(5000);
+
+    phase("epoch wrap");
+    pasid = fresh_pasid();
+    page = random_page();
+    send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    inv_ack_percent = 100;
+    for (int i = 0; i < 260; i++) begin
+      send_invalidation(pasid, 0);
+    end
+    wait_invalidations(40000);
+    send_write(pasid, page, 6'd1, 1, 1'b0, 0, 1'b0);
+    send_write(pasid, page, 6'd2, 2, 1'b0, 0, 1'b0);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // Slot binding and reuse
+  task automatic dump_slots();
+    bit [31:0] value;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      reg_read(16'(ADDR_SLOT + 4 * s), value);
+      $display("[%0t] SLOT[%0d] state %0d, %0d writes held, PASID 0x%05x", $time, s, value[31:30], value[27:20], value[19:0]);
+    end
+  endtask
+
+  // Wait until the west edge has taken nothing for a while
+  task automatic wait_stalled(input int limit);
+    for (int i = 0; i < limit && tl_pending() > 0 && cycle - tl_last_taken_cycle < 200; i++) begin
+      core_tick(1);
+    end
+  endtask
+
+  // Find the slot of each PASID in the table
+  task automatic map_slots(input bit [19:0] pasids [NUM_SLOTS], output int slot_of [NUM_SLOTS]);
+    bit [31:0] value;
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      slot_of[i] = -1;
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      reg_read(16'(ADDR_SLOT + 4 * s), value);
+      for (int i = 0; i < NUM_SLOTS; i++) begin
+        if (value[31:30] != 2'd0 && value[19:0] == pasids[i]) begin
+          slot_of[i] = s;
+        end
+      end
+    end
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      if (slot_of[i] < 0) begin
+        `TB_FAIL(("PASID 0x%05x, one of the last %0d to write, holds no slot", pasids[i], NUM_SLOTS))
+      end
+    end
+  endtask
+
+  // Compare the writes held in every bound slot with the model
+  task automatic check_slot_table();
+    bit [31:0] value;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      reg_read(16'(ADDR_SLOT + 4 * s), value);
+      if (value[31:30] != 2'd0 && value[27:20] != model.pending_of(value[19:0])) begin
+        `TB_FAIL(("SLOT[%0d] of PASID 0x%05x shows %0d writes held, expected %0d",
+                  s, value[19:0], value[27:20], model.pending_of(value[19:0])))
+      end
+    end
+  endtask
+
+  task automatic test_slots();
+    bit [19:0] first;
+    bit [19:0] second;
+    bit [19:0] others [63];
+    bit [51:0] other_pages [63];
+    bit [51:0] page;
+    bit [51:0] page_a;
+    bit [19:0] newcomer;
+    bit [19:0] pasid_a;
+    bit [31:0] status;
+    longint    start;
+    int        held;
+
+    walker_setup(2, 10, 100);
+    mesh_setup(1, 4);
+
+    phase("two PASIDs alternating at full rate");
+    first = fresh_pasid();
+    second = fresh_pasid();
+    page = random_page();
+    send_write(first, page, 6'd0, 1, 1'b0, 0, 1'b0);
+    send_write(second, page, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int n = 0; n < 400; n++) begin
+      send_write(n % 2 ? second : first, page, 6'(n), (n % 7 == 3) ? 2 : 1, 1'($urandom), 0, 1'b0);
+    end
+    drain(5000);
+
+    phase("rebound slot writes the old PASID's page");
+    page = random_page();
+    send_write(20'h00010, page, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int i = 0; i < 7; i++) begin
+      send_invalidation(20'h00010, 0);
+    end
+    wait_invalidations(2000);
+    send_write(20'h00010, page, 6'd1, 1, 1'b0, 0, 1'b0);
+    send_write(20'h00010, page, 6'd2, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int i = 0; i < 63; i++) begin
+      others[i] = fresh_pasid();
+      other_pages[i] = random_page();
+      send_write(others[i], other_pages[i], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    drain(10000);
+    send_write(20'h00110, page, 6'd3, 1, 1'b0, 0, 1'b0);
+    send_write(20'h00110, page, 6'd3, 1, 1'b1, 0, 1'b0);
+    drain(2000);
+
+    phase("write directly behind an invalidation");
+    for (int gap = 0; gap < 4; gap++) begin
+      send_write(20'h00110, page, 6'd4, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      send_invalidation(20'h00110, 0);
+      send_write(20'h00110, page, 6'd5, 1, 1'b0, gap, 1'b0);
+      send_write(20'h00110, page, 6'd6, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+    end
+
+    // Every slot holds a write except one whose last flit waits for a credit
+    phase("slot held until its last flit leaves");
+    pasid_a = others[0];
+    page_a = other_pages[0];
+    freeze_after(1, others[1], other_pages[1]);
+    start = flits_seen;
+    send_write(pasid_a, page_a, 6'd7, 2, 1'b0, 0, 1'b0);
+    wait_flits(start + 1, 500);
+    core_tick(5);
+    for (int i = 1; i < 63; i++) begin
+      send_write(others[i], other_pages[i], 6'd8, 1, 1'b0, 0, 1'b0);
+    end
+    send_write(20'h00110, page, 6'd8, 1, 1'b0, 0, 1'b0);
+    wait_tl_idle(2000);
+    newcomer = fresh_pasid();
+    send_write(newcomer, random_page(), 6'd9, 1, 1'b0, 0, 1'b0);
+    send_invalidation(pasid_a, 4);
+    for (int i = 0; i < 300; i++) begin
+      core_tick(1);
+      if (tl_pending() == 0 && model.pending_of(pasid_a) > 0) begin
+        `TB_FAIL(("PASID 0x%05x took a slot while the last flit of PASID 0x%05x was still to leave", newcomer, pasid_a))
+        dump_slots();
+        break;
+      end
+    end
+    drain(10000);
+
+    phase("every slot bound and one line free");
+    freeze_after(0, others[2], other_pages[2]);
+    for (int i = 0; i < NUM_LINES - 1; i++) begin
+      send_write(others[i % 63], other_pages[i % 63], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    wait_stalled(4000);
+    reg_read(ADDR_STATUS, status);
+    held = model.pending_writes();
+    $display("[%0t] %0d writes held, %0d not taken, STATUS free lines %0d, bound slots %0d", $time, held,
+             tl_pending(), status[15:8], status[22:16]);
+    if (status[15:8] + held != NUM_LINES && status[15:8] + held != NUM_LINES + 1) begin
+      `TB_FAIL(("STATUS shows %0d free lines with %0d writes held", status[15:8], held))
+    end
+    if (tl_pending() > 0 && status[15:8] > 4) begin
+      `TB_FAIL(("beat of PASID 0x%05x refused with %0d free lines, no walk outstanding and idle slots bound",
+                tl_pasid, status[15:8]))
+      dump_slots();
+    end
+    check_slot_table();
+    send_write(others[5], other_pages[5], 6'd60, 1, 1'b0, 0, 1'b0);
+    send_write(others[6], other_pages[6], 6'd61, 1, 1'b0, 0, 1'b0);
+    send_write(fresh_pasid(), random_page(), 6'd62, 1, 1'b0, 0, 1'b0);
+    core_tick(200);
+    if (model.pending_writes() > NUM_LINES) begin
+      `TB_FAIL(("%0d writes held with the mesh stopped, more than %0d lines", model.pending_writes(), NUM_LINES))
+    end
+    drain(10000);
+
+    check_counters();
+  endtask
+
+  // Mesh credits
+  task automatic test_credits();
+    bit [19:0] pasids [4];
+    bit [51:0] pages [4];
+    longint    start;
+    bit        toggling;
+
+    walker_setup(2, 10, 100);
+    mesh_setup(1, 6);
+    for (int i = 0; i < 4; i++) begin
+      pasids[i] = fresh_pasid();
+      pages[i] = random_page();
+      send_write(pasids[i], pages[i], 6'd0, 1, 1'b0, 0, 1'b0);
+    end
+    drain(2000);
+
+    for (int stretch = 0; stretch < 3; stretch++) begin
+      phase_number("credits held back", stretch);
+      wait_credits_home(1000);
+      mesh_frozen = 1'b1;
+      core_tick(20);
+      start = flits_seen;
+      for (int i = 0; i < 40; i++) begin
+        send_random_write(pasids[i % 4], pages[i % 4], 0);
+      end
+      core_tick(300 + 200 * stretch);
+      if (flits_seen - start != MESH_CREDITS) begin
+        `TB_FAIL(("%0d flits sent while the mesh returned no credit, expected %0d", flits_seen - start, MESH_CREDITS))
+      end
+      reg_expect(ADDR_CREDITS, 0, 32'h1f, "CREDITS");
+      mesh_setup(5, 60);
+      drain(20000);
+      mesh_setup(1, 6);
+    end
+
+    // Fill the buffer at one write a cycle while credits come back slowly
+    phase("buffer filled behind slow credits");
+    mesh_setup(40, 60);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 200; i++) begin
+        send_write(pasids[i % 4], pages[i % 4], 6'(i), round == 2 ? 2 : 1, 1'(i), 0, 1'b0);
+      end
+      drain(20000);
+    end
+    mesh_setup(1, 6);
+
+    phase("credits returned beyond the counter");
+    core_tick(50);
+    extra_credits = 24;
+    for (int i = 0; i < 2000 && extra_credits > 0; i++) begin
+      core_tick(1);
+    end
+    if (extra_credits > 0) begin
+      `TB_FAIL(("%0d credits beyond the counter could not be returned", extra_credits))
+    end
+    core_tick(5);
+    reg_expect(ADDR_CREDITS, MESH_CREDITS, 32'h1f, "CREDITS");
+    mesh_frozen = 1'b1;
+    start = flits_seen;
+    for (int i = 0; i < 30; i++) begin
+      send_write(pasids[i % 4], pages[i % 4], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    core_tick(300);
+    if (flits_seen - start != MESH_CREDITS) begin
+      `TB_FAIL(("%0d flits sent after credits beyond the counter, expected %0d", flits_seen - start, MESH_CREDITS))
+    end
+    drain(5000);
+
+    phase("credits stopped and started at random");
+    toggling = 1'b1;
+    fork
+      begin
+        while (toggling) begin
+          core_tick(rand_range(5, 120));
+          mesh_frozen = !mesh_frozen;
+        end
+        mesh_frozen = 1'b0;
+      end
+    join_none
+    for (int i = 0; i < 600; i++) begin
+      send_random_write(pasids[$urandom % 4], pages[$urandom % 4], $urandom % 2);
+    end
+    wait_tl_idle(40000);
+    toggling = 1'b0;
+    core_tick(200);
+    drain(10000);
+    check_counters();
+  endtask
+
+  // Register map
+  task automatic test_registers();
+    bit [19:0] recent [NUM_SLOTS];
+    int        slot_of [NUM_SLOTS];
+    bit [19:0] newcomer;
+    longint    flush_seen;
+    bit [19:0] pasids [5];
+    bit [51:0] pages [5];
+    bit [51:0] bad;
+    int        misses;
+    bit [31:0] value;
+    bit [31:0] walks;
+    bit [15:0] unlisted [10];
+    int        found;
+    int        held [bit [19:0]];
+
+    walker_setup(2, 10, 100);
+    mesh_setup(1, 6);
+
+    phase("identity, reset values and unlisted addresses");
+    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID");
+    $display("[%0t] a read takes %0d reg_clk cycles from reg_req to reg_ack", $time, host_cycles);
+    reg_expect(16'h0003, ID_VALUE, 32'hffff_ffff, "ID at 0x0003");
+    reg_write(ADDR_ID, 32'hffff_ffff);
+    reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    reg_expect(ADDR_CONTROL, 0, 32'hffff_ffff, "CONTROL");
+    reg_expect(ADDR_STATUS, {9'h0, 7'd0, 8'(NUM_LINES), 5'h0, 3'b001}, 32'hffff_ffff, "STATUS");
+    reg_expect(ADDR_CREDITS, MESH_CREDITS, 32'hffff_ffff, "CREDITS");
+    for (bit [15:0] address = ADDR_WRITES; address <= ADDR_FAULT_ADDR_HI; address += 4) begin
+      reg_expect(address, 0, 32'hffff_ffff, "counter or capture after reset");
+    end
+    unlisted = '{16'h0038, 16'h003C, 16'h0040, 16'h00FC, 16'h0200, 16'h0204, 16'h1000, 16'h4100, 16'h8000, 16'hFFFC};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], $urandom);
+      reg_expect(unlisted[i], 0, 32'hffff_ffff, "unlisted address");
+    end
+    reg_write(ADDR_WRITES, 32'h1234_5678);
+    reg_expect(ADDR_WRITES, 0, 32'hffff_ffff, "WRITES after a write");
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      reg_expect(16'(ADDR_SLOT + 4 * s), 0, 32'hcff0_0000, "SLOT after reset");
+    end
+
+    phase("counted traffic");
+    for (int i = 0; i < 5; i++) begin
+      pasids[i] = fresh_pasid();
+      pages[i] = random_page();
+    end
+    bad = random_page();
+    model.set_fault_page(pasids[4], bad);
+    misses = 0;
+    send_write(pasids[0], pages[0], 6'd1, 1, 1'b1, 0, 1'b0);
+    misses++;
+    drain(2000);
+    send_write(pasids[0], pages[0], 6'd2, 2, 1'b0, 0, 1'b0);
+    drain(2000);
+    send_write(pasids[1], pages[1], 6'd3, 2, 1'b0, 0, 1'b0);
+    misses++;
+    drain(2000);
+    send_write(pasids[2], pages[2], 6'd4, 1, 1'b0, 0, 1'b0);
+    misses++;
+    drain(2000);
+    send_write(pasids[1], pages[1], 6'd5, 1, 1'b1, 0, 1'b0);
+    drain(2000);
+    send_write(pasids[4], bad, 6'd6, 1, 1'b1, 0, 1'b0);
+    misses++;
+    drain(2000);
+    send_write(pasids[4], bad, 6'd7, 2, 1'b0, 0, 1'b0);
+    misses++;
+    drain(2000);
+    send_write(pasids[3], pages[3], 6'd8, 1, 1'b0, 0, 1'b0);
+    misses++;
+    drain(2000);
+    for (int kind = 0; kind < 4; kind++) begin
+      send_broken_write(pasids[3], pages[3], kind);
+      drain(2000);
+    end
+    // A fault response may or may not be kept in the cache, so the second faulting write may hit
+    reg_read(ADDR_MISSES, value);
+    if (value != misses && value != misses - 1) begin
+      `TB_FAIL(("register MISSES reads %0d, expected %0d (or %0d if a fault stays cached)", value, misses, misses - 1))
+    end
+    reg_expect(ADDR_WALKS, model.count_walks, 32'hffff_ffff, "WALKS");
+    reg_expect(ADDR_BEAT_ERRORS, 4, 32'hffff_ffff, "BEAT_ERRORS");
+    reg_expect(ADDR_FAULT_PASID, {1'b1, 11'h0, pasids[4]}, 32'hffff_ffff, "FAULT_PASID");
+    reg_expect(ADDR_FAULT_ADDR_LO, model.first_fault_address[31:0], 32'hffff_ffe0, "FAULT_ADDR_LO");
+    reg_expect(ADDR_FAULT_ADDR_HI, model.first_fault_address[63:32], 32'hffff_ffff, "FAULT_ADDR_HI");
+    check_counters();
+
+    phase("slot table");
+    reg_expect(ADDR_STATUS, {9'h0, 7'd5, 8'(NUM_LINES), 5'h0, 3'b001}, 32'hffff_ffff, "STATUS with five slots bound");
+    found = 0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      reg_read(16'(ADDR_SLOT + 4 * s), value);
+      if (value[31:30] == 2'd1) begin
+        found++;
+        if (!(value[19:0] inside {pasids[0], pasids[1], pasids[2], pasids[3], pasids[4]})) begin
+          `TB_FAIL(("SLOT[%0d] holds PASID 0x%05x, which never wrote", s, value[19:0]))
+        end
+        if (value[27:20] != 0) begin
+          `TB_FAIL(("SLOT[%0d] shows %0d writes held with the block idle", s, value[27:20]))
+        end
+      end else if (value[31:30] != 2'd0) begin
+        `TB_FAIL(("SLOT[%0d] in state %0d with the block idle", s, value[31:30]))
+      end
+    end
+    if (found != 5) begin
+      `TB_FAIL(("%0d active slots in the table, expected 5", found))
+    end
+
+    phase("writes held and teardown state");
+    freeze_after(0, pasids[0], pages[0]);
+    for (int i = 0; i < 3; i++) begin
+      send_write(pasids[1], pages[1], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    send_write(pasids[2], pages[2], 6'd9, 2, 1'b0, 0, 1'b0);
+    send_write(pasids[2], pages[2], 6'd10, 1, 1'b0, 0, 1'b0);
+    wait_tl_idle(500);
+    core_tick(50);
+    reg_expect(ADDR_CREDITS, 0, 32'h1f, "CREDITS with the mesh stopped");
+    reg_read(ADDR_STATUS, value);
+    if (value[15:8] != NUM_LINES - 5 && value[15:8] != NUM_LINES - 4) begin
+      `TB_FAIL(("STATUS shows %0d free lines with 5 writes held", value[15:8]))
+    end
+    send_invalidation(pasids[1], 0);
+    core_tick(40);
+    reg_read(ADDR_STATUS, value);
+    if (!value[2]) begin
+      `TB_FAIL(("STATUS does not show the outstanding invalidation"))
+    end
+    found = 0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      reg_read(16'(ADDR_SLOT + 4 * s), value);
+      if (value[31:30] != 2'd0 && value[19:0] == pasids[1]) begin
+        found++;
+        if (value[31:30] != 2'd2 || value[27:20] != 3) begin
+          `TB_FAIL(("SLOT[%0d] of PASID 0x%05x: state %0d, %0d writes held; expected teardown with 3",
+                    s, pasids[1], value[31:30], value[27:20]))
+        end
+      end
+      if (value[31:30] != 2'd0 && value[19:0] == pasids[2] && value[27:20] != 2) begin
+        `TB_FAIL(("SLOT[%0d] of PASID 0x%05x shows %0d writes held, expected 2", s, pasids[2], value[27:20]))
+      end
+    end
+    if (found != 1) begin
+      `TB_FAIL(("PASID 0x%05x found in %0d slots", pasids[1], found))
+    end
+    drain(5000);
+    reg_expect(ADDR_STATUS, 0, 32'h0000_0006, "STATUS after the acknowledgement");
+
+    phase("least recently used slot is taken");
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      recent[i] = fresh_pasid();
+      send_write(recent[i], pages[0], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    drain(10000);
+    map_slots(recent, slot_of);
+
+    // Age the other slots past 256 writes before the first rebinding
+    for (int n = 0; n < 300; n++) begin
+      send_write(recent[NUM_SLOTS - 1], pages[0], 6'(n), 1, 1'b0, 0, 1'b0);
+    end
+    drain(4000);
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      newcomer = fresh_pasid();
+      send_write(newcomer, pages[0], 6'(i), 1, 1'b0, 0, 1'b0);
+      drain(1000);
+      if (slot_of[i] >= 0) begin
+        reg_read(16'(ADDR_SLOT + 4 * slot_of[i]), value);
+        if (value[19:0] != newcomer) begin
+          `TB_FAIL(("new PASID %0d of %0d went elsewhere: SLOT[%0d] of the least recently used PASID 0x%05x holds 0x%05x",
+                    i, NUM_SLOTS, slot_of[i], recent[i], value[19:0]))
+        end
+      end
+      recent[i] = newcomer;
+    end
+
+    // Make each slot in turn the least recently used one, aged past 256 writes
+    phase("each slot in turn least recently used");
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      for (int k = 0; k < NUM_SLOTS; k++) begin
+        if (k != j) begin
+          send_write(recent[k], pages[0], 6'(k), 1, 1'b0, 0, 1'b0);
+        end
+      end
+      for (int n = 0; n < 260; n++) begin
+        send_write(recent[(j + 1) % NUM_SLOTS], pages[0], 6'(n), 1, 1'b0, 0, 1'b0);
+      end
+      newcomer = fresh_pasid();
+      send_write(newcomer, pages[0], 6'(j), 1, 1'b0, 0, 1'b0);
+      drain(4000);
+      if (slot_of[j] >= 0) begin
+        reg_read(16'(ADDR_SLOT + 4 * slot_of[j]), value);
+        if (value[19:0] != newcomer) begin
+          `TB_FAIL(("SLOT[%0d] of the least recently used PASID 0x%05x holds 0x%05x, expected the new PASID 0x%05x",
+                    slot_of[j], recent[j], value[19:0], newcomer))
+        end
+      end
+      recent[j] = newcomer;
+    end
+
+    phase("one PASID holding every line");
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      recent[i] = fresh_pasid();
+      send_write(recent[i], pages[0], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    drain(10000);
+    map_slots(recent, slot_of);
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      freeze_after(0, recent[(i + 1) % NUM_SLOTS], pages[0]);
+      for (int n = 0; n < NUM_LINES + 2; n++) begin
+        send_write(recent[i], pages[0], 6'(n), 1, 1'b0, 0, 1'b0);
+      end
+      wait_stalled(2000);
+      if (slot_of[i] >= 0) begin
+        reg_read(16'(ADDR_SLOT + 4 * slot_of[i]), value);
+        if (value[27:20] != model.pending_of(recent[i]) || value[19:0] != recent[i]) begin
+          `TB_FAIL(("SLOT[%0d] shows PASID 0x%05x with %0d writes held, expected 0x%05x with %0d",
+                    slot_of[i], value[19:0], value[27:20], recent[i], model.pending_of(recent[i])))
+        end
+      end
+      drain(4000);
+    end
+
+    // Count 64 and then 128 epochs in every slot, so that a repeated epoch would hit the cached page
+    phase("epochs of every slot");
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int n = 0; n < 64 * (round + 1); n++) begin
+          send_invalidation(recent[i], 0);
+        end
+        wait_invalidations(4000);
+        send_write(recent[i], pages[0], 6'(round), 1, 1'b0, 0, 1'b0);
+        drain(1000);
+      end
+    end
+
+    phase("flush");
+    send_write(pasids[0], pages[0], 6'd11, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    reg_read(ADDR_WALKS, walks);
+    reg_write(ADDR_CONTROL, 32'h1);
+    flush_seen = cycle;
+    log_beats = 1'b1;
+    beat_cycles.delete();
+    send_write(pasids[3], pages[3], 6'd14, 1, 1'b0, 0, 1'b0);
+    send_invalidation(pasids[3], 0);
+    reg_read(ADDR_STATUS, value);
+    if (!value[1]) begin
+      `TB_FAIL(("STATUS does not show the flush running just after CONTROL.flush"))
+    end
+    reg_expect(ADDR_CONTROL, 0, 32'hffff_ffff, "CONTROL after flush");
+    core_tick(400);
+    log_beats = 1'b0;
+    if (beat_cycles.size() != 1 || beat_cycles[0] < flush_seen + 150) begin
+      `TB_FAIL(("a beat offered just after CONTROL.flush was taken %0d cycles after the write's acknowledgement",
+                beat_cycles.size() > 0 ? beat_cycles[0] - flush_seen : -1))
+    end
+    reg_expect(ADDR_STATUS, 32'h1, 32'h0000_0007, "STATUS after the flush");
+    send_write(pasids[0], pages[0], 6'd12, 1, 1'b0, 0, 1'b0);
+    send_write(pasids[2], pages[2], 6'd12, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    reg_expect(ADDR_WALKS, walks + 3, 32'hffff_ffff, "WALKS after a flush and three writes to cached pages");
+
+    phase("clear");
+    reg_write(ADDR_CONTROL, 32'h2);
+    model.clear_counters();
+    reg_expect(ADDR_CONTROL, 0, 32'hffff_ffff, "CONTROL after clear");
+    for (bit [15:0] address = ADDR_WRITES; address <= ADDR_FAULT_ADDR_HI; address += 4) begin
+      reg_expect(address, 0, 32'hffff_ffff, "counter or capture after clear");
+    end
+    for (int i = 0; i < 20; i++) begin
+      send_random_write(pasids[i % 4], pages[i % 4], 0);
+    end
+    send_write(pasids[4], bad, 6'd13, 1, 1'b0, 0, 1'b0);
+    drain(3000);
+    check_counters();
+  endtask
+
+  // Resets
+  bit        traffic_on;
+  bit [19:0] traffic_pasids [16];
+  bit [51:0] traffic_pages [16];
+
+  task automatic start_traffic();
+    for (int i = 0; i < 16; i++) begin
+      traffic_pasids[i] = fresh_pasid();
+      traffic_pages[i] = random_page();
+    end
+    traffic_on = 1'b1;
+    fork
+      begin
+        while (traffic_on) begin
+          if (core_rst_n && tl_pending() < 8) begin
+            send_random_write(traffic_pasids[$urandom % 16], traffic_pages[$urandom % 8], $urandom % 3);
+          end
+          if (core_rst_n && ($urandom % 40) == 0 && inv_queue.size() == 0) begin
+            send_invalidation(traffic_pasids[$urandom % 16], 0);
+          end
+          core_tick(1);
+        end
+      end
+    join_none
+  endtask
+
+  // Read a register while the core domain is reset at a chosen cycle of the transfer
+  task automatic core_reset_during_read(input int offset, input bit [15:0] address,
+                                        input bit [31:0] value_before, input bit [31:0] value_after);
+    bit [31:0] value;
+    bit        done;
+    bit        finished;
+    finished = 1'b0;
+    fork
+      begin
+        reg_access(1'b0, address, 32'h0, value, done);
+        finished = 1'b1;
+      end
+    join_none
+    while (!reg_req) begin
+      core_tick(1);
+    end
+    core_tick(offset);
+    #(0.1 + 0.9 * ($urandom % 100) / 100.0);
+    core_reset(4);
+    while (!finished) begin
+      core_tick(1);
+    end
+    if (!done) begin
+      `TB_FAIL(("offset %0d: read of 0x%04x not completed across the core reset", offset, address))
+    end else if (value != value_before && value != value_after) begin
+      `TB_FAIL(("offset %0d: read of 0x%04x across the core reset gave 0x%08x, expected 0x%08x or 0x%08x",
+                offset, address, value, value_before, value_after))
+    end
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit [19:0] pasid;
+    bit [51:0] page;
+
+    walker_setup(5, 200, 100);
+    mesh_setup(10, 40);
+    inv_ack_percent = 80;
+
+    // Stop the credits for a while before the reset, so that some are out when it hits
+    for (int round = 0; round < 3; round++) begin
+      phase_number("core reset in mid-traffic", round);
+      start_traffic();
+      core_tick(rand_range(300, 600));
+      mesh_frozen = 1'b1;
+      core_tick(rand_range(100, 300));
+      $display("[%0t] %0d walks outstanding, %0d credits out, %0d writes held", $time,
+               walker_list.size(), model.credits_out, model.pending_writes());
+      if (walker_list.size() == 0 || model.credits_out == 0) begin
+        $display("[%0t] note: reset hits with %0d walks and %0d credits out", $time, walker_list.size(), model.credits_out);
+      end
+      traffic_on = 1'b0;
+      #(0.05 + 1.0 * ($urandom % 100) / 100.0);
+      core_reset(4);
+      mesh_frozen = 1'b0;
+
+      // Offer a write, an invalidation and a register access in the first cycle after
+      pasid = fresh_pasid();
+      page = random_page();
+      send_write(pasid, page, 6'd0, 2, 1'b0, 0, 1'b0);
+      send_invalidation(pasid, 0);
+      reg_read(ADDR_ID, value);
+      if (value != ID_VALUE) begin
+        `TB_FAIL(("ID reads 0x%08x right after the core reset", value))
+      end
+      wait_core_ready();
+      drain(5000);
+      check_counters();
+    end
+
+    phase("core reset in each cycle of a register transfer");
+    walker_setup(2, 6, 100);
+    mesh_setup(1, 4);
+    for (int offset = 0; offset < 48; offset++) begin
+      pasid = fresh_pasid();
+      for (int i = 0; i < 3; i++) begin
+        send_write(pasid, random_page(), 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      drain(2000);
+      core_reset_during_read(offset, ADDR_WRITES, model.count_writes, 0);
+      wait_core_ready();
+    end
+    drain(2000);
+    check_counters();
+  endtask
+
+  // Access the registers while the register domain is reset at a chosen point
+  task automatic reg_reset_during_access(input int offset, input int kind);
+    bit [31:0] value;
+    bit        done;
+    bit        finished;
+    finished = 1'b0;
+    fork
+      begin
+        case (kind)
+          0: reg_access(1'b0, ADDR_WRITES, 32'h0, value, done);
+          1: reg_access(1'b1, 16'h0040, $urandom, value, done);
+          default: reg_access(1'b0, ADDR_STATUS, 32'h0, value, done);
+        endcase
+        finished = 1'b1;
+      end
+    join_none
+    while (!reg_req) begin
+      core_tick(1);
+    end
+    core_tick(offset);
+    reg_reset(4);
+    while (!finished) begin
+      core_tick(1);
+    end
+  endtask
+
+  task automatic test_reset_reg();
+    bit [31:0] value;
+
+    walker_setup(2, 30, 100);
+    mesh_setup(1, 10);
+
+    phase("register reset in mid-access with core traffic running");
+    start_traffic();
+    for (int offset = 0; offset < 56; offset++) begin
+      reg_reset_during_access(offset, offset % 3);
+      reg_read(ADDR_ID, value);
+      if (value != ID_VALUE) begin
+        `TB_FAIL(("offset %0d: first access after the register reset read 0x%08x from ID", offset, value))
+      end
+      reg_expect(ADDR_CREDITS, 0, 32'hffff_ffe0, "CREDITS after a register reset");
+      reg_expect(ADDR_ID, ID_VALUE, 32'hffff_ffff, "ID after a register reset");
+    end
+    traffic_on = 1'b0;
+    drain(10000);
+    check_counters();
+  endtask
+
+  task automatic test_reset_both();
+    bit [31:0] value;
+    bit        done;
+    bit        finished;
+
+    walker_setup(20, 100, 100);
+    mesh_setup(5, 30);
+
+    for (int offset = 0; offset < 40; offset++) begin
+      if (offset % 8 == 0) begin
+        phase_number("both resets from transfer offset", offset);
+      end
+      start_traffic();
+      core_tick(rand_range(50, 300));
+      finished = 1'b0;
+      fork
+        begin
+          reg_access(1'b0, ADDR_WRITES, 32'h0, value, done);
+          finished = 1'b1;
+        end
+      join_none
+      while (!reg_req) begin
+        core_tick(1);
+      end
+      core_tick(offset);
+      traffic_on = 1'b0;
+      fork
+        core_reset(4);
+        begin
+          #((offset % 4) * 1.3);
+          reg_reset(4);
+        end
+      join
+      while (!finished) begin
+        core_tick(1);
+      end
+      reg_read(ADDR_ID, value);
+      if (value != ID_VALUE) begin
+        `TB_FAIL(("offset %0d: ID reads 0x%08x right after both resets", offset, value))
+      end
+      wait_core_ready();
+      if (offset % 8 == 7) begin
+        drain(5000);
+        check_counters();
+      end
+    end
+    drain(5000);
+    check_counters();
+  endtask
+
+  // Random soak
+  task automatic test_random();
+    bit [19:0] pasids [80];
+    bit [51:0] pages [80][8];
+    bit        toggling;
+    int        index;
+
+    walker_setup(1, 120, 85);
+    mesh_setup(1, 30);
+    walker_bogus = 1'b1;
+    inv_ack_percent = 75;
+    for (int i = 0; i < 80; i++) begin
+      pasids[i] = fresh_pasid();
+      for (int j = 0; j < 8; j++) begin
+        pages[i][j] = random_page();
+      end
+      if (i % 5 == 0) begin
+        model.set_fault_page(pasids[i], pages[i][7]);
+      end
+    end
+    toggling = 1'b1;
+    fork
+      begin
+        while (toggling) begin
+          core_tick(rand_range(20, 400));
+          mesh_frozen = !mesh_frozen;
+        end
+        mesh_frozen = 1'b0;
+      end
+    join_none
+    for (int round = 0; round < 4; round++) begin
+      phase_number("random traffic", round);
+      for (int n = 0; n < 500; n++) begin
+        index = ($urandom % 4 == 0) ? $urandom % 80 : $urandom % 12;
+        if (($urandom % 100) < 3) begin
+          send_broken_write(pasids[index], pages[index][$urandom % 8], $urandom % 4);
+        end else begin
+          send_random_write(pasids[index], pages[index][$urandom % 8], ($urandom % 3 == 0) ? $urandom % 4 : 0);
+        end
+        if (($urandom % 60) == 0) begin
+          send_invalidation(pasids[$urandom % 12], $urandom % 8);
+        end
+      end
+      wait_tl_idle(60000);
+    end
+    toggling = 1'b0;
+    core_tick(500);
+    walker_bogus = 1'b0;
+    drain(30000);
+    check_counters();
+  endtask
+
+  // Watchdog
+  longint watchdog_ns;
+
+  initial begin
+    watchdog_ns = 1_000_000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(watchdog_ns * 1.0);
+    `TB_FAIL(("watchdog: run %s still going after %0d ns", test_name, watchdog_ns))
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    tb_errors = 0;
+    cycle = 0;
+    flits_seen = 0;
+    mesh_quiet = 0;
+    core_release_cycle = 0;
+    core_ready_seen = 1'b1;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    tl_valid = 1'b0;
+    tl_last = 1'b0;
+    tl_pasid = '0;
+    tl_addr = '0;
+    tl_be = '0;
+    tl_data = '0;
+    mesh_credit = 1'b0;
+    wlk_req_ready = 1'b0;
+    wlk_rsp_valid = 1'b0;
+    wlk_rsp_tag = '0;
+    wlk_rsp_ppn = '0;
+    wlk_rsp_did = '0;
+    wlk_rsp_fault = 1'b0;
+    inv_req_valid = 1'b0;
+    inv_req_pasid = '0;
+    inv_ack_ready = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reg_ack_last = 1'b0;
+    tl_taken = 1'b0;
+    tl_waiting = 1'b0;
+    tl_wait = 0;
+    log_beats = 1'b0;
+    log_flits = 1'b0;
+    walker_hold = 1'b0;
+    walker_bogus = 1'b0;
+    walker_offering = 1'b0;
+    walker_offering_bogus = 1'b0;
+    mesh_frozen = 1'b0;
+    extra_credits = 0;
+    inv_taken = 1'b0;
+    inv_waiting = 1'b0;
+    inv_wait = 0;
+    inv_acks = 0;
+    walker_setup(2, 8, 100);
+    mesh_setup(2, 6);
+    inv_ack_percent = 100;
+
+    // Assert both resets with a falling edge, whatever the start state
+    #0.1;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("[%0t] run %s, seed %0d, core_clk period %0.3f ns", $time, test_name, seed, core_period);
+
+    // Reset both domains for longer than their minimum
+    #(10 * 5.0);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    wait_core_ready();
+    $display("[%0t] out of reset after %0d core cycles", $time, cycle - core_release_cycle);
+
+    case (test_name)
+      "workload":    test_workload();
+      "mix":         test_mix();
+      "miss":        test_miss();
+      "invalidate":  test_invalidate();
+      "slots":       test_slots();
+      "credits":     test_credits();
+      "registers":   test_registers();
+      "reset_core":  test_reset_core();
+      "reset_reg":   test_reset_reg();
+      "reset_both":  test_reset_both();
+      "random":      test_random();
+      default: begin
+        `TB_FAIL(("unknown test %s", test_name))
+      end
+    endcase
+
+    $display("[%0t] run %s ends after %0d core cycles with %0d errors", $time, test_name, cycle, total_errors());
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
