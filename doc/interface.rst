@@ -67,8 +67,10 @@ whatever their ``tl_addr[5]`` says. The second beat's PASID and line address
 are ignored, and the write keeps those of its first beat. Each beat that
 differs from the rules above (``tl_addr[5]`` high on a first beat with
 ``tl_last`` low, ``tl_addr[5]`` low on a second beat, or a different PASID or
-line address on a second beat) increments ``BEAT_ERRORS`` and is otherwise
-handled as stated. A write is never dropped.
+line address on a second beat, or ``tl_last`` low on a second beat)
+increments ``BEAT_ERRORS`` and is otherwise handled as stated. A second beat
+always closes its write, whatever its ``tl_last`` says. A write is never
+dropped.
 
 East edge, mesh
 ~~~~~~~~~~~~~~~
@@ -205,11 +207,14 @@ but only if the slot's epoch is still the entry's epoch, and translates every
 write that waits on the entry or joins it later, including a write that joins
 in the cycle of the response. An entry is freed when its last waiting write
 has left. A response with ``wlk_rsp_fault`` high marks every write on the
-entry faulted.
+entry faulted. It fills nothing in the cache and records no domain ID, so a
+later write to the page misses and is walked again.
 
 A faulted write is retired when it reaches the head of its PASID's order: it
-sends no flit, increments ``FAULTS``, and its PASID and first beat's address
-are captured in ``FAULT_PASID`` and ``FAULT_ADDR_LO``/``FAULT_ADDR_HI``.
+sends no flit and takes no credit, although it waits while the block holds
+no credit. It increments ``FAULTS``, and its PASID and line address
+(``tl_addr[63:6]``, with bits 5 to 0 read as 0) are captured in
+``FAULT_PASID`` and ``FAULT_ADDR_LO``/``FAULT_ADDR_HI``.
 
 Invalidations
 -------------
@@ -220,7 +225,9 @@ handshake comes in the same cycle or later is later. When ``inv_req_valid``
 and ``tl_valid`` are both high, the block takes only one of them in a cycle.
 
 When the PASID holds no slot, or its slot holds no earlier write that has not
-left, the acknowledgement is offered at once. Otherwise it is offered when
+left, the acknowledgement is offered as soon as the invalidation has passed
+the match stage, which takes a few cycles, or up to 300 cycles when a
+translation cache flush is running. Otherwise it is offered when
 the last earlier write of that PASID has left (its last flit sent, or
 retired). An invalidation also makes every translation of the PASID stale
 and clears its domain ID, so a later write of the PASID misses and is walked
@@ -298,7 +305,8 @@ Address   Name              Kind  Fields
 0x0028    ``BEAT_ERRORS``   RO    Beats that broke the beat rules.
 0x002C    ``FAULT_PASID``   RO    [31] valid, [19:0] PASID of the first
                                   faulted write since reset or clear.
-0x0030    ``FAULT_ADDR_LO`` RO    ``tl_addr[31:0]`` of that write.
+0x0030    ``FAULT_ADDR_LO`` RO    ``tl_addr[31:6]`` of that write, bits
+                                  5 to 0 read 0.
 0x0034    ``FAULT_ADDR_HI`` RO    ``tl_addr[63:32]`` of that write.
 0x0100 +  ``SLOT[s]``       RO    For slot s (0 to ``NUM_SLOTS`` - 1):
 4s                                [31:30] state (0 free, 1 active,
