@@ -33,10 +33,10 @@ run_step flow_place make place THREADS="$threads"
 run_step equivalence make equiv-place THREADS="$threads"
 
 # Judge constraints and taps on the placed design
-run_step signoff_early signoff run signoff/wou.toml --early build/layout/3_place.def -j "$threads" --out build/ci/signoff_early
+run_step signoff_early signoff run signoff/wou.toml --early build/layout/3_3_place.def -j "$threads" --out build/ci/signoff_early
 
 # Hold the placed design to the floorplan and scan targets
-run_step floorplan_check python3 scripts/check_floorplan.py build/layout/3_place.def
+run_step floorplan_check python3 scripts/check_floorplan.py build/layout/3_3_place.def
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# Cell count by type and threshold flavour
+"""Count the cells of a gate netlist by type and by threshold flavour.
+
+Standard cells are told apart by the suffix of the kit's names (_R, _L, _SL,
+_SRAM). Other instances (macros) are counted apart and left out of the
+shares. The run fails if the SLVT share of standard cells exceeds the limit,
+or if the netlist holds no standard cell.
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+CELL = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1", "tri"}
+
+
+def read_cells(path):
+    counts = collections.Counter()
+    with open(path) as handle:
+        for line in handle:
+            match = CELL.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                counts[match.group(1)] += 1
+    return counts
+
+
+def flavour_of(cell):
+    match = re.search(r"_ASAP7_75t_(R|L|SL|SRAM)$", cell)
+    return FLAVOURS[match.group(1)] if match else None
+
+
+def group_of(kind):
+    for prefix, group in (("ICG", "clock gate"), ("DFF", "flip-flop"), ("SDF", "flip-flop"), ("DHL", "latch"),
+                          ("DLL", "latch"), ("TIE", "tie"), ("BUF", "buffer"), ("HB", "buffer"), ("INV", "inverter"),
+                          ("FA", "adder"), ("HA", "adder"), ("TAP", "physical"), ("FILL", "physical"), ("DECAP", "physical")):
+        if kind.startswith(prefix):
+            return group
+    return "logic"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--max-pct", type=float, default=28.0)
+    parser.add_argument("--report", help="file for the tables, besides standard output")
+    arguments = parser.parse_args()
+
+    print(f"slvt_share: reading {arguments.netlist}", file=sys.stderr)
+    counts = read_cells(arguments.netlist)
+    by_flavour = collections.Counter()
+    by_kind = collections.defaultdict(collections.Counter)
+    by_group = collections.Counter()
+    others = collections.Counter()
+    for cell, number in counts.items():
+        flavour = flavour_of(cell)
+        if flavour is None:
+            others[cell] += number
+            continue
+        by_flavour[flavour] += number
+        kind = re.sub(r"_ASAP7_75t_(R|L|SL|SRAM)$", "", cell)
+        by_kind[kind][flavour] += number
+        by_group[group_of(kind)] += number
+
+    standard = sum(by_flavour.values())
+    order = ("LVT", "RVT", "SLVT", "SRAM")
+    lines = [f"{'flavour':10} {'cells':>8} {'share':>7}"]
+    for flavour in order:
+        share = 100.0 * by_flavour[flavour] / standard if standard else 0.0
+        lines.append(f"{flavour:10} {by_flavour[flavour]:8d} {share:6.1f}%")
+    lines.append(f"{'standard':10} {standard:8d}")
+    lines.append("")
+    lines.append(f"{'kind':16} {'cells':>8}")
+    for kind, number in sorted(by_group.items(), key=lambda item: -item[1]):
+        lines.append(f"{kind:16} {number:8d}")
+    lines.append("")
+    lines.append(f"{'cell':24}" + "".join(f" {flavour:>7}" for flavour in order) + f" {'total':>8}")
+    for kind, flavours in sorted(by_kind.items(), key=lambda item: (-sum(item[1].values()), item[0])):
+        lines.append(f"{kind:24}" + "".join(f" {flavours[flavour]:7d}" for flavour in order) + f" {sum(flavours.values()):8d}")
+    lines.append("")
+    lines.append(f"{'other instance':24} {'count':>8}")
+    for cell, number in sorted(others.items()):
+        lines.append(f"{cell:24} {number:8d}")
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if arguments.report:
+        with open(arguments.report, "w") as handle:
+            handle.write(text)
+
+    if standard == 0:
+        print("slvt_share: FAIL, no standard cell found", file=sys.stderr)
+        return 1
+    share = 100.0 * by_flavour["SLVT"] / standard
+    if share > arguments.max_pct:
+        print(f"slvt_share: FAIL, SLVT is {share:.1f}% of {standard} cells, over {arguments.max_pct:g}%", file=sys.stderr)
+        return 1
+    print(f"slvt_share: pass, SLVT is {share:.1f}% of {standard} cells (limit {arguments.max_pct:g}%)", file=sys.stderr)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
