@@ -81,7 +81,9 @@ module wou
     .rst_n_out (reg_reset_n)
   );
 
-  // Feed the wide synchronous reset from one more register, so the synchronizer drives only the port gates
+  // Feed the wide synchronous reset from one more register, so the synchronizer drives only the port gates.
+  // This register keeps its start value until the first edge, so the unit assertions also wait for the
+  // synchronizer output, which core_rst_n clears at once.
   always_ff @(posedge core_clk) begin
     core_reset_q <= core_reset_n;
   end
@@ -115,7 +117,8 @@ module wou
   logic                                   stage_advance;
   logic                                   invalidation_busy;
   logic                                   invalidation_done;
-  logic                                   slot_available;
+  logic [2:0]                             slot_room;
+  logic                                   slots_in_flight;
   logic [1:0]                             entries_in_flight;
 
   // C1 to the buffer
@@ -239,7 +242,7 @@ module wou
   logic                                   event_inv_ack;
   logic                                   event_beat_error;
   logic [PASID_BITS-1:0]                  event_fault_pasid;
-  logic [63:0]                            event_fault_addr;
+  logic [57:0]                            event_fault_line;
   logic [6:0]                             bound_slots;
   logic [5:0]                             slot_index;
   logic [1:0]                             slot_state;
@@ -249,6 +252,7 @@ module wou
   wou_ingress u_ingress (
     .clk                (core_clk),
     .rst_n              (core_reset_q),
+    .reset_released     (core_reset_n),
     .tl_valid           (tl_valid),
     .tl_ready           (tl_ready_q),
     .tl_last            (tl_last),
@@ -263,7 +267,8 @@ module wou
     .free_lines         (free_lines),
     .free_entries       (free_entries),
     .entries_in_flight  (entries_in_flight),
-    .slot_available     (slot_available),
+    .slot_room          (slot_room),
+    .slots_in_flight    (slots_in_flight),
     .hold_invalidations (clearing),
     .invalidation_done  (invalidation_done),
     .invalidation_busy  (invalidation_busy),
@@ -282,6 +287,7 @@ module wou
   ) u_context (
     .clk                     (core_clk),
     .rst_n                   (core_reset_q),
+    .reset_released          (core_reset_n),
     .scan_en                 (scan_en),
     .stage_valid             (stage_valid),
     .stage_invalidation      (stage_invalidation),
@@ -289,7 +295,8 @@ module wou
     .stage_pasid             (stage_pasid),
     .stage_addr              (stage_addr),
     .stage_advance           (stage_advance),
-    .slot_available          (slot_available),
+    .slot_room               (slot_room),
+    .slots_in_flight         (slots_in_flight),
     .entries_in_flight       (entries_in_flight),
     .tlb_busy                (tlb_busy),
     .clearing                (clearing),
@@ -399,6 +406,7 @@ module wou
   ) u_miss (
     .clk                (core_clk),
     .rst_n              (core_reset_q),
+    .reset_released     (core_reset_n),
     .scan_en            (scan_en),
     .clearing           (clearing),
     .c3_valid           (c3_valid),
@@ -456,6 +464,7 @@ module wou
   wou_buffer u_buffer (
     .clk                     (core_clk),
     .rst_n                   (core_reset_q),
+    .reset_released          (core_reset_n),
     .beat_store              (beat_store),
     .beat_take_line          (beat_take_line),
     .beat_half               (beat_half),
@@ -517,6 +526,7 @@ module wou
   ) u_drain (
     .clk               (core_clk),
     .rst_n             (core_reset_q),
+    .reset_released    (core_reset_n),
     .scan_en           (scan_en),
     .head_ready        (head_ready),
     .head_line         (head_line),
@@ -550,13 +560,14 @@ module wou
     .event_flit        (event_flit),
     .event_fault       (event_fault),
     .event_fault_pasid (event_fault_pasid),
-    .event_fault_addr  (event_fault_addr),
+    .event_fault_line  (event_fault_line),
     .credits           (credits)
   );
 
   wou_teardown u_teardown (
     .clk           (core_clk),
     .rst_n         (core_reset_q),
+    .reset_released (core_reset_n),
     .start         (teardown_start),
     .start_matched (teardown_matched),
     .start_held    (teardown_held),
@@ -587,6 +598,7 @@ module wou
     .reg_rdata          (reg_rdata),
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_q),
+    .core_released      (core_reset_n),
     .flush_request      (flush_request),
     .status_ready       (!clearing),
     .status_sweep       (sweeping),
@@ -602,7 +614,7 @@ module wou
     .event_inv_ack      (event_inv_ack),
     .event_beat_error   (event_beat_error),
     .event_fault_pasid  (event_fault_pasid),
-    .event_fault_addr   (event_fault_addr),
+    .event_fault_line   (event_fault_line),
     .slot_index         (slot_index),
     .slot_state         (slot_state),
     .slot_lines         (slot_lines),

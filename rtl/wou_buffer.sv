@@ -4,6 +4,7 @@ module wou_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   reset_released,
 
   // C1 beat
   input  logic                   beat_store,
@@ -494,7 +495,7 @@ module wou_buffer
 
   // A line is taken only while free, and a head pops only once
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_released) begin
       assert (!(beat_take_line && !free[beat_line]));
       assert (!(leave_valid && free[leave_line]));
       assert (!(pop_valid && !is_head[pop_line]));

@@ -6,6 +6,7 @@ module wou_context
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            reset_released,
   input  logic                            scan_en,
 
   // Stage I
@@ -25,7 +26,8 @@ module wou_context
   input  logic                            c3_first,
 
   // Room for stage I
-  output logic                            slot_available,
+  output logic [2:0]                      slot_room,
+  output logic                            slots_in_flight,
   output logic [1:0]                      entries_in_flight,
 
   // C1 beat to the buffer
@@ -101,7 +103,6 @@ module wou_context
   output logic [PASID_BITS-1:0]           slot_pasid
 );
 
-  localparam int AGE_BITS    = 10;
   localparam int PADDED      = 64;
   localparam int COUNT_BITS  = 8;
 
@@ -114,7 +115,7 @@ module wou_context
   logic [NUM_SLOTS-1:0][LINE_BITS-1:0]   tail;
   logic [NUM_SLOTS-1:0]                  nonempty;
   logic [NUM_SLOTS-1:0][COUNT_BITS-1:0]  count;
-  logic [NUM_SLOTS-1:0][AGE_BITS-1:0]    age;
+  logic [NUM_SLOTS-1:0][SLOT_BITS-1:0]   rank;
   logic [NUM_SLOTS-1:0]                  linked;
 
   // Open two-beat write
@@ -230,7 +231,32 @@ module wou_context
   // Keep a miss entry for every first beat from C1 to C3
   assign entries_in_flight = {1'b0, c2_valid & c2_first} + {1'b0, c3_first};
   assign entry_ok          = free_entries > {2'd0, entries_in_flight};
-  assign slot_available    = free_valid | reuse_valid;
+
+  // Count the slots that a first beat can take, free or idle. Four is enough, because stage I never
+  // counts more than three first beats ahead of a new one. The count lags C1 by a cycle, so the first
+  // beat that C1 took last cycle is handed to stage I as still in flight.
+  logic [NUM_SLOTS-1:0] takeable;
+  logic [SLOT_BITS:0]   takeable_count;
+
+  always_comb begin
+    takeable_count = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      takeable[s]    = !active[s] | eligible[s];
+      takeable_count = takeable_count + {{SLOT_BITS{1'b0}}, takeable[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_room <= '0;
+    end else if (takeable_count > (SLOT_BITS+1)'(4)) begin
+      slot_room <= 3'd4;
+    end else begin
+      slot_room <= takeable_count[2:0];
+    end
+  end
+
+  assign slots_in_flight = c2_valid & c2_first;
 
   // Decide whether C1 goes ahead
   assign is_write  = stage_valid & !stage_invalidation;
@@ -282,13 +308,11 @@ module wou_context
   // Form both counts ahead of the link, which only selects
   logic [NUM_SLOTS-1:0][COUNT_BITS-1:0] count_up;
   logic [NUM_SLOTS-1:0][COUNT_BITS-1:0] count_down;
-  logic [NUM_SLOTS-1:0][AGE_BITS-1:0]   age_up;
 
   always_comb begin
     for (int s = 0; s < NUM_SLOTS; s++) begin
       count_up[s]   = count[s] + 1'b1;
       count_down[s] = count[s] - 1'b1;
-      age_up[s]     = (age[s] == '1) ? age[s] : age[s] + 1'b1;
     end
   end
 
@@ -375,36 +399,55 @@ module wou_context
     assign pasid[s] = pasid_q;
   end
 
-  // Age every bound slot on each new write and clear the linked one
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      age <= '0;
-    end else if (first_fire) begin
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        age[s] <= link_onehot[s] ? '0 : age_up[s];
+  // Rank the slots by last use, 0 for the most recent. A link moves its slot to rank 0 and every slot
+  // ranked ahead of it one place back, so the ranks stay distinct however long a slot stays idle. The
+  // update takes the registered link, which keeps it off the C1 loop.
+  logic [SLOT_BITS-1:0] rank_linked;
+
+  always_comb begin
+    rank_linked = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (linked[s]) begin
+        rank_linked = rank_linked | rank[s];
       end
     end
   end
 
-  // Pick the oldest eligible slot in three registered rounds of four
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        rank[s] <= SLOT_BITS'(s);
+      end
+    end else if (|linked) begin
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (linked[s]) begin
+          rank[s] <= '0;
+        end else if (rank[s] < rank_linked) begin
+          rank[s] <= rank[s] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Pick the eligible slot of highest rank in three registered rounds of four
   logic [PADDED-1:0]                 round0_valid;
-  logic [PADDED-1:0][AGE_BITS-1:0]   round0_age;
+  logic [PADDED-1:0][SLOT_BITS-1:0]  round0_rank;
   logic [15:0]                       round1_valid;
-  logic [15:0][AGE_BITS-1:0]         round1_age;
+  logic [15:0][SLOT_BITS-1:0]        round1_rank;
   logic [15:0][1:0]                  round1_index;
   logic [3:0]                        round2_valid;
-  logic [3:0][AGE_BITS-1:0]          round2_age;
+  logic [3:0][SLOT_BITS-1:0]         round2_rank;
   logic [3:0][3:0]                   round2_index;
 
   // C1 checks the candidate again, so the rounds may run a few cycles behind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       round0_valid <= '0;
-      round0_age   <= '0;
+      round0_rank  <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
         round0_valid[s] <= eligible[s];
-        round0_age[s]   <= age[s];
+        round0_rank[s]  <= rank[s];
       end
     end
   end
@@ -418,53 +461,53 @@ module wou_context
       // Keep only the index within each group; the group number supplies the rest
       for (int g = 0; g < 16; g++) begin
         logic                 best_valid;
-        logic [AGE_BITS-1:0]  best_age;
+        logic [SLOT_BITS-1:0] best_rank;
         logic [1:0]           best_index;
         best_valid = 1'b0;
-        best_age   = '0;
+        best_rank  = '0;
         best_index = '0;
         for (int k = 0; k < 4; k++) begin
-          if (round0_valid[4*g+k] & (!best_valid | (round0_age[4*g+k] > best_age))) begin
+          if (round0_valid[4*g+k] & (!best_valid | (round0_rank[4*g+k] > best_rank))) begin
             best_valid = 1'b1;
-            best_age   = round0_age[4*g+k];
+            best_rank  = round0_rank[4*g+k];
             best_index = 2'(k);
           end
         end
         round1_valid[g] <= best_valid;
-        round1_age[g]   <= best_age;
+        round1_rank[g]  <= best_rank;
         round1_index[g] <= best_index;
       end
 
       for (int g = 0; g < 4; g++) begin
         logic                 best_valid;
-        logic [AGE_BITS-1:0]  best_age;
+        logic [SLOT_BITS-1:0] best_rank;
         logic [3:0]           best_index;
         best_valid = 1'b0;
-        best_age   = '0;
+        best_rank  = '0;
         best_index = '0;
         for (int k = 0; k < 4; k++) begin
-          if (round1_valid[4*g+k] & (!best_valid | (round1_age[4*g+k] > best_age))) begin
+          if (round1_valid[4*g+k] & (!best_valid | (round1_rank[4*g+k] > best_rank))) begin
             best_valid = 1'b1;
-            best_age   = round1_age[4*g+k];
+            best_rank  = round1_rank[4*g+k];
             best_index = {2'(k), round1_index[4*g+k]};
           end
         end
         round2_valid[g] <= best_valid;
-        round2_age[g]   <= best_age;
+        round2_rank[g]  <= best_rank;
         round2_index[g] <= best_index;
       end
 
       begin
         logic                 best_valid;
-        logic [AGE_BITS-1:0]  best_age;
+        logic [SLOT_BITS-1:0] best_rank;
         logic [SLOT_BITS-1:0] best_index;
         best_valid = 1'b0;
-        best_age   = '0;
+        best_rank  = '0;
         best_index = '0;
         for (int k = 0; k < 4; k++) begin
-          if (round2_valid[k] & (!best_valid | (round2_age[k] > best_age))) begin
+          if (round2_valid[k] & (!best_valid | (round2_rank[k] > best_rank))) begin
             best_valid = 1'b1;
-            best_age   = round2_age[k];
+            best_rank  = round2_rank[k];
             best_index = {2'(k), round2_index[k]};
           end
         end
@@ -533,7 +576,7 @@ module wou_context
     end else begin
       beat_half  = 1'b1;
       beat_line  = open_line;
-      beat_error = !stage_addr[5] | (stage_pasid != open_pasid) | (stage_addr[63:6] != open_addr);
+      beat_error = !stage_addr[5] | !stage_last | (stage_pasid != open_pasid) | (stage_addr[63:6] != open_addr);
     end
   end
 
@@ -727,10 +770,12 @@ module wou_context
 
   // Invariants of the slot table
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_released) begin
       assert (!(tag_checked && (ctx_read_data[EPOCH_BITS-1:0] != tag_epoch)));
       assert ($onehot0(match));
+      assert ($onehot0(linked));
       assert (!(bind_fire && !free_valid && !reuse_ok));
+      assert (!(is_write && is_first && (takeable == '0)));
       assert ((link_onehot & pop_onehot & ~nonempty) == '0);
     end
   end

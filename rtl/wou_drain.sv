@@ -6,6 +6,7 @@ module wou_drain
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   reset_released,
   input  logic                                   scan_en,
 
   // Slot heads
@@ -52,7 +53,7 @@ module wou_drain
   output logic                                   event_flit,
   output logic                                   event_fault,
   output logic [PASID_BITS-1:0]                  event_fault_pasid,
-  output logic [63:0]                            event_fault_addr,
+  output logic [57:0]                            event_fault_line,
   output logic [4:0]                             credits
 );
 
@@ -258,7 +259,7 @@ module wou_drain
     end
     if (flight_valid & flight_retire) begin
       event_fault_pasid <= entry_pasid[head_entry];
-      event_fault_addr  <= {entry_vpn[head_entry], read_head0[11:0]};
+      event_fault_line  <= {entry_vpn[head_entry], read_head0[11:6]};
     end
   end
 
@@ -287,7 +288,7 @@ module wou_drain
 
   // A flit is issued only with a credit, and a faulted line never reaches the mesh
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_released) begin
       assert (!(flit_issue && credits == '0));
       assert ($onehot0(pick_onehot));
     end

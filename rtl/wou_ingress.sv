@@ -2,6 +2,7 @@
 module wou_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_released,
 
   input  logic         tl_valid,
   output logic         tl_ready,
@@ -19,7 +20,8 @@ module wou_ingress (
   input  logic [7:0]   free_lines,
   input  logic [3:0]   free_entries,
   input  logic [1:0]   entries_in_flight,
-  input  logic         slot_available,
+  input  logic [2:0]   slot_room,
+  input  logic         slots_in_flight,
   input  logic         hold_invalidations,
   input  logic         invalidation_done,
   output logic         invalidation_busy,
@@ -117,22 +119,32 @@ module wou_ingress (
   end
 
   // Offer a first beat only if a line, a miss entry and a slot remain for it after every entry ahead
-  // of it; both sums are formed without the port's handshake, which only selects
+  // of it; the sums are formed without the port's handshake, which only selects
   logic [2:0] queued;
+  logic [2:0] queued_slots;
   logic [3:0] queued_entries;
   logic       line_room_idle;
   logic       line_room_push;
   logic       entry_room_idle;
   logic       entry_room_push;
+  logic       slot_room_idle;
+  logic       slot_room_push;
+  logic       room_idle;
+  logic       room_push;
   logic       room;
 
   assign queued          = {2'd0, main_valid} + {2'd0, skid_valid};
+  assign queued_slots    = queued + {2'd0, slots_in_flight};
   assign queued_entries  = {1'b0, queued} + {2'd0, entries_in_flight};
   assign line_room_idle  = free_lines > {5'd0, queued};
   assign line_room_push  = free_lines > ({5'd0, queued} + 8'd1);
   assign entry_room_idle = free_entries > queued_entries;
   assign entry_room_push = free_entries > (queued_entries + 4'd1);
-  assign room            = slot_available & (push ? (line_room_push & entry_room_push) : (line_room_idle & entry_room_idle));
+  assign slot_room_idle  = slot_room > queued_slots;
+  assign slot_room_push  = slot_room > (queued_slots + 3'd1);
+  assign room_idle       = line_room_idle & entry_room_idle & slot_room_idle;
+  assign room_push       = line_room_push & entry_room_push & slot_room_push;
+  assign room            = push ? room_push : room_idle;
 
   // Open one port a cycle ahead while the skid register stays free
   assign inv_ready_next = inv_req_valid & !invalidation_take & !busy_next & !hold_invalidations & !skid_valid_next;
@@ -161,7 +173,7 @@ module wou_ingress (
 
   // Never accept both ports at once
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_released) begin
       assert (!(tl_ready_q && inv_ready_q));
       assert (!(push && skid_valid && !stage_advance));
     end

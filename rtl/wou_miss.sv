@@ -6,6 +6,7 @@ module wou_miss
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   reset_released,
   input  logic                                   scan_en,
   input  logic                                   clearing,
 
@@ -492,7 +493,7 @@ module wou_miss
 
   // Every miss finds an entry, because stage I keeps one for each first beat in flight
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_released) begin
       assert (!(miss && !join_found && (allocate_onehot == '0)));
       assert ($onehot0(join_match));
       assert (!(request_reading && (tag_read_pasid != entry_pasid[request_entry])));

@@ -12,6 +12,7 @@ module wou_regs #(parameter int NUM_SLOTS = 64) (
   // core clock domain
   input  logic        core_clk,
   input  logic        core_rst_n,       // synchronized reset of core_clk domain (from wou_reset_sync)
+  input  logic        core_released,    // synchronizer output, cleared at once by core_rst_n; checks only
   output logic        flush_request,    // one core_clk cycle pulse: CONTROL.flush written with 1
   // status
   input  logic        status_ready,     // reset sweep has ended
@@ -29,7 +30,7 @@ module wou_regs #(parameter int NUM_SLOTS = 64) (
   input  logic        event_inv_ack,    // an invalidation acknowledged (ack handshake)
   input  logic        event_beat_error, // a beat broke the beat rules
   input  logic [19:0] event_fault_pasid,// with event_fault
-  input  logic [63:0] event_fault_addr, // with event_fault
+  input  logic [57:0] event_fault_line, // with event_fault, tl_addr[63:6]
   // slot table read-out: wou_regs drives the index, the core returns the slot's fields combinationally
   // from registers; wou_regs must register them before use (one core cycle later)
   output logic [5:0]  slot_index,
@@ -102,7 +103,7 @@ module wou_regs #(parameter int NUM_SLOTS = 64) (
   logic [31:0]             counter [NUM_COUNTERS];
   logic                    fault_valid;
   logic [19:0]             fault_pasid;
-  logic [63:0]             fault_address;
+  logic [57:0]             fault_line;
 
   // Synchronize the acknowledge
   wou_sync u_acknowledge_sync (
@@ -258,11 +259,11 @@ module wou_regs #(parameter int NUM_SLOTS = 64) (
     if (!core_rst_n || clear) begin
       fault_valid   <= 1'b0;
       fault_pasid   <= '0;
-      fault_address <= '0;
+      fault_line    <= '0;
     end else if (event_fault && !fault_valid) begin
       fault_valid   <= 1'b1;
       fault_pasid   <= event_fault_pasid;
-      fault_address <= event_fault_addr;
+      fault_line    <= event_fault_line;
     end
   end
 
@@ -284,8 +285,8 @@ module wou_regs #(parameter int NUM_SLOTS = 64) (
       ADDRESS_INVALIDATIONS: read_value = counter[5];
       ADDRESS_BEAT_ERRORS:   read_value = counter[6];
       ADDRESS_FAULT_PASID:   read_value = {fault_valid, 11'b0, fault_pasid};
-      ADDRESS_FAULT_ADDR_LO: read_value = fault_address[31:0];
-      ADDRESS_FAULT_ADDR_HI: read_value = fault_address[63:32];
+      ADDRESS_FAULT_ADDR_LO: read_value = {fault_line[25:0], 6'b0};
+      ADDRESS_FAULT_ADDR_HI: read_value = fault_line[57:26];
       default: begin
         if (slot_hit) begin
           read_value = {snapshot_slot_state, 2'b0, snapshot_slot_lines, snapshot_slot_pasid};
@@ -314,13 +315,16 @@ module wou_regs #(parameter int NUM_SLOTS = 64) (
     $rose(request) |-> !$past(acknowledge_sync));
 
   // Check the core_clk side
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  // Hold these off until a reset has been released. core_rst_n here is one register behind the
+  // synchronizer and keeps its start value until the first edge, while the synchronizer output is
+  // cleared as soon as core_rst_n falls.
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_released !== 1'b1)
     (acknowledge && $past(acknowledge)) |-> $stable(read_hold));
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_released !== 1'b1)
     $onehot0({selecting, reading, acknowledge}));
 
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_released !== 1'b1)
     flush_request |=> !flush_request);
 
 endmodule

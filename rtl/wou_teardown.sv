@@ -4,6 +4,7 @@ module wou_teardown
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   reset_released,
 
   // Invalidation leaving C1
   input  logic                   start,
@@ -78,7 +79,7 @@ module wou_teardown
 
   // One invalidation at a time
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_released) begin
       assert (!(start && (waiting || ack_valid_q)));
       assert (!(start && start_held && !start_matched));
     end

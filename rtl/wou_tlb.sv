@@ -53,6 +53,7 @@ module wou_tlb
   logic [7:0]             sweep_set;
   logic [1:0]             victim_way;
   logic                   sweep_write;
+  logic                   fill_write;
   logic                   lookup_read;
   logic [7:0]             lookup_set;
   logic [7:0]             fill_set;
@@ -83,8 +84,10 @@ module wou_tlb
     end
   end
 
-  // A fill takes its cycle ahead of the sweep and of a lookup: the sweep pauses and C1 waits
-  assign sweep_write = sweeping & !fill_valid;
+  // A fill takes its cycle ahead of a lookup, so C1 waits. A fill during a sweep is dropped, because
+  // the sweep would clear it anyway if it had not yet passed the set.
+  assign fill_write  = fill_valid & !sweeping;
+  assign sweep_write = sweeping;
   assign busy        = sweeping | fill_valid;
   assign lookup_read = lookup_valid & !busy;
 
@@ -92,14 +95,14 @@ module wou_tlb
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victim_way <= '0;
-    end else if (fill_valid) begin
+    end else if (fill_write) begin
       victim_way <= victim_way + 1'b1;
     end
   end
 
   assign lookup_set = lookup_page ^ lookup_pasid;
   assign fill_set   = fill_vpn[7:0] ^ fill_pasid;
-  assign address    = fill_valid ? fill_set : (sweeping ? sweep_set : lookup_set);
+  assign address    = fill_write ? fill_set : (sweeping ? sweep_set : lookup_set);
 
   assign fill_tag         = {1'b1, fill_slot, fill_epoch, fill_vpn[VPN_BITS-1:8], 5'd0};
   assign fill_translation = {24'd0, fill_ppn};
@@ -112,13 +115,13 @@ module wou_tlb
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      fill_way[w]           = fill_valid & (victim_way == 2'(w));
+      fill_way[w]           = fill_write & (victim_way == 2'(w));
       tag_enable[w]         = sweep_write | fill_way[w] | lookup_read;
       translation_enable[w] = fill_way[w] | lookup_read;
     end
   end
 
-  assign tag_write_data = fill_valid ? fill_tag : 64'd0;
+  assign tag_write_data = fill_write ? fill_tag : 64'd0;
 
   wou_sram_1rw_256x64 u_tag0 (
     .clk        (clk),
