@@ -27,16 +27,16 @@ run_step() {
 run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench -j "$threads" --out build/ci/signoff_function
 
 # Run the flow through global placement
-run_step flow_place make place THREADS="$threads"
+run_step flow_place make place-global THREADS="$threads"
 
 # Prove the placed netlist equal to the RTL
-run_step equivalence make equiv-place THREADS="$threads"
+run_step equivalence make equiv-place PLACE_NETLIST=build/layout/3_2_stitch.v THREADS="$threads"
 
 # Judge constraints and taps on the placed design
-run_step signoff_early signoff run signoff/wou.toml --early build/layout/3_3_place.def -j "$threads" --out build/ci/signoff_early
+run_step signoff_early signoff run signoff/wou.toml --early build/layout/3_2_stitch.def -j "$threads" --out build/ci/signoff_early
 
 # Hold the placed design to the floorplan and scan targets
-run_step floorplan_check python3 scripts/check_floorplan.py build/layout/3_3_place.def
+run_step floorplan_check python3 scripts/check_floorplan.py build/layout/3_2_stitch.def
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

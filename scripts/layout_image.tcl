@@ -1,0 +1,19 @@
+# Layout picture of a placed DEF
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+             fakeram_256x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21} {
+  read_lef $platform_dir/lef/$lef.lef
+}
+read_def $::env(DEF)
+
+# Draw cells, macros, pins and blockages, with the grid hidden
+puts "layout_image: drawing $::env(DEF)"
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Misc/Instances/Names false}
+lappend options -display_option {Blockages/Placement true}
+save_image -width 1400 {*}$options [file normalize $::env(IMAGE)]
+puts "layout_image: wrote $::env(IMAGE)"
