@@ -306,7 +306,7 @@ module wou_ref_model #(
       writes[entry.id] = entry;
       order[tl_pasid].push_back(entry.id);
     end else begin
-      if (!tl_addr[5] || tl_pasid != writes[open_id].pasid
+      if (!tl_addr[5] || !tl_last || tl_pasid != writes[open_id].pasid
           || tl_addr[63:6] != writes[open_id].addr[63:6]) begin
         count_beat_errors++;
       end

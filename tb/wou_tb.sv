@@ -369,6 +369,9 @@ module wou_tb;
         if (request.broken == 3) begin
           beat.addr[63:6] = beat.addr[63:6] ^ 58'h1;
         end
+        if (request.broken == 4) begin
+          beat.last = 1'b0;
+        end
         tl_queue.push_back(beat);
       end
     end
@@ -393,7 +396,7 @@ module wou_tb;
     send_write(pasid, page, line, beats, half, gap, full_be);
   endfunction
 
-  // Queue a two-beat write that breaks the beat rules in one of four ways
+  // Queue a two-beat write that breaks the beat rules in one of five ways
   function automatic void send_broken_write(input bit [19:0] pasid, input bit [51:0] page, input int kind);
     bit [5:0] line;
     line = 6'($urandom);
@@ -610,6 +613,8 @@ module wou_tb;
   bit           log_flits;
   longint       flits_seen;
   longint       mesh_quiet;
+  int           credit_pulses;
+  bit           mesh_flood;
 
   always @(negedge core_rst_n) begin
     credit_due.delete();
@@ -635,7 +640,12 @@ module wou_tb;
   always @(negedge core_clk) begin
     mesh_credit <= 1'b0;
     if (core_rst_n) begin
-      if (!mesh_frozen && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      if (credit_pulses > 0) begin
+        credit_pulses = credit_pulses - 1;
+        mesh_credit <= 1'b1;
+      end else if (mesh_flood) begin
+        mesh_credit <= 1'b1;
+      end else if (!mesh_frozen && credit_due.size() > 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         mesh_credit <= 1'b1;
       end else if (extra_credits > 0 && credit_due.size() == 0 && model.credits_out == 0 && mesh_quiet > 8) begin
@@ -645,6 +655,9 @@ module wou_tb;
       end
     end
   end
+
+  // Kept at module level, because a thread forked from a task sees a copy of the task's variables
+  bit           toggling;
 
   function automatic void mesh_setup(input int low, input int high);
     mesh_min = low;
@@ -993,6 +1006,106 @@ module wou_tb;
   endtask
 
 
+  // Port timing checks
+
+  // Check that tl_ready holds from the falling edge, where the agents change the inputs, to the
+  // sampling edge; a change there can only come from an input of the same cycle
+  bit tl_ready_mid;
+  bit tl_ready_mid_valid;
+
+  always @(negedge core_clk) begin
+    tl_ready_mid = tl_ready;
+    tl_ready_mid_valid = core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && tl_ready_mid_valid && tl_ready !== tl_ready_mid) begin
+      `TB_FAIL(("tl_ready changed from %0d to %0d within a cycle, after tl_valid went to %0d", tl_ready_mid, tl_ready, tl_valid))
+    end
+  end
+
+  // Bound the acknowledgement of an invalidation that has no earlier write. The match stage takes a
+  // few cycles; every cycle with tl_ready low is allowed on top, because a flush or sweep holds the
+  // west edge off for its whole length.
+  localparam int ACK_MATCH_CYCLES = 16;
+  localparam int ACK_FLUSH_CYCLES = 300;
+
+  bit           ack_timed;
+  bit           ack_pending;
+  longint       ack_request_cycle;
+  int           ack_blocked;
+  bit [19:0]    ack_pasid;
+  longint       ack_rise_cycle;
+  bit           ack_rise_seen;
+  bit           ack_valid_before;
+
+  always @(negedge core_rst_n) begin
+    ack_pending = 1'b0;
+    ack_valid_before = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (inv_ack_valid && !ack_valid_before) begin
+        ack_rise_cycle = cycle;
+        ack_rise_seen = 1'b1;
+        if (ack_pending && ack_timed && cycle - ack_request_cycle > ACK_MATCH_CYCLES + ack_blocked) begin
+          `TB_FAIL(("invalidation of PASID 0x%05x with no earlier write acknowledged %0d cycles after its handshake, %0d of them with tl_ready low",
+                    ack_pasid, cycle - ack_request_cycle, ack_blocked))
+        end
+        ack_pending = 1'b0;
+      end
+      ack_valid_before = inv_ack_valid && !inv_ack_ready;
+      if (ack_pending) begin
+        if (!tl_ready) begin
+          ack_blocked++;
+        end
+        if (ack_timed && cycle - ack_request_cycle > ACK_MATCH_CYCLES + ACK_FLUSH_CYCLES) begin
+          `TB_FAIL(("invalidation of PASID 0x%05x with no earlier write not acknowledged %0d cycles after its handshake",
+                    ack_pasid, cycle - ack_request_cycle))
+          ack_pending = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Decide at the falling edge, once the model has taken the invalidation; only faulted writes may be
+  // left in its order then, and those are skipped because their retirement can't be seen
+  bit ack_handshake;
+
+  always @(posedge core_clk) begin
+    ack_handshake = core_rst_n && inv_req_valid && inv_req_ready;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && ack_handshake && !ack_pending) begin
+      ack_handshake = 1'b0;
+      ack_pending = 1'b1;
+      ack_request_cycle = cycle - 1;
+      ack_blocked = 0;
+      ack_pasid = inv_req_pasid;
+      ack_timed = !model.inv_has_earlier;
+    end
+  end
+
+  // Cycle of each write's last flit, by PASID, from the model's page owners
+  longint last_flit_cycle [bit [19:0]];
+  int     flit_count [bit [19:0]];
+  longint left_cycles [bit [19:0]][$];
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && mesh_valid && model.page_owner.exists(mesh_addr[51:12])) begin
+      bit [95:0] key;
+      key = model.page_owner[mesh_addr[51:12]];
+      if (mesh_last) begin
+        last_flit_cycle[key[95:76]] = cycle;
+        left_cycles[key[95:76]].push_back(cycle);
+        flit_count[key[95:76]] = flit_count.exists(key[95:76]) ? flit_count[key[95:76]] + 1 : 1;
+      end
+    end
+  end
+
+
   // Shared test steps
   int unsigned pasid_count;
 
@@ -1139,7 +1252,7 @@ module wou_tb;
       for (int n = 0; n < 500; n++) begin
         index = $urandom % 96;
         if (($urandom % 100) < 5) begin
-          send_broken_write(pasids[index], pages[index][$urandom % 2], $urandom % 4);
+          send_broken_write(pasids[index], pages[index][$urandom % 2], $urandom % 5);
         end else begin
           send_random_write(pasids[index], pages[index][$urandom % 2], ($urandom % 4 == 0) ? $urandom % 3 : 0);
         end
@@ -1224,7 +1337,7 @@ module wou_tb;
     drain(5000);
     reg_expect(ADDR_FAULTS, model.count_faulted, 32'hffff_ffff, "FAULTS");
     reg_expect(ADDR_FAULT_PASID, {1'b1, 11'h0, pasid}, 32'hffff_ffff, "FAULT_PASID");
-    reg_expect(ADDR_FAULT_ADDR_LO, model.first_fault_address[31:0], 32'hffff_ffe0, "FAULT_ADDR_LO");
+    reg_expect(ADDR_FAULT_ADDR_LO, {model.first_fault_address[31:6], 6'd0}, 32'hffff_ffff, "FAULT_ADDR_LO");
     reg_expect(ADDR_FAULT_ADDR_HI, model.first_fault_address[63:32], 32'hffff_ffff, "FAULT_ADDR_HI");
 
     // Land the walker response in each cycle of a cold-page stream
@@ -1273,12 +1386,23 @@ module wou_tb;
       drain(4000);
     end
 
+    join_with_mesh_stopped();
+    join_faulted_walk();
+    every_line_on_one_walk();
+    back_to_back_from_each_line();
+    stream_into_hole();
+    each_entry_last_free();
+    domain_on_next_walk();
+
     phase("long and short walks out of order");
     walker_setup(1, 200, 70);
     for (int i = 0; i < 80; i++) begin
       send_random_write(pasids[$urandom % 8], {44'h0, 8'($urandom % 24)} ^ 52'hA_5A5A_5A5A_0000, $urandom % 3);
     end
     drain(30000);
+    check_counters();
+
+    cases_miss();
     check_counters();
   endtask
 
@@ -1438,6 +1562,9 @@ module wou_tb;
     send_write(pasid, page, 6'd2, 2, 1'b0, 0, 1'b0);
     drain(3000);
     check_counters();
+
+    cases_invalidate();
+    check_counters();
   endtask
 
   // Slot binding and reuse
@@ -1501,6 +1628,9 @@ module wou_tb;
     bit [31:0] status;
     longint    start;
     int        held;
+    int        bound_index [63];
+    int        bound_count;
+    bit [31:0] slot_value;
 
     walker_setup(2, 10, 100);
     mesh_setup(1, 4);
@@ -1576,9 +1706,27 @@ module wou_tb;
     drain(10000);
 
     phase("every slot bound and one line free");
-    freeze_after(0, others[2], other_pages[2]);
+    // Write only PASIDs that still hold a slot and a translated page, so no
+    // write rebinds or misses: a rebinding write would hold a miss entry
+    // while the mesh is stopped, and a stall on entries is legal.
+    bound_count = 0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      reg_read(16'(ADDR_SLOT + 4 * s), slot_value);
+      for (int i = 0; i < 63; i++) begin
+        if (slot_value[31:30] == 2'd1 && slot_value[19:0] == others[i]) begin
+          bound_index[bound_count] = i;
+          bound_count++;
+        end
+      end
+    end
+    $display("[%0t] %0d of the filler PASIDs hold a slot", $time, bound_count);
+    if (bound_count < 32) begin
+      `TB_FAIL(("only %0d filler PASIDs hold a slot", bound_count))
+    end
+    freeze_after(0, others[bound_index[0]], other_pages[bound_index[0]]);
     for (int i = 0; i < NUM_LINES - 1; i++) begin
-      send_write(others[i % 63], other_pages[i % 63], 6'(i), 1, 1'b0, 0, 1'b0);
+      send_write(others[bound_index[i % bound_count]], other_pages[bound_index[i % bound_count]], 6'(i), 1,
+                 1'b0, 0, 1'b0);
     end
     wait_stalled(4000);
     reg_read(ADDR_STATUS, status);
@@ -1602,7 +1750,9 @@ module wou_tb;
       `TB_FAIL(("%0d writes held with the mesh stopped, more than %0d lines", model.pending_writes(), NUM_LINES))
     end
     drain(10000);
+    check_counters();
 
+    cases_slots();
     check_counters();
   endtask
 
@@ -1611,7 +1761,6 @@ module wou_tb;
     bit [19:0] pasids [4];
     bit [51:0] pages [4];
     longint    start;
-    bit        toggling;
 
     walker_setup(2, 10, 100);
     mesh_setup(1, 6);
@@ -1692,6 +1841,8 @@ module wou_tb;
     toggling = 1'b0;
     core_tick(200);
     drain(10000);
+
+    credit_in_flit_cycle(pasids[0], pages[0]);
     check_counters();
   endtask
 
@@ -1767,7 +1918,7 @@ module wou_tb;
     send_write(pasids[3], pages[3], 6'd8, 1, 1'b0, 0, 1'b0);
     misses++;
     drain(2000);
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < 5; kind++) begin
       send_broken_write(pasids[3], pages[3], kind);
       drain(2000);
     end
@@ -1777,9 +1928,9 @@ module wou_tb;
       `TB_FAIL(("register MISSES reads %0d, expected %0d (or %0d if a fault stays cached)", value, misses, misses - 1))
     end
     reg_expect(ADDR_WALKS, model.count_walks, 32'hffff_ffff, "WALKS");
-    reg_expect(ADDR_BEAT_ERRORS, 4, 32'hffff_ffff, "BEAT_ERRORS");
+    reg_expect(ADDR_BEAT_ERRORS, 5, 32'hffff_ffff, "BEAT_ERRORS");
     reg_expect(ADDR_FAULT_PASID, {1'b1, 11'h0, pasids[4]}, 32'hffff_ffff, "FAULT_PASID");
-    reg_expect(ADDR_FAULT_ADDR_LO, model.first_fault_address[31:0], 32'hffff_ffe0, "FAULT_ADDR_LO");
+    reg_expect(ADDR_FAULT_ADDR_LO, {model.first_fault_address[31:6], 6'd0}, 32'hffff_ffff, "FAULT_ADDR_LO");
     reg_expect(ADDR_FAULT_ADDR_HI, model.first_fault_address[63:32], 32'hffff_ffff, "FAULT_ADDR_HI");
     check_counters();
 
@@ -1894,6 +2045,8 @@ module wou_tb;
       end
       recent[j] = newcomer;
     end
+
+    least_recent_past_age_limit(recent);
 
     phase("one PASID holding every line");
     for (int i = 0; i < NUM_SLOTS; i++) begin
@@ -2187,7 +2340,6 @@ module wou_tb;
   task automatic test_random();
     bit [19:0] pasids [80];
     bit [51:0] pages [80][8];
-    bit        toggling;
     int        index;
 
     walker_setup(1, 120, 85);
@@ -2218,7 +2370,7 @@ module wou_tb;
       for (int n = 0; n < 500; n++) begin
         index = ($urandom % 4 == 0) ? $urandom % 80 : $urandom % 12;
         if (($urandom % 100) < 3) begin
-          send_broken_write(pasids[index], pages[index][$urandom % 8], $urandom % 4);
+          send_broken_write(pasids[index], pages[index][$urandom % 8], $urandom % 5);
         end else begin
           send_random_write(pasids[index], pages[index][$urandom % 8], ($urandom % 3 == 0) ? $urandom % 4 : 0);
         end
@@ -2233,6 +2385,917 @@ module wou_tb;
     walker_bogus = 1'b0;
     drain(30000);
     check_counters();
+  endtask
+
+  // Every line of the buffer waits on one walk, so that one response wakes them all, heads or not
+  task automatic every_line_on_one_walk();
+    bit [19:0] pasid;
+    bit [51:0] page;
+    for (int variant = 0; variant < 2; variant++) begin
+      phase_number("every line waits on one walk, faulting", variant);
+      pasid = fresh_pasid();
+      page = random_page();
+      if (variant == 1) begin
+        model.set_fault_page(pasid, page);
+      end
+      walker_hold = 1'b1;
+      for (int i = 0; i < NUM_LINES + 4; i++) begin
+        send_write(pasid, page, 6'(i), 1, 1'(i), 0, 1'b0);
+      end
+      wait_walk(pasid, page, 200);
+      wait_stalled(2000);
+      walker_release_page(pasid, page);
+      walker_hold = 1'b0;
+      drain(6000);
+    end
+  endtask
+
+  // Join a responded entry while the mesh holds the first line back
+  task automatic join_with_mesh_stopped();
+    bit [19:0] pasid;
+    bit [51:0] page;
+    bit [19:0] filler;
+    bit [51:0] filler_page;
+    phase("second line joins around the response, mesh stopped");
+    filler = fresh_pasid();
+    filler_page = random_page();
+    for (int offset = -4; offset <= 8; offset++) begin
+      pasid = fresh_pasid();
+      page = random_page();
+      freeze_after(0, filler, filler_page);
+      walker_hold = 1'b1;
+      send_write(pasid, page, 6'd20, 2, 1'b0, 0, 1'b0);
+      wait_walk(pasid, page, 200);
+      if (offset < 0) begin
+        send_write(pasid, page, 6'd21, 1, 1'b1, 0, 1'b0);
+        core_tick(-offset);
+        walker_release_page(pasid, page);
+      end else begin
+        walker_release_page(pasid, page);
+        core_tick(offset);
+        send_write(pasid, page, 6'd21, 1, 1'b1, 0, 1'b0);
+      end
+      walker_hold = 1'b0;
+      core_tick(60);
+      mesh_frozen = 1'b0;
+      drain(4000);
+    end
+  endtask
+
+  // Leave each miss entry in turn as the only free one; a cold write must then be taken and walked
+  task automatic each_entry_last_free();
+    bit [19:0] pasids [8];
+    bit [51:0] pages [8];
+    bit [19:0] pasid;
+    bit [51:0] page;
+    bit [19:0] freed;
+    int        waited;
+    phase("each miss entry in turn the last one free");
+    walker_setup(2, 4, 100);
+    for (int tag = 0; tag < 8; tag++) begin
+      walker_hold = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        pasids[i] = fresh_pasid();
+        pages[i] = random_page();
+        send_write(pasids[i], pages[i], 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      for (int i = 0; i < 300 && walker_list.size() < 8; i++) begin
+        core_tick(1);
+      end
+      if (walker_list.size() != 8) begin
+        `TB_FAIL(("%0d walks outstanding with 8 cold pages and 8 miss entries", walker_list.size()))
+      end
+      freed = '0;
+      foreach (walker_list[i]) begin
+        if (walker_list[i].tag == 3'(tag)) begin
+          freed = walker_list[i].pasid;
+          walker_list[i].held = 1'b0;
+          walker_list[i].due = cycle;
+        end
+      end
+      waited = 0;
+      while ((tag_outstanding(3'(tag)) || model.pending_of(freed) > 0) && waited < 300) begin
+        core_tick(1);
+        waited++;
+      end
+      core_tick(4);
+      pasid = fresh_pasid();
+      page = random_page();
+      send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+      waited = 0;
+      while (!walk_waiting(pasid, page) && waited < 100) begin
+        core_tick(1);
+        waited++;
+      end
+      if (!walk_waiting(pasid, page)) begin
+        `TB_FAIL(("cold write not walked within 100 cycles while miss entry %0d is free and every other entry walks", tag))
+      end
+      walker_hold = 1'b0;
+      walker_release_all();
+      drain(3000);
+    end
+  endtask
+
+  // A response of the slot's current epoch records the domain for the slot's next walk; a fault does not
+  task automatic domain_on_next_walk();
+    bit [19:0] pasid;
+    bit [51:0] page;
+    int        marker;
+    bit [15:0] expected;
+    phase("recorded domain on the next walk");
+    for (int i = 0; i < 8; i++) begin
+      pasid = fresh_pasid();
+      page = random_page();
+      if (i % 2 == 1) begin
+        model.set_fault_page(pasid, page);
+      end
+      send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      marker = request_log.size();
+      send_write(pasid, random_page(), 6'd1, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      expected = model.domain_of(pasid, model.generation_of(pasid));
+      if (request_log.size() != marker + 1) begin
+        `TB_FAIL(("second page of PASID 0x%05x gave %0d walks", pasid, request_log.size() - marker))
+      end else if (i % 2 == 0 && (!request_log[marker].did_valid || request_log[marker].did != expected)) begin
+        `TB_FAIL(("walk after a response of PASID 0x%05x carries domain 0x%04x valid %0d, expected 0x%04x valid",
+                  pasid, request_log[marker].did, request_log[marker].did_valid, expected))
+      end else if (i % 2 == 1 && request_log[marker].did_valid) begin
+        `TB_FAIL(("walk after a fault response of PASID 0x%05x carries domain 0x%04x as valid",
+                  pasid, request_log[marker].did))
+      end
+    end
+  endtask
+
+  // Touch the slots 16 writes apart and bring each new PASID when the oldest one is 1030 writes old,
+  // past the 1023 that the age can show, while the next oldest is still below it. Every touch comes
+  // before the first new PASID, so that no other slot has reached the limit by then.
+  task automatic least_recent_past_age_limit(ref bit [19:0] recent [NUM_SLOTS]);
+    int        slot_of [NUM_SLOTS];
+    bit [19:0] newcomers [NUM_SLOTS];
+    bit [19:0] hot;
+    bit [51:0] page;
+    int        touch;
+    int        arrival;
+    bit [31:0] value;
+    localparam int SPACING = 16;
+    localparam int OLDEST = 1030;
+
+    page = random_page();
+    for (int pass = 0; pass < 2; pass++) begin
+      phase_number("least recently used slot past the age limit, pass", pass);
+      map_slots(recent, slot_of);
+      hot = recent[0];
+      for (int t = 0; t <= SPACING * (NUM_SLOTS - 2) + OLDEST; t++) begin
+        touch = t / SPACING + 1;
+        arrival = (t - OLDEST) / SPACING + 1;
+        if (t % SPACING == 0 && touch < NUM_SLOTS) begin
+          send_write(recent[touch], page, 6'(t), 1, 1'b0, 0, 1'b0);
+        end else if (t >= OLDEST && (t - OLDEST) % SPACING == 0 && arrival < NUM_SLOTS) begin
+          newcomers[arrival] = fresh_pasid();
+          send_write(newcomers[arrival], page, 6'(t), 1, 1'b0, 0, 1'b0);
+        end else begin
+          send_write(hot, page, 6'(t), 1, 1'b0, 0, 1'b0);
+        end
+      end
+      drain(20000);
+      for (int j = 1; j < NUM_SLOTS; j++) begin
+        if (slot_of[j] >= 0) begin
+          reg_read(16'(ADDR_SLOT + 4 * slot_of[j]), value);
+          if (value[19:0] != newcomers[j]) begin
+
+            `TB_FAIL(("SLOT[%0d], the least recently used at 1030 writes old, holds 0x%05x, expected the new PASID 0x%05x",
+                      slot_of[j], value[19:0], newcomers[j]))
+          end
+        end
+      end
+      // Move the hot PASID into a checked place for the second pass
+      recent[0] = newcomers[1];
+      recent[1] = hot;
+      for (int j = 2; j < NUM_SLOTS; j++) begin
+        recent[j] = newcomers[j];
+      end
+    end
+  endtask
+
+  // Return a credit in every cycle while flits go out at a full counter; the one of each flit's own
+  // cycle counts, so the counter must stay at its reset value
+  task automatic credit_in_flit_cycle(input bit [19:0] pasid, input bit [51:0] page);
+    longint start;
+    phase("credit returned in the flit cycle at a full counter");
+    wait_credits_home(1000);
+    core_tick(20);
+    mesh_frozen = 1'b1;
+    mesh_flood = 1'b1;
+    start = flits_seen;
+    for (int i = 0; i < 12; i++) begin
+      send_write(pasid, page, 6'(i), 1 + i % 2, 1'b0, 0, 1'b0);
+    end
+    wait_flits(start + 18, 500);
+    core_tick(10);
+    mesh_flood = 1'b0;
+    core_tick(5);
+    reg_expect(ADDR_CREDITS, MESH_CREDITS, 32'h1f, "CREDITS after credits in the flit cycles");
+    start = flits_seen;
+    for (int i = 0; i < 24; i++) begin
+      send_write(pasid, page, 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    core_tick(300);
+    if (flits_seen - start != MESH_CREDITS) begin
+      `TB_FAIL(("%0d flits sent after credits in the flit cycles, expected %0d", flits_seen - start, MESH_CREDITS))
+    end
+    mesh_frozen = 1'b0;
+    drain(5000);
+  endtask
+
+  // Start a stream of back-to-back first beats at each line from 1 to 9, with the mesh stopped, so that
+  // the line candidate is taken in consecutive cycles at every depth whatever the ingress bubbles
+  task automatic back_to_back_from_each_line();
+    bit [19:0] filler;
+    bit [51:0] filler_page;
+    bit [19:0] pasid;
+    bit [51:0] page;
+    phase("back-to-back first beats from each starting line");
+    filler = fresh_pasid();
+    filler_page = random_page();
+    pasid = fresh_pasid();
+    page = random_page();
+    send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int start = 1; start <= 9; start++) begin
+      freeze_after(0, filler, filler_page);
+      for (int i = 0; i < start; i++) begin
+        send_write(filler, filler_page, 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      wait_tl_idle(200);
+      core_tick(10);
+      for (int i = 0; i < NUM_LINES; i++) begin
+        send_write(pasid, page, 6'(i), 1, 1'(i), 0, 1'b0);
+      end
+      wait_stalled(2000);
+      mesh_frozen = 1'b0;
+      drain(6000);
+    end
+  endtask
+
+  // A second write of a faulting page arrives at each cycle around the first one's retirement; one
+  // that finds the answered entry joins it and must retire as the head without a fill. Lines below
+  // are held by a walk that stays unanswered, so that the pair moves up the buffer one line a step.
+  task automatic join_faulted_walk();
+    bit [19:0] holder;
+    bit [51:0] holder_page;
+    bit [19:0] pasid;
+    bit [51:0] page;
+    phase("second write joins a faulted walk around its retirement");
+    for (int offset = 0; offset <= 16; offset++) begin
+      pasid = fresh_pasid();
+      page = random_page();
+      model.set_fault_page(pasid, page);
+      walker_hold = 1'b1;
+      send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+      wait_walk(pasid, page, 200);
+      walker_release_page(pasid, page);
+      core_tick(offset);
+      send_write(pasid, page, 6'd1, 1, 1'b1, 0, 1'b0);
+      walker_hold = 1'b0;
+      drain(2000);
+    end
+
+    phase("second write joins a faulted walk at each buffer depth");
+    holder = fresh_pasid();
+    holder_page = random_page();
+    walker_hold = 1'b1;
+    for (int depth = 0; depth < NUM_LINES - 3; depth++) begin
+      if (depth > 0) begin
+        send_write(holder, holder_page, 6'(depth), 1, 1'b0, 0, 1'b0);
+        wait_tl_idle(200);
+      end
+      for (int offset = 0; offset <= 4; offset++) begin
+        pasid = fresh_pasid();
+        page = random_page();
+        model.set_fault_page(pasid, page);
+        send_write(pasid, page, 6'd0, 1, 1'b0, 0, 1'b0);
+        wait_walk(pasid, page, 200);
+        walker_release_page(pasid, page);
+        core_tick(offset);
+        send_write(pasid, page, 6'd1, 1, 1'b1, 0, 1'b0);
+        wait_tl_idle(200);
+        for (int i = 0; i < 40; i++) begin
+          core_tick(1);
+          walker_release_page(pasid, page);
+        end
+      end
+    end
+    walker_hold = 1'b0;
+    drain(4000);
+
+    // Count the retirements, which the model can't see one by one
+    reg_expect(ADDR_FAULTS, model.count_faulted, 32'hffff_ffff, "FAULTS after the joins at each depth");
+  endtask
+
+  // Open a two-line hole at each odd depth of an otherwise held buffer and stream into it, so that the
+  // line after the hole's first is chosen while the lines above the hole are all taken. The hole's
+  // writes come with gaps, so that its lines are neighbours whatever order back-to-back takes use.
+  task automatic stream_into_hole();
+    bit [19:0] low;
+    bit [19:0] hole;
+    bit [19:0] high;
+    bit [19:0] stream;
+    bit [51:0] low_page;
+    bit [51:0] hole_page;
+    bit [51:0] high_page;
+    bit [51:0] stream_page;
+    phase("back-to-back first beats into a two-line hole at each odd depth");
+    stream = fresh_pasid();
+    stream_page = random_page();
+    send_write(stream, stream_page, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int depth = 1; depth < NUM_LINES - 10; depth += 2) begin
+      low = fresh_pasid();
+      hole = fresh_pasid();
+      high = fresh_pasid();
+      low_page = random_page();
+      hole_page = random_page();
+      high_page = random_page();
+      walker_hold = 1'b1;
+      for (int i = 0; i < depth; i++) begin
+        send_write(low, low_page, 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      send_write(hole, hole_page, 6'd0, 1, 1'b0, 3, 1'b0);
+      send_write(hole, hole_page, 6'd1, 1, 1'b1, 3, 1'b0);
+      for (int i = 0; i < NUM_LINES - depth - 8; i++) begin
+        send_write(high, high_page, 6'(i), 1, 1'b0, i == 0 ? 3 : 0, 1'b0);
+      end
+      wait_tl_idle(1000);
+      core_tick(10);
+      walker_release_page(hole, hole_page);
+      for (int i = 0; i < 200 && model.pending_of(hole) > 0; i++) begin
+        core_tick(1);
+      end
+      core_tick(4);
+      for (int i = 0; i < 4; i++) begin
+        send_write(stream, stream_page, 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      wait_tl_idle(500);
+      core_tick(20);
+      walker_hold = 1'b0;
+      walker_release_all();
+      drain(4000);
+    end
+  endtask
+
+  // Model counterexamples
+  localparam bit [19:0] CASE_A     = 20'h00A01;
+  localparam bit [19:0] CASE_B     = 20'h00B02;
+  localparam bit [19:0] CASE_C     = 20'h00C03;
+  localparam bit [51:0] CASE_V     = 52'h0_0000_0001_2345;
+  localparam bit [51:0] CASE_FAULT = 52'h0_0000_0001_2F45;
+
+  longint case_base;
+  int     case_marker;
+  string  case_name;
+
+  // Start a case from a fresh reset, so that no slot, translation or miss entry is left from before
+  task automatic case_begin(input string name, input int shift);
+    case_name = name;
+    if (shift == 0) begin
+      phase(name);
+    end else begin
+      phase_number({name, " with the marked input moved by"}, shift);
+    end
+    mesh_frozen = 1'b0;
+    walker_hold = 1'b0;
+    core_reset(8);
+    wait_core_ready();
+    walker_setup(2, 4, 100);
+    mesh_setup(2, 6);
+    walker_hold = 1'b1;
+    case_marker = request_log.size();
+    ack_rise_seen = 1'b0;
+    last_flit_cycle.delete();
+    flit_count.delete();
+    left_cycles.delete();
+    case_base = cycle;
+  endtask
+
+  // Restart the case clock, so that cycle 1 is the next handshake after a setup
+  task automatic case_clock();
+    case_marker = request_log.size();
+    case_base = cycle;
+  endtask
+
+  task automatic at(input int number);
+    while (cycle < case_base + number) begin
+      core_tick(1);
+    end
+  endtask
+
+  function automatic void case_write(input bit [19:0] pasid, input bit [51:0] page, input int beats);
+    send_write(pasid, page, 6'd0, beats, 1'b0, 0, 1'b0);
+  endfunction
+
+  // Queue single beats, for a write whose second beat comes late
+  function automatic void send_beat(input bit [19:0] pasid, input bit [51:0] page, input bit half,
+                                    input bit last, input int gap);
+    tl_queue.push_back('{last: last, pasid: pasid, addr: {page, 6'd0, half, 5'd0}, be: $urandom,
+                         data: random_data(), gap: gap});
+  endfunction
+
+  function automatic int case_walks();
+    return request_log.size() - case_marker;
+  endfunction
+
+  // Answer the case's walk number k (from 0) now, or as soon as it is requested
+  task automatic answer_walk(input int index);
+    int waited;
+    waited = 0;
+    while (case_walks() <= index && waited < 300) begin
+      core_tick(1);
+      waited++;
+    end
+    if (case_walks() <= index) begin
+      `TB_FAIL(("%s: walk %0d was never requested", case_name, index))
+      return;
+    end
+    foreach (walker_list[i]) begin
+      if (walker_list[i].tag == request_log[case_marker + index].tag) begin
+        walker_list[i].held = 1'b0;
+        walker_list[i].due = cycle;
+      end
+    end
+  endtask
+
+  task automatic answer_walk_at(input int index, input int number);
+    at(number);
+    answer_walk(index);
+  endtask
+
+  task automatic expect_walks(input int expected);
+    if (case_walks() != expected) begin
+      `TB_FAIL(("%s: %0d walker requests, expected %0d", case_name, case_walks(), expected))
+    end
+  endtask
+
+  // Check the domain of the case's walk number k
+  task automatic expect_domain(input int index, input bit expected_valid);
+    if (case_walks() <= index) begin
+      `TB_FAIL(("%s: walk %0d was never requested", case_name, index))
+    end else if (request_log[case_marker + index].did_valid != expected_valid) begin
+      `TB_FAIL(("%s: walk %0d of PASID 0x%05x has wlk_req_did_valid %0d, expected %0d", case_name, index,
+                request_log[case_marker + index].pasid, request_log[case_marker + index].did_valid, expected_valid))
+    end
+  endtask
+
+  // Check that the acknowledgement came no earlier than the last flit of the PASID's earlier writes
+  task automatic expect_ack_after(input bit [19:0] pasid, input int earlier);
+    if (!ack_rise_seen) begin
+      `TB_FAIL(("%s: no acknowledgement was seen", case_name))
+    end else if (!left_cycles.exists(pasid) || left_cycles[pasid].size() < earlier) begin
+      `TB_FAIL(("%s: fewer than %0d writes of PASID 0x%05x left", case_name, earlier, pasid))
+    end else if (ack_rise_cycle < left_cycles[pasid][earlier - 1]) begin
+      `TB_FAIL(("%s: inv_ack_valid rose in cycle %0d, before the last flit of earlier write %0d of PASID 0x%05x in cycle %0d",
+                case_name, ack_rise_cycle - case_base, earlier, pasid, left_cycles[pasid][earlier - 1] - case_base))
+    end
+  endtask
+
+  task automatic expect_flits(input bit [19:0] pasid, input int expected);
+    int seen;
+    seen = flit_count.exists(pasid) ? flit_count[pasid] : 0;
+    if (seen != expected) begin
+      `TB_FAIL(("%s: %0d writes of PASID 0x%05x left with flits, expected %0d", case_name, seen, pasid, expected))
+    end
+  endtask
+
+  task automatic case_end();
+    drain(4000);
+    wait_invalidations(2000);
+  endtask
+
+  // Write A3 after the acknowledgement and check that its walk carries no domain
+  task automatic domain_after_ack(input int index);
+    wait_invalidations(2000);
+    case_write(CASE_A, CASE_V, 1);
+    answer_walk(index);
+    expect_domain(index, 1'b0);
+  endtask
+
+  task automatic mc_join_old_epoch();
+    case_begin("mc_join_old_epoch", 0);
+    case_write(CASE_A, CASE_V, 1);
+    wait_walk(CASE_A, CASE_V, 100);
+    send_invalidation(CASE_A, 0);
+    while (inv_queue.size() > 0) begin
+      core_tick(1);
+    end
+    case_write(CASE_A, CASE_V, 1);
+    wait_tl_idle(100);
+    core_tick(4);
+    answer_walk(0);
+    answer_walk(1);
+    case_end();
+    expect_walks(2);
+    expect_flits(CASE_A, 2);
+    expect_ack_after(CASE_A, 1);
+  endtask
+
+  task automatic mc_late_domain();
+    case_begin("mc_late_domain", 0);
+    case_write(CASE_A, CASE_V, 1);
+    wait_walk(CASE_A, CASE_V, 100);
+    send_invalidation(CASE_A, 0);
+    while (inv_queue.size() > 0) begin
+      core_tick(1);
+    end
+    answer_walk(0);
+    domain_after_ack(1);
+    case_end();
+    expect_walks(2);
+  endtask
+
+  task automatic mc_inv_passes_write();
+    case_begin("mc_inv_passes_write", 0);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    send_invalidation(CASE_A, 0);
+    wait_walk(CASE_A, CASE_V, 100);
+    core_tick(20);
+    answer_walk(0);
+    case_end();
+    expect_ack_after(CASE_A, 1);
+  endtask
+
+  task automatic mc_ack_before_flit();
+    case_begin("mc_ack_before_flit", 0);
+    walker_hold = 1'b0;
+    freeze_after(0, CASE_B, CASE_V);
+    walker_hold = 1'b1;
+    case_clock();
+    case_write(CASE_A, CASE_V, 1);
+    wait_walk(CASE_A, CASE_V, 100);
+    send_invalidation(CASE_A, 0);
+    answer_walk(0);
+    core_tick(20);
+    if (last_flit_cycle.exists(CASE_A)) begin
+      `TB_FAIL(("%s: a flit of PASID 0x%05x was sent with no credit held", case_name, CASE_A))
+    end
+    if (ack_rise_seen) begin
+      `TB_FAIL(("%s: acknowledged while the earlier write waits for a credit", case_name))
+    end
+    credit_pulses = 1;
+    core_tick(20);
+    case_end();
+    expect_ack_after(CASE_A, 1);
+  endtask
+
+  task automatic mc_join_after_fault();
+    bit [31:0] value;
+    case_begin("mc_join_after_fault", 0);
+    model.set_fault_page(CASE_A, CASE_FAULT);
+    case_write(CASE_A, CASE_FAULT, 1);
+    case_write(CASE_A, CASE_FAULT, 1);
+    wait_walk(CASE_A, CASE_FAULT, 100);
+    while (!wlk_rsp_ready) begin
+      core_tick(1);
+    end
+    answer_walk(0);
+    case_end();
+    expect_walks(1);
+    expect_flits(CASE_A, 0);
+    reg_expect(ADDR_FAULTS, 2, 32'hffff_ffff, "FAULTS after two writes on one faulted walk");
+    reg_read(ADDR_STATUS, value);
+    if (value[15:8] != NUM_LINES || value[2]) begin
+      `TB_FAIL(("%s: block not idle, STATUS 0x%08x", case_name, value))
+    end
+  endtask
+
+  task automatic pc_epoch_behind_bind(input int shift);
+    case_begin("pc_epoch_behind_bind", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    send_invalidation(CASE_A, 0);
+    at(5);
+    case_write(CASE_A, CASE_V, 1);
+    answer_walk_at(0, 6 + shift);
+    answer_walk(1);
+    case_end();
+    expect_walks(2);
+    expect_flits(CASE_A, 2);
+    expect_ack_after(CASE_A, 1);
+  endtask
+
+  task automatic pc_ack_in_drain(input int shift, input bit no_credit);
+    case_begin(no_credit ? "pc_ack_in_drain, no credit until cycle 20" : "pc_ack_in_drain", shift);
+    if (no_credit) begin
+      walker_hold = 1'b0;
+      freeze_after(0, fresh_pasid(), random_page());
+      walker_hold = 1'b1;
+      case_clock();
+    end
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    case_write(CASE_B, CASE_V, 1);
+    at(3);
+    send_invalidation(CASE_A, 0);
+    answer_walk_at(0, 6 + shift);
+    answer_walk_at(1, 7);
+    at(20);
+    mesh_frozen = 1'b0;
+    case_end();
+    expect_walks(2);
+    expect_ack_after(CASE_A, 1);
+  endtask
+
+  task automatic pc_join_in_response(input int shift);
+    case_begin("pc_join_in_response", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    case_write(CASE_A, CASE_V, 1);
+    at(3);
+    send_invalidation(CASE_A, 0);
+    answer_walk_at(0, 6 + shift);
+    case_end();
+    expect_walks(1);
+    expect_flits(CASE_A, 2);
+    expect_ack_after(CASE_A, 2);
+  endtask
+
+  task automatic pc_domain_after_inv(input int shift);
+    case_begin("pc_domain_after_inv", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    case_write(CASE_A, CASE_V, 1);
+    at(4);
+    send_invalidation(CASE_A, 0);
+    answer_walk_at(0, 6 + shift);
+    domain_after_ack(1);
+    case_end();
+  endtask
+
+  // Bind 62 more PASIDs after A and B, so that A's slot is the least recently used one when C comes
+  task automatic pc_rebind_hit(input int shift);
+    bit [19:0] fillers [62];
+    case_begin("pc_rebind_hit", shift);
+    model.set_fault_page(CASE_A, CASE_FAULT);
+    at(1);
+    case_write(CASE_A, CASE_FAULT, 1);
+    at(3);
+    case_write(CASE_A, CASE_V, 1);
+    at(4);
+    send_invalidation(CASE_C, 0);
+    answer_walk_at(0, 6);
+    answer_walk_at(1, 8);
+    at(11);
+    case_write(CASE_B, CASE_V, 1);
+    answer_walk(2);
+    walker_hold = 1'b0;
+    drain(3000);
+    for (int i = 0; i < 62; i++) begin
+      fillers[i] = fresh_pasid();
+      send_write(fillers[i], random_page(), 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    drain(6000);
+    walker_hold = 1'b1;
+    case_clock();
+    at(13);
+    case_write(CASE_C, CASE_V, 1);
+    at(16 + shift);
+    wait_walk(CASE_C, CASE_V, 200);
+    walker_release_all();
+    case_end();
+    if (case_walks() != 1 || request_log[case_marker].pasid != CASE_C) begin
+      `TB_FAIL(("%s: C1 was not walked for PASID 0x%05x (%0d walks)", case_name, CASE_C, case_walks()))
+    end
+    expect_flits(CASE_C, 1);
+  endtask
+
+  task automatic pc_pop_and_link(input int shift);
+    case_begin("pc_pop_and_link", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    send_invalidation(CASE_A, 0);
+    at(5);
+    case_write(CASE_A, CASE_V, 1);
+    answer_walk_at(0, 6 + shift);
+    answer_walk(1);
+    case_end();
+    expect_flits(CASE_A, 2);
+  endtask
+
+  // Hold every line but two behind a stopped mesh
+  task automatic pc_same_line();
+    bit [19:0] filler;
+    bit [51:0] page;
+    case_begin("pc_same_line", 0);
+    walker_hold = 1'b0;
+    filler = fresh_pasid();
+    page = random_page();
+    freeze_after(0, filler, page);
+    for (int i = 0; i < NUM_LINES - 2; i++) begin
+      send_write(filler, page, 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    wait_tl_idle(1000);
+    core_tick(10);
+    walker_hold = 1'b1;
+    case_clock();
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    case_write(CASE_A, CASE_V, 1);
+    at(3);
+    send_invalidation(CASE_A, 0);
+    wait_tl_idle(200);
+    walker_release_all();
+    walker_hold = 1'b0;
+    core_tick(20);
+    mesh_frozen = 1'b0;
+    case_end();
+    expect_flits(CASE_A, 2);
+  endtask
+
+  // Hold seven miss entries on walks that stay unanswered during the case
+  task automatic pc_entry_shortage();
+    bit [19:0] fillers [7];
+    bit [51:0] pages [7];
+    case_begin("pc_entry_shortage", 0);
+    for (int i = 0; i < 7; i++) begin
+      fillers[i] = fresh_pasid();
+      pages[i] = random_page();
+      send_write(fillers[i], pages[i], 6'd0, 1, 1'b0, 0, 1'b0);
+    end
+    for (int i = 0; i < 7; i++) begin
+      wait_walk(fillers[i], pages[i], 200);
+    end
+    case_clock();
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(3);
+    case_write(CASE_B, CASE_V, 1);
+    at(4);
+    send_invalidation(CASE_A, 0);
+    answer_walk_at(0, 6);
+    answer_walk(1);
+    core_tick(100);
+    expect_flits(CASE_A, 1);
+    expect_flits(CASE_B, 1);
+    walker_release_all();
+    walker_hold = 1'b0;
+    case_end();
+  endtask
+
+  task automatic pc_join_after_response(input int shift);
+    case_begin("pc_join_after_response", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(3);
+    case_write(CASE_A, CASE_V, 1);
+    at(4);
+    send_invalidation(CASE_A, 0);
+    answer_walk_at(0, 6 + shift);
+    case_end();
+    expect_walks(1);
+    expect_flits(CASE_A, 2);
+  endtask
+
+  task automatic pc_join_old_epoch(input int shift);
+    case_begin("pc_join_old_epoch", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    send_invalidation(CASE_A, 0);
+    at(5);
+    case_write(CASE_A, CASE_V, 1);
+    answer_walk_at(0, 6 + shift);
+    at(11);
+    case_write(CASE_A, CASE_V, 1);
+    answer_walk(1);
+    case_end();
+    expect_walks(2);
+    expect_flits(CASE_A, 3);
+  endtask
+
+  task automatic pc_inv_passes_write();
+    case_begin("pc_inv_passes_write", 0);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    send_invalidation(CASE_A, 0);
+    answer_walk_at(0, 20);
+    case_end();
+    expect_ack_after(CASE_A, 1);
+  endtask
+
+  task automatic pc_domain_not_cleared(input int shift);
+    case_begin("pc_domain_not_cleared", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    case_write(CASE_A, CASE_V, 1);
+    fork
+      answer_walk_at(0, 6);
+      begin
+        at(6 + shift);
+        send_invalidation(CASE_A, 0);
+      end
+    join
+    domain_after_ack(1);
+    case_end();
+  endtask
+
+  task automatic pc_tail_leaves_at_match(input int shift);
+    longint match_cycle;
+    case_begin("pc_tail_leaves_at_match", shift);
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    send_beat(CASE_B, CASE_V, 1'b0, 1'b0, 0);
+    send_beat(CASE_B, CASE_V, 1'b1, 1'b1, 10);
+    answer_walk_at(0, 6);
+    answer_walk_at(1, 7);
+    at(8 + shift);
+    send_invalidation(CASE_A, 0);
+    match_cycle = cycle;
+    at(11);
+    credit_pulses = 1;
+    wait_invalidations(ACK_MATCH_CYCLES + 40);
+    if (!ack_rise_seen || ack_rise_cycle > match_cycle + ACK_MATCH_CYCLES + 8) begin
+      `TB_FAIL(("%s: no acknowledgement within %0d cycles of the invalidation", case_name, ACK_MATCH_CYCLES + 8))
+    end
+    case_end();
+    expect_flits(CASE_A, 1);
+    expect_flits(CASE_B, 1);
+  endtask
+
+  // Poll FAULTS while A1 is on its way, so that an early retirement of A2 shows
+  bit faults_polling;
+
+  task automatic pc_fault_overtakes(input int shift);
+    bit [31:0] value;
+    case_begin("pc_fault_overtakes", shift);
+    model.set_fault_page(CASE_A, CASE_FAULT);
+    faults_polling = 1'b1;
+    fork
+      while (faults_polling) begin
+        reg_read(ADDR_FAULTS, value);
+        if (value != 0 && !last_flit_cycle.exists(CASE_A)) begin
+          `TB_FAIL(("%s: FAULTS reads %0d before the flit of A1", case_name, value))
+        end
+      end
+    join_none
+    at(1);
+    case_write(CASE_A, CASE_V, 1);
+    at(2);
+    send_invalidation(CASE_A, 0);
+    at(4);
+    case_write(CASE_A, CASE_FAULT, 1);
+    answer_walk_at(0, 7);
+    answer_walk_at(1, 9 + shift);
+    case_end();
+    faults_polling = 1'b0;
+    wait (!host_go);
+    expect_flits(CASE_A, 1);
+    reg_expect(ADDR_FAULTS, 1, 32'hffff_ffff, "FAULTS after pc_fault_overtakes");
+  endtask
+
+  // Sweep each case's marked input over two cycles either side
+  task automatic cases_invalidate();
+    mc_join_old_epoch();
+    mc_late_domain();
+    mc_inv_passes_write();
+    mc_ack_before_flit();
+    pc_inv_passes_write();
+    for (int shift = -2; shift <= 2; shift++) begin
+      pc_epoch_behind_bind(shift);
+      pc_ack_in_drain(shift, 1'b0);
+      pc_ack_in_drain(shift, 1'b1);
+      pc_domain_after_inv(shift);
+      pc_domain_not_cleared(shift);
+      pc_tail_leaves_at_match(shift);
+    end
+  endtask
+
+  task automatic cases_miss();
+    mc_join_after_fault();
+    pc_entry_shortage();
+    for (int shift = -2; shift <= 2; shift++) begin
+      pc_join_in_response(shift);
+      pc_join_after_response(shift);
+      pc_join_old_epoch(shift);
+      pc_pop_and_link(shift);
+      pc_fault_overtakes(shift);
+    end
+  endtask
+
+  task automatic cases_slots();
+    pc_same_line();
+    for (int shift = -2; shift <= 2; shift++) begin
+      pc_rebind_hit(shift);
+    end
   endtask
 
   // Watchdog
@@ -2291,6 +3354,13 @@ module wou_tb;
     walker_offering_bogus = 1'b0;
     mesh_frozen = 1'b0;
     extra_credits = 0;
+    credit_pulses = 0;
+    mesh_flood = 1'b0;
+    ack_pending = 1'b0;
+    ack_handshake = 1'b0;
+    ack_rise_seen = 1'b0;
+    ack_valid_before = 1'b0;
+    tl_ready_mid_valid = 1'b0;
     inv_taken = 1'b0;
     inv_waiting = 1'b0;
     inv_wait = 0;
