@@ -17,7 +17,7 @@ Parameters
 ================ ======= ===================================================
 Parameter        Value   Meaning
 ================ ======= ===================================================
-``NUM_SLOTS``    64      Slot registers, and so the number of PASIDs that can
+``NUM_SLOTS``    48      Slot registers, and so the number of PASIDs that can
                          hold lines at once (48 to 64 are accepted).
 ``NUM_LINES``    128     Write buffer lines of 64 bytes.
 ``NUM_MISSES``   8       Miss entries, and so outstanding walker requests.

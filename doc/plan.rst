@@ -134,7 +134,8 @@ The RTL has one module per file, and every file is named after its module.
 
 The slot count is the parameter ``NUM_SLOTS``. The specification plans 64
 and accepts 48 to 64, and the number of PASIDs that can hold lines at once
-equals it.
+equals it. The block is built with 48 slots (see `Size against
+NUM_SLOTS`_).
 
 Memories
 --------
@@ -741,7 +742,13 @@ in all. The 64 planned slots are therefore about 11,500 cells, and 48 slots
 would save about 2,900 cells, or 6% of the block.
 
 At the first synthesis you count the cells at 64 slots and set
-``NUM_SLOTS`` within 48 to 64 to come nearest 50,000 placed cells. Logic is
+``NUM_SLOTS`` within 48 to 64 to come nearest 50,000 placed cells.
+The first synthesis gave 49,118 cells at 64 slots, about 310 cells a slot,
+and its placement held about 62,000 cells without taps, most of the
+difference being buffers for the 80 ps transition limit (run records
+First synthesis of the full RTL and Layout of the latest netlist). Every count lies above
+50,000, so the block is built with the fewest slots accepted, 48. Synthesis
+then gave 42,664 cells. Logic is
 never added to reach the figure. The limit ``cells`` of the specification
 (100,000) is a ceiling at twice the estimate, because synthesis settings
 alone move the count by half. The count at each synthesis is reported

@@ -2,7 +2,7 @@
 module wou
   import wou_pkg::*;
 #(
-  parameter int NUM_SLOTS = 64
+  parameter int NUM_SLOTS = 48
 ) (
   // West edge, transaction layer
   input  logic          tl_valid,

@@ -5,7 +5,7 @@
 
 module wou_tb;
 
-  localparam int          NUM_SLOTS    = 64;
+  localparam int          NUM_SLOTS    = 48;
   localparam int          NUM_LINES    = 128;
   localparam int          MESH_CREDITS = 16;
   localparam int          SWEEP_CYCLES = 256;
@@ -1619,8 +1619,8 @@ module wou_tb;
   task automatic test_slots();
     bit [19:0] first;
     bit [19:0] second;
-    bit [19:0] others [63];
-    bit [51:0] other_pages [63];
+    bit [19:0] others [NUM_SLOTS - 1];
+    bit [51:0] other_pages [NUM_SLOTS - 1];
     bit [51:0] page;
     bit [51:0] page_a;
     bit [19:0] newcomer;
@@ -1628,7 +1628,7 @@ module wou_tb;
     bit [31:0] status;
     longint    start;
     int        held;
-    int        bound_index [63];
+    int        bound_index [NUM_SLOTS - 1];
     int        bound_count;
     bit [31:0] slot_value;
 
@@ -1658,7 +1658,7 @@ module wou_tb;
     send_write(20'h00010, page, 6'd1, 1, 1'b0, 0, 1'b0);
     send_write(20'h00010, page, 6'd2, 1, 1'b0, 0, 1'b0);
     drain(2000);
-    for (int i = 0; i < 63; i++) begin
+    for (int i = 0; i < NUM_SLOTS - 1; i++) begin
       others[i] = fresh_pasid();
       other_pages[i] = random_page();
       send_write(others[i], other_pages[i], 6'(i), 1, 1'b0, 0, 1'b0);
@@ -1687,7 +1687,7 @@ module wou_tb;
     send_write(pasid_a, page_a, 6'd7, 2, 1'b0, 0, 1'b0);
     wait_flits(start + 1, 500);
     core_tick(5);
-    for (int i = 1; i < 63; i++) begin
+    for (int i = 1; i < NUM_SLOTS - 1; i++) begin
       send_write(others[i], other_pages[i], 6'd8, 1, 1'b0, 0, 1'b0);
     end
     send_write(20'h00110, page, 6'd8, 1, 1'b0, 0, 1'b0);
@@ -1712,7 +1712,7 @@ module wou_tb;
     bound_count = 0;
     for (int s = 0; s < NUM_SLOTS; s++) begin
       reg_read(16'(ADDR_SLOT + 4 * s), slot_value);
-      for (int i = 0; i < 63; i++) begin
+      for (int i = 0; i < NUM_SLOTS - 1; i++) begin
         if (slot_value[31:30] == 2'd1 && slot_value[19:0] == others[i]) begin
           bound_index[bound_count] = i;
           bound_count++;
@@ -3036,9 +3036,9 @@ module wou_tb;
     case_end();
   endtask
 
-  // Bind 62 more PASIDs after A and B, so that A's slot is the least recently used one when C comes
+  // Bind the other slots' PASIDs after A and B, so that A's slot is the least recently used one when C comes
   task automatic pc_rebind_hit(input int shift);
-    bit [19:0] fillers [62];
+    bit [19:0] fillers [NUM_SLOTS - 2];
     case_begin("pc_rebind_hit", shift);
     model.set_fault_page(CASE_A, CASE_FAULT);
     at(1);
@@ -3054,7 +3054,7 @@ module wou_tb;
     answer_walk(2);
     walker_hold = 1'b0;
     drain(3000);
-    for (int i = 0; i < 62; i++) begin
+    for (int i = 0; i < NUM_SLOTS - 2; i++) begin
       fillers[i] = fresh_pasid();
       send_write(fillers[i], random_page(), 6'(i), 1, 1'b0, 0, 1'b0);
     end
