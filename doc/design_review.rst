@@ -6,24 +6,33 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show, each with its
 failing case. A second review took the fixed plan through the pipeline's
 hazards and the grade. The plan was fixed after each review. Equuleus-WOU
-plan holds the fixed design, and Equuleus-WOU interface, section Collisions
-holds the outcomes that the testbench checks.
+plan holds the design as built, and Equuleus-WOU interface, section
+Collisions holds the outcomes that the testbench checks.
 
-The table keeps each finding under its own number. Bench runs are named by
-their ``+test=`` argument, with the phase that the run prints in quotes. The
-reference model checks every run at the ports. The message model
-(``wou_messages``) and the cycle model are the Murphi models run by ``make
-model``. A rule switch set to 0 in the message model must give the case's
-counterexample. Sign-off runs and layout runs are recorded under runs/. A
-cover marked planned does not exist yet, and none of the covers below has
-been run against the RTL so far.
+The table keeps each finding under its own number. In the column Covered by:
+
+* Testbench runs are named by their ``+test=`` argument, with the phase that
+  the run prints in quotes. The reference model checks every run at the
+  ports. All twelve runs of ``make bench`` pass at 48 slots.
+* Model rules are the switches of the message model (``wou_messages``) and
+  the pipeline model (``wou_pipeline``). With a rule set to 0 the checker
+  finds the counterexample named beside it, and the testbench replays that
+  counterexample in the phase of the same name (see Protocol models and
+  Model counterexamples).
+* Layout and synthesis runs are named by the titles of their records under
+  runs/.
+* A cover marked planned does not exist yet.
+
+The design changed in places after the reviews. Those changes are in the
+last two tables, which list the points that the work found and the
+weaknesses that remain open. They have not had a separate review.
 
 Ordinary operation
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 27 20
+   :widths: 6 34 9 25 26
 
    * - No.
      - Failing case
@@ -39,17 +48,20 @@ Ordinary operation
      - An entry stays responded (page or fault) until its last line leaves.
        A later join is translated in C3 at once, and a join in the
        response's cycle holds the entry.
-     - ``miss``, "walker response in each cycle of a cold-page stream".
-       Message model, ``RULE_RESPONDED_ENTRY``. Cycle model (planned).
+     - ``miss``, "walker response in each cycle of a cold-page stream" and
+       "second write joins a faulted walk around its retirement". Message
+       model ``RULE_RESPONDED_ENTRY`` (``mc_join_after_fault``). Pipeline
+       model ``RULE_RESPONDED_ENTRY`` (``pc_join_after_response``).
    * - O2
      - PASID P's only line is popped in the cycle in which C1 links P's next
        line. The head is set from the popped line's empty next pointer and
        the new line is lost.
      - Serious
      - The pop-and-link bypass is part of the one-cycle C1 loop.
-     - ``slots``, "two PASIDs alternating at full rate". Cycle model
-       (planned). Placed timing of the C1 loop from the first placement
-       (planned).
+     - ``slots``, "two PASIDs alternating at full rate". Pipeline model
+       ``RULE_POP_LINK_BYPASS`` (``pc_pop_and_link``). Placed timing in
+       Layout of the latest netlist (64 slots). Timing at 48 slots and
+       sign-off timing (planned).
    * - O3
      - Slot 9 (PASID P, epoch 3) is rebound to Q. Q's first beat reads epoch
        3, and P's tag in the same set matches valid, slot, epoch and page,
@@ -57,29 +69,38 @@ Ordinary operation
      - Serious
      - A beat that binds a slot is a miss whatever the tags hold, and its
        entry records the new epoch.
-     - ``slots``, "rebound slot writes the old PASID's page".
+     - ``slots``, "rebound slot writes the old PASID's page". Pipeline model
+       ``RULE_BIND_MISSES`` (``pc_rebind_hit``, found with
+       ``RULE_EPOCH_IN_REGISTERS`` also removed). With the epoch rule in
+       force, the search without ``RULE_BIND_MISSES`` was cut off
+       unfinished.
    * - O4
      - The reuse candidate is computed a cycle ahead. A beat that links to
        slot 9 in C1 is not seen, and the next cycle rebinds slot 9 under its
        line.
      - Serious
-     - The candidate is masked with the C1 match of the same cycle.
-     - ``slots``, "every slot bound and one line free". ``mix`` (96
-       PASIDs over 64 slots). Cycle model (planned).
+     - The candidate is checked again in C1 against the slot's present
+       state, and a slot linked in the cycle before is not eligible.
+     - ``slots``, "every slot bound and one line free". ``mix``, "mixed
+       writes" (96 PASIDs over 48 slots). ``registers``, "least recently
+       used slot is taken" and "each slot in turn least recently used".
+       Pipeline model ``RULE_MASK_CANDIDATES`` (``pc_same_line``).
    * - O5
      - Nine misses to new pages within one walker round trip. The ninth line
        reaches C3 with all eight entries busy and nothing to stall it there.
      - Serious
-     - ``tl_ready`` is held low unless lines and entries cover every write
-       from stage I to C3.
-     - ``miss``, "more cold pages than miss entries, slow walker".
+     - ``tl_ready`` is held low unless lines and entries cover every first
+       beat from stage I to C3.
+     - ``miss``, "more cold pages than miss entries, slow walker" and "each
+       miss entry in turn the last one free". Pipeline model
+       ``RULE_READY_COVERS_C3`` (``pc_entry_shortage``).
 
 Limits, errors and resets
 -------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 27 20
+   :widths: 6 34 9 25 26
 
    * - No.
      - Failing case
@@ -94,7 +115,9 @@ Limits, errors and resets
      - Entries are keyed on slot, epoch and page. A response fills and
        records the domain only if the epoch is unchanged.
      - ``invalidate``, "invalidation between a walk response and the
-       departure of its lines". Message model, ``RULE_JOIN_EPOCH``.
+       departure of its lines". Message model ``RULE_JOIN_EPOCH``
+       (``mc_join_old_epoch``). Pipeline model ``RULE_ENTRY_EPOCH``
+       (``pc_join_old_epoch``).
    * - L2
      - A beat of P waits in stage I with the buffer full while an
        invalidation of P finds no slot and no write in C1 to C3 and is
@@ -102,17 +125,20 @@ Limits, errors and resets
        cycle of the invalidation's match.
      - Serious
      - The invalidation enters the write pipeline in handshake order and
-       does its match, epoch write and tail record in C1.
+       does its match, epoch change and tail record in C1.
      - ``invalidate``, "invalidation in each cycle around a write of its
-       PASID" and "invalidation with the buffer full". Message model,
-       ``RULE_INV_IN_ORDER``. Cycle model (planned).
+       PASID" and "invalidation with the buffer full". Message model
+       ``RULE_INV_IN_ORDER`` (``mc_inv_passes_write``). Pipeline model
+       ``RULE_INV_IN_ORDER`` (``pc_inv_passes_write``).
    * - L3
      - The free line is computed a cycle ahead. A beat that takes the last
        free line in C1 is not seen, and the next beat gets the same line.
      - Serious
      - The free line is masked with the line taken in C1 in the same cycle.
-     - ``slots``, "every slot bound and one line free". Cycle model
-       (planned).
+     - ``slots``, "every slot bound and one line free". ``miss``,
+       "back-to-back first beats from each starting line" and "back-to-back
+       first beats into a two-line hole at each odd depth". Pipeline model
+       ``RULE_MASK_CANDIDATES`` (``pc_same_line``).
    * - L4
      - ``core_rst_n`` alone in mid-traffic with eight walks and every credit
        out. A new miss after reset gets tag 0 and takes the old tag-0
@@ -120,30 +146,34 @@ Limits, errors and resets
        the mesh. Registered readies are high in the cycle the reset is
        asserted.
      - Serious
-     - Ready and valid outputs drop when reset is asserted. The partners of
-       every ``core_clk`` port are reset with ``core_rst_n``. Each reset has
-       a stated minimum length.
-     - ``reset_core``, ``reset_reg`` and ``reset_both``, each at the
-       minimum length, in mid-traffic, with an access in the first cycle
-       after the reset.
+     - Ready and valid outputs are ANDed with the reset synchronizer's
+       output. The partners of every ``core_clk`` port are reset with
+       ``core_rst_n``. Each reset has a stated minimum length.
+     - ``reset_core``, "core reset in mid-traffic" and "core reset in each
+       cycle of a register transfer". ``reset_reg``, "register reset in
+       mid-access with core traffic running". ``reset_both``, "both resets
+       from transfer offset". The four-state simulation after reset, which
+       has no record under runs/.
    * - L5
      - Slot 9 is rebound from Q (domain 0x0042) to P, whose first walk
        carries domain 0x0042 as valid. A response older than an
        invalidation still writes its domain after the epoch change.
      - Serious
-     - Every epoch write clears the domain valid bit. A response's domain
+     - Every epoch change clears the domain valid bit. A response's domain
        is written only if the epoch is unchanged.
      - The reference model's check of ``wlk_req_did_valid`` on every walker
-       request, in every run. ``invalidate``, "response and invalidation in
-       neighbouring cycles". Message model, invariant "domain ID is of the
-       current epoch".
+       request, in every run. ``miss``, "recorded domain on the next walk".
+       ``invalidate``, "response and invalidation in neighbouring cycles".
+       Message model ``RULE_RESPONSE_EPOCH`` (``mc_late_domain``) and its
+       invariant "domain ID is of the current epoch". Pipeline model
+       ``RULE_CLEAR_DOMAIN`` (``pc_domain_not_cleared``).
 
 Budgets
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 27 20
+   :widths: 6 34 9 25 26
 
    * - No.
      - Failing case
@@ -158,8 +188,9 @@ Budgets
      - The feed points are the M9 strap segments under each 16 µm pad. The
        grid is widened over the south row, and the drop is estimated by
        region before routing.
-     - Sign-off IR check with the stated macro powers (planned). Regional
-       estimate recorded under runs/ before routing (planned).
+     - Static IR estimate before routing (worst 0.82%). Layout of the latest
+       netlist (worst 1.02%). Both use a flat activity. Sign-off IR check
+       with the workload's power (planned).
    * - B2
      - Mirrored pairs in the north row leave channels of about 10 µm of
        rows, under the 14 µm that gets taps, and the plan put hold buffers
@@ -167,8 +198,10 @@ Budgets
      - Serious
      - Narrow channels carry routing only, under a placement blockage. The
        compare, hold buffers and miss handler sit in the rows below.
-     - Floorplan check in CI (keep-outs, macro orientation), planned.
-       Sign-off placement check for taps (planned).
+     - Floorplan and scan check (``make layout-check`` in CI), which passed
+       all 84 items in Layout of the latest netlist. The tap rule of
+       sign-off's early run, met on a placed DEF in First synthesis of the
+       full RTL. Sign-off placement check on the final layout (planned).
    * - B3
      - ``cells = 100000`` lets a synthesis of 110,000 cells pass against a
        requirement of about 50,000.
@@ -176,7 +209,10 @@ Budgets
      - The limit is a ceiling at twice the estimate, because synthesis
        settings alone move the count by half. The count is reported against
        ``NUM_SLOTS`` at each synthesis.
-     - Size at each synthesis in the run table under runs/ (planned).
+     - The run table under runs/. First synthesis of the full RTL (49,118
+       cells at 64 slots, 44,188 at 48). Layout of the latest netlist
+       (47,373 cells at 64 slots). A synthesis of the present RTL at 48
+       slots (planned).
    * - B4
      - At SS the aged late derate reaches the capture clock of hold checks,
        while the requirements check hold unaged.
@@ -184,23 +220,26 @@ Budgets
      - Aging on data paths only would leave the launch clock unaged in
        setup, which is optimistic. The pessimistic check is kept. Hold is
        unaged at TT and FF.
-     - Sign-off slack at every corner (planned).
+     - Hold at SS and FF in Layout of the latest netlist. Sign-off slack at
+       every corner (planned).
    * - B5
      - The pick in one cycle: a 64-way round robin, a 64-to-1 head select,
        about 200 µm of wire and 50 ps of macro setup come to about 1.3 ns at
        SS.
      - Serious
      - The pick is registered in its own stage (C4), with a head-ready bit
-       per slot. Hit latency is six cycles.
-     - ``workload``, ``FIGURE hit_latency_cycles``. Placed timing at SS of
-       the drain stage (planned).
+       per slot. Hit latency is six cycles, seven for each flit of a
+       two-beat write.
+     - ``workload``, "latency of single writes", which prints ``FIGURE
+       hit_latency_cycles 7``. Placed timing at SS in Layout of the latest
+       netlist (64 slots). Sign-off timing (planned).
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 27 20
+   :widths: 6 34 9 25 26
 
    * - No.
      - Failing case
@@ -214,11 +253,15 @@ Second review
        one-beat writes to V back to back. The second reads epoch 7 and hits
        the old process's translation.
      - Serious
-     - Every pending epoch write forwards its slot and new epoch to the C2
-       compare until the write lands. The epoch write takes its cycle from
-       ingress.
-     - ``slots``, "rebound slot writes the old PASID's page" (this case)
-       and "write directly behind an invalidation". Cycle model (planned).
+     - The epochs are slot registers. A binding or an invalidation reads and
+       increments the epoch in its own C1 cycle, so the write directly
+       behind sees the new epoch. ``u_ctx`` holds a copy, written a cycle
+       later and read only for walker requests, and an assertion checks it
+       on every read.
+     - ``slots``, "rebound slot writes the old PASID's page" and "write
+       directly behind an invalidation". ``registers``, "epochs of every
+       slot". ``invalidate``, "epoch wrap". Pipeline model
+       ``RULE_EPOCH_IN_REGISTERS`` (``pc_epoch_behind_bind``).
    * - S2
      - An invalidation is acknowledged while a write of its PASID is still
        in the drain (line popped, one flit waiting for a credit). The slot
@@ -227,26 +270,30 @@ Second review
      - A line counts as held by its slot until its last flit is sent or it
        is retired. The invalidation records the youngest held line, listed
        or not.
-     - ``slots``, "slot held until its last flit leaves" (an invalidation
-       and a new PASID while the last flit waits for a credit). Message
-       model, ``RULE_HELD_TO_LAST_FLIT``.
+     - ``slots``, "slot held until its last flit leaves". ``registers``,
+       "writes held and teardown state". Message model
+       ``RULE_HELD_TO_LAST_FLIT`` (``mc_ack_before_flit``). Pipeline model
+       ``RULE_HELD_TO_LAST_FLIT`` (``pc_ack_in_drain``) and
+       ``RULE_TAIL_SAME_CYCLE`` (``pc_tail_leaves_at_match``).
    * - S3
      - A line that joins a miss entry in the cycle of the walker response is
        never woken, because the pop computed head-ready without it.
      - Serious
      - A join in the response's cycle takes the response's result, and a
-       pop computes head-ready with that cycle's marks and responses
+       pop computes head-ready with that cycle's marks, joins and responses
        included.
-     - ``miss``, "second line joins around the response". Cycle model
-       (planned).
+     - ``miss``, "second line joins around the response" and "second line
+       joins around the response, mesh stopped". Pipeline model
+       ``RULE_JOIN_IN_RESPONSE`` (``pc_join_in_response``).
    * - S4
      - A delayed walker response restores a domain ID that an invalidation
        has just cleared.
      - Serious
-     - A pending domain write is dropped when its slot's epoch changes. A
-       fill and an epoch write in one cycle go epoch write first.
+     - A pending domain write is dropped when its slot's epoch changes, and
+       a response whose slot's epoch has changed records nothing.
      - ``invalidate``, "response and invalidation in neighbouring cycles".
-       Message model, invariant "domain ID is of the current epoch".
+       Pipeline model ``RULE_DROP_STALE_DOMAIN`` (``pc_domain_after_inv``).
+       Message model invariant "domain ID is of the current epoch".
    * - S5
      - The macros have a typical view only. After 5% OCV their 10% derate
        leaves 1.10 / 1.05 = 1.048 to cover typical to SS, while the kit's
@@ -254,21 +301,20 @@ Second review
        silicon.
      - Serious
      - At SS the typical macro delays and setups are scaled by the kit's
-       SS-to-TT cell delay ratio, then by OCV and aging. The macro derate
-       script gives a median of 1.51 over the SRAM-flavour cells (1.44 over
-       RVT), and the grade script uses 1.51, so the SS macro derate is
-       1.51 × 1.05 × 1.04 = 1.649. An SRAM read then costs 360 ps instead
-       of 249 ps, and the stages that touch a macro still keep 380 ps or
-       more (estimate).
-     - Sign-off timing at SS with the grade script (planned). The figures
-       rest on a typical-only model and stay estimates.
+       SS-to-TT cell delay ratio, then by OCV and aging:
+       1.51 × 1.05 × 1.04 = 1.649. TT and FF keep 1.10. An SRAM read then
+       costs about 360 ps instead of 249 ps (estimate).
+     - Macro derate at the slow corner (median 1.51 over the SRAM-flavour
+       cells, and the derate seen in a timing run). First synthesis of the
+       full RTL met the clock with it. Sign-off timing at SS (planned). The
+       figures rest on a typical-only model and stay estimates.
 
 Found while writing the specification
 -------------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 9 27 20
+   :widths: 6 34 9 25 26
 
    * - No.
      - Failing case
@@ -281,17 +327,19 @@ Found while writing the specification
        of delay cells, several thousand cells in all.
      - Minor
      - The macro clock pins take a shorter branch of the tree and see the
-       clock about 30 ps early at FF.
-     - First clock tree run, hold slack at FF and the cell count
-       (planned).
+       clock early.
+     - SRAM clocks and the clock slew limit (``u_tag0`` clocked at 190.6 ps
+       against 214.6 to 236.5 ps at the registers at SS, hold into its
+       address pins met by 29.8 ps at FF). Hold at FF in Layout of the
+       latest netlist. Sign-off hold (planned).
    * - W2
      - A walker response fills the cache during a flush after the sweep has
        passed its set, so a translation outlives a requested flush.
      - Minor
      - During a flush a response translates its lines and records the
        domain ID but fills nothing.
-     - ``registers``, "flush" tests a flush alone. A response in flight
-       during the flush is planned in that phase.
+     - ``registers``, "flush" checks a flush alone. A response taken during
+       a flush (planned).
    * - W3
      - ``core_rst_n`` while the register port's acknowledge is crossing.
        The ``reg_clk`` side can still see the acknowledge and sample read
@@ -302,10 +350,118 @@ Found while writing the specification
      - ``reset_core``, "core reset in each cycle of a register transfer".
        ``reset_both``, "both resets from transfer offset".
    * - W4
-     - The reservation of lines and entries for every write between stage I
-       and C3 holds ``tl_ready`` low before all eight entries are busy, so a
-       stream of cold misses walks fewer than eight pages at once.
+     - The reservation of lines and entries for every first beat between
+       stage I and C3 holds ``tl_ready`` low before all eight entries are
+       busy, so a stream of cold misses walks fewer than eight pages at
+       once.
      - Minor, not changed
      - Correctness needs the reservation (O5). The cost falls on misses
        only and leaves the hit rate unchanged.
      - None. No target applies.
+
+Found while building the design
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 25 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The epoch read from ``u_ctx`` at the matched slot in C1, with a
+       forwarding register for the increment, missed timing.
+     - Serious
+     - Epochs and domain valid bits moved to registers (see S1).
+       ``u_ctx`` keeps a copy for the walker request, so the requirement
+       to keep PASID tags and epochs in SRAM is still met.
+     - As S1. The assertion on the copy, in every run. No run record keeps
+       the timing that failed.
+   * - D2
+     - A registered ``tl_ready`` can't see the stalls of C1 in time, and a
+       write and an invalidation could be taken in one cycle.
+     - Serious
+     - Stage I has a skid register. ``tl_ready`` is high only while the skid
+       stays free and room remains for a first beat.
+       ``inv_req_ready`` opens a cycle after ``inv_req_valid`` is seen,
+       with ``tl_ready`` low in that cycle.
+     - The assertion that both readies are never high together, in every
+       run. The testbench's check that ``tl_ready`` holds within a cycle.
+       ``invalidate``, "invalidation in each cycle around a write of its
+       PASID".
+   * - D3
+     - A 48-way least recently used choice and its update in the cycle of
+       each link would lengthen the C1 loop.
+     - Minor
+     - Distinct 6-bit ranks, updated a cycle after each link. The reuse
+       candidate comes from three registered rounds and is checked again in
+       C1, so back-to-back rebindings come about one every five cycles.
+     - ``registers``, "least recently used slot is taken", "each slot in
+       turn least recently used" and "least recently used slot past the
+       age limit". ``mix``, "mixed writes".
+   * - D4
+     - Every placed count at 64 slots lay above the 50,000 cells of the
+       estimate.
+     - Minor
+     - ``NUM_SLOTS`` is 48, the fewest accepted.
+     - First synthesis of the full RTL and Layout of the latest netlist
+       (64 slots). A layout at 48 slots (planned).
+
+Open weaknesses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - No.
+     - Weakness
+     - State
+   * - X1
+     - The testbench holds an invalidation that has no earlier write to an
+       acknowledgement within 16 cycles of its handshake, plus every cycle
+       with ``tl_ready`` low. The 16 cycles are a choice of the testbench.
+       The specification says only "a few cycles".
+     - Open. The specification should state the bound.
+   * - X2
+     - Sign-off's mutant check of the testbench has no record under runs/
+       for the present RTL. A run on an earlier RTL, not recorded, left
+       surviving mutants in the wake-up of waiting lines by a walker
+       response, the reset value of the replacement counter, the line
+       decode of a join, the mask of the second free line candidate, the
+       free miss entry count, the translation memories' read enable, the top
+       bit of a slot's count of held lines and a slot's epoch register.
+     - Open. The check must be run on the present RTL and recorded, and each
+       survivor needs a better test.
+   * - X3
+     - 916 register bits with a load enable have no clock gate (First
+       synthesis of the full RTL, 64 slots). A gate per bit costs about as
+       much as the flip-flop.
+     - Open. The requirement asks for a gate on every such register.
+   * - X4
+     - The kit's register file abstract puts 80 of its 210 signal pins
+       against its own M4 supply stripes. The flow reads a copy with the
+       stripes pulled back, which routed with no marker (Register file pin
+       access). The sign-off configuration still names the kit's abstract.
+     - Open.
+   * - X5
+     - 24 clock pins over 45 ps after global routing, worst 72.2 ps at the
+       SRAM clock buffers, and 638 tracks of overflow (Layout of the latest
+       netlist). The clock slew at TT and the port registers against the
+       mean clock arrival are not read by the flow.
+     - Open.
+   * - X6
+     - The pipeline model's liveness check was removed because it did not
+       end in 300 s, so a livelock of the pipeline would not be found. The
+       search without ``RULE_BIND_MISSES`` alone was cut off unfinished.
+     - Open (Protocol models, section What the models leave out).
+   * - X7
+     - No response taken during a flush is driven by the testbench (W2).
+     - Planned.
+   * - X8
+     - No synthesis, layout or timing of the present RTL at 48 slots is
+       recorded under runs/.
+     - Planned.

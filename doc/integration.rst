@@ -146,8 +146,9 @@ Scan
 ----
 
 The block has 16 scan chains of SDFH flip-flops, ``scan_in[i]`` to
-``scan_out[i]``, of about 470 flops each. The scan stitching run will give
-each chain's exact length here. Shift with ``scan_en`` high and both clocks
+``scan_out[i]``. At 64 slots the run Layout of the latest netlist stitched
+them with 706 or 707 flops each. The lengths at the present 48 slots are not
+recorded yet. Shift with ``scan_en`` high and both clocks
 at 100 MHz in phase. Every clock gate is open while ``scan_en`` is high.
 
 One chain starts in the ``reg_clk`` domain and passes into the ``core_clk``

@@ -227,7 +227,7 @@ and ``tl_valid`` are both high, the block takes only one of them in a cycle.
 When the PASID holds no slot, or its slot holds no earlier write that has not
 left, the acknowledgement is offered as soon as the invalidation has passed
 the match stage, which takes a few cycles, or up to 300 cycles when a
-translation cache flush is running. Otherwise it is offered when
+translation cache flush is running (longer if the flush is started again). Otherwise it is offered when
 the last earlier write of that PASID has left (its last flit sent, or
 retired). An invalidation also makes every translation of the PASID stale
 and clears its domain ID, so a later write of the PASID misses and is walked
@@ -238,8 +238,12 @@ Slots
 -----
 
 A PASID takes a slot at its first write. A slot is free, active or in
-teardown. If no slot is free, the least recently used active slot that holds
-no write (not yet left), no miss entry and no pending invalidation is taken.
+teardown, and a slot once bound is never free again until reset. If no slot
+is free, the least recently used active slot that holds no write (not yet
+left), no miss entry and no pending invalidation is taken. The order of use
+is the one of about four cycles before the binding, so a slot that became
+takeable within those cycles may be passed over for a more recently used
+one.
 If no slot can be taken, ``tl_ready`` stays low until one can. Rebinding a
 slot makes its old translations stale and clears its domain ID.
 
@@ -247,10 +251,14 @@ Flow control
 ------------
 
 ``tl_ready`` is low when the next beat might not find a buffer line, a miss
-entry or a slot, while the translation cache is being cleared or flushed, and
-during reset. ``inv_req_ready`` is low while an invalidation is outstanding,
-while the cache is cleared, and during reset. ``wlk_rsp_ready`` is low while
-the cache is cleared and during reset.
+entry or a slot, while the block's input stage is full, while the
+translation cache is being cleared or flushed, in every cycle in which
+``inv_req_ready`` is high, and during reset. ``inv_req_ready`` rises only in
+the cycle after ``inv_req_valid`` is seen high, so the two handshakes never
+fall in one cycle. It is low while an invalidation is outstanding, while the
+input stage is full, while the cache is cleared, and during reset.
+``wlk_rsp_ready`` is low while the cache is cleared and during reset, and
+stays high during a flush.
 
 Resets
 ------
@@ -396,16 +404,17 @@ Same memory
 ~~~~~~~~~~~
 
 The translation cache, context and domain memories have one port each. A
-walker response's fill, an epoch change, a flush and the reset sweep all win
-over the lookup of a write, which then waits at the west edge with
-``tl_ready`` low. Such a conflict can delay a write and never changes the
-order of writes, their translation or their data.
+walker response's fill, a flush and the reset sweep win over the lookup of a
+write, which then waits in the block's input stage. ``tl_ready`` falls when
+that stage is full. An epoch change takes no memory cycle from a write. Such
+a conflict can delay a write and never changes the order of writes, their
+translation or their data.
 
 A walker response taken while a flush runs translates the writes that wait
 on its entry and records the domain ID as at any other time, but does not
-fill the cache. ``CONTROL.flush`` written while a
-flush or the reset sweep runs has no further effect, because the cache is
-empty when that one ends.
+fill the cache. ``CONTROL.flush`` written while a flush or the reset sweep
+runs starts the sweep again from its first set, so writes are held off for
+up to 256 cycles more. The cache is empty when it ends, as before.
 
 Invalidation against writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

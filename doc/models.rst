@@ -118,6 +118,14 @@ It has the stalls and bypasses that the specification states and no others:
   cycle of the entry's last departure holds the entry,
 * a join in the cycle of the response takes the response's result.
 
+The RTL differs from the model in two of these stalls. It keeps
+``wlk_rsp_ready`` high and stalls C1 for the cycle of a fill instead, and it
+lowers ``tl_ready`` in the cycle in which ``inv_req_ready`` is high rather
+than in the cycle after the invalidation's handshake. Both still keep a fill
+apart from a lookup and a write apart from an invalidation in one cycle,
+which is what the model relies on, but the model has not been run with the
+RTL's form of them.
+
 The properties are those of the message model, checked as assertions in the
 cycle where the event happens, plus: a slot candidate is takeable when it is
 used, and a line candidate is free when it is used.
@@ -176,7 +184,9 @@ stand.
 #. Each slot's epoch is held in the slot registers and is read and
    incremented there in C1, in the cycle of the bind or of the invalidation's
    match, so the next beat in C1 sees the new epoch. The copy in u_ctx is
-   written in the same cycle and is not read by C1.
+   not read by C1. (The RTL writes the copy one cycle later, which the
+   model's same-cycle write does not show. The copy is read only for walker
+   requests.)
 #. A line counts as held by its slot until its last flit is sent or it is
    retired, and the slot's tail register keeps that line until then.
 #. A line that joins a miss entry in the cycle of the entry's walker response

@@ -11,11 +11,12 @@ the IOMMU walker on the north edge, which also carries PASID invalidations.
 The register port is on the south edge, in its own clock domain.
 
 You build the block flat, as one level ``wou``, on ASAP7 at 900 MHz for the
-long-life grade. It holds about 50,000 placed cells and 20 SRAM macros. What
-is seen at the ports and registers is defined in Equuleus-WOU interface, and
-this plan does not repeat it. Every target comes from Equuleus-WOU
-requirements, and the locked limits of the specification hold the figures
-that sign-off measures.
+long-life grade. It holds 20 SRAM macros and was estimated at about 50,000
+placed cells. The layout runs place far more, most of them buffers (see
+`Size against NUM_SLOTS`_). What is seen at the ports and registers is
+defined in Equuleus-WOU interface, and this plan does not repeat it. Every
+target comes from Equuleus-WOU requirements, and the locked limits of the
+specification hold the figures that sign-off measures.
 
 Figures in this plan are estimates unless a run is named with them. Figures
 that rest on the macros' typical-only timing model are always estimates.
@@ -24,10 +25,10 @@ Data flow and pipeline
 ----------------------
 
 A write is one or two beats of 32 bytes in one aligned 64-byte line. Each
-beat is taken into the west input register (stage I) and moves down a fixed
-pipeline of six core cycles to the east output register. A beat never waits
-inside the pipeline on a translation hit. It waits only at stage I, where
-``tl_ready`` holds it off.
+beat is taken into stage I and moves down a fixed pipeline of six core
+cycles to the east output register. Stage I is the west input register and
+one skid register behind it. A beat that C1 can't take waits in stage I, and
+a beat that has left stage I never waits inside the pipeline.
 
 .. list-table:: Hit path
    :header-rows: 1
@@ -37,18 +38,20 @@ inside the pipeline on a translation hit. It waits only at stage I, where
      - Work
    * - I
      - The beat is registered at the west edge together with its PASID,
-       address and byte enables.
+       address and byte enables. An invalidation is registered in the same
+       place and takes its turn in C1 like a beat. While the input register
+       is held, a new entry goes to the skid register.
    * - C1
-     - The PASID is compared with every slot register. On a miss a slot is
-       bound. The first beat of a write takes a buffer line, which is linked
-       at the tail of the slot's list. The context and domain memories are
-       read at the matched slot, and the tag and translation memories at set
-       ``addr[19:12] ^ pasid[7:0]``. The beat's data is written to its four
-       data memories and its byte enables to header memory H1.
+     - The PASID is compared with every slot's PASID register. A first beat
+       with no match binds a slot. A first beat takes a buffer line, which
+       is linked at the tail of the slot's list. The slot's epoch is taken
+       from its register, and the tag and translation memories are read at
+       set ``addr[19:12] ^ pasid[7:0]``. The beat's data is written to its
+       four data memories and its byte enables to header memory H1.
    * - C2
      - The four tags are compared on the memory outputs (valid, slot, epoch
-       and ``addr[63:20]``). The hit way selects the physical page, which is
-       registered.
+       and ``addr[63:20]``). The lowest way that hits selects the physical
+       page, which is registered.
    * - C3
      - Header memory H0 is written once for the line. On a hit it holds the
        physical line address, and on a miss the miss entry and line offset.
@@ -58,38 +61,64 @@ inside the pipeline on a translation hit. It waits only at stage I, where
      - The drain picks, round robin, a slot whose head line is translated
        and complete, and registers the slot and line.
    * - C5
-     - The picked half is read from the data memories, with H0 and H1.
+     - The line's mesh credit is taken, and at the line's first step both
+       halves are read from the data memories, with H0 and H1.
    * - C6
      - The flit is assembled from the memory outputs and registered at the
        east edge. The physical page comes from H0 or, for a line that
-       missed, from its miss entry.
+       missed, from its miss entry. A faulted line is retired here with no
+       flit.
 
-Each flit is loaded into the east output register six cycles after its beat
-was loaded into the west input register. The limit is eight cycles, so two
-register stages are left for distance. Add them only where placed timing
-shows that a wire needs one. The pick has a stage of its own because a 64-way
-round robin, a 64-to-1 head select and the wire to the south macro row don't
-fit in one cycle ahead of the macros' setup.
+C1 doesn't take the entry in stage I while a fill or a sweep holds the tag
+memories, or while a first beat finds no slot, no free line or no miss entry
+to spare. The beat then waits in stage I. Its data and byte enables are
+written to the memories in every cycle that it waits, at the line that it
+will take, so that the write enables depend on registers only.
+
+``tl_ready`` is a register. It is high in a cycle only if the skid register
+stays free, no flush or reset sweep runs, ``inv_req_ready`` is low (see
+`Teardown`_), and the next beat at the port either closes a write that is
+open there or finds room. Room means that a buffer line, a miss entry and a
+takeable slot remain after every first beat ahead of it. Every entry in
+stage I counts as a first beat, the miss entries also count the first beats
+in C2 and C3, and the slots those in C2. The slots are counted against a
+registered count of the slots that a first beat can take, free or idle,
+capped at 4 because stage I never holds more than three first beats ahead of
+a new one.
+
+A one-beat write's flit is loaded into the east output register six cycles
+after its beat was loaded into the west input register. A two-beat write's
+line is complete only when its second beat passes C3, so when its beats come
+in consecutive cycles, each of its flits leaves seven cycles after its own
+beat. The limit is eight cycles. The testbench run ``workload`` prints
+``FIGURE hit_latency_cycles 7``, the worst over 32 single writes of one and
+two beats. One register stage is therefore left for distance. Add it only where placed timing shows that a wire needs
+one. The pick has a stage of its own because a 48-way round robin, a 48-to-1
+head select and the wire to the south macro row don't fit in one cycle ahead
+of the macros' setup.
 
 A beat takes one cycle at stage I and a flit one cycle at the east edge. A
 stream of two-beat writes that hit therefore gives one 64-byte write every
-two cycles, which is 32 bytes a cycle or 28.8 GB/s at 900 MHz. The rate holds
-because no resource on the hit path is used twice per beat:
+two cycles, which is 32 bytes a cycle or 28.8 GB/s at 900 MHz. The testbench
+run ``workload`` prints ``FIGURE hit_bytes_per_cycle 32.00`` for such a
+stream over four PASIDs, measured over 4,000 flits. The rate holds because no
+resource on the hit path is used twice per beat:
 
 * The data and header memories have separate read and write ports. C1 writes
   and C5 reads, and a line is read only after it is complete, so the two
   ports never meet on one line.
-* The tag, translation, context and domain memories are read once per beat
-  in C1. They are written only on a walker response, a binding, an
-  invalidation, a flush or the reset sweep, none of which happen in a stream
-  of hits to bound slots.
+* The tag and translation memories are read once per beat in C1. They are
+  written only by a fill, a flush or the reset sweep, none of which happen
+  in a stream of hits. The context and domain memories are not on the hit
+  path.
 * Each slot keeps its own head-ready bit, so C4 needs no lookup by line.
 * The mesh returns one credit per flit. With 16 credits the rate holds while
   the mesh's credit round trip is at most 16 cycles.
 
 Every port is registered at the block edge, and no combinational path runs
-from an input to an output. The only exception is that the ready and valid
-outputs of a domain are forced low while its reset is asserted.
+from an input to an output. The only exception is the ready and valid
+outputs, which are ANDed with the output of their domain's reset
+synchronizer, so that they drop as soon as the reset is asserted.
 
 Units
 -----
@@ -103,29 +132,31 @@ The RTL has one module per file, and every file is named after its module.
    * - Module
      - Function
    * - ``wou``
-     - Top level and edge registers.
+     - Top level, edge registers and the gating of ready and valid outputs
+       by reset.
    * - ``wou_ingress``
-     - West input register, beat checks, ``tl_ready`` and the choice between
-       a beat and an invalidation.
+     - Stage I (input and skid registers), ``tl_ready``,
+       ``inv_req_ready`` and the choice between a beat and an invalidation.
    * - ``wou_context``
-     - Slot registers (PASID, state, list head and tail, head-ready, writes
-       held), match, binding and reuse, and the context and domain memories.
+     - Slot registers (PASID, epoch, state, list head and tail, head-ready,
+       writes held, rank), match, binding, reuse, epoch changes and the
+       context memory ``u_ctx``.
    * - ``wou_tlb``
-     - Tag and translation memories, compare, fill, replacement and the
-       flush sweep.
+     - Tag and translation memories, compare, fill, replacement, the reset
+       sweep and flushes.
    * - ``wou_miss``
-     - Miss entries and the walker request and response.
+     - Miss entries, the domain valid bits, the domain memory ``u_domain``
+       and the walker request and response.
    * - ``wou_buffer``
-     - Free line list, next-line pointers, line state, data and header
-       memories.
+     - Free line choice, line links and state, data and header memories.
    * - ``wou_drain``
      - Round-robin pick over the slot heads, mesh credits and the east
        output register.
    * - ``wou_teardown``
-     - Invalidation requests, epoch changes and acknowledgements.
+     - Invalidation tails and acknowledgements.
    * - ``wou_regs``
-     - Register port on ``reg_clk``, its crossing to ``core_clk`` and the
-       register file.
+     - Register port on ``reg_clk``, its crossing to ``core_clk``, the
+       register file, counters and fault capture.
    * - ``wou_pkg``
      - Parameters and shared types.
    * - ``wou_sram_*``, ``wou_clock_gate``, ``wou_sync``, ``wou_reset_sync``
@@ -135,7 +166,7 @@ The RTL has one module per file, and every file is named after its module.
 The slot count is the parameter ``NUM_SLOTS``. The specification plans 64
 and accepts 48 to 64, and the number of PASIDs that can hold lines at once
 equals it. The block is built with 48 slots (see `Size against
-NUM_SLOTS`_).
+NUM_SLOTS`_). Runs named below with 64 slots were made before that change.
 
 Memories
 --------
@@ -163,8 +194,8 @@ request that loses waits for the next cycle.
      - Write port by C1, read port by C5.
    * - ``u_head0``
      - ``fakeregfile_128x64`` (1R1W)
-     - Physical line address, or miss entry and offset, beat count and
-       halves present.
+     - Hit flag, miss entry, physical page and the first beat's
+       ``addr[11:0]``.
      - Written once per line in C3, read by C5.
    * - ``u_head1``
      - ``fakeregfile_128x64`` (1R1W)
@@ -176,31 +207,41 @@ request that loses waits for the next cycle.
      - Reset sweep or flush, then fill, then the C1 lookup.
    * - ``u_xlat0`` to ``u_xlat3``
      - ``fakeram_256x64`` (1RW)
-     - One way each: ``pa[51:12]`` and attributes.
-     - Same as the tags, in the same cycles.
+     - One way each: ``pa[51:12]``.
+     - Fill, then the C1 lookup.
    * - ``u_ctx``
      - ``fakeram7_64x28`` (1RW)
-     - PASID tag (20 bits) and epoch (8 bits) of each slot.
-     - Reset sweep, then the epoch write, then the C1 read.
+     - Copy of each slot's PASID tag (20 bits) and epoch (8 bits).
+     - Reset sweep, then the copy written after an epoch change, then the
+       read for a walker request.
    * - ``u_domain``
      - ``fakeram7_64x21`` (1RW)
-     - Second-stage domain ID and its valid bit for each slot.
-     - Reset sweep, then the epoch write (clears valid), then the fill's
-       domain write, then the C1 read.
+     - Second-stage domain ID of each slot, written with a valid bit.
+     - Reset sweep, then a walker response's domain write, then the read
+       for a walker request.
 
-The C1 lookup is the request that waits on every single-port macro. A fill,
-an epoch write or a sweep takes its cycle from ingress, and the beat at stage
-I stays there for that cycle. A fill writes one way of the tag and
-translation memories and the domain memory in the same cycle. When an epoch
-write and a fill fall in one cycle, the epoch write goes first and the fill
-follows in the next free cycle, or is dropped if the epoch write was to its
-slot. The data and header memories have no conflicts to settle, and H0 is
-written exactly once for each line.
+Only the tag and translation memories serve the hit path. A fill or a sweep
+takes their cycle from the lookup, C1 waits, and the beat stays in stage I.
+A fill writes one way of the tag and translation memories. A fill that falls
+in a flush or the reset sweep is dropped, because the sweep clears the set
+anyway if it hasn't passed it yet. The data and header memories have no
+conflicts to settle, and H0 is written exactly once for each line.
 
 After ``core_rst_n`` is released, the block clears the tag valid bits of all
-four ways together (256 cycles) and writes the 64 context and domain entries
-in the same sweep. ``tl_ready``, ``inv_req_ready`` and ``wlk_rsp_ready`` stay
-low until the sweep ends.
+four ways together (256 cycles) and writes zeros to the 64 words of
+``u_ctx`` and ``u_domain`` in the first cycles of the same sweep.
+``tl_ready``, ``inv_req_ready`` and ``wlk_rsp_ready`` stay low until the
+sweep ends.
+
+Replacement
+~~~~~~~~~~~
+
+A fill writes the way named by one 2-bit counter for the whole cache, which
+steps on every fill. The set is not read before the fill, so one slot, epoch
+and page can be cached in two ways of a set. This happens when a write
+looked up the set before the first fill and reaches C3 after the first
+entry was freed, so it is walked again. The compare takes the lowest way that
+hits.
 
 Ordering, translation and teardown
 ----------------------------------
@@ -208,95 +249,192 @@ Ordering, translation and teardown
 Slots
 ~~~~~
 
-A slot is free, active or in teardown. A new PASID takes a free slot. If
-there is none, it takes the least recently used active slot that holds no
-write, no miss entry and no invalidation. A line counts as held by its slot
-from C1 until its last flit is sent or it is retired, not only while it is
-on the slot's list. If no slot can be taken, ``tl_ready`` stays low until one
-can.
+A slot is free from reset until it is first bound, and then active or in
+teardown. Slots never return to free except by reset, so the bound slot count
+in ``STATUS`` is the number of slots bound since reset. A new PASID takes the
+lowest free slot. If there is none, it takes the least recently used active
+slot that holds no write, no miss entry and no invalidation. A line counts
+as held by its slot from C1 until its last flit is sent or it is retired, not
+only while it is on the slot's list. If no slot can be taken, ``tl_ready``
+stays low until one can.
 
-The reuse candidate and the next free line are computed a cycle ahead. In
-C1 they are masked with the slot matched and the line taken in that same
-cycle, so a slot that is linked to in C1 is never taken as a victim and a
-line is never given out twice.
+The order of use is kept as a distinct 6-bit rank per slot, 0 for the most
+recent. A link moves its slot to rank 0 and every slot ranked ahead of it one
+place back. The update takes the link a cycle late, which keeps it off the
+C1 loop. The reuse candidate is the eligible slot of highest rank, found in
+three registered rounds of four behind a registered copy of the ranks and
+eligibility, so it describes the slots of about four cycles earlier. C1
+checks the candidate again against the slot's present state and binds it
+only if it is still eligible. After a rebinding the candidate stays stale
+until the rounds have seen the new state, so back-to-back rebindings take
+place about one every five cycles.
 
-When a slot is bound to a new PASID, its epoch is incremented, its PASID tag
-is rewritten and the valid bit of its domain entry is cleared. The beat that
-binds the slot is a miss whatever the tags hold, and its miss entry records
-the new epoch.
+The free slot and the next free line are computed a cycle ahead. In C1 they
+are masked with the slot bound and the line taken in that same cycle, so
+neither is given out twice. A slot linked in C1 is not eligible in the next
+cycle either, because its count of held lines is updated a cycle late.
 
-Epoch writes
-~~~~~~~~~~~~
+When a slot is bound to a new PASID, C1 loads its PASID register and
+increments its epoch register, and the valid bit of its domain ID is cleared
+in the next cycle. The beat that binds the slot is a miss whatever the tags
+hold, and its miss entry records the new epoch.
 
-An epoch change (a binding or an invalidation) can't finish in one cycle on
-the single-port context memory. The old epoch is read in C1, incremented in
-C2 and written back in C3. A beat of the same slot that is in C1 or C2 in
-the meantime has read, or is reading, the old epoch. To avoid a hit on the
-old process's translation, every epoch write leaves its slot and new epoch
-in a forwarding register from C2 until the write has landed, and the C2
-compare of any beat of that slot takes the forwarded epoch. At most two
-epoch writes are pending at once, and the forwarding register holds both.
-Before any epoch wraps from 255 to 0, the whole translation cache is flushed
-by the sweep, so no tag can match a reused epoch.
+Epochs
+~~~~~~
+
+Each slot's epoch is a register beside its PASID register. A binding or an
+invalidation reads and increments the epoch in its own C1 cycle, so the write
+directly behind it compares its tags with the new epoch (case S1 of
+Equuleus-WOU design review). The domain valid bits are registers as well,
+one per slot, and every epoch change clears its slot's bit in the next
+cycle.
+
+``u_ctx`` keeps a copy of each slot's PASID tag and epoch, written from the
+registers one cycle after the change, and is read only for the PASID of a
+walker request (``wlk_req_pasid``). Two assertions check the copy: the epoch
+read from ``u_ctx`` must equal the slot's register, and the PASID read must
+equal the one held by the miss entry. ``u_domain`` keeps the domain IDs. The
+requirement that the context unit keeps PASID tags and epochs in SRAM is met
+by the copy.
+
+An earlier version of this plan read the epoch from ``u_ctx`` at the matched
+slot in C1 and wrote the increment back two cycles later, with a forwarding
+register for the beats in between. That path from the match through the
+macro missed timing, and no run record of that timing is kept. The registers
+are needed because the compare of every beat must use the epoch left by the
+beat just ahead of it, and only a register can give it in the next cycle. A
+block-wide epoch counter in place of the slot epochs was rejected by the
+pipeline model (Protocol models, section Rules settled by the models).
+
+Flushes
+~~~~~~~
+
+A flush clears the valid bits of all four ways, one set a cycle, for 256
+cycles. It starts on a write of ``CONTROL.flush``, and by itself when an
+epoch change brings any epoch to 255, so that no tag can match a reused epoch
+after the wrap from 255 to 0. A new start during a flush begins again at set
+0. ``tl_ready`` is low while a flush runs. ``wlk_rsp_ready`` stays high, and
+a response taken during a flush translates the lines that wait on its entry
+and records the domain ID, but fills nothing. A flush doesn't hold
+``inv_req_ready``, but an invalidation taken then waits in stage I until the
+flush ends. During the reset sweep ``inv_req_ready`` and ``wlk_rsp_ready``
+are low as well.
 
 Lists and the drain
 ~~~~~~~~~~~~~~~~~~~
 
 Each slot keeps a list of its lines, linked in C1 and popped by the drain in
-C4. When the drain pops the last line of a list in the cycle in which C1
-links a new one, the head takes the new line. This bypass lies inside the
-one-cycle C1 loop.
+the cycle after the pick. When the drain pops the last line of a list in the
+cycle in which C1 links a new one, the head takes the new line. This bypass
+lies inside the one-cycle C1 loop.
 
 Each slot's head-ready bit is set when its head line is complete and
-translated. When the drain pops a head, the slot's new bit is computed from
-the next line's state with the C3 marks and walker responses of that same
-cycle included. Otherwise a line that is translated in the cycle of the pop
-would never set the bit.
+translated, and cleared when the drain picks the slot. When the drain pops a
+head, the slot's new bit is computed from the next line's state with the C3
+marks, joins and walker responses of that same cycle included. Otherwise a
+line that is translated in the cycle of the pop would never set the bit.
 
-The drain sends a flit only with a mesh credit. The credit counter starts at
-``MESH_CREDITS`` (16) and gains one for each cycle with ``mesh_credit``
-asserted. A two-beat line's two flits are sent back to back in flit order.
-If the second waits for a credit, no other flit is sent before it.
+The drain picks round robin among the slots whose head-ready bit is set,
+starting after the slot that it picked last. Because the bit is cleared at
+the pick and set again at the pop, one PASID's one-beat writes leave at most
+one every two cycles. Writes of different PASIDs can leave at one flit a
+cycle. Both halves of a line and both headers are read at the line's first
+step, and the memories hold their outputs for the second flit.
+
+A flit's credit is taken when its read is issued in C5, one cycle before
+``mesh_valid``. The credit counter starts at ``MESH_CREDITS`` (16) and
+gains one for each cycle with ``mesh_credit`` asserted, and a credit that
+would take it above 16 is dropped. A two-beat line's two flits are sent back
+to back in flit order. If the second waits for a credit, no other flit is
+sent before it.
+
+A faulted line passes C4 to C6 like a write and is retired in C6 without a
+flit or a credit, so it never overtakes an earlier line of its PASID. It
+waits in C5 while no credit is held, as a write does.
 
 Miss entries
 ~~~~~~~~~~~~
 
 On a miss, C3 allocates one of the eight miss entries for the slot, epoch
-and virtual page, or joins an entry whose three fields are equal. The
-walker request carries the PASID, the virtual page and the slot's domain ID
-when it is valid. ``tl_ready`` is held low unless enough buffer lines and miss
-entries are free for every write between stage I and C3, so a line that
-reaches C3 always finds an entry. This reservation is conservative and can
-stall a stream of cold misses before all eight entries are busy.
+and virtual page, or joins an entry whose three fields are equal. Stage I
+keeps a miss entry in reserve for every first beat from stage I to C3 (see
+`Data flow and pipeline`_), so a line that reaches C3 always finds an entry.
+This reservation is conservative and can stall a stream of cold misses before
+all eight entries are busy.
+
+Requests go to the walker lowest entry first, at most one every three
+cycles. In the first cycle ``u_ctx`` and ``u_domain`` are read for the
+entry's slot, in the second the request register loads, and the next read
+can start in the cycle after the handshake. A copy write to ``u_ctx`` or a
+domain write to ``u_domain`` goes ahead of the read. ``wlk_req_did_valid``
+is the slot's domain valid bit as the request register loads, and it is low
+if the slot's epoch changes in that cycle.
 
 The response translates every line that waits on the entry. It fills the
-cache and writes the domain ID only if the slot's epoch still equals the
-entry's epoch. During a flush the sweep owns the tag and translation
-memories, so a response then writes the domain ID and fills nothing. A
-pending domain write is dropped when its slot's epoch changes, so a late
-response can't restore a domain ID that an invalidation has just cleared.
+cache and writes the domain ID only if it is not a fault and the slot's
+epoch still equals the entry's epoch. A pending domain write is dropped when
+its slot's epoch changes, so a late response can't restore a domain ID that
+an invalidation has just cleared. A response whose tag has no walk
+outstanding is ignored.
 
 The entry then stays responded, holding its physical page or fault, until
 its last waiting line has left. A line that joins it later is translated in
 C3 at once. A line that joins in the cycle of the response takes the
 response's result, and the join holds the entry. A fault marks every line on
-the entry faulted. A faulted line is retired at the head of its list with no
-flit, counted, and its PASID and address are captured.
+the entry faulted, fills nothing and records no domain ID. A faulted line is
+retired in the drain as above, counted in ``FAULTS``, and the PASID and
+address of the first fault since reset or ``CONTROL.clear`` are captured.
 
 Teardown
 ~~~~~~~~
 
-An invalidation names one PASID and enters C1 in handshake order with the
-writes, taking the match in place of a beat. If no slot holds the PASID, or
-its slot holds no write, no earlier write remains and the acknowledgement is
-offered at once. Otherwise the slot goes into teardown, its epoch write
-starts as described above with the domain valid bit cleared, and the slot's
-youngest held line is recorded in C1. That line may already have been popped
-and may be waiting in the drain for a credit. The slot returns to active
-when the acknowledgement is taken. The acknowledgement is offered when the recorded line has left (its
-last flit sent, or retired). Writes behind the invalidation miss, can't join
-an entry of the old epoch, are walked again and never delay the
-acknowledgement. One invalidation is handled at a time.
+An invalidation enters stage I from the north port and takes its turn in C1
+in handshake order with the writes. ``inv_req_ready`` is a register that
+opens in the cycle after ``inv_req_valid`` is seen, and ``tl_ready`` is low
+in that cycle, so the two handshakes never fall in one cycle. An invalidation
+can be taken between the two beats of a write, and that write counts as
+earlier.
+
+In C1 the invalidation takes the match in place of a beat. If a slot holds
+the PASID, its epoch is incremented and its domain valid bit cleared, as for
+a binding. If the slot also holds a line, it goes into teardown and its
+youngest held line is recorded. That line may already have been popped and
+may be waiting in the drain for a credit. The acknowledgement is offered
+when the recorded line has left (its last flit sent, or retired), and a line
+that leaves in the cycle of the match counts as left. If no slot or no held
+line was found, the acknowledgement is offered two cycles after C1. The slot
+returns to active at the acknowledgement's handshake.
+
+Writes behind the invalidation miss, can't join an entry of the old epoch,
+are walked again and never delay the acknowledgement. One invalidation is
+handled at a time, and ``inv_req_ready`` stays low from its handshake until
+the cycle after the acknowledgement's handshake.
+
+Counters
+~~~~~~~~
+
+The counters of the register file count their events at the points below.
+
+.. list-table:: Counting points
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register
+     - Event
+   * - ``WRITES``
+     - A write's first beat passes C1.
+   * - ``MISSES``
+     - A first beat misses in C3, joins and binding beats included.
+   * - ``WALKS``
+     - A walker request's handshake.
+   * - ``FLITS``
+     - The east output register loads a flit.
+   * - ``FAULTS``
+     - A faulted line is retired.
+   * - ``INVALIDATIONS``
+     - An acknowledgement's handshake.
+   * - ``BEAT_ERRORS``
+     - A beat that breaks the beat rules passes C1.
 
 Clocks, resets and modes
 ------------------------
@@ -324,11 +462,14 @@ are the kit's SS (0.63 V, 100 C) with maximum RC, TT, and FF with minimum RC.
 Each domain has its own active-low reset, ``core_rst_n`` and ``reg_rst_n``.
 A reset is asserted asynchronously at the port and released through a
 two-stage synchronizer with asynchronous reset flops in its own domain. The
-other registers reset synchronously, because the kit's scan flip-flops have
-no reset pin. The ready and valid outputs of a domain drop as soon as its
-reset is asserted, so no port accepts or offers a transfer while the logic
-behind it is in reset. The minimum lengths and the behaviour of each reset
-alone are in Equuleus-WOU interface, section Resets.
+ready and valid outputs of a domain are ANDed with the synchronizer's
+output, so they drop as soon as its reset is asserted and no port accepts or
+offers a transfer while the logic behind it is in reset. The other registers
+reset synchronously, because the kit's scan flip-flops have no reset pin. In
+the ``core_clk`` domain the units take their synchronous reset from one more
+register after the synchronizer, so that the synchronizer drives only the
+port gates. The minimum lengths and the behaviour of each reset alone are in
+Equuleus-WOU interface, section Resets.
 
 The register port crosses to ``core_clk`` by a four-phase handshake. The
 request and acknowledge each pass a two-stage synchronizer, and the access
@@ -336,7 +477,10 @@ fields and the read data are held stable while the other side may sample
 them. After ``core_rst_n`` the core side waits 15 cycles before it takes a
 request, because the ``reg_clk`` side can still act on an acknowledge that
 was high before the reset. The read data register has no reset for the same
-reason.
+reason. A core reset in the middle of an access can therefore return the
+value before the reset or the reset value, and a write to ``CONTROL`` can
+take effect twice, as Equuleus-WOU interface, section Resets states. The
+fault capture keeps the first fault since reset or ``CONTROL.clear``.
 
 Grade
 -----
@@ -370,9 +514,11 @@ the kit's cells slow by about half. At SS the typical macro delays and setup
 checks are therefore first scaled by r, the kit's SS-to-TT cell delay ratio,
 and then carry OCV and aging. The macro derate script compares every delay
 table point that the kit's SS and TT Liberty files share, within the 80 ps
-slew limit, and gives a median of 1.51 over 1,301 arcs of the SRAM-flavour
-cells (1.44 over RVT). The grade script takes r = 1.51, because an array is
-built of such devices. This is an estimate, since the macros have no SS view.
+slew limit. The run Macro derate at the slow corner gives a median of 1.51
+over 1,301 arcs of the SRAM-flavour cells (1.44 over RVT). The grade script
+takes r = 1.51, because an array is built of such devices, so the late
+derate of the macros at SS is 1.51 × 1.05 × 1.04 = 1.649. This is an
+estimate, since the macros have no SS view.
 
 Early derates and hold checks of the macros are not scaled. A factor under 1
 would shrink the 50 ps hold requirement, and the macros' 218 ps
@@ -476,8 +622,10 @@ Floorplan
 The outline is a rectangle 1.4 times as wide east to west as it is tall, at
 52% utilization. The estimate of about 7,000 µm² of cells and 8,576 µm² of
 macros gives a core of about 30,000 µm², or 205 µm by 146 µm (see Budgets).
-The first synthesis gives the cell area, and the outline is recomputed from
-it and frozen at RTL freeze.
+The flow recomputes the outline from the synthesized cell area, and it is
+frozen at RTL freeze. The run Layout of the latest netlist (64 slots,
+7,215.2 µm² of cells and 824.4 µm² of scan growth) gave a die of
+214.704 µm by 153.360 µm and 57.9% utilization after placement.
 
 .. code-block:: text
 
@@ -514,12 +662,33 @@ mirrored pairs whose pins face a shared channel.
 
 A channel between two macros is either at least 18 µm wide (14 µm of rows
 and two 2 µm halos) or blocked for placement. Every macro keeps a 2 µm halo.
+The pin channels are 8 µm wide in the north row and 10 µm in the south row,
+all under a hard placement blockage. Wider south channels (14 µm) were tried
+in the run Detailed route trial and gave more overflow (521 tracks against
+417), so they stayed at 10 µm.
 
 Pins are placed by edge as in Ports and budgets. West and east pins are on
 M4 and M6, spread over the edge in bus order. North and south pins are on
 M5 and M7. The macros obstruct M1 to M4 only, so the north and south pins
 reach their logic over the macro rows. The clock pins are on M7 in the
 middle of the south edge.
+
+Register file pins
+~~~~~~~~~~~~~~~~~~
+
+The kit's abstract of ``fakeregfile_128x64`` places 80 of its 210 signal
+pins at the height of its own M4 supply stripes or within 0.072 µm of one
+(``wdata_in[0]``, for example, at y = 9.600 µm beside a ``VDD`` stripe that
+starts 0.024 µm from it). No route to such a pin can meet the M4 spacing.
+The run Detailed route trial left 1,944 markers, 1,400 of them at these pins.
+The flow therefore reads a copy of the abstract written at run time by the
+supply pull-back script, with the west end of every M4 stripe moved to
+x = 0.144 µm. With the copy, the run Register file pin access routed with no
+marker. This is a known problem and stays open for two reasons. The
+sign-off configuration still names the kit's abstract for the register
+file, so sign-off must be pointed at the same copy. And whether a real
+register file would accept stripes that end further in can't be known,
+because the macro is a model with no layout.
 
 Power grid
 ~~~~~~~~~~
@@ -543,8 +712,13 @@ added, so the M5 straps are placed at a closer pitch over the south row. The
 drop is estimated by region before routing and must stay within 2% per rail
 (14 mV at TT, 0.7 V) with the macro powers above.
 
-The regional estimate before routing will be entered here from the first
-floorplan run.
+The grid as built has M5 straps of 0.12 µm at a 5.4 µm pitch for each rail
+(1.8 µm over the south row) and a mesh of 2 µm straps on M8 and M9 at a 6 µm
+pitch. The run Static IR estimate before routing gave a worst drop of 0.82%
+(VSS, logic band), and the run Layout of the latest netlist 1.02% (VDD, logic
+band). Both rest on a flat activity of 0.2 and on estimated M8 and M9
+resistance. The sign-off IR check needs the workload's power on the final
+netlist and has not run.
 
 Clock plan
 ----------
@@ -568,8 +742,16 @@ without help every one of the roughly 2,100 macro inputs would need about
 pins a branch with fewer buffers, so that their clock arrives about 30 ps
 ahead of the registers' mean at FF (about 40 ps at SS), and let hold repair
 fill the rest. Paths into the macros lose that time in setup and paths out
-of them gain it, which the budgets below allow for. The first clock tree run
-will give the macro arrival actually reached.
+of them gain it, which the budgets below allow for. Each SRAM clock pin has a
+``BUFx12`` at the mouth of its pin channel, hung two buffer levels above the
+leaves. In the run SRAM clocks and the clock slew limit, ``u_tag0`` was
+clocked at 190.6 ps at SS against 214.6 to 236.5 ps at the registers, and the
+hold check into its address pins met by 29.8 ps at FF.
+
+The clock slew is not met everywhere yet. The run Layout of the latest
+netlist left 24 clock pins over 45 ps after global routing (worst 72.2 ps, at
+the inputs of the SRAM clock buffers of the middle pair), and the flow does
+not repair them. The clock slew at TT is not read by the flow.
 
 ``reg_clk`` has its own small tree for the register port at the south-west
 corner, under the same layer and slew rules. The two trees are not balanced
@@ -579,16 +761,27 @@ Scan
 ----
 
 The design uses SDFH scan flip-flops, whose only output is QN. There are 16
-chains of about 470 flops each, stitched by location after global placement,
-one region of the core per chain. The longest chain is at most 10% above the
+chains, stitched by location after global placement, one region of the core
+per chain. The run Layout of the latest netlist (64 slots) stitched 11,309
+scan flops into chains of 706 or 707. The longest chain is at most 10% above the
 mean. A chain changes clock domain at most once, and where it does, a lockup
 latch clocked by the launching domain (``DLLx1``, open while its clock is
 low) sits between the two flops. Only the chain that covers the south-west
 corner crosses from ``reg_clk`` to ``core_clk``.
 
-Every register with a load enable is behind an integrated clock gate
-(``ICGx1``) whose test enable is ``scan_en``, so every gated clock runs in
-``shift``. The reset synchronizers use flops with an asynchronous reset,
+Every clock gate (``ICGx1``) has ``scan_en`` as its test enable, so every
+gated clock runs in ``shift``. Synthesis gates registers that share a load
+enable, and the RTL gates the wide fields that load together (slot PASIDs,
+miss entry keys and pages, the C3 record and the flit).
+
+Clock gating is incomplete, and this is an open point. The run First
+synthesis of the full RTL (64 slots) left 916 register bits with a load
+enable and no clock gate. They are single-bit flags that each load under an
+enable of their own (line flags, slot flags, the domain valid bits and miss
+entry flags), so a gate would serve one bit and cost about as much area as
+the flip-flop that it gates. They keep their multiplexers until either the
+requirement is relaxed for single-bit flags or the RTL groups them under
+shared enables. The reset synchronizers use flops with an asynchronous reset,
 which have no scan form and are left out of the chains. Both resets are held
 high while shifting. ``scan_out`` is tied low in the RTL until the chains are
 stitched.
@@ -649,7 +842,7 @@ C1 loop
 ~~~~~~~
 
 The match, binding and tail link for back-to-back writes of one PASID must
-close in one cycle, fanning out to all 64 slots. An estimate at SS, derated:
+close in one cycle, fanning out to all 48 slots. An estimate at SS, derated:
 
 .. list-table:: C1 loop
    :header-rows: 1
@@ -659,11 +852,11 @@ close in one cycle, fanning out to all 64 slots. An estimate at SS, derated:
      - Estimate
    * - Input register clock-to-QN
      - 98 ps
-   * - PASID fanout to 64 comparators (three buffer levels)
+   * - PASID fanout to 48 comparators (three buffer levels)
      - 100 ps
    * - 20-bit compare (XNOR and three levels of AND)
      - 150 ps
-   * - One-hot match to the tail select (64-way AND-OR)
+   * - One-hot match to the tail select (48-way AND-OR)
      - 150 ps
    * - Victim mask and pop-and-link bypass
      - 80 ps
@@ -677,9 +870,13 @@ close in one cycle, fanning out to all 64 slots. An estimate at SS, derated:
      - about 850 ps of 1,078 ps
 
 About 230 ps remain, which is thin for a loop of this fanout. The match is
-one-hot with no encoder ahead of the tail registers, and the free slot and
-free line come from registers, so nothing else can be taken out of the loop.
-The loop is timed placed from the first synthesis on.
+one-hot with no encoder ahead of the tail registers, the free slot and free
+line come from registers, and the rank and held counts are updated a cycle
+after the link, so nothing else can be taken out of the loop. The run Layout
+of the latest netlist (64 slots) met setup at SS by 38.8 ps after placement
+and by 13.0 ps after global routing. Its worst placed path runs in the
+context unit, from ``u_context.count`` to ``u_context.slot_room``. No layout
+at 48 slots is recorded yet.
 
 Wire distance
 ~~~~~~~~~~~~~
@@ -689,7 +886,7 @@ repeated with ``BUFx4`` every 100 µm then costs about 0.8 ps/µm at SS, so a
 full crossing of 205 µm costs about 165 ps, or 180 ps derated. No stage of
 the hit path crosses the whole width in one cycle. The longest wire of one
 stage runs from the south row to the east output register in C6, and the
-table above already counts it. The two spare stages of the latency limit are
+table above already counts it. The spare stage of the latency limit is
 therefore not expected to be needed.
 
 Area
@@ -704,7 +901,7 @@ The macros' LEF sizes add up to 8,576 µm²:
 
 The cells are estimated from the state the design must hold:
 
-.. list-table:: Flops by function (estimate)
+.. list-table:: Flops by function (estimate at 64 slots, made with the epochs in SRAM)
    :header-rows: 1
    :widths: 60 40
 
@@ -730,29 +927,30 @@ to about 7,000 µm². The core is (7,000 + 8,576) / 0.52 = 29,950 µm², about
 30,000 µm², and with a ratio of 1.4 its height is √(30,000 / 1.4) = 146 µm
 and its width 205 µm.
 
-The first synthesis will give the cell count and area that replace these
+The run First synthesis of the full RTL (64 slots) gave 49,098 standard
+cells of 7,487.9 µm², 11,914 of them flip-flops, in place of these
 estimates.
 
 Size against ``NUM_SLOTS``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slots move the size most. Each slot costs about 51 flops, 30 cells of
-match, 60 of list update and a share of the 64-way selects, about 180 cells
-in all. The 64 planned slots are therefore about 11,500 cells, and 48 slots
-would save about 2,900 cells, or 6% of the block.
+The slots move the size most. The plan estimated each slot at about 51
+flops, 30 cells of match, 60 of list update and a share of the wide selects,
+about 180 cells in all. ``NUM_SLOTS`` is set within 48 to 64 to come
+nearest 50,000 placed cells, and logic is never added to reach the figure.
 
-At the first synthesis you count the cells at 64 slots and set
-``NUM_SLOTS`` within 48 to 64 to come nearest 50,000 placed cells.
-The first synthesis gave 49,118 cells at 64 slots, about 310 cells a slot,
-and its placement held about 62,000 cells without taps, most of the
-difference being buffers for the 80 ps transition limit (run records
-First synthesis of the full RTL and Layout of the latest netlist). Every count lies above
-50,000, so the block is built with the fewest slots accepted, 48. Synthesis
-then gave 42,664 cells. Logic is
-never added to reach the figure. The limit ``cells`` of the specification
-(100,000) is a ceiling at twice the estimate, because synthesis settings
-alone move the count by half. The count at each synthesis is reported
-against ``NUM_SLOTS`` in the run table.
+The run First synthesis of the full RTL gave 49,118 cells at 64 slots and
+44,188 at 48, about 310 cells a slot. Its first placement at 64 slots held
+62,024 cells without taps, and the run Layout of the latest netlist placed
+73,417 cells with taps from a netlist of 47,373. Most of the difference is
+buffers and inverters from repair under the 80 ps transition limit. Every
+placed count at 64 slots lay above 50,000, so the block is built with the
+fewest slots accepted, 48. No synthesis or layout of the present RTL at 48
+slots is recorded under runs/ yet.
+
+The limit ``cells`` of the specification (100,000) is a ceiling at twice the
+estimate, because synthesis settings alone move the count by half. The count
+at each synthesis is reported against ``NUM_SLOTS`` in the run table.
 
 Flat timing
 -----------
@@ -775,12 +973,14 @@ Equuleus-WOU interface, section Collisions leaves it free.
 
 The ordering and teardown rules are model-checked in Murphi before
 ``wou_context``, ``wou_buffer``, ``wou_drain`` and ``wou_teardown`` are
-written. The message model checks the invalidation and walker protocol
-against the writes. The cycle model follows the C1 to C4 pipeline with its
-tables and only the stalls and bypasses stated here. Both are run at the
-smallest size at which requests collide and check ownership, data, order
-and deadlock. ``make model`` runs them outside CI, and each counterexample
-becomes a testbench run.
+written (see Protocol models). The message model checks the invalidation
+and walker protocol against the writes. The pipeline model follows stages I
+to C6 with their tables and the stalls and bypasses of an earlier version of
+this plan. Both are run at the smallest size at which requests collide and
+check ownership, data, order and deadlock. ``make model`` runs them outside
+CI. Each counterexample found with a rule removed is replayed by the
+testbench runs ``miss``, ``invalidate`` and ``slots`` (see Model
+counterexamples).
 
 The testbench is self-checking, written from the specification by someone
 other than the RTL's author, and must pass in under 40 s over at most twelve
@@ -818,8 +1018,9 @@ ports.
      - Random traffic on every port.
 
 The runs against the review's cases are listed in Equuleus-WOU design
-review. No run has passed against the RTL yet. The first bench run on the
-RTL will give the figures of ``workload`` here.
+review. All twelve runs of ``make bench`` pass at 48 slots, each in under
+3 s, and ``workload`` prints ``FIGURE hit_bytes_per_cycle 32.00`` and
+``FIGURE hit_latency_cycles 7``.
 
 Sign-off is the installed ``signoff`` command on the flat level. The
 project's own scripts cover the scan shift simulation through every chain, a
@@ -841,15 +1042,26 @@ Known risks
        PASID across all slots
      - The free slot and line come from registers and are masked in C1, the
        match is one-hot, the pop-and-link bypass is inside the loop, and the
-       loop is timed placed from the first synthesis.
+       epochs are registers incremented in C1. The loop met setup at SS after
+       global routing in the run Layout of the latest netlist (64 slots).
    * - The 256-bit bus crosses the die, and the tag compare rides the SRAM
        read
      - The macros stand along the flow from west to east, the compare sits
-       just below the tag macros, and two spare stages exist against the
-       latency limit.
+       just below the tag macros, and one spare stage exists against the
+       latency limit (two for one-beat writes).
    * - The macros' SS timing is not known
-     - The typical view is scaled by the kit's measured SS-to-TT ratio, and
-       every figure that rests on it is marked as an estimate.
+     - The typical view is scaled by the kit's SS-to-TT ratio (run Macro
+       derate at the slow corner), and every figure that rests on it is
+       marked as an estimate.
+   * - The register file abstract puts signal pins against its own supply
+       stripes
+     - The flow reads a copy with the stripes pulled back. Sign-off must
+       read the same copy (see `Register file pins`_).
+   * - The placed cell count is far above the 50,000 estimate
+     - 48 slots, the fewest accepted. The count stays under the limit of
+       100,000 and is reported at each synthesis.
+   * - 916 single-bit flags with a load enable have no clock gate
+     - Open (see Scan).
    * - Clock trunks compete with the bus for M6 and M7
      - No power straps on M6 and M7, the bus is routed mainly on M4 and M5,
        and the trunk layers are reported at both corners.
