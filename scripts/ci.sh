@@ -24,7 +24,7 @@ run_step() {
 }
 
 # Check lock, design and bench
-run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench -j "$threads" --out build/ci/signoff_function
+run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_function
 
 # Run the flow through global placement
 run_step flow_place make place-global THREADS="$threads"
