@@ -35,10 +35,11 @@ was removed by a change to the design.
   marks a waiting head ready while the line four above is joining. A test
   needs such a head four lines away from a join, with only eight miss
   entries, and was not built.
-- 98, bit 7 of slot 55's write count stuck at 0 in its increment. Slot 55
-  does not exist at 48 slots, so this logic is cut away by the parameter;
-  the draw was made before the parameter was read. Not analysed further.
-- 102, bit 5 of slot 30's epoch inverted. A test needs slot 30 to hit with
+- 98, bit 7 of one slot's write count stuck at 0 in its increment (bit 55
+  of the flattened counts, slot 6). The bit is set only when one slot holds
+  128 writes. A test needs one PASID to fill all 128 lines with the mesh
+  stopped and read ``SLOT[s]``; not built.
+- 102, bit 5 of slot 30's epoch inverted (bit 245 of the flattened epochs). A test needs slot 30 to hit with
   that epoch bit in play; not analysed.
 - 107, the translation memories' read enable stuck at 1 in a fill cycle.
   This changes power, not function, and is not seen at the ports.
