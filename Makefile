@@ -10,6 +10,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/bench.mk
 include flow/flow.mk
+include signoff/checks.mk
 include model/model.mk
 
 # Landing checks

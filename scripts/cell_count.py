@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# Placed cell count against the plan
+
+import argparse
+import collections
+import re
+import sys
+
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+MACRO = re.compile(r"^fake")
+GROUPS = (("clock gate", "ICG"), ("flip-flop", "SDF"), ("flip-flop", "DFF"), ("latch", "DLL"), ("latch", "DHL"),
+          ("buffer", "BUF"), ("buffer", "HB"), ("inverter", "INV"), ("inverter", "CKINV"), ("tie", "TIE"))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--planned", type=int, required=True)
+    arguments = parser.parse_args()
+
+    print("cell_count: reading %s" % arguments.def_file)
+    try:
+        with open(arguments.def_file) as handle:
+            text = handle.read()
+    except OSError as error:
+        print("cell_count: FAIL, %s" % error)
+        return 1
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        print("cell_count: FAIL, no COMPONENTS section")
+        return 1
+    declared = int(section.group(1))
+    counts = collections.Counter()
+    unplaced = 0
+    total = 0
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(2), re.S | re.M):
+        total += 1
+        master = match.group(2)
+        if not re.search(r"\+\s+(PLACED|FIXED)", match.group(3)):
+            unplaced += 1
+        if PHYSICAL.match(master):
+            counts["tap and filler"] += 1
+        elif MACRO.match(master):
+            counts["macro"] += 1
+        else:
+            group = next((name for name, prefix in GROUPS if master.startswith(prefix)), "logic")
+            counts[group] += 1
+    if total != declared:
+        print("cell_count: FAIL, %d components read of %d declared" % (total, declared))
+        return 1
+    if unplaced:
+        print("cell_count: FAIL, %d components are not placed" % unplaced)
+        return 1
+
+    cells = sum(number for group, number in counts.items() if group not in ("tap and filler", "macro"))
+    for group, number in sorted(counts.items(), key=lambda item: -item[1]):
+        print("cell_count: %-16s %7d" % (group, number))
+    print("cell_count: %d placed standard cells without taps and fillers, %.0f%% of the %d planned (%+d)"
+          % (cells, 100.0 * cells / arguments.planned, arguments.planned, cells - arguments.planned))
+    print("cell_count: reported only, the size limit itself is judged by the sign-off run")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
