@@ -430,6 +430,19 @@ module wou_context
   end
 
   // Pick the eligible slot of highest rank in three registered rounds of four
+  // Only the groups that hold slots are registered; the padding reads as empty.
+  localparam int GROUPS1 = (NUM_SLOTS + 3) / 4;
+  localparam int GROUPS2 = (GROUPS1 + 3) / 4;
+
+  logic [NUM_SLOTS-1:0]              round0_valid_q;
+  logic [NUM_SLOTS-1:0][SLOT_BITS-1:0] round0_rank_q;
+  logic [GROUPS1-1:0]                round1_valid_q;
+  logic [GROUPS1-1:0][SLOT_BITS-1:0] round1_rank_q;
+  logic [GROUPS1-1:0][1:0]           round1_index_q;
+  logic [GROUPS2-1:0]                round2_valid_q;
+  logic [GROUPS2-1:0][SLOT_BITS-1:0] round2_rank_q;
+  logic [GROUPS2-1:0][3:0]           round2_index_q;
+
   logic [PADDED-1:0]                 round0_valid;
   logic [PADDED-1:0][SLOT_BITS-1:0]  round0_rank;
   logic [15:0]                       round1_valid;
@@ -439,27 +452,53 @@ module wou_context
   logic [3:0][SLOT_BITS-1:0]         round2_rank;
   logic [3:0][3:0]                   round2_index;
 
+  // Pad each round to whole groups of four
+  always_comb begin
+    round0_valid = '0;
+    round0_rank  = '0;
+    round1_valid = '0;
+    round1_rank  = '0;
+    round1_index = '0;
+    round2_valid = '0;
+    round2_rank  = '0;
+    round2_index = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      round0_valid[s] = round0_valid_q[s];
+      round0_rank[s]  = round0_rank_q[s];
+    end
+    for (int g = 0; g < GROUPS1; g++) begin
+      round1_valid[g] = round1_valid_q[g];
+      round1_rank[g]  = round1_rank_q[g];
+      round1_index[g] = round1_index_q[g];
+    end
+    for (int g = 0; g < GROUPS2; g++) begin
+      round2_valid[g] = round2_valid_q[g];
+      round2_rank[g]  = round2_rank_q[g];
+      round2_index[g] = round2_index_q[g];
+    end
+  end
+
   // C1 checks the candidate again, so the rounds may run a few cycles behind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round0_valid <= '0;
-      round0_rank  <= '0;
+      round0_valid_q <= '0;
+      round0_rank_q  <= '0;
     end else begin
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        round0_valid[s] <= eligible[s];
-        round0_rank[s]  <= rank[s];
+        round0_valid_q[s] <= eligible[s];
+        round0_rank_q[s]  <= rank[s];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round1_valid <= '0;
-      round2_valid <= '0;
-      reuse_valid  <= 1'b0;
+      round1_valid_q <= '0;
+      round2_valid_q <= '0;
+      reuse_valid    <= 1'b0;
     end else begin
       // Keep only the index within each group; the group number supplies the rest
-      for (int g = 0; g < 16; g++) begin
+      for (int g = 0; g < GROUPS1; g++) begin
         logic                 best_valid;
         logic [SLOT_BITS-1:0] best_rank;
         logic [1:0]           best_index;
@@ -473,12 +512,12 @@ module wou_context
             best_index = 2'(k);
           end
         end
-        round1_valid[g] <= best_valid;
-        round1_rank[g]  <= best_rank;
-        round1_index[g] <= best_index;
+        round1_valid_q[g] <= best_valid;
+        round1_rank_q[g]  <= best_rank;
+        round1_index_q[g] <= best_index;
       end
 
-      for (int g = 0; g < 4; g++) begin
+      for (int g = 0; g < GROUPS2; g++) begin
         logic                 best_valid;
         logic [SLOT_BITS-1:0] best_rank;
         logic [3:0]           best_index;
@@ -492,9 +531,9 @@ module wou_context
             best_index = {2'(k), round1_index[4*g+k]};
           end
         end
-        round2_valid[g] <= best_valid;
-        round2_rank[g]  <= best_rank;
-        round2_index[g] <= best_index;
+        round2_valid_q[g] <= best_valid;
+        round2_rank_q[g]  <= best_rank;
+        round2_index_q[g] <= best_index;
       end
 
       begin
