@@ -274,6 +274,7 @@ def main():
     parser.add_argument("--constant", action="append", default=["scan_en=0"],
                         help="port held at a value in functional use")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--exceptions", help="registers left ungated on purpose: a name pattern and a reason a line")
     arguments = parser.parse_args()
     generator = random.Random(1)
 
@@ -351,14 +352,44 @@ def main():
         counts[kind] += 1
         rows.append((name, master, source, kind, reason))
 
-    missing = [row for row in rows if row[3] == "load enable, not gated"]
+    # Take out the registers that the exception list names, each with its reason
+    exceptions = []
+    if arguments.exceptions:
+        with open(arguments.exceptions) as handle:
+            for number, text in enumerate(handle, 1):
+                text = text.strip()
+                if not text or text.startswith("#"):
+                    continue
+                pattern, _, reason = text.partition(" ")
+                if not reason.strip():
+                    failures.append("%s:%d: an exception without a reason" % (arguments.exceptions, number))
+                    continue
+                exceptions.append([pattern, reason.strip(), 0])
+    missing = []
+    for row in rows:
+        if row[3] != "load enable, not gated":
+            continue
+        group = re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_.*$", "", row[0]))
+        listed = [entry for entry in exceptions if entry[0] == group]
+        if listed:
+            listed[0][2] += 1
+            counts["listed exception"] += 1
+            continue
+        missing.append(row)
+    for pattern, reason, used in exceptions:
+        if not used:
+            failures.append("exception %s matches no ungated register" % pattern)
     groups = collections.Counter(re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_.*$", "", row[0])) for row in missing)
     lines = ["Clock gating of %s" % arguments.netlist, "",
              "%-28s %8s" % ("registers", "count")]
-    for kind in ("gated", "load enable, not gated", "no load enable", "feedback without hold",
-                 "reset synchronizer", "latch"):
+    for kind in ("gated", "load enable, not gated", "listed exception", "no load enable",
+                 "feedback without hold", "reset synchronizer", "latch"):
         lines.append("%-28s %8d" % (kind, counts[kind]))
-    lines += ["", "Registers with a load enable and no clock gate, by name", "",
+    if exceptions:
+        lines += ["", "Listed exceptions", "", "%-40s %6s  %s" % ("register", "bits", "reason")]
+        for pattern, reason, used in exceptions:
+            lines.append("%-40s %6d  %s" % (pattern, used, reason))
+    lines += ["", "Registers with a load enable, no clock gate and no listed exception, by name", "",
               "%-64s %6s" % ("register", "bits")]
     for group, number in sorted(groups.items(), key=lambda item: (-item[1], item[0])):
         lines.append("%-64s %6d" % (group, number))
@@ -371,7 +402,7 @@ def main():
         if failures:
             handle.write("\nFailures\n\n" + "\n".join(failures) + "\n")
 
-    print("\n".join(lines[2:9]))
+    print("\n".join(lines[2:10]))
     for group, number in sorted(groups.items(), key=lambda item: (-item[1], item[0]))[:15]:
         print("clock_gating: not gated %-56s %5d bits" % (group, number))
     for failure in failures[:20]:

@@ -76,7 +76,7 @@ check-cells: $(CHECK_NETLIST) $(CHECK_DEF)
 check-clock-gating: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/clock_gating.py --netlist $(CHECK_NETLIST) --platform $(PLATFORM_DIR) \
-	  --report $(CHECKS_DIR)/clock_gating.rpt
+	  --exceptions signoff/ungated_registers.txt --report $(CHECKS_DIR)/clock_gating.rpt
 
 # Run every own check on the existing results, and fail if one fails
 own-checks:
