@@ -83,7 +83,8 @@ proc branch_above {net levels} {
 # about one buffer ahead of the registers round it, as Equuleus-WOU plan, Clock plan asks for the
 # macros' input hold. The clock pins sit at the far end of a channel that is closed to cells,
 # and a leaf net that ran up to them, or took the SRAM buffers on top of its registers, would
-# break the clock slew limit.
+# break the clock slew limit. Each clock pin has a buffer of its own, because a register file's
+# clock pin loads 25 fF.
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set halo [expr {round(($macro_halo + 0.5) * $dbu)}]
@@ -93,6 +94,7 @@ foreach pair $macro_clocks {
   lassign $pair iterm net
   dict lappend by_macro [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $pair
 }
+set south_branches [dict create]
 set leaves_below [dict create]
 dict for {name pairs} $by_macro {
   set net [lindex $pairs 0 1]
@@ -141,6 +143,36 @@ dict for {name pairs} $by_macro {
   }
   puts [format "cts: %s clocked from %s through a buffer at (%.1f, %.1f)" $name [$best getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    dict lappend south_branches [$best getName] $buffer
+  }
+}
+
+# Drive the south row's SRAM buffers through one driver for each branch
+# Up to six of them hung on one branch net, and its long wire then missed the clock slew limit
+# at their inputs. The driver stands among them at the channel mouths and loads the branch once.
+# It clocks these SRAMs one buffer later, which their input hold can spare.
+dict for {branch buffers} $south_branches {
+  set branch_net [$block findNet $branch]
+  set sum_x 0
+  set sum_y 0
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] bx by
+    incr sum_x $bx
+    incr sum_y $by
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_buffer] ${branch}_sram_driver]
+  $driver setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $branch_net
+  set driven [odb::dbNet_create $block ${branch}_sram]
+  $driven setSigType CLOCK
+  [$driver findITerm Y] connect $driven
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $driven
+  }
+  puts "cts: [llength $buffers] SRAM buffers of $branch driven through [$driver getName]"
 }
 detailed_placement
 global_connect
@@ -153,7 +185,7 @@ grade_clock_routing
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-repair_design
+repair_limits
 detailed_placement
 check_placement -verbose
 

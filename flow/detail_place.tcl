@@ -5,11 +5,14 @@ open_stage 3_2_stitch
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
+# Buffer the ports, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Repair setup, then limits, then setup again
 # Setup repair on the unbuffered netlist buffers the long way select for speed; with limits
 # repaired first, it kept their slow chains and judged the miss out of reach.
 repair_timing -setup -skip_pin_swap
-repair_design {*}$repair_design_args
+repair_limits
 repair_timing -setup -skip_pin_swap
 
 # Legalize

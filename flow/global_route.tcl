@@ -16,7 +16,7 @@ global_route -congestion_report_file $report_dir/5_1_groute_congestion.rpt -allo
 # Repair on the routes, then route again
 set_dont_use ICG*
 estimate_parasitics -global_routing
-repair_design
+repair_limits
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

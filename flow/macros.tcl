@@ -150,4 +150,13 @@ set south_top [expr {[[[lindex $south_pairs 0 0] getBBox] yMax] + round($macro_h
 odb::dbBlockage_create $block [$core xMin] [$core yMin] $south_west $south_top
 odb::dbBlockage_create $block $south_east [$core yMin] [$core xMax] $south_top
 
+# Keep cells out of the north row's level at both ends too
+# Cells there served the ways at each end, and nets between the two ends then ran 170 um over
+# the row, where no repair buffer can stand, and broke the slew limit after routing.
+set north_left [[[lindex $tlb_pairs 0 0] getBBox] xMin]
+set north_right [[[lindex $tlb_pairs 3 1] getBBox] xMax]
+set north_level_bottom [expr {[[[lindex $tlb_pairs 0 0] getBBox] yMin] - round($macro_halo * $dbu)}]
+odb::dbBlockage_create $block [$core xMin] $north_level_bottom $north_left [$core yMax]
+odb::dbBlockage_create $block $north_right $north_level_bottom [$core xMax] [$core yMax]
+
 finish_stage 2_2_macros -macros

@@ -43,7 +43,12 @@ place_pin -pin_name reg_clk -layer $clock_pin_layer -location [list [expr {$midd
 # The macros obstruct M1 to M4 only, so north and south pins reach their logic over the macro rows.
 set_io_pin_constraint -pin_names [ports_like tl_*] -region left:*
 set_io_pin_constraint -pin_names [ports_like mesh_*] -region right:*
-set_io_pin_constraint -pin_names [ports_like wlk_* inv_*] -region top:*
+# Keep the north ports over the north row, away from the free corners beside it
+# Ports placed at both ends of the top edge drew their logic into those corners, and nets
+# between the two corners then ran 170 um over the row, where no repair buffer can stand.
+set north_west [macro_x {(^|[./])u_tag0([./]|$)} fakeram_256x64 west]
+set north_east [macro_x {(^|[./])u_xlat3([./]|$)} fakeram_256x64 east]
+set_io_pin_constraint -pin_names [ports_like wlk_* inv_*] -region top:[format %.3f-%.3f $north_west $north_east]
 set_io_pin_constraint -pin_names [ports_like reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*] \
   -region bottom:[format %.3f-%.3f $die_left [expr {$south_west - 1.0}]]
 set_io_pin_constraint -pin_names [ports_like scan_* core_rst_n reg_rst_n] \

@@ -30,8 +30,17 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+# Take the register file from its run-time copy
+# Its M4 supply stripes reach within 0.024 um of the signal pins at the same height, closer
+# than M4's 0.072 um spacing to wide metal, so no wire or via could land on those pins. make
+# writes the copy with the stripes pulled back (scripts/pull_back_supply.py).
+set pulled_back_masters {fakeregfile_128x64}
 foreach master $macro_masters {
-  lappend cell_lefs $platform_dir/lef/$master.lef
+  if {$master in $pulled_back_masters} {
+    lappend cell_lefs $layout_dir/lef/$master.lef
+  } else {
+    lappend cell_lefs $platform_dir/lef/$master.lef
+  }
 }
 
 # Floorplan
@@ -91,10 +100,11 @@ set repair_design_args {}
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_max_slew 32
+set clock_max_slew 25
 set clock_max_skew 25
 set cts_args {}
 set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set sram_branch_buffer BUFx12_ASAP7_75t_SL
 set sram_clock_levels 2
 set hold_margin 5
 
@@ -102,7 +112,16 @@ set hold_margin 5
 # M6 and M7 carry no power straps, so they keep more of their tracks than the lower layers.
 set route_adjustments {M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
 
+# Detailed route and repair on extracted wires
+set route_setup_margin 5
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # Router options, kept with the router's other files
+# The hooks also define extract_for_timing, repair_on_routes and check_routes, which the routed
+# stages call, and the options of the routed ECO's repairs.
+set eco_setup_args {}
+set eco_hold_args {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -131,7 +150,11 @@ proc load_views {} {
 }
 
 # Read the constraints and fail on any query that matches nothing
-proc read_constraints {} {
+# The functional constraints are read unless another file is given.
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::strict_saved_$query
@@ -144,7 +167,7 @@ proc read_constraints {} {
     }]
   }
   set failed [catch {
-    read_sdc $::env(SDC_FILE)
+    read_sdc $sdc
     source $::env(GRADE_FILE)
   } message]
   foreach query $queries {
@@ -157,11 +180,21 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
 }
 
+# Repair slew and capacitance with scan_en free to switch
+# The functional constraints hold scan_en at 0, which hides the slew of its net from the
+# repair, while sign-off holds that net to the slew limit in every mode. The repair therefore
+# runs with the case analysis lifted, and the constraints are read again after it.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$::repair_design_args
+  read_constraints
+}
+
 # Open the previous stage
-proc open_stage {name} {
+proc open_stage {name {sdc ""}} {
   load_views
   read_db $::layout_dir/$name.odb
-  read_constraints
+  read_constraints $sdc
   set_dont_use $::dont_use_cells
 }
 

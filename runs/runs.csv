@@ -15,3 +15,23 @@ route_trial,49118,11910,detailed route by hand,not read,not read,not read,521,32
 place_final,47373,11309,3_3_place,38.8,0.0,-5.8,not routed,not run,73417,10025.6,57.9,RTL of 449fda4; hold at SS with ideal clocks
 place_final,47373,11309,4_1_cts,25.4,0.0,5.0,not routed,not run,76403,10409.1,59.1,hold worst of SS (27.2) and FF (5.0)
 place_final,47373,11309,5_1_groute,13.0,0.0,5.0,638,not run,78189,10579.3,59.6,hold worst of SS (22.6) and FF (5.0)
+route_pin_access,47353,11309,5_2_droute,19.5,0.0,4.8,557,0,78449,10574.5,59.6,register file LEF copy with M4 stripes from x 0.144 um; hold at FF
+route_clock_slew,47353,11309,5_1_groute,12.7,0.0,4.0,501,not run,78015,10535.9,59.5,SRAM buffers of a branch behind one driver; 1 clock pin over 45 ps
+route_clock_slew,42664,10273,5_1_groute,16.7,0.0,3.3,440,not run,68907,9512.2,59.2,RTL of 4dd3044; tree aimed at 25 ps; 5 clock pins over 45 ps
+route_clock_slew,42664,10273,final,18.8,0.0,3.7,not read,not read,70871,not read,not read,ECO sized 33 clock drivers over 38 ps; 7 clock pins over 45 ps; not kept
+groute_overflow,47353,11309,5_1_groute,26.9,0.0,4.0,500,not run,69938,9597.2,59.5,north ports over the row and south mouth blockages; 24 pins over slew limits
+groute_overflow,42664,10273,5_1_groute,5.0,0.0,4.5,396,not run,69107,9575.9,59.4,RTL of 4dd3044; north row ends closed; 9 clock pins over 45 ps
+groute_overflow,42664,10273,5_1_groute,88.7,0.0,3.0,568,not run,70009,9655.1,59.7,placement density 0.55; not kept
+route_first_pass,42664,10273,3_3_place,54.0,0.0,30.2,not routed,not run,65796,9102.0,57.9,RTL of 4dd3044; port buffers; hold at SS with ideal clocks
+route_first_pass,42664,10273,4_1_cts,35.2,0.0,6.2,not routed,not run,68945,9423.0,58.9,tree aimed at 25 ps; hold at FF
+route_first_pass,42664,10273,5_1_groute,13.5,0.0,2.8,438,not run,70225,9530.3,59.3,17 clock pins over 45 ps; hold at FF
+route_first_pass,42664,10273,5_2_droute,19.8,0.0,4.0,461,0,70225,9530.3,59.3,extracted wires; hold at FF
+route_first_pass,42664,10273,5_3_repair,19.5,0.0,5.4,not read,0,70769,9572.1,59.4,15 clock pins over 45 ps; hold at FF
+route_first_pass,42664,10273,5_4_eco,19.5,0.0,4.8,not read,0,70769,9572.4,59.4,3 clock drivers sized; 2 clock pins over 45 ps; hold at FF
+route_first_pass,42664,10273,final,19.5,0.0,8.4,not read,0,70868,9580.5,59.4,shift hold -85.7 to +5.6 ps; 140308 fillers not counted; sign-off setup +32.1 hold +9.5
+route_first_pass,42269,10114,3_3_place,44.1,0.0,30.3,not routed,not run,65113,8947.4,57.8,RTL of d87b6a0; hold at SS with ideal clocks
+route_first_pass,42269,10114,4_1_cts,23.4,0.0,6.3,not routed,not run,68404,9282.6,58.9,no clock pin over 45 ps; hold at FF
+route_first_pass,42269,10114,5_1_groute,12.9,0.0,9.7,398,not run,69754,9429.8,59.4,10 clock pins over 45 ps; hold at FF
+route_first_pass,42269,10114,5_2_droute,18.1,0.0,8.7,397,0,69754,9429.8,59.4,extracted wires; hold at FF
+route_first_pass,42269,10114,5_4_eco,18.1,0.0,8.2,not read,0,69754,9429.9,59.4,1 clock driver sized; 3 clock pins over 45 ps
+route_first_pass,42269,10114,final,18.1,0.0,8.7,not read,0,69827,9436.5,59.4,shift hold -56.9 to +8.2 ps; 139189 fillers not counted
