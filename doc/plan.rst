@@ -1029,6 +1029,28 @@ reset, the clock slew at every corner and mode, and the floorplan and scan
 targets. The SLVT share (at most 28% of cells) is checked by a script of the
 project's own, because sign-off doesn't measure it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d87b6a0. A later RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason. The
+outline is fixed from the first routed layout of that RTL (run record
+First full pass to GDS):
+
+=========================== ========================
+Figure                      Value
+=========================== ========================
+Die                         208.656 × 149.040 µm
+Core                        206.496 × 146.880 µm (30,330 µm²)
+Standard cell area          9,436.5 µm² (69,827 cells, no fill)
+Macro area                  8,576 µm² (20 macros)
+Utilization of the core     59.4%
+=========================== ========================
+
+The floorplan is sized for 52% from the synthesized netlist. The clock
+tree, port buffers and repair of the 80 ps transition limit bring the routed
+design to 59.4%.
+
 Known risks
 -----------
 
