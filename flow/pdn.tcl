@@ -6,6 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the core grid of rails, M5 straps and the M8 and M9 mesh
 # M6 and M7 carry only the stacked vias from M5 to M8, because the data bus and the clock trunks need them.
+# Eight rows of cuts in each stack from M5 to M8 give an M6 pad 600 nm tall, under the 640 nm that
+# M6 allows. The stack then also has as many V7 cuts as V6 cuts, so that M7 encloses every V7 cut.
+set stack_rows 8
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -16,7 +19,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pit
   -pitch $mesh_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Add denser M5 straps over the south row
@@ -30,7 +33,7 @@ define_pdn_grid -name south_row -voltage_domains CORE -macro -instances $south_c
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid south_row -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_south_pitch -offset 0.3
 add_pdn_connect -grid south_row -layers {M4 M5}
-add_pdn_connect -grid south_row -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid south_row -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # Join the other macros' M4 pins to the core straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \

@@ -35,3 +35,4 @@ route_first_pass,42269,10114,5_1_groute,12.9,0.0,9.7,398,not run,69754,9429.8,59
 route_first_pass,42269,10114,5_2_droute,18.1,0.0,8.7,397,0,69754,9429.8,59.4,extracted wires; hold at FF
 route_first_pass,42269,10114,5_4_eco,18.1,0.0,8.2,not read,0,69754,9429.9,59.4,1 clock driver sized; 3 clock pins over 45 ps
 route_first_pass,42269,10114,final,18.1,0.0,8.7,not read,0,69827,9436.5,59.4,shift hold -56.9 to +8.2 ps; 139189 fillers not counted
+pdn_via_stacks,42269,10114,final,47.6,0.0,5.9,not read,0,69977,9423.0,59.3,M5 to M8 stacks of 8 rows; sign-off drc passes and VSS drop 2.18% fails 2%; fillers not counted
