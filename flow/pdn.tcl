@@ -9,12 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Eight rows of cuts in each stack from M5 to M8 give an M6 pad 600 nm tall, under the 640 nm that
 # M6 allows. The stack then also has as many V7 cuts as V6 cuts, so that M7 encloses every V7 cut.
 set stack_rows 8
+# Draw M8 straps half as wide at half the pitch of M9, so that each M5 strap meets twice as many
+# and gets twice the stacks. Straps under 1 um need only 0.5 um of spacing.
+set m8_width 0.98
+set m8_pitch 3.0
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -22,18 +26,25 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Add denser M5 straps over the south row
-set south_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    lappend south_cells "^[string map {. \\. [ \\[ ] \\]} [$inst getName]]\$"
+# Add denser M5 straps over the south row and the west band's small macros
+# Only one M5 strap of each rail crosses a 5.5 um wide fakeram7, so all of its current took the
+# few stacks on that strap, and its pin had the worst drop of the die. It gets the south row's pitch.
+proc macro_patterns {masters} {
+  set patterns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      lappend patterns "^[string map {. \\. [ \\[ ] \\]} [$inst getName]]\$"
+    }
   }
+  return $patterns
 }
-define_pdn_grid -name south_row -voltage_domains CORE -macro -instances $south_cells \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid south_row -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_south_pitch -offset 0.3
-add_pdn_connect -grid south_row -layers {M4 M5}
-add_pdn_connect -grid south_row -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+foreach {grid masters} {south_row fakeregfile_128x64 west_band {fakeram7_64x28 fakeram7_64x21}} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [macro_patterns $masters] \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_south_pitch -offset 0.3
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+}
 
 # Join the other macros' M4 pins to the core straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \

@@ -155,3 +155,111 @@ Not checked
 - Sign-off drc reads 63 of 315 windows. The other windows were not run
   through the deck, though every stack of the grid is drawn by the same two
   via arrays and the whole-die grid run shows no M6.W.2.
+
+More stacks for the drop
+------------------------
+
+The drop map of the eight-row layout (sign-off's ``ir/VSS.voltage.csv``,
+maximum over 20 µm tiles) showed the die at 2 to 6 mV on both rails, the
+south row at 10 to 12 mV on VSS, and one hot spot at the pin of
+``u_miss.u_domain.u_ram`` (15.3 mV on VSS, 13.2 mV on VDD) with
+``u_context.u_ctx.u_ram`` next (11.0 and 9.9 mV). Both are fakeram7 macros
+5.5 µm wide in the west band. At the core's 5.4 µm pitch only one M5 strap
+of each rail crosses such a macro, so its whole current passes through the
+few stacks on that strap.
+
+Two changes were made in ``flow/pdn.tcl`` and built together
+(``make gds THREADS=4 PNR_THREADS=4``, 3.5 minutes):
+
+- The M8 straps are 0.98 µm wide at a 3 µm pitch for each rail, in place of
+  2 µm at 6 µm. Each M5 strap meets twice as many M8 straps, so the grid has
+  twice the stacks (4,232 M6 pads of 0.054 by 0.600 µm and 66 shorter
+  ones, against 2,151), each of eight rows at most. The width stays under
+  1 µm, where M8 needs 0.5 µm of spacing and not 1 µm. M9 is unchanged.
+- The two fakeram7 macros get a macro grid of their own with the south
+  row's M5 straps (1.8 µm pitch for each rail) over the macro and its halo.
+
+M6 and M7 still hold only the landing pads of the stacks. The feed points
+that the grid stage wrote are the same as before (90 on VDD, 81 on VSS), so
+the ``[power]`` table of ``signoff/wou.toml`` still matches them. The grid
+stage reported the same 24 failed M2 to M5 vias at x = 28.62 µm as the
+eight-row build.
+
+Sign-off ran on the rebuilt layout with ``--only ir,grid,drc,routing -j 4``.
+
+.. list-table:: Sign-off static drop at TT, limit 2% of 0.7 V
+   :header-rows: 1
+
+   * - Rail
+     - 25 rows
+     - 8 rows
+     - 8 rows, M8 at 3 µm, west band at 1.8 µm
+   * - VDD
+     - 1.151% (8.06 mV)
+     - 1.887% (13.2 mV)
+     - 0.944% (6.61 mV) at ``u_context.u_ctx.u_ram``
+   * - VSS
+     - 1.395% (9.76 mV)
+     - 2.183% (15.3 mV), fail
+     - 1.482% (10.4 mV) at ``u_buffer.u_data5.u_ram``
+
+::
+
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  routing      5 of 5 items passed, 354 s
+   PASS  drc          3 of 3 items passed, 934 s
+   ir drop/VDD  0.94429 % (at most 2), 6.61 mV at u_context.u_ctx.u_ram (28.395, 99.024)
+   ir drop/VSS  1.4819 % (at most 2), 10.4 mV at u_buffer.u_data5.u_ram (121.82, 17.76)
+
+The hot spot of the west band is gone. The worst VSS drop is now under the
+south row (10.4 mV against 12.0 mV there before), which the VSS pads reach
+only from y = 31 µm upward. The ir check itself reported fail, only because
+the open item ``wou:ir:drop/VSS`` in the pending list has nothing left to
+cover. That row must be removed from the pending list.
+
+.. list-table:: Flow figures of the rebuilt layout (setup at SS with the grade, hold at FF)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow (tracks)
+     - Router markers
+   * - ``5_1_groute``
+     - +15.9
+     - 0.0
+     - +2.9
+     - 181
+     - not routed
+   * - ``5_2_droute``
+     - +25.9
+     - 0.0
+     - +1.6
+     - not read
+     - 0
+   * - ``final``
+     - +26.1
+     - 0.0
+     - +8.1
+     - not read
+     - 0
+
+The global route ends with 181 tracks of overflow against 56, and the final
+setup slack of the flow is +26.1 ps against +47.6 ps. The extra stack pads
+on M6 and M7 are the likely cause, though this was not traced. Sign-off
+timing (``--only slack -j 4``) passed 42 of 42 items with +34.7 ps of
+setup and +9.4 ps of hold slack at the 1.111 ns period.
+
+Not checked
+-----------
+
+- The sign-off runs could not start in the repository, because both
+  ``tb/pending`` (empty) and ``signoff/pending`` exist and sign-off stops with
+  a configuration error. They were run from a folder of links to the
+  repository without the empty ``tb/pending``. One of the two lists must be
+  removed.
+- The two changes were built together, so their shares of the gain were
+  not separated.
+- Sign-off drc read 63 of 315 windows, as before.
+- The clocks and electrical checks were not run on this layout.

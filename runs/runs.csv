@@ -36,3 +36,4 @@ route_first_pass,42269,10114,5_2_droute,18.1,0.0,8.7,397,0,69754,9429.8,59.4,ext
 route_first_pass,42269,10114,5_4_eco,18.1,0.0,8.2,not read,0,69754,9429.9,59.4,1 clock driver sized; 3 clock pins over 45 ps
 route_first_pass,42269,10114,final,18.1,0.0,8.7,not read,0,69827,9436.5,59.4,shift hold -56.9 to +8.2 ps; 139189 fillers not counted
 pdn_via_stacks,42269,10114,final,47.6,0.0,5.9,not read,0,69977,9423.0,59.3,M5 to M8 stacks of 8 rows; sign-off drc passes and VSS drop 2.18% fails 2%; fillers not counted
+pdn_more_stacks,42269,10114,final,26.1,0.0,8.1,not read,0,69916,9504.4,59.6,M8 0.98 um at 3 um and 1.8 um M5 over the fakeram7s; sign-off VDD 0.94% VSS 1.48% drc and routing pass; sign-off setup +34.7 hold +9.4; fillers not counted

@@ -36,7 +36,7 @@ run_step equivalence make equiv-place PLACE_NETLIST=build/layout/3_2_stitch.v TH
 run_step signoff_early signoff run signoff/wou.toml --early build/layout/3_2_stitch.def -j "$threads" --out build/ci/signoff_early
 
 # Hold the placed design to the floorplan and scan targets
-run_step floorplan_check python3 scripts/check_floorplan.py build/layout/3_2_stitch.def
+run_step floorplan_check python3 scripts/check_floorplan.py --def build/layout/3_2_stitch.def --settings flow/settings.tcl
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
