@@ -48,6 +48,12 @@ d87b6a0. The power grid was then changed twice; the layout of commit
 47abe2c passed the sign-off command's drc, routing, grid, ir and slack
 checks, run alone, and has not had a whole sign-off.
 
+The RTL is frozen at commit d87b6a0: a later RTL change names the report,
+review or failing test that calls for it. The routed outline of that RTL is
+a die of 208.656 x 149.040 um, a core of 206.496 x 146.880 um, 9,436.5 um2
+of standard cells and 8,576 um2 of macros, 59.4% of the core (run record
+First full pass to GDS).
+
 ## Open items
 
 - Not signed off. No whole sign-off has run on the present layout; the
