@@ -257,3 +257,22 @@ What is open
 - The hand-off SDC files source the sign-off command's ``sdc.tcl`` by its
   installed path, so the receiving team needs that file too. The SPEF of each
   corner in the hand-off is the same nominal extraction.
+
+Present layout
+--------------
+
+``make own-checks`` ran again on the layout of commit 47abe2c (the power
+grid with doubled via stacks):
+
+========================= ==========================================
+Check                     Result
+========================= ==========================================
+Clock trunk layers        fail: 4 of 162 trunk nets leave M6 and M7
+                          beyond 1 µm of a pin, at most 5.1 µm
+Clock slew                pass at SS, TT and FF in func and shift
+SLVT share                pass: 8.7% of 68,342 cells
+Outline and utilization   pass
+Clock gating              pass: 975 registers ungated and listed
+Scan shift                pass: 16 chains, 96 bits each intact
+Cell count                68,342 placed cells, 137% of the estimate
+========================= ==========================================

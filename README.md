@@ -26,16 +26,16 @@ layout.
 | Hold, unaged at TT and FF | >= 0 | +10.5 ps at FF (+9.4 ps on the present grid) | Whole sign-off, first pass |
 | reg_clk, asynchronous | 200 MHz | met (crossings bounded within 1 ns) | Whole sign-off, first pass |
 | Modes | func and shift at 100 MHz | both timed, setup +900 ps and hold +10.5 ps in shift | Whole sign-off, first pass |
-| Clock slew, every clock-tree pin, every corner and mode | 45 ps | met at SS, TT and FF in both modes | Own checks, on the first-pass layout |
-| Clock trunk on M6 and M7 only | no other layer beyond pin access | 36 of 228 trunk nets leave M6/M7 beyond 1 um of a pin (open) | Own checks, on the first-pass layout |
+| Clock slew, every clock-tree pin, every corner and mode | 45 ps | met at SS, TT and FF in both modes | Own checks |
+| Clock trunk on M6 and M7 only | no other layer beyond pin access | 4 of 162 trunk nets leave M6/M7 beyond 1 um of a pin, at most 5.1 um (open) | Own checks |
 | Port registers against the mean arrival | 30 ps | 11.3 ps | Whole sign-off, first pass |
 | Hit throughput | >= 32 bytes a cycle (28.8 GB/s) | 32.0 | Bench, coverage and mutants at 48 slots |
 | Hit latency, west input to east output register | <= 8 cycles | 7 (6 for a one-beat write) | Bench, coverage and mutants at 48 slots |
-| SLVT share | <= 28% of cells | 8.1% | Own checks, on the first-pass layout |
+| SLVT share | <= 28% of cells | 8.7% | Own checks |
 | Outline | 1.4:1, 52% utilization | 1.400; sized for 52%, 59.4% after repair | First full pass to GDS |
 | Signal layers | M1 to M7 | met; M8 and M9 hold only the grid | Whole sign-off, first pass |
 | Static IR drop | <= 2% per rail | 0.94% VDD, 1.48% VSS | Power grid via stacks on M6 and M7 (sign-off ir on the present grid) |
-| Scan | 16 chains, full clock gating | 16 chains of 631 or 632, shifted intact; 974 single-bit flags ungated and listed | Own checks, on the first-pass layout |
+| Scan | 16 chains, full clock gating | 16 chains of 631 or 632, shifted intact; 975 single-bit flags ungated and listed | Own checks |
 | DRC | no class beyond a stock block's | 0 judged markers on the present grid (573 on the first pass) | Power grid via stacks on M6 and M7 |
 | LVS, routing, antennas | clean | clean, 0 router markers; ASAP7 has no antenna rules | Whole sign-off, first pass |
 | Size | about 50,000 placed cells | 42,249 synthesized, 68,253 placed without fill | Whole sign-off, first pass |
@@ -46,7 +46,8 @@ The run records are in runs/ under the names given. The whole sign-off
 ran on the first-pass layout, built at commit 4990aa3 from the RTL frozen at
 d87b6a0. The power grid was then changed twice; the layout of commit
 47abe2c passed the sign-off command's drc, routing, grid, ir and slack
-checks, run alone, and has not had a whole sign-off.
+checks, run alone, and has not had a whole sign-off. The own checks (run
+record Own checks, `make own-checks`) were run again on that layout.
 
 The RTL is frozen at commit d87b6a0: a later RTL change names the report,
 review or failing test that calls for it. The routed outline of that RTL is
@@ -59,22 +60,22 @@ First full pass to GDS).
 - Not signed off. No whole sign-off has run on the present layout; the
   first pass failed drc, since mended, and record, which needs a whole run
   with `--record` (signoff/pending).
-- Clock trunk layers: 36 of 228 trunk nets take short detours off M6 and M7
-  to buffer pins, the longest 35 um on M5 (signoff/pending, own check).
+- Clock trunk layers: 4 of 162 trunk nets take short detours off M6 and M7
+  to buffer pins, the longest 5.1 um (signoff/pending, own check).
 - Global routing ends with 181 tracks of overflow, although detailed
   routing is clean; about half of the earlier overflow was read data of the
   middle register files crossing the south row on M6.
-- 974 single-bit flags per line, slot and miss entry carry a load enable
+- 975 single-bit flags per line, slot and miss entry carry a load enable
   and no clock gate; they are listed with the reason in
   signoff/ungated_registers.txt, which the clock gating check reads.
-- The placed design holds 68,253 cells without fill against the estimate of
+- The placed design holds 68,342 cells without fill against the estimate of
   about 50,000, most of the difference being buffers for the 80 ps
   transition limit; the slot count is at its minimum of 48.
 - Macro timing rests on the kit's typical-only views, scaled at SS by the
   measured cell delay ratio of 1.51 (an estimate).
-- `make signoff` has not been run end to end from a clean checkout; the
-  clocks and electrical checks and the own checks have not been rerun on
-  the present grid.
+- `make signoff` has not been run end to end from a clean checkout, and
+  the clocks and electrical checks have not been rerun on the present
+  grid.
 - Mutants: 27 of 30 and 17 of 20 in control logic are caught (bars 26 and
   14); the survivors are listed in the run record Bench, coverage and mutants at
   48 slots.
