@@ -97,3 +97,11 @@ max = 8                    # west input register to east output register, uncont
 [[goal]]
 figure = "macro_area_um2"
 min = 8576.0
+
+# Outline at RTL freeze: 52% utilization of the routed area on a 1.4:1 die.
+# Routed cells with taps 9,504 um2 plus macros 8,576 um2 = 18,080 um2, so the core is
+# 18,080 / 0.52 = 34,770 um2 and the die about 223 x 159 um. The band is 52 +/- 1.5 points.
+[[goal]]
+figure = "die_area_um2"
+min = 34500.0
+max = 36700.0
