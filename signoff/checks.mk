@@ -14,7 +14,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SP
   CHECK_OUT=$(CHECK_CLOCK_DIR)
 PLANNED_CELLS ?= 50000
 SLVT_MAX_PCT ?= 28
-OWN_CHECKS = check-clock-trunk check-clock-slew check-cells check-clock-gating scan-sim
+OWN_CHECKS = check-clock-trunk check-clock-slew check-cells check-clock-gating scan-sim xcheck
 
 .PHONY: own-checks signoff handoff check-rc check-clock-timing check-inputs $(OWN_CHECKS)
 
@@ -96,7 +96,7 @@ signoff:
 	@test -s $(CHECK_DEF) && test -s $(CHECK_NETLIST) && test -s $(CHECK_GDS) \
 	  || { echo "signoff: the layout flow left no $(CHECK_DEF), $(CHECK_NETLIST) or $(CHECK_GDS)"; exit 1; }
 	@status=0; \
-	signoff run signoff/wou.toml -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/wou.toml --record -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
