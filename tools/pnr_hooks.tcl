@@ -40,3 +40,10 @@ proc check_routes {stage report} {
 # Keep routed ECO repairs to few cells and to the ends that miss
 set eco_setup_args {-few_cells}
 set eco_hold_args {-hold_missed_only}
+
+# Hold nets to a range of layers
+# The router keeps such nets on these layers but for the ways into their pins, and buffers
+# that a repair adds on them hand the setting on.
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers [lmap net $nets {$net getName}]
+}
