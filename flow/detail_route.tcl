@@ -7,9 +7,8 @@ open_stage 5_1_groute
 # Route the guides again, with the same layers and adjustments
 set_routing_layers -signal $signal_layers
 grade_clock_routing
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+hold_clock_trunks
+adjust_route_capacity
 set report_dir $layout_dir/reports
 global_route -congestion_report_file $report_dir/5_2_droute_congestion.rpt -allow_congestion
 

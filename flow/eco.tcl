@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set report_dir $layout_dir/reports
 set_routing_layers -signal $signal_layers
 grade_clock_routing
+hold_clock_trunks
 set_dont_use ICG*
 lassign [split $signal_layers -] bottom_layer top_layer
 set rules $platform_dir/rcx_patterns.rules

@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization after the scan swap
-set needed [expr {($cell_area + $flop_growth + $macro_area) / $target_utilization}]
+# Size the core for the target utilization of the routed design
+set planned_cell_area [expr {max($routed_cell_area, $cell_area + $flop_growth)}]
+set needed [expr {($planned_cell_area + $macro_area) / $target_utilization}]
 set site NULL
 foreach lib [$db getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
@@ -55,10 +56,11 @@ set core_height [expr {round(sqrt($needed / $aspect_ratio) / $row_height) * $row
 set core_width [expr {round((($core_height + 2 * $core_margin) * $aspect_ratio - 2 * $core_margin) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $flop_growth $macro_area]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, routed cells %.1f um2, macros %.1f um2" \
+  $cell_area $flop_growth $routed_cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, planned utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $flop_growth + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($planned_cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the rows and tracks
 initialize_floorplan -site $site_name \
@@ -71,6 +73,7 @@ file mkdir $layout_dir/reports
 set handle [open $layout_dir/reports/floorplan_area.txt w]
 puts $handle [format "cell_area_um2 %.3f" $cell_area]
 puts $handle [format "scan_growth_um2 %.3f" $flop_growth]
+puts $handle [format "planned_cell_area_um2 %.3f" $planned_cell_area]
 puts $handle [format "macro_area_um2 %.3f" $macro_area]
 puts $handle [format "core_width_um %.3f" $core_width]
 puts $handle [format "core_height_um %.3f" $core_height]

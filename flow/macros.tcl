@@ -142,8 +142,8 @@ foreach box $macro_boxes {
 puts "macros: $blockages channel blockages"
 
 # Keep cells out of the south row's level at both ends
-# A cell there reaches the logic band only over the buffer macros, where no repair buffer can
-# stand, so that level carries routes alone. The register port sits just above it.
+# Over the macros M6 is the only free horizontal layer. With these corners open, the ingress and
+# the drain moved in beside the row, and their nets to the macro channels overflowed M6.
 set south_west [[[lindex $south_pairs 0 0] getBBox] xMin]
 set south_east [[[lindex $south_pairs 4 1] getBBox] xMax]
 set south_top [expr {[[[lindex $south_pairs 0 0] getBBox] yMax] + round($macro_halo * $dbu)}]
@@ -152,7 +152,7 @@ odb::dbBlockage_create $block $south_east [$core yMin] [$core xMax] $south_top
 
 # Keep cells out of the north row's level at both ends too
 # Cells there served the ways at each end, and nets between the two ends then ran 170 um over
-# the row, where no repair buffer can stand, and broke the slew limit after routing.
+# the row on M6, where no repair buffer can stand, and broke the slew limit after routing.
 set north_left [[[lindex $tlb_pairs 0 0] getBBox] xMin]
 set north_right [[[lindex $tlb_pairs 3 1] getBBox] xMax]
 set north_level_bottom [expr {[[[lindex $tlb_pairs 0 0] getBBox] yMin] - round($macro_halo * $dbu)}]

@@ -6,6 +6,7 @@ open_stage 5_2_droute
 
 set_routing_layers -signal $signal_layers
 grade_clock_routing
+hold_clock_trunks
 set_dont_use ICG*
 lassign [split $signal_layers -] bottom_layer top_layer
 set rules $platform_dir/rcx_patterns.rules

@@ -44,8 +44,11 @@ foreach master $macro_masters {
 }
 
 # Floorplan
+# The core is sized from the routed cell area at this RTL (cells, taps and repair buffers
+# without fill, run pdn_more_stacks), because repair adds a third to the synthesized cells.
 set site_name asap7sc7p5t
 set target_utilization 0.52
+set routed_cell_area 9504.4
 set aspect_ratio 1.4
 set core_margin 1.08
 set macro_halo 2.0
@@ -94,7 +97,10 @@ set scan_swap_pairs {
 set sync_first_stage_pattern {*sync*stage1*}
 
 # Placement
-set place_density 0.62
+# At 0.62 the placer packed the middle band and left the west and east bands half empty.
+set place_density 0.55
+# Sites kept free on each side of a read mux of the buffer macros
+set read_mux_padding 2
 set repair_design_args {}
 
 # Clock tree
@@ -111,6 +117,12 @@ set hold_margin 5
 # Global route
 # M6 and M7 carry no power straps, so they keep more of their tracks than the lower layers.
 set route_adjustments {M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
+
+proc adjust_route_capacity {} {
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # Detailed route and repair on extracted wires
 set route_setup_margin 5
@@ -188,6 +200,56 @@ proc repair_limits {} {
   unset_case_analysis [get_ports scan_en]
   repair_design {*}$::repair_design_args
   read_constraints
+}
+
+# Find the clock trunk nets
+# A trunk net drives buffers and inverters alone, so it reaches no register, gate or macro clock
+# pin. The walk goes on below the clock gates, whose own trees have trunks too.
+proc clock_trunk_nets {} {
+  set queue {}
+  foreach port {core_clk reg_clk} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set trunks {}
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output NULL
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } else {
+        incr sinks
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [[$inst findITerm GCLK] getNet]
+        }
+      }
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+    if {$sinks == 0} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Hold the clock trunks to their layers for the router
+proc hold_clock_trunks {} {
+  set trunks [clock_trunk_nets]
+  keep_net_layers $trunks [join $::grade_clock_layers -]
+  puts "clock trunks: [llength $trunks] nets held to [join $::grade_clock_layers { and }]"
 }
 
 # Open the previous stage

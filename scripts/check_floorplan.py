@@ -10,9 +10,7 @@ import sys
 SPEC_ASPECT = 1.4
 SPEC_UTILIZATION = 52.0
 ASPECT_TOLERANCE = 0.01
-# Taps, port and repair buffers come on top of the netlist that sized the core.
-UTILIZATION_BELOW = 1.0
-UTILIZATION_ABOVE = 8.0
+UTILIZATION_BAND = 1.5
 CHANNEL_MIN_UM = 18.0
 CHAIN_COUNT = 16
 CHAIN_SPREAD = 0.10
@@ -118,7 +116,7 @@ def overlap(low_a, high_a, low_b, high_b):
     return min(high_a, high_b) - max(low_a, low_b)
 
 
-def check_outline(design, sizes, margin):
+def check_outline(design, sizes, margin, planned_cells):
     print("outline")
     x0, y0, x1, y1 = design.die
     aspect = (x1 - x0) / (y1 - y0)
@@ -127,7 +125,8 @@ def check_outline(design, sizes, margin):
            % (aspect, x1 - x0, y1 - y0, SPEC_ASPECT, 100 * ASPECT_TOLERANCE))
     core = [x0 + margin, y0 + margin, x1 - margin, y1 - margin]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    area = 0.0
+    cells = 0.0
+    macros = 0.0
     missing = set()
     for master, _, _, _ in design.components.values():
         if master not in sizes:
@@ -136,13 +135,32 @@ def check_outline(design, sizes, margin):
         if master.startswith(("FILLER", "DECAP")):
             continue
         width, height = sizes[master]
-        area += width * height
+        if master.startswith("fake"):
+            macros += width * height
+        else:
+            cells += width * height
     report(not missing, "every master has a LEF size%s" % (": missing " + ", ".join(sorted(missing)) if missing else ""))
-    utilization = 100 * area / core_area
-    report(SPEC_UTILIZATION - UTILIZATION_BELOW <= utilization <= SPEC_UTILIZATION + UTILIZATION_ABOVE,
-           "utilization %.1f%% of a %.1f x %.1f um core, target %.0f%% -%.0f/+%.0f points"
-           % (utilization, core[2] - core[0], core[3] - core[1], SPEC_UTILIZATION,
-              UTILIZATION_BELOW, UTILIZATION_ABOVE))
+    low = SPEC_UTILIZATION - UTILIZATION_BAND
+    high = SPEC_UTILIZATION + UTILIZATION_BAND
+
+    # Hold the core to the planned routed area
+    planned = 100 * (planned_cells + macros) / core_area
+    report(low <= planned <= high,
+           "planned utilization %.1f%% (routed cells %.0f um2 and macros %.0f um2 over a %.1f x %.1f um core), "
+           "target %.0f%% +/-%.1f points" % (planned, planned_cells, macros, core[2] - core[0], core[3] - core[1],
+                                            SPEC_UTILIZATION, UTILIZATION_BAND))
+
+    # Hold a routed design to the band, and a placed one below its top
+    # Before the repair after placement the cells are still short of their routed area.
+    measured = 100 * (cells + macros) / core_area
+    if design.wire_layers:
+        report(low <= measured <= high,
+               "routed utilization %.1f%% (cells and taps %.0f um2 without fill, macros %.0f um2), "
+               "target %.0f%% +/-%.1f points" % (measured, cells, macros, SPEC_UTILIZATION, UTILIZATION_BAND))
+    else:
+        report(measured <= high,
+               "placed utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2), at most %.1f%% before "
+               "repair" % (measured, cells, macros, high))
     return core
 
 
@@ -385,7 +403,8 @@ def main():
     design = Design(args.def_file)
     macro_masters = settings.get("macro_masters", "").split()
     check_settings(settings)
-    core = check_outline(design, sizes, float(settings.get("core_margin", 0)))
+    core = check_outline(design, sizes, float(settings.get("core_margin", 0)),
+                         float(settings.get("routed_cell_area", 0)))
     boxes = macro_boxes(design, sizes, macro_masters)
     check_macros(boxes, core)
     check_channels(design, boxes, core)

@@ -83,5 +83,5 @@ reason = "held stable in core_clk while the acknowledge is up, and taken in reg_
 # (reports/2_5_pdn_sources.toml) for the die that it builds.
 [power]
 mode = "func"
-sources.VDD = [["M9", 23.080, 6.020], ["M9", 23.080, 12.020], ["M9", 23.080, 18.020], ["M9", 17.080, 6.020], ["M9", 17.080, 12.020], ["M9", 17.080, 18.020], ["M9", 11.080, 6.020], ["M9", 11.080, 12.020], ["M9", 11.080, 18.020], ["M9", 23.080, 56.020], ["M9", 23.080, 62.020], ["M9", 23.080, 68.020], ["M9", 17.080, 56.020], ["M9", 17.080, 62.020], ["M9", 17.080, 68.020], ["M9", 11.080, 56.020], ["M9", 11.080, 62.020], ["M9", 11.080, 68.020], ["M9", 23.080, 106.020], ["M9", 23.080, 112.020], ["M9", 23.080, 118.020], ["M9", 17.080, 106.020], ["M9", 17.080, 112.020], ["M9", 17.080, 118.020], ["M9", 11.080, 106.020], ["M9", 11.080, 112.020], ["M9", 11.080, 118.020], ["M9", 71.080, 6.020], ["M9", 71.080, 12.020], ["M9", 71.080, 18.020], ["M9", 65.080, 6.020], ["M9", 65.080, 12.020], ["M9", 65.080, 18.020], ["M9", 71.080, 56.020], ["M9", 71.080, 62.020], ["M9", 71.080, 68.020], ["M9", 65.080, 56.020], ["M9", 65.080, 62.020], ["M9", 65.080, 68.020], ["M9", 71.080, 106.020], ["M9", 71.080, 112.020], ["M9", 71.080, 118.020], ["M9", 65.080, 106.020], ["M9", 65.080, 112.020], ["M9", 65.080, 118.020], ["M9", 119.080, 6.020], ["M9", 119.080, 12.020], ["M9", 119.080, 18.020], ["M9", 113.080, 6.020], ["M9", 113.080, 12.020], ["M9", 113.080, 18.020], ["M9", 119.080, 56.020], ["M9", 119.080, 62.020], ["M9", 119.080, 68.020], ["M9", 113.080, 56.020], ["M9", 113.080, 62.020], ["M9", 113.080, 68.020], ["M9", 119.080, 106.020], ["M9", 119.080, 112.020], ["M9", 119.080, 118.020], ["M9", 113.080, 106.020], ["M9", 113.080, 112.020], ["M9", 113.080, 118.020], ["M9", 173.080, 6.020], ["M9", 173.080, 12.020], ["M9", 173.080, 18.020], ["M9", 167.080, 6.020], ["M9", 167.080, 12.020], ["M9", 167.080, 18.020], ["M9", 161.080, 6.020], ["M9", 161.080, 12.020], ["M9", 161.080, 18.020], ["M9", 173.080, 56.020], ["M9", 173.080, 62.020], ["M9", 173.080, 68.020], ["M9", 167.080, 56.020], ["M9", 167.080, 62.020], ["M9", 167.080, 68.020], ["M9", 161.080, 56.020], ["M9", 161.080, 62.020], ["M9", 161.080, 68.020], ["M9", 173.080, 106.020], ["M9", 173.080, 112.020], ["M9", 173.080, 118.020], ["M9", 167.080, 106.020], ["M9", 167.080, 112.020], ["M9", 167.080, 118.020], ["M9", 161.080, 106.020], ["M9", 161.080, 112.020], ["M9", 161.080, 118.020]]
-sources.VSS = [["M9", 44.080, 31.020], ["M9", 44.080, 37.020], ["M9", 44.080, 43.020], ["M9", 38.080, 31.020], ["M9", 38.080, 37.020], ["M9", 38.080, 43.020], ["M9", 44.080, 81.020], ["M9", 44.080, 87.020], ["M9", 44.080, 93.020], ["M9", 38.080, 81.020], ["M9", 38.080, 87.020], ["M9", 38.080, 93.020], ["M9", 44.080, 131.020], ["M9", 44.080, 137.020], ["M9", 44.080, 143.020], ["M9", 38.080, 131.020], ["M9", 38.080, 137.020], ["M9", 38.080, 143.020], ["M9", 98.080, 31.020], ["M9", 98.080, 37.020], ["M9", 98.080, 43.020], ["M9", 92.080, 31.020], ["M9", 92.080, 37.020], ["M9", 92.080, 43.020], ["M9", 86.080, 31.020], ["M9", 86.080, 37.020], ["M9", 86.080, 43.020], ["M9", 98.080, 81.020], ["M9", 98.080, 87.020], ["M9", 98.080, 93.020], ["M9", 92.080, 81.020], ["M9", 92.080, 87.020], ["M9", 92.080, 93.020], ["M9", 86.080, 81.020], ["M9", 86.080, 87.020], ["M9", 86.080, 93.020], ["M9", 98.080, 131.020], ["M9", 98.080, 137.020], ["M9", 98.080, 143.020], ["M9", 92.080, 131.020], ["M9", 92.080, 137.020], ["M9", 92.080, 143.020], ["M9", 86.080, 131.020], ["M9", 86.080, 137.020], ["M9", 86.080, 143.020], ["M9", 146.080, 31.020], ["M9", 146.080, 37.020], ["M9", 146.080, 43.020], ["M9", 140.080, 31.020], ["M9", 140.080, 37.020], ["M9", 140.080, 43.020], ["M9", 146.080, 81.020], ["M9", 146.080, 87.020], ["M9", 146.080, 93.020], ["M9", 140.080, 81.020], ["M9", 140.080, 87.020], ["M9", 140.080, 93.020], ["M9", 146.080, 131.020], ["M9", 146.080, 137.020], ["M9", 146.080, 143.020], ["M9", 140.080, 131.020], ["M9", 140.080, 137.020], ["M9", 140.080, 143.020], ["M9", 194.080, 31.020], ["M9", 194.080, 37.020], ["M9", 194.080, 43.020], ["M9", 188.080, 31.020], ["M9", 188.080, 37.020], ["M9", 188.080, 43.020], ["M9", 194.080, 81.020], ["M9", 194.080, 87.020], ["M9", 194.080, 93.020], ["M9", 188.080, 81.020], ["M9", 188.080, 87.020], ["M9", 188.080, 93.020], ["M9", 194.080, 131.020], ["M9", 194.080, 137.020], ["M9", 194.080, 143.020], ["M9", 188.080, 131.020], ["M9", 188.080, 137.020], ["M9", 188.080, 143.020]]
+sources.VDD = [["M9", 17.080, 11.420], ["M9", 17.080, 17.420], ["M9", 17.080, 23.420], ["M9", 11.080, 11.420], ["M9", 11.080, 17.420], ["M9", 11.080, 23.420], ["M9", 5.080, 11.420], ["M9", 5.080, 17.420], ["M9", 5.080, 23.420], ["M9", 17.080, 61.420], ["M9", 17.080, 67.420], ["M9", 17.080, 73.420], ["M9", 11.080, 61.420], ["M9", 11.080, 67.420], ["M9", 11.080, 73.420], ["M9", 5.080, 61.420], ["M9", 5.080, 67.420], ["M9", 5.080, 73.420], ["M9", 17.080, 111.420], ["M9", 17.080, 117.420], ["M9", 17.080, 123.420], ["M9", 11.080, 111.420], ["M9", 11.080, 117.420], ["M9", 11.080, 123.420], ["M9", 5.080, 111.420], ["M9", 5.080, 117.420], ["M9", 5.080, 123.420], ["M9", 65.080, 11.420], ["M9", 65.080, 17.420], ["M9", 65.080, 23.420], ["M9", 59.080, 11.420], ["M9", 59.080, 17.420], ["M9", 59.080, 23.420], ["M9", 65.080, 61.420], ["M9", 65.080, 67.420], ["M9", 65.080, 73.420], ["M9", 59.080, 61.420], ["M9", 59.080, 67.420], ["M9", 59.080, 73.420], ["M9", 65.080, 111.420], ["M9", 65.080, 117.420], ["M9", 65.080, 123.420], ["M9", 59.080, 111.420], ["M9", 59.080, 117.420], ["M9", 59.080, 123.420], ["M9", 119.080, 11.420], ["M9", 119.080, 17.420], ["M9", 119.080, 23.420], ["M9", 113.080, 11.420], ["M9", 113.080, 17.420], ["M9", 113.080, 23.420], ["M9", 107.080, 11.420], ["M9", 107.080, 17.420], ["M9", 107.080, 23.420], ["M9", 119.080, 61.420], ["M9", 119.080, 67.420], ["M9", 119.080, 73.420], ["M9", 113.080, 61.420], ["M9", 113.080, 67.420], ["M9", 113.080, 73.420], ["M9", 107.080, 61.420], ["M9", 107.080, 67.420], ["M9", 107.080, 73.420], ["M9", 119.080, 111.420], ["M9", 119.080, 117.420], ["M9", 119.080, 123.420], ["M9", 113.080, 111.420], ["M9", 113.080, 117.420], ["M9", 113.080, 123.420], ["M9", 107.080, 111.420], ["M9", 107.080, 117.420], ["M9", 107.080, 123.420], ["M9", 167.080, 11.420], ["M9", 167.080, 17.420], ["M9", 167.080, 23.420], ["M9", 161.080, 11.420], ["M9", 161.080, 17.420], ["M9", 161.080, 23.420], ["M9", 155.080, 11.420], ["M9", 155.080, 17.420], ["M9", 155.080, 23.420], ["M9", 167.080, 61.420], ["M9", 167.080, 67.420], ["M9", 167.080, 73.420], ["M9", 161.080, 61.420], ["M9", 161.080, 67.420], ["M9", 161.080, 73.420], ["M9", 155.080, 61.420], ["M9", 155.080, 67.420], ["M9", 155.080, 73.420], ["M9", 167.080, 111.420], ["M9", 167.080, 117.420], ["M9", 167.080, 123.420], ["M9", 161.080, 111.420], ["M9", 161.080, 117.420], ["M9", 161.080, 123.420], ["M9", 155.080, 111.420], ["M9", 155.080, 117.420], ["M9", 155.080, 123.420], ["M9", 215.080, 11.420], ["M9", 215.080, 17.420], ["M9", 215.080, 23.420], ["M9", 209.080, 11.420], ["M9", 209.080, 17.420], ["M9", 209.080, 23.420], ["M9", 215.080, 61.420], ["M9", 215.080, 67.420], ["M9", 215.080, 73.420], ["M9", 209.080, 61.420], ["M9", 209.080, 67.420], ["M9", 209.080, 73.420], ["M9", 215.080, 111.420], ["M9", 215.080, 117.420], ["M9", 215.080, 123.420], ["M9", 209.080, 111.420], ["M9", 209.080, 117.420], ["M9", 209.080, 123.420]]
+sources.VSS = [["M9", 44.080, 36.420], ["M9", 44.080, 42.420], ["M9", 44.080, 48.420], ["M9", 38.080, 36.420], ["M9", 38.080, 42.420], ["M9", 38.080, 48.420], ["M9", 32.080, 36.420], ["M9", 32.080, 42.420], ["M9", 32.080, 48.420], ["M9", 44.080, 86.420], ["M9", 44.080, 92.420], ["M9", 44.080, 98.420], ["M9", 38.080, 86.420], ["M9", 38.080, 92.420], ["M9", 38.080, 98.420], ["M9", 32.080, 86.420], ["M9", 32.080, 92.420], ["M9", 32.080, 98.420], ["M9", 44.080, 136.420], ["M9", 44.080, 142.420], ["M9", 44.080, 148.420], ["M9", 38.080, 136.420], ["M9", 38.080, 142.420], ["M9", 38.080, 148.420], ["M9", 32.080, 136.420], ["M9", 32.080, 142.420], ["M9", 32.080, 148.420], ["M9", 92.080, 36.420], ["M9", 92.080, 42.420], ["M9", 92.080, 48.420], ["M9", 86.080, 36.420], ["M9", 86.080, 42.420], ["M9", 86.080, 48.420], ["M9", 80.080, 36.420], ["M9", 80.080, 42.420], ["M9", 80.080, 48.420], ["M9", 92.080, 86.420], ["M9", 92.080, 92.420], ["M9", 92.080, 98.420], ["M9", 86.080, 86.420], ["M9", 86.080, 92.420], ["M9", 86.080, 98.420], ["M9", 80.080, 86.420], ["M9", 80.080, 92.420], ["M9", 80.080, 98.420], ["M9", 92.080, 136.420], ["M9", 92.080, 142.420], ["M9", 92.080, 148.420], ["M9", 86.080, 136.420], ["M9", 86.080, 142.420], ["M9", 86.080, 148.420], ["M9", 80.080, 136.420], ["M9", 80.080, 142.420], ["M9", 80.080, 148.420], ["M9", 140.080, 36.420], ["M9", 140.080, 42.420], ["M9", 140.080, 48.420], ["M9", 134.080, 36.420], ["M9", 134.080, 42.420], ["M9", 134.080, 48.420], ["M9", 140.080, 86.420], ["M9", 140.080, 92.420], ["M9", 140.080, 98.420], ["M9", 134.080, 86.420], ["M9", 134.080, 92.420], ["M9", 134.080, 98.420], ["M9", 140.080, 136.420], ["M9", 140.080, 142.420], ["M9", 140.080, 148.420], ["M9", 134.080, 136.420], ["M9", 134.080, 142.420], ["M9", 134.080, 148.420], ["M9", 194.080, 36.420], ["M9", 194.080, 42.420], ["M9", 194.080, 48.420], ["M9", 188.080, 36.420], ["M9", 188.080, 42.420], ["M9", 188.080, 48.420], ["M9", 182.080, 36.420], ["M9", 182.080, 42.420], ["M9", 182.080, 48.420], ["M9", 194.080, 86.420], ["M9", 194.080, 92.420], ["M9", 194.080, 98.420], ["M9", 188.080, 86.420], ["M9", 188.080, 92.420], ["M9", 188.080, 98.420], ["M9", 182.080, 86.420], ["M9", 182.080, 92.420], ["M9", 182.080, 98.420], ["M9", 194.080, 136.420], ["M9", 194.080, 142.420], ["M9", 194.080, 148.420], ["M9", 188.080, 136.420], ["M9", 188.080, 142.420], ["M9", 188.080, 148.420], ["M9", 182.080, 136.420], ["M9", 182.080, 142.420], ["M9", 182.080, 148.420]]
