@@ -78,6 +78,21 @@ check-clock-gating: $(CHECK_NETLIST)
 	python3 scripts/clock_gating.py --netlist $(CHECK_NETLIST) --platform $(PLATFORM_DIR) \
 	  --exceptions signoff/ungated_registers.txt --report $(CHECKS_DIR)/clock_gating.rpt
 
+# Tabulate the worst paths after routing: setup at SS with the grade, hold at FF
+CHECK_PATHS_DIR = $(CHECKS_DIR)/paths
+.PHONY: worst-paths
+worst-paths: $(CHECK_SPEF) $(CHECK_SUMS)/netlist.sum scripts/worst_paths.tcl scripts/path_table.py
+	@mkdir -p $(CHECK_PATHS_DIR)
+	@for corner in SS FF; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=$$corner PATHS_MODE=func PATHS_COUNT=10 \
+	    PATHS_REPORT=$(CHECK_PATHS_DIR)/$$corner.rpt PATHS_NETLIST=$(CHECK_NETLIST) PATHS_SPEF=$(CHECK_SPEF) \
+	    sta -threads $(CHECK_THREADS) -no_splash -exit scripts/worst_paths.tcl > $(CHECK_PATHS_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(CHECK_PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/path_table.py $(CHECK_PATHS_DIR)/SS.rpt --count 10 > $(CHECK_PATHS_DIR)/setup_SS.txt
+	python3 scripts/path_table.py $(CHECK_PATHS_DIR)/FF.rpt --count 5 > $(CHECK_PATHS_DIR)/hold_FF.txt
+	@cat $(CHECK_PATHS_DIR)/setup_SS.txt $(CHECK_PATHS_DIR)/hold_FF.txt
+
 # Run every own check on the existing results, and fail if one fails
 own-checks:
 	@failed=""; \
@@ -102,19 +117,85 @@ signoff:
 
 # Hand-off views
 HANDOFF_DIR ?= $(BUILD)/handoff
-handoff: $(CHECK_SPEF) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
-	@mkdir -p $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib
+CHECK_ODB ?= $(CHECK_LAYOUT_DIR)/final.odb
+HANDOFF_CORNERS = SS FF
+HANDOFF_PORTS ?= tl_data[0] tl_valid tl_ready mesh_credit mesh_valid mesh_data[255] wlk_rsp_ppn[0] wlk_req_valid \
+  inv_req_valid inv_ack_valid
+HANDOFF_LAYOUT = $(CHECK_DEF) (sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-12))
+HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_DIR)/wou.odb \
+  HANDOFF_PORTS="$(HANDOFF_PORTS)" HANDOFF_LAYOUT="$(HANDOFF_LAYOUT)"
+
+# Run one router session with its own log, and show its progress lines
+# The arguments are the log's name, the session's settings and its script.
+handoff_session = $(HANDOFF_ENV) $(2) $(PNR) $(3) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }; \
+  grep -hE '^(handoff|clock_timing)' $(HANDOFF_DIR)/logs/$(1).log
+
+handoff: private THREADS = $(CHECK_THREADS)
+handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+	@echo "handoff: views of $(HANDOFF_LAYOUT) into $(HANDOFF_DIR)"
+	rm -rf $(addprefix $(HANDOFF_DIR)/,lib sdc spef reports logs wou.odb wou.def wou.gds wou.v wou.lef grade.tcl \
+	  snapshot.sha256)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,lib sdc spef logs reports/clock reports/readback)
+
+	@echo "handoff: copying the database, DEF, GDS, netlist and grade script"
+	cp $(CHECK_ODB) $(HANDOFF_DIR)/wou.odb
+	cp $(CHECK_DEF) $(HANDOFF_DIR)/wou.def
 	cp $(CHECK_GDS) $(HANDOFF_DIR)/wou.gds
 	cp $(CHECK_NETLIST) $(HANDOFF_DIR)/wou.v
-	for mode in $(CHECK_MODES); do cp constraints/wou_$$mode.sdc $(HANDOFF_DIR)/sdc/; done
-	cp constraints/grade.tcl constraints/wou_resets.tcl $(HANDOFF_DIR)/sdc/
-	for corner in $(CHECK_CORNERS); do cp $(CHECK_SPEF) $(HANDOFF_DIR)/spef/wou_$$corner.spef; done
-	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/handoff_lef.tcl > $(HANDOFF_DIR)/lef.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/lef.log; exit 1; }
-	for corner in $(CHECK_CORNERS); do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner \
-	    HANDOFF_DIR=$(HANDOFF_DIR) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/handoff_liberty.tcl \
-	    > $(HANDOFF_DIR)/lib/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/lib/$$corner.log; exit 1; }; \
+	cp constraints/grade.tcl $(HANDOFF_DIR)/grade.tcl
+	cd $(HANDOFF_DIR) && sha256sum wou.odb wou.def wou.gds wou.v grade.tcl > snapshot.sha256
+
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,extract_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,\
+	    scripts/handoff_extract.tcl); \
 	done
-	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/*
+	@$(call handoff_session,lef,,scripts/handoff_lef.tcl)
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(call handoff_session,timing_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=constraints/wou_$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,scripts/handoff_timing.tcl); \
+	done; done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,liberty_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,\
+	    scripts/handoff_liberty.tcl); \
+	done
+
+	@echo "handoff: clock latency and trunk layers at $(HANDOFF_CORNERS)"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,clock_$$corner,CHECK_CORNER=$$corner CHECK_MODE=func CHECK_NETLIST=$(HANDOFF_DIR)/wou.v \
+	    CHECK_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef CHECK_OUT=$(HANDOFF_DIR)/reports/clock,scripts/clock_timing.tcl); \
+	done
+# The trunk layers are an open miss of the own checks, so a failed verdict is kept in the report and the
+# hand-off goes on. A report without both latency tables, or with any other failure, stops it.
+	@python3 scripts/clock_trunk_layers.py --def $(HANDOFF_DIR)/wou.def --platform $(PLATFORM_DIR) --access-um 1.0 \
+	  $(foreach corner,$(HANDOFF_CORNERS),--latency $(corner)=$(HANDOFF_DIR)/reports/clock/latency_$(corner)_func.csv) \
+	  --report $(HANDOFF_DIR)/reports/clock_trunk.rpt > $(HANDOFF_DIR)/logs/clock_trunk.log 2>&1; \
+	  status=$$?; tail -1 $(HANDOFF_DIR)/logs/clock_trunk.log; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    grep -q "^$$corner  *core_clk  *registers" $(HANDOFF_DIR)/reports/clock_trunk.rpt \
+	      || { echo "handoff: no $$corner latency in the trunk report"; exit 1; }; \
+	  done; \
+	  if sed -n '/^Failures$$/,$$p' $(HANDOFF_DIR)/reports/clock_trunk.rpt | grep -v '^Failures$$' | grep -v '^$$' \
+	      | grep -qv '^net .* off the trunk layers beyond pin access'; then \
+	    echo "handoff: the trunk report holds failures other than trunk detours"; exit 1; fi; \
+	  echo "handoff: trunk-layer check exit $$status, report kept"
+
+	@echo "handoff: scan chains of $(HANDOFF_DIR)/wou.v"
+	@python3 scripts/scan_chains.py --netlist $(HANDOFF_DIR)/wou.v --output $(HANDOFF_DIR)/logs/scan_chains.svh \
+	  > $(HANDOFF_DIR)/reports/scan_chains.rpt 2>&1 || { cat $(HANDOFF_DIR)/reports/scan_chains.rpt; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/reports/scan_chains.rpt
+
+	@echo "handoff: reading the views back"
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(call handoff_session,readback_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode,\
+	    scripts/handoff_readback_netlist.tcl); \
+	done; \
+	$(call handoff_session,readback_model_$$corner,HANDOFF_CORNER=$$corner,scripts/handoff_readback_model.tcl); \
+	done
+	@$(PYTHON_EXE) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DIR)/wou.def \
+	  --settings flow/settings.tcl --corners $(HANDOFF_CORNERS) --modes $(CHECK_MODES) \
+	  --ports $(foreach port,$(HANDOFF_PORTS),'$(port)') --lef-log $(HANDOFF_DIR)/logs/lef.log \
+	  --report $(HANDOFF_DIR)/reports/readback.rpt; status=$$?; \
+	  ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef; \
+	  if [ $$status -ne 0 ]; then echo "handoff: FAIL, the views are written and the read-back found mismatches"; \
+	  else echo "handoff: PASS"; fi; exit $$status

@@ -1,0 +1,120 @@
+# Timing reports and stand-alone constraints of wou at one corner and mode
+source [file join [file dirname [info script]] handoff_views.tcl]
+set mode $::env(HANDOFF_MODE)
+set project_sdc $::env(HANDOFF_SDC)
+set report_dir $handoff_dir/reports
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+set kind [dict get {SS max TT max FF min} $corner]
+set check [dict get {max setup min hold} $kind]
+puts "handoff_timing: $check at $corner ($::env(SIGNOFF_ROLE)), mode $mode"
+
+# Read the corner, the layout, its parasitics and the project's constraints
+read_corner_libraries $corner
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $project_sdc
+
+# Start each report with what it was made from
+proc report_header {file title} {
+  set handle [open $file w]
+  puts $handle $title
+  puts $handle ""
+  puts $handle "Layout      $::env(HANDOFF_LAYOUT)"
+  puts $handle "Corner      $::corner ($::env(SIGNOFF_ROLE) grade of constraints/grade.tcl)"
+  puts $handle "Mode        $::mode ($::project_sdc)"
+  puts $handle "Parasitics  $::env(HANDOFF_SPEF)"
+  puts $handle ""
+  close $handle
+}
+
+# Report the corner's check
+set file $report_dir/${check}_${corner}_${mode}.rpt
+set title [dict get {setup "Setup at SS with the grade" hold "Hold at FF, unaged"} $check]
+report_header $file "$title, mode $mode"
+report_worst_slack -$kind -digits 2 >> $file
+report_tns -$kind -digits 2 >> $file
+report_clock_skew -$check -digits 2 >> $file
+report_checks -path_delay $kind -group_path_count 5 -format end -digits 2 >> $file
+report_checks -path_delay $kind -group_path_count 3 -format full_clock_expanded -fields {slew cap} \
+  -digits 2 >> $file
+puts "handoff_timing: wrote $file"
+
+# Report the sample ports both ways for the read-back of the timing model
+if {$mode eq "func"} {
+  set file $report_dir/ports_${corner}_$mode.rpt
+  report_header $file "Sample ports, both path kinds, mode $mode"
+  foreach name $sample_ports {
+    set port [get_ports $name]
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach path_kind {max min} {
+      report_checks -path_delay $path_kind $side $port -format full_clock_expanded -fields {slew cap} \
+        -digits 2 >> $file
+    }
+  }
+  puts "handoff_timing: wrote $file"
+}
+
+write_slack_summary $report_dir/slack_${corner}_$mode.txt $sample_ports
+
+# Write the constraints as they stand in this session
+set sdc_file $handoff_dir/sdc/wou_${mode}_$corner.sdc
+write_sdc -digits 4 $sdc_file.raw
+set handle [open $sdc_file.raw]
+set text [read $handle]
+close $handle
+file delete $sdc_file.raw
+
+# Refuse anything that would need another file or a Tcl expression
+set faults {}
+foreach line [split $text \n] {
+  if {[regexp {^\s*#} $line]} continue
+  regsub -all {\{[^\{\}]*\}} $line {{}} bare
+  if {[regexp {(^|\s)source\s} $bare] || [string first "\$" $bare] >= 0} {
+    lappend faults $line
+  }
+  foreach command [regexp -all -inline {\[\s*[^\s\]]+} $bare] {
+    set word [string trimleft $command {[ }]
+    if {$word ni {get_ports get_pins get_cells get_nets get_clocks get_lib_cells list current_design}} {
+      lappend faults $line
+    }
+  }
+}
+if {[llength $faults] > 0} {
+  error "handoff_timing: [llength $faults] lines of $sdc_file need more than the file, first: [lindex $faults 0]"
+}
+
+# Name the reference registers and their clock arrival in the header
+# The port delays stay counted from a register's clock, as sign-off times
+# them, because a fixed number would lose the clock path that an output check
+# shares with that register.
+set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]]
+set handle [open $sdc_file w]
+puts $handle "# Constraints of wou, mode $mode, at $corner ($::env(SIGNOFF_ROLE) grade), written in one timing session"
+puts $handle "# by scripts/handoff_timing.tcl from $project_sdc for the layout $::env(HANDOFF_LAYOUT)."
+puts $handle "# Port delays count from the clock at the reference register, whose arrival at this corner is (ps):"
+foreach reference $references {
+  regexp {\{([^\}]*)\}} $reference -> name
+  set pin [get_pins $name]
+  puts $handle [format "#   %s  early %.2f  late %.2f" $name [get_property $pin arrival_min_rise] \
+    [get_property $pin arrival_max_rise]]
+}
+puts -nonewline $handle $text
+close $handle
+puts "handoff_timing: wrote $sdc_file, [llength $references] reference registers"
+
+# Time scan_en itself, with its case analysis lifted
+# The shift mode holds scan_en high, so no check above reaches its loads. Its
+# port keeps the half-period budget of the mode.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set file $report_dir/scan_en_$corner.rpt
+  report_header $file "scan_en into the scan flops and clock gates, mode shift with its case analysis lifted"
+  foreach path_kind {max min} {
+    report_checks -path_delay $path_kind -from [get_ports scan_en] -format end -group_path_count 3 \
+      -digits 2 >> $file
+    report_checks -path_delay $path_kind -from [get_ports scan_en] -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 2 >> $file
+  }
+  puts "handoff_timing: wrote $file"
+}

@@ -1,0 +1,34 @@
+# Worst paths of a routed layout at one corner
+set platform_dir $::env(PLATFORM_DIR)
+set corner $::env(PATHS_CORNER)
+set mode $::env(PATHS_MODE)
+set count $::env(PATHS_COUNT)
+set report $::env(PATHS_REPORT)
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+set kind [dict get {SS max TT max FF min} $corner]
+puts "worst_paths: [dict get {max setup min hold} $kind] at $corner ($::env(SIGNOFF_ROLE)), mode $mode"
+
+# Read the corner's libraries
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach pattern [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                        OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                        SEQ_${vt}_${corner}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$pattern
+  }
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Read the netlist, parasitics and constraints, which apply the grade
+read_verilog $::env(PATHS_NETLIST)
+link_design wou
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/wou_$mode.sdc
+
+# Report one path for each of the worst endpoints
+report_checks -path_delay $kind -group_path_count $count -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
+  -format full_clock_expanded -fields {input_pins} -digits 1 > $report
+puts "worst_paths: wrote $report"
