@@ -9,18 +9,8 @@ set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 puts "clock_timing: corner $corner ($::env(SIGNOFF_ROLE)), mode $mode"
 
 # Read the corner's libraries
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach pattern [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                        OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                        SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$pattern
-  }
-}
-# The macros have one typical view, taken at every corner
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21} {
-  read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $platform_dir $corner
 
 # Read the layout's netlist, parasitics and constraints
 read_verilog $netlist

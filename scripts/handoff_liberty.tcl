@@ -4,7 +4,7 @@ set lib_file $handoff_dir/lib/wou_$corner.lib
 puts "handoff_liberty: corner $corner"
 
 # Read the corner, the layout and its parasitics
-read_corner_libraries $corner
+read_handoff_libraries $corner
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 

@@ -22,7 +22,7 @@ close $handle
 puts "handoff_readback_model: [llength $names] ports, [llength $declarations] declarations in $top_file"
 
 # Read the model with the kit's cells, which give the input drivers
-read_corner_libraries $corner
+read_handoff_libraries $corner
 read_liberty $handoff_dir/lib/wou_$corner.lib
 read_verilog $top_file
 link_design chip

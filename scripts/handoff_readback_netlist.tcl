@@ -4,7 +4,7 @@ set mode $::env(HANDOFF_MODE)
 puts "handoff_readback_netlist: corner $corner, mode $mode"
 
 # Read the netlist, the corner's parasitics and the stand-alone constraints
-read_corner_libraries $corner
+read_handoff_libraries $corner
 read_verilog $handoff_dir/wou.v
 link_design wou
 read_spef $handoff_dir/spef/wou_$corner.spef

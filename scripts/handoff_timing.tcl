@@ -9,7 +9,7 @@ set check [dict get {max setup min hold} $kind]
 puts "handoff_timing: $check at $corner ($::env(SIGNOFF_ROLE)), mode $mode"
 
 # Read the corner, the layout, its parasitics and the project's constraints
-read_corner_libraries $corner
+read_handoff_libraries $corner
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
