@@ -11,9 +11,9 @@ the IOMMU walker on the north edge, which also carries PASID invalidations.
 The register port is on the south edge, in its own clock domain.
 
 You build the block flat, as one level ``wou``, on ASAP7 at 900 MHz for the
-long-life grade. It holds 20 SRAM macros and was estimated at about 50,000
-placed cells. The layout runs place far more, most of them buffers (see
-`Size against NUM_SLOTS`_). What is seen at the ports and registers is
+long-life grade. It holds 20 SRAM macros and about 70,300 placed cells with
+taps. The first estimate of 50,000 cells left out the buffers that the
+repair of the transition limit adds (see `Size against NUM_SLOTS`_). What is seen at the ports and registers is
 defined in Equuleus-WOU interface, and this plan does not repeat it. Every
 target comes from Equuleus-WOU requirements, and the locked limits of the
 specification hold the figures that sign-off measures.
@@ -620,12 +620,24 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.4 times as wide east to west as it is tall, at
-52% utilization. The estimate of about 7,000 µm² of cells and 8,576 µm² of
-macros gives a core of about 30,000 µm², or 205 µm by 146 µm (see Budgets).
-The flow recomputes the outline from the synthesized cell area, and it is
-frozen at RTL freeze. The run Layout of the latest netlist (64 slots,
-7,215.2 µm² of cells and 824.4 µm² of scan growth) gave a die of
-214.704 µm by 153.360 µm and 57.9% utilization after placement.
+52% utilization of the core by the cells and macros of the routed design.
+The first estimate of about 7,000 µm² of cells and 8,576 µm² of macros gave
+a core of about 30,000 µm² (see Budgets), and the first routed layout of the
+frozen RTL showed that repair adds about a third to the synthesized cells.
+The outline is therefore sized from the routed area of that RTL. The run
+Double the power grid's via stacks (commit 47abe2c) held 9,504 µm² of cells,
+taps and repair buffers without fill, so the core needs
+
+  (9,504 + 8,576) / 0.52 = 34,770 µm²,
+
+or a height of √(34,770 / 1.4) = 157.6 µm and a width of 220.6 µm. The
+flow snaps the height to whole rows (146 rows of 1.08 µm, 157.680 µm),
+takes the width that gives a die of 1.4 with the 1.08 µm margin
+(221.616 µm), and builds a die of 223.776 µm by 159.840 µm (35,768 µm²).
+The routed cell area is a setting of the flow (``routed_cell_area``), used
+in place of the synthesized area whenever it is the larger. The floorplan
+check holds both the planned and the routed utilization to 52 ± 1.5
+points, and the run Outline at the routed area measured 51.9%.
 
 .. code-block:: text
 
@@ -662,6 +674,22 @@ mirrored pairs whose pins face a shared channel.
 
 A channel between two macros is either at least 18 µm wide (14 µm of rows
 and two 2 µm halos) or blocked for placement. Every macro keeps a 2 µm halo.
+
+Four more placement blockages close the corners beside each macro row, from
+the row's end to the core edge and over the row's height:
+
+* South corners (44.0 µm by 35.7 µm each). Over the buffer macros M6 is the only
+  free horizontal layer. With these corners open (run Outline at the routed
+  area, first try), the ingress moved into the south-west corner and the
+  drain and the read muxes into the south-east one, and global routing
+  overflowed by 434 tracks, 341 of them on M6 at the row's two ends. Closed,
+  the overflow fell to 139 tracks.
+* North corners (27.9 µm by 44.1 µm each). Cells there served the ways at each
+  end, and nets between the two corners ran up to 170 µm over the row on M6,
+  where no repair buffer can stand, and broke the slew limit after routing
+  (run First full pass to GDS).
+
+No other blockage is placed.
 The pin channels are 8 µm wide in the north row and 10 µm in the south row,
 all under a hard placement blockage. Wider south channels (14 µm) were tried
 in the run Detailed route trial and gave more overflow (521 tracks against
@@ -940,13 +968,61 @@ about 180 cells in all. ``NUM_SLOTS`` is set within 48 to 64 to come
 nearest 50,000 placed cells, and logic is never added to reach the figure.
 
 The run First synthesis of the full RTL gave 49,118 cells at 64 slots and
-44,188 at 48, about 310 cells a slot. Its first placement at 64 slots held
-62,024 cells without taps, and the run Layout of the latest netlist placed
-73,417 cells with taps from a netlist of 47,373. Most of the difference is
-buffers and inverters from repair under the 80 ps transition limit. Every
-placed count at 64 slots lay above 50,000, so the block is built with the
-fewest slots accepted, 48. No synthesis or layout of the present RTL at 48
-slots is recorded under runs/ yet.
+44,188 at 48, about 310 cells a slot. Every placed count at 64 slots lay
+above 50,000, so the block is built with the fewest slots accepted, 48.
+
+The estimate of 50,000 placed cells left out the repair of the 80 ps
+transition limit, which buffers every wide fan-out and every long net. At
+the frozen RTL (48 slots) the planned size is therefore about 70,300 placed
+cells with taps, made up as below (run Outline at the routed area). The
+synthesized netlist's logic, flip-flops and clock gates pass to the layout
+unchanged. Buffers, inverters and ties are added by the tree and by repair,
+and taps by the floorplan.
+
+.. list-table:: Planned size at 48 slots
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Synthesized
+     - Placed
+     - Added by layout
+   * - Logic gates
+     - 22,861
+     - 22,861
+     - 0
+   * - Flip-flops (scan flops after the swap)
+     - 10,114
+     - 10,114
+     - 0
+   * - Clock gates
+     - 1,581
+     - 1,581
+     - 0
+   * - Buffers (clock tree and repair)
+     - 358
+     - 17,001
+     - 16,643
+   * - Inverters
+     - 7,333
+     - 16,178
+     - 8,845
+   * - Ties and the lockup latch
+     - 2
+     - 716
+     - 714
+   * - Taps
+     - 0
+     - 1,851
+     - 1,851
+   * - Standard cells
+     - 42,249
+     - 70,302
+     - 28,053
+
+The own cell count check reports the placed cells without taps and fillers
+(68,451) against this plan of 68,450, and the design is neither padded nor
+cut to reach a figure.
 
 The limit ``cells`` of the specification (100,000) is a ceiling at twice the
 estimate, because synthesis settings alone move the count by half. The count
@@ -1034,22 +1110,18 @@ RTL freeze
 
 The RTL is frozen at commit d87b6a0. A later RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason. The
-outline is fixed from the first routed layout of that RTL (run record
-First full pass to GDS):
+outline is fixed from the routed area of that RTL (see Floorplan), and the
+run Outline at the routed area (commit bf4be34) gave:
 
 =========================== ========================
 Figure                      Value
 =========================== ========================
-Die                         208.656 × 149.040 µm
-Core                        206.496 × 146.880 µm (30,330 µm²)
-Standard cell area          9,436.5 µm² (69,827 cells, no fill)
+Die                         223.776 × 159.840 µm (35,768 µm²)
+Core                        221.616 × 157.680 µm (34,944 µm²)
+Standard cell area          9,574.2 µm² (70,302 cells with taps, no fill)
 Macro area                  8,576 µm² (20 macros)
-Utilization of the core     59.4%
+Utilization of the core     51.9%
 =========================== ========================
-
-The floorplan is sized for 52% from the synthesized netlist. The clock
-tree, port buffers and repair of the 80 ps transition limit bring the routed
-design to 59.4%.
 
 Known risks
 -----------
@@ -1080,8 +1152,9 @@ Known risks
      - The flow reads a copy with the stripes pulled back. Sign-off must
        read the same copy (see `Register file pins`_).
    * - The placed cell count is far above the 50,000 estimate
-     - 48 slots, the fewest accepted. The count stays under the limit of
-       100,000 and is reported at each synthesis.
+     - 48 slots, the fewest accepted. The plan is corrected to about 70,300
+       placed cells with taps (see `Size against NUM_SLOTS`_), under the
+       limit of 100,000, and the count is reported at each layout.
    * - 916 single-bit flags with a load enable have no clock gate
      - Open (see Scan).
    * - Clock trunks compete with the bus for M6 and M7

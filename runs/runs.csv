@@ -37,3 +37,13 @@ route_first_pass,42269,10114,5_4_eco,18.1,0.0,8.2,not read,0,69754,9429.9,59.4,1
 route_first_pass,42269,10114,final,18.1,0.0,8.7,not read,0,69827,9436.5,59.4,shift hold -56.9 to +8.2 ps; 139189 fillers not counted
 pdn_via_stacks,42269,10114,final,47.6,0.0,5.9,not read,0,69977,9423.0,59.3,M5 to M8 stacks of 8 rows; sign-off drc passes and VSS drop 2.18% fails 2%; fillers not counted
 pdn_more_stacks,42269,10114,final,26.1,0.0,8.1,not read,0,69916,9504.4,59.6,M8 0.98 um at 3 um and 1.8 um M5 over the fakeram7s; sign-off VDD 0.94% VSS 1.48% drc and routing pass; sign-off setup +34.7 hold +9.4; fillers not counted
+outline_before,42269,10114,5_1_groute,15.9,0.0,2.9,181,not routed,69401,9465.7,59.5,flow of 47abe2c rerun at 4 threads; die 208.7 x 149.0 um; M6 97 M2 46 M4 38
+outline_open_corners,42269,10114,5_1_groute,19.9,0.0,5.8,434,not routed,69945,9512.5,51.8,die 223.8 x 159.8 um from the routed area; south corners open; ingress and drain beside the row; M6 341 M2 79 M4 14
+outline_closed_corners,42269,10114,5_1_groute,10.8,0.0,4.5,139,not routed,70177,9457.8,51.6,south corners closed again; placement density 0.55; M6 92 M2 33 M4 14
+outline_route_aim,42269,10114,5_1_groute,9.5,0.0,3.1,153,not routed,70654,9509.5,51.8,placer routability aim 0.9; no gain; dropped
+outline_mux_padding,42269,10114,5_1_groute,31.2,0.0,2.6,105,not routed,69616,9521.0,51.8,buffer macros' read muxes padded 2 sites a side; M6 64 M2 26 M4 15; kept
+outline_region_adjust,42269,10114,5_1_groute,16.2,0.0,2.6,160,not routed,69729,9556.3,51.9,M6 and M7 region adjustment 0 over the macro rows; capacity fell; dropped
+outline_m6_adjust,42269,10114,final,14.9,0.0,6.4,127,0,69691,9545.1,51.9,M6 and M7 adjustment 0.05; no gain; dropped; trunk check passed with trunks held to M6 and M7
+outline_mux_padding_4,42269,10114,5_1_groute,14.9,0.0,9.4,153,not routed,69584,9462.0,51.6,read mux padding 4 sites; more overflow; dropped
+outline_south_stacks_4,42269,10114,5_1_groute,11.5,0.0,4.8,77,not routed,70075,9480.3,51.7,M5 to M8 stacks of 4 rows over the south row; M6 30 M2 30 M4 17; dropped since VSS drop is 1.92% of 2% at 8 rows
+outline_closure,42269,10114,final,32.7,0.0,10.8,105,0,70302,9574.2,51.9,commit bf4be34; flow estimates; sign-off run so3 below; fillers not counted
