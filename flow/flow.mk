@@ -100,6 +100,7 @@ layout-check: $(LAYOUT_DIR)/3_3_place.odb
 
 # Picture of the routed design
 ROUTE_IMAGE ?= runs/wou_route.png
+ROUTE_IMAGE_WIDTH ?= 1600
 route-image: $(LAYOUT_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LEF_DIR=$(LAYOUT_DIR)/lef DEF=$(LAYOUT_DIR)/final.def \
-	  IMAGE=$(ROUTE_IMAGE) openroad -exit -no_splash scripts/route_image.tcl
+	  IMAGE=$(ROUTE_IMAGE) IMAGE_WIDTH=$(ROUTE_IMAGE_WIDTH) openroad -exit -no_splash scripts/route_image.tcl

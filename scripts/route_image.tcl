@@ -17,5 +17,6 @@ foreach layer {M1 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
 lappend options -display_option {Nets/Power false}
 lappend options -display_option {Nets/Ground false}
 lappend options -display_option {Misc/Instances/Names false}
-save_image -width 1600 {*}$options [file normalize $::env(IMAGE)]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width {*}$options [file normalize $::env(IMAGE)]
 puts "route_image: wrote $::env(IMAGE)"
