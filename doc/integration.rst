@@ -10,12 +10,13 @@ invalidation source on the north edge, and to the register host on the south
 edge. What is seen at the ports is defined in Equuleus-WOU interface, and how
 the block is built in Equuleus-WOU plan.
 
-The block is not signed off yet. The figures marked *snapshot* come from the
-hand-off views of a routed snapshot of the present layout (DEF sha256
-``b40d4d8c512aef68``, run record Hand-off views of the present layout). They
-will be replaced by those of the closed layout, whose outline is expected to
-change to about 223 µm by 159 µm, the outline goal of the specification's
-limits. Every other figure names the run record that it comes from.
+Every figure here comes from the closed layout of commit ``bf4be34`` (DEF
+sha256 ``d0daf096e746284b``, die 223.776 µm by 159.840 µm). Figures marked
+*handoff_final* come from its hand-off views and reports (run record
+Hand-off views of the closed layout), and those marked *so3* from its whole
+sign-off (run record Outline at the routed area, section Sign-off). Run so3
+passed every check but record, which failed only on a pending row that has
+since been removed, so the block is not yet recorded as signed off.
 
 Placing the copies
 ------------------
@@ -34,7 +35,10 @@ tells them apart by the address at which the chip decodes each register
 port.
 
 Step the copies by whole multiples of 50 µm in both directions, so that each
-copy sits on the bumps in the same way (see Power).
+copy sits on the bumps of both rails in the same way (see Power). The
+smallest steps that clear the outline are 250 µm east to west and 200 µm
+north to south, which leave channels of 26.2 µm and 40.2 µm between
+neighbouring copies.
 
 Pins
 ----
@@ -43,7 +47,7 @@ The abstract has one pin for each bit of the netlist's 45 ports, each a
 single rectangle on the die edge. Signals use M1 to M7 inside the block,
 and M8 and M9 carry only the supply straps.
 
-.. list-table:: Pins by edge (snapshot, read-back report)
+.. list-table:: Pins by edge (handoff_final, read-back report)
    :header-rows: 1
    :widths: 10 28 10 10 22 20
 
@@ -57,31 +61,33 @@ and M8 and M9 carry only the supply straps.
      - ``tl_*``
      - M4, M6
      - 375
-     - y = 32.8 to 100.5 µm
+     - y = 32.4 to 113.0 µm
      - 0.096 µm on M4, 0.128 µm on M6
    * - East
      - ``mesh_*``
      - M4, M6
      - 343
-     - y = 2.0 to 102.3 µm
+     - y = 2.0 to 110.1 µm
      - 0.096 µm on M4, 0.128 µm on M6
    * - North
      - ``wlk_*``, ``inv_*``
      - M5, M7
      - 200
-     - x = 21.5 to 179.5 µm
+     - x = 29.1 to 182.7 µm
      - 0.096 µm on M5, 0.128 µm on M7
    * - South
      - ``reg_*``, clocks, resets, ``scan_*``
      - M5, M7
      - 120
-     - x = 2.0 to 117.6 µm
+     - x = 2.0 to 125.2 µm
      - 0.096 µm on M5, 0.128 µm on M7
 
-The least pitch is also the usual one: in the dense stretches a pin sits on
-every track. ``core_clk`` (x = 103.31 µm) and ``reg_clk`` (x = 105.36 µm) are
-on M7 in the middle of the south edge, and the scan ports lie between
-x = 91.0 and 117.6 µm beside them (snapshot).
+The least pitch is also the usual one, because in the dense stretches a pin
+sits on every track. On the south edge the register port lies between
+x = 2.0 and 44.1 µm, and the scan ports between x = 98.6 and 125.2 µm.
+``core_clk`` (x = 110.86 µm) and ``reg_clk`` (x = 112.91 µm) are on M7
+among them, with ``reg_rst_n`` at x = 98.58 µm and ``core_rst_n`` at
+x = 114.83 µm (handoff_final, abstract).
 
 The abstract blocks M1 to M7 over the whole outline, pin rectangles included,
 so reach each pin at the edge from outside the outline. It has no
@@ -96,9 +102,9 @@ by the cells and the macros. Its grid has rails on M1 and M2, straps on M5,
 only the vias of the grid on M6 and M7, and a mesh on M8 and M9. In the
 abstract, each M8 and M9 strap is a pin shape of its supply.
 
-.. list-table:: Supply straps (snapshot, abstract)
+.. list-table:: Supply straps (handoff_final, abstract)
    :header-rows: 1
-   :widths: 12 22 22 44
+   :widths: 12 14 24 50
 
    * - Layer
      - Width
@@ -107,45 +113,46 @@ abstract, each M8 and M9 strap is a pin shape of its supply.
    * - M9
      - 2 µm
      - 6 µm, VDD and VSS alternating
-     - vertical, y = 1.07 to 147.97 µm, 34 VDD and 35 VSS straps
+     - vertical, y = 1.07 to 158.77 µm, 37 VDD and 37 VSS straps
    * - M8
      - 0.98 µm
      - 3 µm, VDD and VSS alternating
-     - horizontal, across the core, 49 straps of each rail
+     - horizontal, across the core, 52 VDD and 53 VSS straps
 
-The static IR figure assumed bumps on a 25 µm lattice centred on the block,
-with VDD on the points that are even in both directions and VSS on those
-that are odd in both, so each rail's bumps are 50 µm apart. Each bump is a
+The block's IR figure assumes bumps on a 25 µm lattice centred on the block.
+VDD takes the points that are even in both directions and VSS those that
+are odd in both, so each rail's bumps are 50 µm apart. Each bump is a
 16 µm pad that lands on the M9 straps below it, and the feed points are the
-M9 strap segments under each pad. In the snapshot the first VDD pad is
-centred at (16.83, 12.02) µm from the block's origin and the first VSS pad
-at (41.83, 37.02) µm. Place your bumps at those points. If a copy can't sit
-so, the block's IR figure does not hold for it, and its drop must be read
-again with your bump positions as feed points.
+M9 strap segments under each pad. On this outline the lattice holds 15 VDD
+pads, the first centred at (11.888, 17.420) µm from the block's origin, and
+12 VSS pads, the first at (36.888, 42.420) µm. Place your bumps at those
+points. If a copy can't sit so, the block's IR figure does not hold for it,
+and its drop must be read again with your bump positions as feed points.
 
-.. list-table:: Static IR drop at TT (run record Power grid via stacks on M6 and M7)
+.. list-table:: Static IR drop inside the block at TT (so3)
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 30 50
 
    * - Rail
-     - Drop inside the block
-     - Where
+     - Drop
+     - Worst node
    * - VDD
-     - 0.944% (6.61 mV)
+     - 0.94% (6.59 mV)
      - ``u_context.u_ctx.u_ram``
    * - VSS
-     - 1.482% (10.4 mV)
-     - ``u_buffer.u_data5.u_ram``
+     - 1.92% (13.4 mV)
+     - ``u_buffer.u_data3.u_ram``, at (102.66, 17.76) µm
 
-The run took the macro powers of the requirements (1.5 mW for each
-``fakeram_256x64``, 1.2 mW for each ``fakeregfile_128x64``, 0.3 mW for each
-small macro, 24.6 mW in all). The specification's 2% per rail (14 mV) is the
-block's own share, counted from its M9 feed points. Your drop from the bumps
-down to the block's M9 adds to it, so leave the block 2% of the supply
-within your budget for each rail. The sign-off power check gave 116.7 mW for
-one copy on the testbench's workload (run record Whole sign-off, first pass,
-on the first-pass layout). Its macro share is the requirements' figure, so
-the total is an estimate.
+VSS drops further than VDD because its first row of pads lies above the
+south row of buffer macros, while VDD's first row lies over it. The
+specification's 2% per rail (14 mV) is the block's own share, counted from
+its M9 feed points, and the block uses 13.4 mV of it on VSS. Your drop from
+the bumps down to the block's M9 adds to it, so leave the block its full 2%
+of the supply on each rail within your budget.
+
+The sign-off power check gave 116.6 mW for one copy at TT on the testbench's
+workload (so3). The macros' 100.3 mW of that come from their typical-only
+views, so the total and the IR figures are estimates.
 
 Clocks
 ------
@@ -173,7 +180,7 @@ crossings between the two clocks are inside the block, through synchronizers,
 so the chip needs no relation between them. Balance your tree to the block
 by the insertion delay below.
 
-.. list-table:: Clock arrival from the clock pin, late, functional mode (snapshot, trunk-layer report)
+.. list-table:: Clock arrival, late, functional mode (handoff_final, trunk-layer report)
    :header-rows: 1
    :widths: 10 14 16 15 15 15 15
 
@@ -187,61 +194,72 @@ by the insertion delay below.
    * - SS
      - ``core_clk``
      - 10,059 registers
-     - 209.7
-     - 226.5
-     - 247.9
-     - 38.2
+     - 230.0
+     - 245.6
+     - 266.3
+     - 36.3
    * - SS
      - ``core_clk``
      - 30 macros
-     - 156.3
-     - 197.5
-     - 236.0
-     - 79.7
+     - 184.0
+     - 212.6
+     - 233.5
+     - 49.5
    * - SS
      - ``reg_clk``
      - 56 registers
-     - 107.5
-     - 111.8
-     - 114.3
-     - 6.8
+     - 111.6
+     - 113.7
+     - 115.9
+     - 4.2
    * - FF
      - ``core_clk``
      - 10,059 registers
-     - 127.8
-     - 138.7
-     - 153.6
-     - 25.8
+     - 138.5
+     - 149.2
+     - 161.0
+     - 22.5
    * - FF
      - ``core_clk``
      - 30 macros
-     - 98.7
-     - 122.6
-     - 144.9
-     - 46.2
+     - 112.7
+     - 130.8
+     - 143.7
+     - 31.0
    * - FF
      - ``reg_clk``
      - 56 registers
-     - 66.3
-     - 70.0
-     - 71.8
-     - 5.5
+     - 69.3
+     - 70.9
+     - 72.6
+     - 3.3
 
-The spread is the latest arrival less the earliest over the group, a global
-skew. The macro clocks arrive early on purpose, for the macros' input hold.
-The registers on port paths lie within 30 ps of the mean arrival by the
-plan, and the sign-off command measured 11.3 ps (run record Whole sign-off,
-first pass). The hand-off does not measure it.
+These arrivals count from the input of the ``BUFx4_ASAP7_75t_R`` that the
+block's constraints assume at each clock pin. At SS that driver and its
+37.8 ps edge add 22.4 ps to ``core_clk`` up to the output of the first
+clock buffer (timing reports), so from a sharp edge at the pin the mean
+register arrival is about 223 ps. The spread is the latest arrival less
+the earliest over the group, a global skew. The macro clocks arrive early on
+purpose, for the macros' input hold.
+
+The sign-off command measured a mean ``core_clk`` arrival of 227.4 ps at SS,
+169.3 ps at TT and 140.8 ps at FF, and a mean ``reg_clk`` arrival of
+104.5 ps, 78.6 ps and 66.4 ps (so3). The registers on port paths must lie
+within 30 ps of the mean by the plan, and the farthest lay 19.5 ps from it
+at SS, 13.2 ps at TT and 12.2 ps at FF (so3, port register skew).
 
 The Liberty models carry the tree from the clock pin as clock tree paths.
-At a sharp edge the SS model gives 206.9 ps (max) and 118.4 ps (min) for
-``core_clk``, and the FF model 137.1 and 81.8 ps (snapshot, read-back
-report). These figures were not compared with the arrivals above.
+At a sharp edge the SS model gives 223.7 ps (max) and 144.0 ps (min) for
+``core_clk``, and the FF model 144.3 and 96.1 ps (handoff_final, read-back
+report). Only the SS maximum was set against the arrivals above, and it
+agrees with them to within 1 ps.
 
 Drive ``core_clk`` with a transition of at most 32 ps at SS, the limit of
 the SS model. The block's constraints assumed a ``BUFx4_ASAP7_75t_R`` at the
-pin, which gives about 37 ps there, so a driver of that size is too weak.
-The FF model allows 73.9 ps, and ``reg_clk`` 74.1 ps at SS.
+pin, which gives 36.2 ps at the model's pin and 37.8 ps at the block's, and
+the block met its timing with that driver. The limit does not come from the
+clock tree (see Open points). The FF model allows 74.0 ps, and ``reg_clk``
+74.1 ps at SS and 73.5 ps at FF.
 
 Port budgets
 ------------
@@ -289,7 +307,7 @@ a domain fall while its reset is asserted. The stand-alone SDC counts each
 budget from a reference register near the mean, and its header gives that
 register's clock arrival.
 
-.. list-table:: Reference registers, clock arrival early and late (snapshot, SDC headers)
+.. list-table:: Reference registers, clock arrival early and late (handoff_final, SDC headers)
    :header-rows: 1
    :widths: 10 46 22 22
 
@@ -298,26 +316,28 @@ register's clock arrival.
      - Early (ps)
      - Late (ps)
    * - SS
-     - ``u_context.head[86]`` (``core_clk``)
-     - 186.34
-     - 226.65
+     - ``u_context.open_addr[20]`` (``core_clk``)
+     - 202.85
+     - 246.34
    * - SS
-     - ``u_regs.read_data[11]`` (``reg_clk``)
-     - 94.28
-     - 112.91
+     - ``u_regs.read_data[19]`` (``reg_clk``)
+     - 95.13
+     - 113.98
    * - FF
-     - ``u_ingress.main_entry[336]`` (``core_clk``)
-     - 118.82
-     - 138.94
+     - ``u_buffer.halves[83]`` (``core_clk``)
+     - 128.84
+     - 149.26
    * - FF
-     - ``u_regs.read_data[11]`` (``reg_clk``)
-     - 61.31
-     - 71.02
+     - ``u_regs.read_data[19]`` (``reg_clk``)
+     - 61.35
+     - 71.06
 
-With these budgets the snapshot met setup at SS with the grade by 26.14 ps and
-hold at FF by 9.67 ps in the functional mode (snapshot, timing reports).
+With these budgets the block meets setup at SS with the grade by 32.75 ps
+and hold at FF by 11.54 ps in the functional mode (handoff_final, timing
+reports). The sign-off command read +42.9 ps and +11.3 ps with its own
+timer (so3).
 
-.. list-table:: Sample ports as your timer reads them from the models (snapshot, read-back report)
+.. list-table:: Sample ports as your timer reads them from the models (handoff_final, read-back report)
    :header-rows: 1
    :widths: 22 30 24 24
 
@@ -327,40 +347,40 @@ hold at FF by 9.67 ps in the functional mode (snapshot, timing reports).
      - FF (ps)
    * - ``tl_data[0]``
      - setup
-     - 38.21
-     - -14.08
+     - 4.86
+     - -27.41
    * - ``tl_ready``
      - clock to output, late
-     - 528.01
-     - 294.50
+     - 573.41
+     - 324.82
    * - ``mesh_credit``
      - setup
-     - 116.18
-     - 32.05
+     - 27.71
+     - -13.34
    * - ``mesh_valid``
      - clock to output, late
-     - 515.59
-     - 275.79
+     - 504.47
+     - 284.41
    * - ``wlk_rsp_ppn[0]``
      - setup
-     - -25.84
-     - -42.90
+     - -38.76
+     - -49.69
    * - ``wlk_req_valid``
      - clock to output, late
-     - 599.87
-     - 326.00
+     - 518.11
+     - 293.66
    * - ``inv_req_valid``
      - setup
-     - 278.77
-     - 113.09
+     - 212.71
+     - 100.65
    * - ``inv_ack_valid``
      - clock to output, late
-     - 525.86
-     - 298.18
+     - 516.41
+     - 292.19
 
 The clock-to-output figures include the grade's cell derate, which your
-timer puts on the model's arcs. They lie within 1.9 ps of the block's
-timing. The setup figures are those of the models' checks.
+timer puts on the model's arcs. They lie within 1.92 ps of the block's own
+timing at these ports. The setup figures are those of the models' checks.
 
 Resets
 ------
@@ -404,35 +424,38 @@ access can be made at any time, and one in flight across either reset ends
 as stated in Equuleus-WOU interface, section Resets.
 
 Inside the block both resets are bounded to 1.0 ns from the pin to the
-synchronizers and to the outputs that they force low. The snapshot reaches
-the synchronizers 48 to 50 ps after the pin at SS (setup report, group
-asynchronous). Hold both resets high in shift mode.
+synchronizers and to the outputs that they force low. They reach the
+synchronizers 80.7 to 84.0 ps after the input of the assumed driver at SS
+(handoff_final, setup report, group asynchronous). Hold both resets high in
+shift mode.
 
 Scan
 ----
 
 The block has 16 scan chains of SDFH flip-flops, ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 and 8 hold 631 flops and the others 632, 10,110
-in all (snapshot, scan chain report). Chain 0 starts in the ``reg_clk``
-domain and passes into the ``core_clk`` domain through the one lockup latch,
-a ``DLLx1`` clocked by ``reg_clk``. Every other chain stays in ``core_clk``.
-The reset synchronizers are on no chain. Chains 0 and 8 invert from
-``scan_in`` to ``scan_out`` and the others don't (snapshot, scan chain
-report).
+in all (handoff_final, scan chain report of the hand-off netlist). Chain 0
+starts in the ``reg_clk`` domain and passes into the ``core_clk`` domain
+through the one lockup latch, a ``DLLx1`` clocked by ``reg_clk``. Every
+other chain stays in ``core_clk``. The reset synchronizers are on no chain.
+Chains 0 and 8 invert from ``scan_in`` to ``scan_out`` and the others don't.
 
 Shift with ``scan_en`` high and both clocks at 100 MHz in phase. Every clock
 gate is open while ``scan_en`` is high. In shift mode every port has half of
-the 10 ns period outside the block, and the snapshot met setup at SS by
-4,437.22 ps (``scan_out[15]``) and hold at FF by 9.67 ps (timing reports).
+the 10 ns period outside the block. The block meets setup at SS by
+931.04 ps (the reset synchronizers against their 1.0 ns bound) and by
+4,471.74 ps at its worst port (``scan_out[1]``), and hold at FF by 11.54 ps
+(handoff_final, timing reports).
 
 Neither mode times ``scan_en`` itself, because each holds it by case
-analysis. With that lifted in the shift mode, ``scan_en`` met setup at SS by
-3,678.49 ps and missed hold by 9.28 ps at SS and 12.26 ps at FF, at the scan
-enable of ``u_drain.mesh_data[15]`` (snapshot, ``scan_en`` reports). Change
-``scan_en`` at least 12.3 ps after the clock reaches the block's reference
-register, and within 5 ns of that edge. Keep ``scan_en`` low in functional
-use. In functional mode ``scan_in`` and ``scan_out`` carry only a 1.0 ns
-bound inside the block, since no clock samples them there.
+analysis. With that lifted in the shift mode, ``scan_en`` meets setup at SS
+by 3,948.19 ps and misses hold by 8.82 ps at SS and 10.87 ps at FF, at the
+scan enable of ``u_drain.mesh_data[43]`` (handoff_final, ``scan_en``
+reports). Change ``scan_en`` no sooner than 10.9 ps after the clock edge
+reaches the reference register named in the SDC header, and within 5 ns of
+that edge. Keep ``scan_en`` low in functional use. In functional mode
+``scan_in`` and ``scan_out`` carry only a 1.0 ns bound inside the block,
+since no clock samples them there.
 
 Macros
 ------
@@ -474,8 +497,8 @@ block's GDS holds an empty cell for each.
 
 When you merge the real memories, check in the real register file's views
 that its M4 supply metal stays at least 0.12 µm from the signal pins' inner
-edge (x = 0.024 µm), as in the copy: 0.035 µm of via enclosure and the
-0.072 µm spacing, rounded up. Where the real stripes reach closer, the
+edge (x = 0.024 µm), as in the copy. That is 0.035 µm of via enclosure and
+the 0.072 µm spacing, rounded up. Where the real stripes reach closer, the
 block's routes to those pins break spacing, and the block must be routed
 again with the real abstract. Run DRC and LVS with the real layouts of all
 four macro types.
@@ -517,30 +540,46 @@ its own, and none is committed, because each is rebuilt from the checkout.
      - The grade script that the constraints were written with.
    * - ``reports/``
      - Setup at SS and hold at FF in both modes, the sample ports, clock
-       latency and trunk layers at SS and FF, ``scan_en``, the scan chains
-       and the read-back.
-   * - ``snapshot.sha256``
+       latency and trunk layers at SS and FF, ``scan_en``, the scan chains,
+       the least period of each clock and the read-back.
+   * - ``views.sha256``
      - Checksums of the copied files.
 
 A script reads each view back as the chip would use it and fails on any
-mismatch: the pins of the LEF and the models against the netlist, the LEF
-against the DEF, the GDS's top cell, the models in a one-cell chip against the
-block's reports at the sample ports, and the netlist with the
-stand-alone SDC against the block's timing. On the snapshot everything
-matched except two points of the models, which stay open.
+mismatch. It compares the pins of the LEF and the models with the netlist,
+the LEF with the DEF, the GDS's top cell with the die, the models in a
+one-cell chip with the block's reports at the sample ports, and the netlist
+with the stand-alone SDC against the block's timing.
+
+``make handoff`` was run on the closed layout (handoff_final). It wrote
+every view, passed the clock trunk check at SS and FF with none of 173
+trunk nets off M6 and M7, and ended in FAIL with 3 mismatches of the
+read-back, all in the models: the minimum period of ``core_clk`` at SS and
+at FF, and the SS model's limits broken in the chip's session. Every other
+comparison matched.
 
 Open points
 -----------
 
-- The SS model states a minimum period of 1,192.4 ps for ``core_clk``,
-  where the least period of the block is 1,084.9 ps, so your timer reports a
-  violation of 81.4 ps at the clock pin at 1.111 ns. The FF model is
-  31.5 ps above its block too. The block's internal paths meet 1.111 ns at SS
-  by 26.14 ps (snapshot), and the cause in the model is not known.
+- The models state a minimum period for ``core_clk`` of 1,191.46 ps at SS
+  and 632.74 ps at FF, where the block's least period is 1,078.25 ps and
+  594.94 ps (handoff_final, least period reports), so at 1.111 ns your
+  timer reports a period violation of 80.46 ps at the clock pin of the SS
+  model. The excess comes mostly, and at FF wholly, from the model writer's
+  timing of the paths that start at the slot flags ``u_context.active``,
+  which the block meets by 62.53 ps at SS. The exact cause inside the
+  writer is not known. Use the block's least period and its timing reports
+  in place of the models' minimum period, and waive that check at the
+  block's clock pin.
 - The SS model's 32 ps limit at ``core_clk`` is below the transition that
-  the block's constraints assumed (see Clocks).
-- The trunk-layer check fails: 4 of 162 trunk nets leave M6 and M7 beyond
-  1 µm of a pin (snapshot, trunk-layer report), as the pending list of
-  sign-off states.
-- ``scan_en`` misses hold by 12.26 ps at FF against a change at the clock
+  the block's constraints assumed. The model writer lowers it because its
+  own timing of the same paths from ``u_context.active`` exceeds the
+  1.111 ns clock. Without that excess the limit is 74.58 ps. It is not a
+  limit of the clock tree.
+- ``scan_en`` misses hold by 10.87 ps at FF against a change at the clock
   edge (see Scan).
+- In the hand-off's SS session two clock buffer inputs read over the
+  specification's 45 ps (45.39 ps at ``u_tlb.u_tag0.u_ram_clk_buffer/A``
+  and 45.05 ps at ``u_context.u_ctx.u_ram_clk_buffer/A``), whatever the
+  transition at ``core_clk`` up to 36 ps. The sign-off command reads clock
+  slew at TT only, where it measured 14.9 ps (so3).

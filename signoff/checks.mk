@@ -12,7 +12,7 @@ CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
   CHECK_OUT=$(CHECK_CLOCK_DIR)
-PLANNED_CELLS ?= 50000
+PLANNED_CELLS ?= 68450
 SLVT_MAX_PCT ?= 28
 OWN_CHECKS = check-clock-trunk check-clock-slew check-cells check-clock-gating scan-sim xcheck
 
@@ -135,7 +135,7 @@ handoff: private THREADS = $(CHECK_THREADS)
 handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	@echo "handoff: views of $(HANDOFF_LAYOUT) into $(HANDOFF_DIR)"
 	rm -rf $(addprefix $(HANDOFF_DIR)/,lib sdc spef reports logs wou.odb wou.def wou.gds wou.v wou.lef grade.tcl \
-	  snapshot.sha256)
+	  views.sha256)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,lib sdc spef logs reports/clock reports/readback)
 
 	@echo "handoff: copying the database, DEF, GDS, netlist and grade script"
@@ -144,7 +144,7 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	cp $(CHECK_GDS) $(HANDOFF_DIR)/wou.gds
 	cp $(CHECK_NETLIST) $(HANDOFF_DIR)/wou.v
 	cp constraints/grade.tcl $(HANDOFF_DIR)/grade.tcl
-	cd $(HANDOFF_DIR) && sha256sum wou.odb wou.def wou.gds wou.v grade.tcl > snapshot.sha256
+	cd $(HANDOFF_DIR) && sha256sum wou.odb wou.def wou.gds wou.v grade.tcl > views.sha256
 
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,extract_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,\
@@ -165,20 +165,16 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	  $(call handoff_session,clock_$$corner,CHECK_CORNER=$$corner CHECK_MODE=func CHECK_NETLIST=$(HANDOFF_DIR)/wou.v \
 	    CHECK_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef CHECK_OUT=$(HANDOFF_DIR)/reports/clock,scripts/clock_timing.tcl); \
 	done
-# The trunk layers are an open miss of the own checks, so a failed verdict is kept in the report and the
-# hand-off goes on. A report without both latency tables, or with any other failure, stops it.
 	@python3 scripts/clock_trunk_layers.py --def $(HANDOFF_DIR)/wou.def --platform $(PLATFORM_DIR) --access-um 1.0 \
 	  $(foreach corner,$(HANDOFF_CORNERS),--latency $(corner)=$(HANDOFF_DIR)/reports/clock/latency_$(corner)_func.csv) \
-	  --report $(HANDOFF_DIR)/reports/clock_trunk.rpt > $(HANDOFF_DIR)/logs/clock_trunk.log 2>&1; \
-	  status=$$?; tail -1 $(HANDOFF_DIR)/logs/clock_trunk.log; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    grep -q "^$$corner  *core_clk  *registers" $(HANDOFF_DIR)/reports/clock_trunk.rpt \
-	      || { echo "handoff: no $$corner latency in the trunk report"; exit 1; }; \
-	  done; \
-	  if sed -n '/^Failures$$/,$$p' $(HANDOFF_DIR)/reports/clock_trunk.rpt | grep -v '^Failures$$' | grep -v '^$$' \
-	      | grep -qv '^net .* off the trunk layers beyond pin access'; then \
-	    echo "handoff: the trunk report holds failures other than trunk detours"; exit 1; fi; \
-	  echo "handoff: trunk-layer check exit $$status, report kept"
+	  --report $(HANDOFF_DIR)/reports/clock_trunk.rpt > $(HANDOFF_DIR)/logs/clock_trunk.log 2>&1 \
+	  || { grep '^clock_trunk: FAIL' $(HANDOFF_DIR)/logs/clock_trunk.log | head -20; \
+	       echo "handoff: trunk-layer check failed, see $(HANDOFF_DIR)/reports/clock_trunk.rpt"; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/logs/clock_trunk.log
+	@for corner in $(HANDOFF_CORNERS); do \
+	  grep -q "^$$corner  *core_clk  *registers" $(HANDOFF_DIR)/reports/clock_trunk.rpt \
+	    || { echo "handoff: no $$corner core_clk latency in the trunk report"; exit 1; }; \
+	done
 
 	@echo "handoff: scan chains of $(HANDOFF_DIR)/wou.v"
 	@python3 scripts/scan_chains.py --netlist $(HANDOFF_DIR)/wou.v --output $(HANDOFF_DIR)/logs/scan_chains.svh \
