@@ -427,15 +427,16 @@ Open weaknesses
        The specification says only "a few cycles".
      - Open. The specification should state the bound.
    * - X2
-     - Sign-off's mutant check of the testbench has no record under runs/
-       for the present RTL. A run on an earlier RTL, not recorded, left
-       surviving mutants in the wake-up of waiting lines by a walker
-       response, the reset value of the replacement counter, the line
-       decode of a join, the mask of the second free line candidate, the
-       free miss entry count, the translation memories' read enable, the top
-       bit of a slot's count of held lines and a slot's epoch register.
-     - Open. The check must be run on the present RTL and recorded, and each
-       survivor needs a better test.
+     - Sign-off's mutant check on the present RTL leaves three mutants
+       alive (Bench, coverage and mutants at 48 slots): the clearing of one
+       line's waiting mark by a walker response, the reset value of the
+       replacement counter and the top bit of one slot's count of held
+       lines. It sets a fourth aside by rule, the translation memories' read
+       enable in a fill cycle. The reasoning in that record finds no port
+       where they can show, but no proof of it was run. The line decode of a
+       join and a slot's epoch register are now caught by the runs ``miss``
+       and ``invalidate``.
+     - Open, with the reason for each survivor in the run record.
    * - X3
      - 916 register bits with a load enable have no clock gate (First
        synthesis of the full RTL, 64 slots). A gate per bit costs about as
@@ -465,3 +466,16 @@ Open weaknesses
      - No synthesis, layout or timing of the present RTL at 48 slots is
        recorded under runs/.
      - Planned.
+   * - X9
+     - The wrap flush starts one cycle after the epoch step that brings a
+       slot's epoch to 255. The write taken in the cycle after that
+       invalidation's handshake looks up the tags in that cycle, before the
+       sweep, and hits a translation that the slot cached while its epoch
+       was 255 one wrap earlier. Testbench run ``wrap_stale`` shows it: the
+       reference model reports the write "translated by generation 254,
+       taken at 510 (stale translation)". A binding that brings an epoch to
+       255 leaves the same cycle open to the write behind it, which no run
+       drives.
+     - Open. A fault of the frozen RTL. ``wrap_stale`` fails and is kept
+       out of the twelve runs of ``make bench`` (Equuleus-WOU plan, section
+       Verification).

@@ -1076,13 +1076,16 @@ ports.
      - One- and two-beat writes over more PASIDs than slots, with broken
        beats.
    * - ``miss``
-     - Cold pages, slow and reordered walks, faults, and responses in each
-       cycle around a join.
+     - Cold pages, slow and reordered walks, faults, responses in each
+       cycle around a join, and a join in the cycle before a cold write of
+       another PASID at every depth of the buffer.
    * - ``invalidate``
      - Invalidations in each cycle around writes of their PASID, with the
-       buffer full, around walker responses, and up to an epoch wrap.
+       buffer full, around walker responses, up to an epoch wrap, and the
+       wrap flush at the 255th epoch of every slot.
    * - ``slots``
-     - Binding, reuse and the rebinding cases of the review.
+     - Binding, reuse, the last slot taken with the mesh stopped, and the
+       rebinding cases of the review.
    * - ``credits``
      - Credits withheld, returned beyond the counter, and at random.
    * - ``registers``
@@ -1094,9 +1097,45 @@ ports.
      - Random traffic on every port.
 
 The runs against the review's cases are listed in Equuleus-WOU design
-review. All twelve runs of ``make bench`` pass at 48 slots, each in under
-3 s, and ``workload`` prints ``FIGURE hit_bytes_per_cycle 32.00`` and
-``FIGURE hit_latency_cycles 7``.
+review. All twelve runs of ``make bench`` pass at 48 slots in 7.1 s
+together, the longest (``miss``) in 3.1 s, and ``workload`` prints ``FIGURE
+hit_bytes_per_cycle 32.00`` and ``FIGURE hit_latency_cycles 7`` (run record
+Bench, coverage and mutants at 48 slots).
+
+One test fails on the present RTL and is kept as a listed miss. Run
+``wrap_stale`` (``make bench-one TEST=wrap_stale``) caches a page while its
+slot's epoch is 255, steps the epoch 256 times back to 255 and offers a
+write of the page in the cycle after the last invalidation's handshake. The
+write is sent with the old translation, because the wrap flush starts a cycle
+after the epoch step and the write's lookup falls in that cycle. It is not
+one of the twelve runs, so that ``make bench`` and sign-off's function checks
+can still judge the rest, and it stays open in Equuleus-WOU design review,
+section Open weaknesses, until the RTL is changed.
+
+A second file of the testbench, ``tb/wou_slot_bounds.sv``, binds a bound
+check into ``wou`` for every 6-bit slot index of the design. Each index must
+stay below ``NUM_SLOTS`` in the cycles in which its valid or enable lets it
+act. The addresses of ``u_ctx`` and ``u_domain`` are checked only outside
+the reset sweep, which walks all 64 words of both memories. ``make bench``
+compiles the check into every run. Sign-off runs the bench without it,
+because there the bench must not reach inside the design, and its gate-level
+runs take the same bench to netlists. ``+slot_bound=N`` gives the check a
+wrong bound, to see it fail.
+
+The register ``slot_room`` of ``wou_context`` counts the slots that a first
+beat can take (free, or bound and holding no write, miss entry or
+invalidation), capped at 4, and stage I holds ``tl_ready`` low when the count
+doesn't cover the first beats ahead. Sign-off's rtl check compares
+``slot_room[0]`` and ``slot_room[2]`` of the final netlist with the RTL over
+random cycles only. The testbench covers both bits in run ``slots``. A count
+that is too high fails the phase "slot held until its last flit leaves",
+because a new PASID is taken while every slot holds a write. A count of 0 in
+place of 1 fails the phase "the last slot taken with the mesh stopped",
+because a new PASID is refused with one slot idle. A count of 0 in place of
+4 keeps the west edge from taking a first beat, and every run but
+``reset_both`` fails. Each of these failures was seen with the bit stuck at
+0, stuck at 1 or inverted in a scratch copy of the RTL, with the RTL's
+assertions removed (run record Bench, coverage and mutants at 48 slots).
 
 Sign-off is the installed ``signoff`` command on the flat level. The
 project's own scripts cover the scan shift simulation through every chain, a

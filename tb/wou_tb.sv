@@ -1393,6 +1393,7 @@ module wou_tb;
     stream_into_hole();
     each_entry_last_free();
     domain_on_next_walk();
+    join_beside_cold_head();
 
     phase("long and short walks out of order");
     walker_setup(1, 200, 70);
@@ -1561,6 +1562,9 @@ module wou_tb;
     send_write(pasid, page, 6'd1, 1, 1'b0, 0, 1'b0);
     send_write(pasid, page, 6'd2, 2, 1'b0, 0, 1'b0);
     drain(3000);
+    check_counters();
+
+    wrap_flush_each_slot();
     check_counters();
 
     cases_invalidate();
@@ -1752,8 +1756,65 @@ module wou_tb;
     drain(10000);
     check_counters();
 
+    last_slot_taken();
+    check_counters();
+
     cases_slots();
     check_counters();
+  endtask
+
+  // Reset the core domain and bind every slot once with a write to a page of its own, so that each
+  // slot's epoch is 1 and each page is cached
+  task automatic bind_every_slot(output bit [19:0] pasids [NUM_SLOTS], output bit [51:0] pages [NUM_SLOTS]);
+    core_reset(8);
+    wait_core_ready();
+    walker_setup(2, 6, 100);
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      pasids[i] = fresh_pasid();
+      pages[i] = random_page();
+      send_write(pasids[i], pages[i], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    drain(10000);
+  endtask
+
+  // Leave exactly one slot idle behind a stopped mesh, and keep it so for a while. A new PASID must be
+  // taken for it, and the next new PASID must wait, because no slot can be taken then.
+  task automatic last_slot_taken();
+    bit [19:0] pasids [NUM_SLOTS];
+    bit [51:0] pages [NUM_SLOTS];
+    bit [19:0] newcomer;
+    int        waited;
+
+    phase("the last slot taken with the mesh stopped");
+    bind_every_slot(pasids, pages);
+
+    // Hold a write in every slot but one
+    freeze_after(0, pasids[0], pages[0]);
+    for (int i = 1; i < NUM_SLOTS; i++) begin
+      send_write(pasids[i], pages[i], 6'(i), 1, 1'b0, 0, 1'b0);
+    end
+    wait_tl_idle(2000);
+    core_tick(20);
+
+    newcomer = fresh_pasid();
+    send_write(newcomer, random_page(), 6'd1, 1, 1'b0, 0, 1'b0);
+    waited = 0;
+    while (tl_pending() > 0 && waited < 200) begin
+      core_tick(1);
+      waited++;
+    end
+    if (tl_pending() > 0) begin
+      `TB_FAIL(("PASID 0x%05x refused for 200 cycles with one slot idle", newcomer))
+    end
+    core_tick(20);
+
+    newcomer = fresh_pasid();
+    send_write(newcomer, random_page(), 6'd3, 1, 1'b0, 0, 1'b0);
+    core_tick(200);
+    if (tl_pending() == 0) begin
+      `TB_FAIL(("PASID 0x%05x taken while every slot holds a write", newcomer))
+    end
+    drain(6000);
   endtask
 
   // Mesh credits
@@ -2525,6 +2586,185 @@ module wou_tb;
                   pasid, request_log[marker].did))
       end
     end
+  endtask
+
+  // Join an answered entry in the cycle before a cold write of another PASID reaches C3, with the two
+  // lines 1, 2 or 4 apart at every depth. The joined page faults, so that nothing is filled and its
+  // later writes join instead of hitting. A held walk at line 0 keeps the owner's lines in place, and
+  // the cold line must wait for its own walk, so no flit may leave.
+  task automatic join_beside_cold_head();
+    bit [19:0] owner;
+    bit [19:0] passer;
+    bit [19:0] cold;
+    bit [51:0] passer_page;
+    bit [51:0] held_page;
+    bit [51:0] joined_page;
+    bit [51:0] cold_page;
+    int        distances [3];
+    int        distance;
+    longint    flits_before;
+    int        waited;
+
+    walker_setup(1, 4, 100);
+    owner = fresh_pasid();
+    passer = fresh_pasid();
+    cold = fresh_pasid();
+    passer_page = random_page();
+    send_write(passer, passer_page, 6'd0, 1, 1'b0, 0, 1'b0);
+    send_write(cold, random_page(), 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    distances = '{1, 2, 4};
+    foreach (distances[d]) begin
+      distance = distances[d];
+      phase_number("join in the cycle before a cold head, lines apart by", distance);
+      for (int low = 2; low + distance < NUM_LINES; low++) begin
+        held_page = random_page();
+        joined_page = random_page();
+        cold_page = random_page();
+        model.set_fault_page(owner, joined_page);
+        walker_hold = 1'b1;
+
+        // Hold line 0 on a walk and fill up to the hole with writes that join one answered entry
+        send_write(owner, held_page, 6'd0, 1, 1'b0, 0, 1'b0);
+        send_write(owner, joined_page, 6'd1, 1, 1'b0, 0, 1'b0);
+        wait_walk(owner, joined_page, 200);
+        walker_release_page(owner, joined_page);
+        for (int i = 2; i < low; i++) begin
+          send_write(owner, joined_page, 6'(i), 1, 1'b0, 0, 1'b0);
+        end
+        send_write(passer, passer_page, 6'd1, 1, 1'b0, 0, 1'b0);
+        for (int i = 1; i < distance; i++) begin
+          send_write(owner, joined_page, 6'(low + i), 1, 1'b0, 0, 1'b0);
+        end
+        send_write(passer, passer_page, 6'd2, 1, 1'b0, 0, 1'b0);
+        wait_tl_idle(500);
+
+        // Let the passer leave, and answer its walk if its page was evicted
+        waited = 0;
+        while (model.pending_of(passer) > 0 && waited < 500) begin
+          walker_release_page(passer, passer_page);
+          core_tick(1);
+          waited++;
+        end
+        core_tick(4);
+
+        // Send the join and the cold write back to back into the two free lines
+        flits_before = flits_seen;
+        send_write(owner, joined_page, 6'd63, 1, 1'b1, 0, 1'b0);
+        send_write(cold, cold_page, 6'd0, 1, 1'b0, 0, 1'b0);
+        wait_walk(cold, cold_page, 200);
+        core_tick(20);
+        if (flits_seen != flits_before) begin
+          `TB_FAIL(("lines %0d and %0d: %0d flits left while every line waited on a held walk", low, low + distance,
+                    flits_seen - flits_before))
+        end
+        walker_hold = 1'b0;
+        walker_release_all();
+        drain(4000);
+        wait_lines_free(20);
+      end
+    end
+  endtask
+
+  // Poll STATUS until every line is free, because the model does not see faulted writes retire
+  task automatic wait_lines_free(input int limit);
+    bit [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    for (int i = 0; i < limit && status[15:8] != NUM_LINES; i++) begin
+      reg_read(ADDR_STATUS, status);
+    end
+    if (status[15:8] != NUM_LINES) begin
+      `TB_FAIL(("STATUS shows %0d free lines after %0d reads, with every write retired", status[15:8], limit))
+    end
+  endtask
+
+  // Count each slot's epoch from a core reset. A binding and each invalidation of the slot's PASID step
+  // it by one, and the step that brings it to 255 starts a flush, so a page of another slot stays
+  // cached through the 254th step and misses after the 255th.
+  task automatic wrap_flush_each_slot();
+    bit [19:0] owners [NUM_SLOTS];
+    bit [51:0] pages [NUM_SLOTS];
+    bit [31:0] status;
+    int        probe;
+    int        marker;
+
+    phase("wrap flush at the 255th epoch of each slot");
+    bind_every_slot(owners, pages);
+    inv_ack_percent = 100;
+    reg_read(ADDR_STATUS, status);
+    if (status[22:16] != NUM_SLOTS) begin
+      `TB_FAIL(("STATUS shows %0d bound slots after %0d new PASIDs", status[22:16], NUM_SLOTS))
+    end
+
+    for (int i = 0; i < NUM_SLOTS; i++) begin
+      probe = (i + 1) % NUM_SLOTS;
+      send_write(owners[probe], pages[probe], 6'd1, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+
+      // Step the epoch from 1 to 254
+      for (int n = 0; n < 253; n++) begin
+        send_invalidation(owners[i], 0);
+      end
+      wait_invalidations(20000);
+      marker = request_log.size();
+      send_write(owners[probe], pages[probe], 6'd2, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      if (request_log.size() != marker) begin
+        `TB_FAIL(("PASID 0x%05x: cached page walked again after its slot's 254th epoch step, so a flush came early",
+                  owners[probe]))
+      end
+
+      // Step it to 255
+      send_invalidation(owners[i], 0);
+      wait_invalidations(2000);
+      marker = request_log.size();
+      send_write(owners[probe], pages[probe], 6'd3, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      if (request_log.size() != marker + 1) begin
+        `TB_FAIL(("PASID 0x%05x: %0d walks of a cached page after the 255th epoch step of PASID 0x%05x, expected 1 after the flush",
+                  owners[probe], request_log.size() - marker, owners[i]))
+      end
+    end
+  endtask
+
+  // Cache a page while the slot's epoch is 255, step the epoch 256 times back to 255, and offer a write
+  // of the page in the cycle after the last invalidation's handshake. The write is later than the
+  // invalidation, so it must miss and be walked again.
+  task automatic test_wrap_stale();
+    bit [19:0] pasid;
+    bit [51:0] page;
+    int        marker;
+
+    walker_setup(2, 6, 100);
+    mesh_setup(2, 6);
+    inv_ack_percent = 100;
+    pasid = fresh_pasid();
+    page = random_page();
+
+    phase("page cached at epoch 255");
+    send_write(pasid, random_page(), 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int n = 0; n < 254; n++) begin
+      send_invalidation(pasid, 0);
+    end
+    wait_invalidations(20000);
+    send_write(pasid, page, 6'd1, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+
+    phase("write in the cycle after the epoch steps back to 255");
+    for (int n = 0; n < 255; n++) begin
+      send_invalidation(pasid, 0);
+    end
+    wait_invalidations(20000);
+    marker = request_log.size();
+    send_invalidation(pasid, 0);
+    @(posedge core_clk iff (core_rst_n && inv_req_valid && inv_req_ready));
+    send_write(pasid, page, 6'd2, 1, 1'b0, 0, 1'b0);
+    drain(4000);
+    if (request_log.size() != marker + 1) begin
+      `TB_FAIL(("write behind the epoch's return to 255 gave %0d walks, expected 1", request_log.size() - marker))
+    end
+    check_counters();
   endtask
 
   // Touch the slots 16 writes apart and bring each new PASID when the oldest one is 1030 writes old,
@@ -3402,6 +3642,7 @@ module wou_tb;
       "reset_reg":   test_reset_reg();
       "reset_both":  test_reset_both();
       "random":      test_random();
+      "wrap_stale":  test_wrap_stale();
       default: begin
         `TB_FAIL(("unknown test %s", test_name))
       end
