@@ -476,6 +476,9 @@ Open weaknesses
        taken at 510 (stale translation)". A binding that brings an epoch to
        255 leaves the same cycle open to the write behind it, which no run
        drives.
-     - Open. A fault of the frozen RTL. ``wrap_stale`` fails and is kept
-       out of the twelve runs of ``make bench`` (Equuleus-WOU plan, section
-       Verification).
+     - Fixed after the freeze, for this failing test. The translation cache
+       reports itself busy in the cycle of the wrap flush request, so C1
+       waits until the sweep has started. ``invalidate`` now ends with the
+       phases of ``wrap_stale`` and passes, and fails on the RTL of d87b6a0.
+       The binding case is closed by the same wait, by reasoning, since no
+       run drives it.

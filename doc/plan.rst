@@ -312,8 +312,11 @@ Flushes
 A flush clears the valid bits of all four ways, one set a cycle, for 256
 cycles. It starts on a write of ``CONTROL.flush``, and by itself when an
 epoch change brings any epoch to 255, so that no tag can match a reused epoch
-after the wrap from 255 to 0. A new start during a flush begins again at set
-0. ``tl_ready`` is low while a flush runs. ``wlk_rsp_ready`` stays high, and
+after the wrap from 255 to 0. The request is registered, so C1 also waits in
+the cycle between that epoch change and the first set of the sweep, because
+a lookup then would still find the tags cached at 255 one wrap earlier. A
+new start during a flush begins again at set 0. ``tl_ready`` is low while a
+flush runs. ``wlk_rsp_ready`` stays high, and
 a response taken during a flush translates the lines that wait on its entry
 and records the domain ID, but fills nothing. A flush doesn't hold
 ``inv_req_ready``, but an invalidation taken then waits in stage I until the
@@ -1102,15 +1105,13 @@ together, the longest (``miss``) in 3.1 s, and ``workload`` prints ``FIGURE
 hit_bytes_per_cycle 32.00`` and ``FIGURE hit_latency_cycles 7`` (run record
 Bench, coverage and mutants at 48 slots).
 
-One test fails on the present RTL and is kept as a listed miss. Run
-``wrap_stale`` (``make bench-one TEST=wrap_stale``) caches a page while its
-slot's epoch is 255, steps the epoch 256 times back to 255 and offers a
-write of the page in the cycle after the last invalidation's handshake. The
-write is sent with the old translation, because the wrap flush starts a cycle
-after the epoch step and the write's lookup falls in that cycle. It is not
-one of the twelve runs, so that ``make bench`` and sign-off's function checks
-can still judge the rest, and it stays open in Equuleus-WOU design review,
-section Open weaknesses, until the RTL is changed.
+The last phases of ``invalidate`` (also ``make bench-one TEST=wrap_stale``)
+cache a page while its slot's epoch is 255, step the epoch 256 times back to
+255 and offer a write of the page in the cycle after the last invalidation's
+handshake. The frozen RTL of d87b6a0 sent that write with the old
+translation, because its lookup fell in the cycle before the wrap flush's
+sweep. The RTL was changed for this failing test (C1 waits in that cycle, see
+Flushes), and the run now passes.
 
 A second file of the testbench, ``tb/wou_slot_bounds.sv``, binds a bound
 check into ``wou`` for every 6-bit slot index of the design. Each index must

@@ -86,9 +86,11 @@ module wou_tlb
 
   // A fill takes its cycle ahead of a lookup, so C1 waits. A fill during a sweep is dropped, because
   // the sweep would clear it anyway if it had not yet passed the set.
+  // C1 also waits in the cycle of a wrap flush request, before the sweep has started, because a
+  // lookup then would still find the tags of the epoch that the slot has just returned to.
   assign fill_write  = fill_valid & !sweeping;
   assign sweep_write = sweeping;
-  assign busy        = sweeping | fill_valid;
+  assign busy        = sweeping | fill_valid | wrap_flush;
   assign lookup_read = lookup_valid & !busy;
 
   // Replace ways in turn

@@ -165,10 +165,22 @@ translation cached one wrap earlier:
    [3028000] %Error: wou_ref_model.sv:380: Assertion failed in wou_tb.model.take_flit:
    PASID 0x15176 write #2 translated by generation 254, taken at 510 (stale translation)
 
-This is a fault of the frozen RTL, listed as X9 in Equuleus-WOU design review.
-The run is kept out of the twelve, which all pass, so that sign-off's function
-checks can still judge them. A binding that brings an epoch to 255 opens the
-same cycle to the write behind it, and no run drives that case.
+This was a fault of the frozen RTL, listed as X9 in Equuleus-WOU design
+review. The RTL was then changed for it: the translation cache reports itself
+busy in the cycle of the wrap flush request, so C1 waits until the sweep has
+started. ``make bench-one TEST=wrap_stale`` then passed, and the phases were
+moved to the end of the ``invalidate`` run, which with the RTL of d87b6a0
+fails as below and with the changed RTL passes:
+
+.. code-block:: text
+
+   [103691000] %Error: wou_ref_model.sv:380: Assertion failed in wou_tb.model.take_flit:
+   PASID 0x0eb32 write #964 translated by generation 254, taken at 510 (stale translation)
+
+A binding that brings an epoch to 255 opens the same cycle to the write
+behind it. The same wait closes it by reasoning, and no run drives that case.
+The figures above come from the bench before the change; the whole sign-off
+after it is recorded in the run record Release 1.0.
 
 Not checked
 -----------

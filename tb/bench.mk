@@ -18,8 +18,8 @@ BENCH_MACROS = \
 
 BENCH_FILES = model/wou_ref_model.sv tb/wou_tb.sv tb/wou_slot_bounds.sv
 
-# One entry per run, with commas between plusargs. test=wrap_stale is left out
-# because the present RTL fails it, and make bench-one TEST=wrap_stale runs it.
+# One entry per run, with commas between plusargs. The invalidate run ends with the
+# phases of test=wrap_stale, which make bench-one TEST=wrap_stale also runs alone.
 BENCH_RUNS ?= \
   test=workload \
   test=mix \

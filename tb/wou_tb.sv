@@ -1569,6 +1569,8 @@ module wou_tb;
 
     cases_invalidate();
     check_counters();
+
+    test_wrap_stale();
   endtask
 
   // Slot binding and reuse
