@@ -1163,6 +1163,12 @@ Macro area                  8,576 µm² (20 macros)
 Utilization of the core     51.9%
 =========================== ========================
 
+One RTL change has been made since the freeze, at commit 7e98d9e, for the
+failing test ``wrap_stale`` (Equuleus-WOU design review, X9): the translation
+cache holds C1 in the cycle of a wrap flush request. The release layout is
+built from that RTL, and its outline figures are in the run record Release
+1.0.
+
 Known risks
 -----------
 
