@@ -242,14 +242,16 @@ def holds(netlist, data_net, own_outputs, constants, generator):
     # Search random values of the other leaves for one that keeps the register's value
     # A register has a load enable when some value of the rest of its data cone makes it
     # keep its own value. The search is random, so an enable that holds only under a rare
-    # combination can be missed and the register counted as feedback without hold.
+    # combination can be missed and the register counted as feedback without hold. Each register
+    # draws from its own seed, in the sorted order of its leaves, so a result never depends on
+    # the order of other registers or on the hashing of names.
     order, leaves, cut = cone(netlist, data_net, constants)
     own = {netlist.resolve(net): inverted for net, inverted in own_outputs}
     if not any(leaf in own for leaf in leaves):
         return "none", cut
     for _ in range(ROUNDS):
         base = dict(constants)
-        for leaf in leaves:
+        for leaf in sorted(leaves):
             if leaf not in own:
                 base[leaf] = generator.getrandbits(WIDTH)
         kept = MASK
@@ -276,7 +278,6 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--exceptions", help="registers left ungated on purpose: a name pattern and a reason a line")
     arguments = parser.parse_args()
-    generator = random.Random(1)
 
     libraries = sorted(glob.glob(os.path.join(arguments.platform, "lib", "NLDM",
                                               "asap7sc7p5t_*_%s_nldm_2*.lib*" % arguments.corner)))
@@ -327,7 +328,7 @@ def main():
         source_kind, source = netlist.clock_source(pins[clock_pin])
         outputs = [(pins[pin], pin == "QN") for pin in ("Q", "QN") if pin in pins]
         try:
-            behaviour, cut = holds(netlist, pins["D"], outputs, constants, generator)
+            behaviour, cut = holds(netlist, pins["D"], outputs, constants, random.Random(name))
         except Failure as error:
             failures.append("%s: %s" % (name, error))
             continue
