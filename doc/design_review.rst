@@ -60,8 +60,8 @@ Ordinary operation
      - The pop-and-link bypass is part of the one-cycle C1 loop.
      - ``slots``, "two PASIDs alternating at full rate". Pipeline model
        ``RULE_POP_LINK_BYPASS`` (``pc_pop_and_link``). Placed timing in
-       Layout of the latest netlist (64 slots). Timing at 48 slots and
-       sign-off timing (planned).
+       Layout of the latest netlist (64 slots). Sign-off slack at 48 slots
+       in Release 1.0 (setup +40.0 ps at SS).
    * - O3
      - Slot 9 (PASID P, epoch 3) is rebound to Q. Q's first beat reads epoch
        3, and P's tag in the same set matches valid, slot, epoch and page,
@@ -190,7 +190,7 @@ Budgets
        region before routing.
      - Static IR estimate before routing (worst 0.82%). Layout of the latest
        netlist (worst 1.02%). Both use a flat activity. Sign-off IR check
-       with the workload's power (planned).
+       with the workload's power in Release 1.0 (VDD 0.94%, VSS 1.92%).
    * - B2
      - Mirrored pairs in the north row leave channels of about 10 µm of
        rows, under the 14 µm that gets taps, and the plan put hold buffers
@@ -201,7 +201,8 @@ Budgets
      - Floorplan and scan check (``make layout-check`` in CI), which passed
        all 84 items in Layout of the latest netlist. The tap rule of
        sign-off's early run, met on a placed DEF in First synthesis of the
-       full RTL. Sign-off placement check on the final layout (planned).
+       full RTL. Sign-off placement check on the final layout in Release
+       1.0.
    * - B3
      - ``cells = 100000`` lets a synthesis of 110,000 cells pass against a
        requirement of about 50,000.
@@ -211,8 +212,8 @@ Budgets
        ``NUM_SLOTS`` at each synthesis.
      - The run table under runs/. First synthesis of the full RTL (49,118
        cells at 64 slots, 44,188 at 48). Layout of the latest netlist
-       (47,373 cells at 64 slots). A synthesis of the present RTL at 48
-       slots (planned).
+       (47,373 cells at 64 slots). Release 1.0 (41,654 synthesized cells
+       and 67,644 placed without taps at 48 slots).
    * - B4
      - At SS the aged late derate reaches the capture clock of hold checks,
        while the requirements check hold unaged.
@@ -221,7 +222,7 @@ Budgets
        setup, which is optimistic. The pessimistic check is kept. Hold is
        unaged at TT and FF.
      - Hold at SS and FF in Layout of the latest netlist. Sign-off slack at
-       every corner (planned).
+       SS, TT and FF in both modes in Release 1.0.
    * - B5
      - The pick in one cycle: a 64-way round robin, a 64-to-1 head select,
        about 200 µm of wire and 50 ps of macro setup come to about 1.3 ns at
@@ -232,7 +233,7 @@ Budgets
        two-beat write.
      - ``workload``, "latency of single writes", which prints ``FIGURE
        hit_latency_cycles 7``. Placed timing at SS in Layout of the latest
-       netlist (64 slots). Sign-off timing (planned).
+       netlist (64 slots). Sign-off slack in Release 1.0.
 
 Second review
 -------------
@@ -306,7 +307,7 @@ Second review
        costs about 360 ps instead of 249 ps (estimate).
      - Macro derate at the slow corner (median 1.51 over the SRAM-flavour
        cells, and the derate seen in a timing run). First synthesis of the
-       full RTL met the clock with it. Sign-off timing at SS (planned). The
+       full RTL met the clock with it. Sign-off slack at SS in Release 1.0. The
        figures rest on a typical-only model and stay estimates.
 
 Found while writing the specification
@@ -331,7 +332,7 @@ Found while writing the specification
      - SRAM clocks and the clock slew limit (``u_tag0`` clocked at 190.6 ps
        against 214.6 to 236.5 ps at the registers at SS, hold into its
        address pins met by 29.8 ps at FF). Hold at FF in Layout of the
-       latest netlist. Sign-off hold (planned).
+       latest netlist. Sign-off hold in Release 1.0 (+11.3 ps at FF).
    * - W2
      - A walker response fills the cache during a flush after the sweep has
        passed its set, so a translation outlives a requested flush.
@@ -408,7 +409,7 @@ Found while building the design
      - Minor
      - ``NUM_SLOTS`` is 48, the fewest accepted.
      - First synthesis of the full RTL and Layout of the latest netlist
-       (64 slots). A layout at 48 slots (planned).
+       (64 slots). Outline at the routed area and Release 1.0 (48 slots).
 
 Open weaknesses
 ---------------
@@ -463,9 +464,9 @@ Open weaknesses
      - No response taken during a flush is driven by the testbench (W2).
      - Planned.
    * - X8
-     - No synthesis, layout or timing of the present RTL at 48 slots is
+     - No synthesis, layout or timing of the present RTL at 48 slots was
        recorded under runs/.
-     - Planned.
+     - Closed by Outline at the routed area and Release 1.0.
    * - X9
      - The wrap flush starts one cycle after the epoch step that brings a
        slot's epoch to 255. The write taken in the cycle after that

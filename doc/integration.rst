@@ -10,13 +10,15 @@ invalidation source on the north edge, and to the register host on the south
 edge. What is seen at the ports is defined in Equuleus-WOU interface, and how
 the block is built in Equuleus-WOU plan.
 
-Every figure here comes from the closed layout of commit ``bf4be34`` (DEF
-sha256 ``d0daf096e746284b``, die 223.776 µm by 159.840 µm). Figures marked
-*handoff_final* come from its hand-off views and reports (run record
-Hand-off views of the closed layout), and those marked *so3* from its whole
-sign-off (run record Outline at the routed area, section Sign-off). Run so3
-passed every check but record, which failed only on a pending row that has
-since been removed, so the block is not yet recorded as signed off.
+Every figure here comes from the release layout (DEF sha256
+``82c32c61d2c0e07e``, die 223.776 µm by 159.840 µm). The release build made
+it with ``make signoff`` from a clean checkout of commit ``57d143d``, whose
+RTL holds the translation cache in the cycle of a wrap flush request.
+Figures marked *handoff_rel* come from the hand-off views and reports of
+that layout, and those marked *handoff_doc* from timing sessions on the same
+views (run record Hand-off views of the release layout). Figures marked
+*release build* come from the build's whole sign-off and its own checks (run
+record Release 1.0). The whole sign-off passed its 28 checks (SIGNOFF PASS).
 
 Placing the copies
 ------------------
@@ -47,7 +49,7 @@ The abstract has one pin for each bit of the netlist's 45 ports, each a
 single rectangle on the die edge. Signals use M1 to M7 inside the block,
 and M8 and M9 carry only the supply straps.
 
-.. list-table:: Pins by edge (handoff_final, read-back report)
+.. list-table:: Pins by edge (handoff_rel, read-back report)
    :header-rows: 1
    :widths: 10 28 10 10 22 20
 
@@ -61,19 +63,19 @@ and M8 and M9 carry only the supply straps.
      - ``tl_*``
      - M4, M6
      - 375
-     - y = 32.4 to 113.0 µm
+     - y = 32.1 to 111.8 µm
      - 0.096 µm on M4, 0.128 µm on M6
    * - East
      - ``mesh_*``
      - M4, M6
      - 343
-     - y = 2.0 to 110.1 µm
+     - y = 2.0 to 109.5 µm
      - 0.096 µm on M4, 0.128 µm on M6
    * - North
      - ``wlk_*``, ``inv_*``
      - M5, M7
      - 200
-     - x = 29.1 to 182.7 µm
+     - x = 29.1 to 181.6 µm
      - 0.096 µm on M5, 0.128 µm on M7
    * - South
      - ``reg_*``, clocks, resets, ``scan_*``
@@ -85,9 +87,9 @@ and M8 and M9 carry only the supply straps.
 The least pitch is also the usual one, because in the dense stretches a pin
 sits on every track. On the south edge the register port lies between
 x = 2.0 and 44.1 µm, and the scan ports between x = 98.6 and 125.2 µm.
-``core_clk`` (x = 110.86 µm) and ``reg_clk`` (x = 112.91 µm) are on M7
-among them, with ``reg_rst_n`` at x = 98.58 µm and ``core_rst_n`` at
-x = 114.83 µm (handoff_final, abstract).
+``core_clk`` (x = 110.86 µm), ``reg_clk`` (x = 112.91 µm), ``reg_rst_n``
+(x = 98.58 µm) and ``core_rst_n`` (x = 103.44 µm) are on M7 among them
+(handoff_rel, abstract).
 
 The abstract blocks M1 to M7 over the whole outline, pin rectangles included,
 so reach each pin at the edge from outside the outline. It has no
@@ -102,7 +104,7 @@ by the cells and the macros. Its grid has rails on M1 and M2, straps on M5,
 only the vias of the grid on M6 and M7, and a mesh on M8 and M9. In the
 abstract, each M8 and M9 strap is a pin shape of its supply.
 
-.. list-table:: Supply straps (handoff_final, abstract)
+.. list-table:: Supply straps (handoff_rel, abstract)
    :header-rows: 1
    :widths: 12 14 24 50
 
@@ -129,7 +131,7 @@ pads, the first centred at (11.888, 17.420) µm from the block's origin, and
 points. If a copy can't sit so, the block's IR figure does not hold for it,
 and its drop must be read again with your bump positions as feed points.
 
-.. list-table:: Static IR drop inside the block at TT (so3)
+.. list-table:: Static IR drop inside the block at TT (release build)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -137,8 +139,8 @@ and its drop must be read again with your bump positions as feed points.
      - Drop
      - Worst node
    * - VDD
-     - 0.94% (6.59 mV)
-     - ``u_context.u_ctx.u_ram``
+     - 0.94% (6.6 mV)
+     - ``u_context.u_ctx.u_ram``, at (28.40, 109.82) µm
    * - VSS
      - 1.92% (13.4 mV)
      - ``u_buffer.u_data3.u_ram``, at (102.66, 17.76) µm
@@ -151,8 +153,8 @@ the bumps down to the block's M9 adds to it, so leave the block its full 2%
 of the supply on each rail within your budget.
 
 The sign-off power check gave 116.6 mW for one copy at TT on the testbench's
-workload (so3). The macros' 100.3 mW of that come from their typical-only
-views, so the total and the IR figures are estimates.
+workload (release build). The macros' 100.3 mW of that come from their
+typical-only views, so the total and the IR figures are estimates.
 
 Clocks
 ------
@@ -180,7 +182,7 @@ crossings between the two clocks are inside the block, through synchronizers,
 so the chip needs no relation between them. Balance your tree to the block
 by the insertion delay below.
 
-.. list-table:: Clock arrival, late, functional mode (handoff_final, trunk-layer report)
+.. list-table:: Clock arrival, late, functional mode (handoff_rel, trunk-layer report)
    :header-rows: 1
    :widths: 10 14 16 15 15 15 15
 
@@ -194,72 +196,73 @@ by the insertion delay below.
    * - SS
      - ``core_clk``
      - 10,059 registers
-     - 230.0
-     - 245.6
-     - 266.3
-     - 36.3
+     - 227.8
+     - 244.2
+     - 262.3
+     - 34.5
    * - SS
      - ``core_clk``
      - 30 macros
-     - 184.0
-     - 212.6
-     - 233.5
-     - 49.5
+     - 153.7
+     - 224.4
+     - 249.5
+     - 95.8
    * - SS
      - ``reg_clk``
      - 56 registers
-     - 111.6
-     - 113.7
-     - 115.9
-     - 4.2
+     - 117.4
+     - 120.7
+     - 122.4
+     - 4.9
    * - FF
      - ``core_clk``
      - 10,059 registers
-     - 138.5
-     - 149.2
-     - 161.0
-     - 22.5
+     - 136.0
+     - 148.1
+     - 161.5
+     - 25.5
    * - FF
      - ``core_clk``
      - 30 macros
-     - 112.7
-     - 130.8
-     - 143.7
-     - 31.0
+     - 95.6
+     - 137.3
+     - 152.4
+     - 56.8
    * - FF
      - ``reg_clk``
      - 56 registers
-     - 69.3
-     - 70.9
-     - 72.6
+     - 74.8
+     - 77.0
+     - 78.1
      - 3.3
 
 These arrivals count from the input of the ``BUFx4_ASAP7_75t_R`` that the
 block's constraints assume at each clock pin. At SS that driver and its
-37.8 ps edge add 22.4 ps to ``core_clk`` up to the output of the first
-clock buffer (timing reports), so from a sharp edge at the pin the mean
-register arrival is about 223 ps. The spread is the latest arrival less
-the earliest over the group, a global skew. The macro clocks arrive early on
-purpose, for the macros' input hold.
+38.2 ps edge add 23.1 ps to the mean ``core_clk`` arrival at the registers,
+so from a sharp edge at the pin the mean is 221.1 ps at SS and 138.5 ps at
+FF (handoff_doc). The spread is the latest arrival less the earliest over
+the group, a global skew. The clocks of the ten SRAMs arrive early on
+purpose, for the macros' input hold (153.7 to 226.0 ps at SS). The read and
+write clock pins of the buffer's ten register files are reached at 214.6 to
+249.5 ps, around the registers' mean.
 
-The sign-off command measured a mean ``core_clk`` arrival of 227.4 ps at SS,
-169.3 ps at TT and 140.8 ps at FF, and a mean ``reg_clk`` arrival of
-104.5 ps, 78.6 ps and 66.4 ps (so3). The registers on port paths must lie
-within 30 ps of the mean by the plan, and the farthest lay 19.5 ps from it
-at SS, 13.2 ps at TT and 12.2 ps at FF (so3, port register skew).
+The sign-off command measured a mean ``core_clk`` arrival of 224.3 ps at SS,
+167.1 ps at TT and 138.9 ps at FF, and a mean ``reg_clk`` arrival of
+112.1 ps, 85.3 ps and 72.7 ps (release build). The registers on port paths
+must lie within 30 ps of the mean by the plan, and the farthest lay 17.3 ps
+from it at SS, 14.5 ps at TT and 13.0 ps at FF (release build, port register
+skew).
 
 The Liberty models carry the tree from the clock pin as clock tree paths.
-At a sharp edge the SS model gives 223.7 ps (max) and 144.0 ps (min) for
-``core_clk``, and the FF model 144.3 and 96.1 ps (handoff_final, read-back
-report). Only the SS maximum was set against the arrivals above, and it
-agrees with them to within 1 ps.
+At a sharp edge the SS model gives 219.97 ps (max) and 117.22 ps (min) for
+``core_clk``, and the FF model 144.69 and 79.91 ps (handoff_rel, read-back
+report). Only the SS maximum was set against the arrivals above, and it lies
+1.1 ps below the mean register arrival from a sharp edge.
 
-Drive ``core_clk`` with a transition of at most 32 ps at SS, the limit of
-the SS model. The block's constraints assumed a ``BUFx4_ASAP7_75t_R`` at the
-pin, which gives 36.2 ps at the model's pin and 37.8 ps at the block's, and
-the block met its timing with that driver. The limit does not come from the
-clock tree (see Open points). The FF model allows 74.0 ps, and ``reg_clk``
-74.1 ps at SS and 73.5 ps at FF.
+The models allow a transition of 74.4 ps at ``core_clk`` and ``reg_clk`` at
+SS and 73.8 ps at FF. The block's constraints assumed a
+``BUFx4_ASAP7_75t_R`` at each clock pin, which gives 38.2 ps at ``core_clk``
+at SS, and the block met its timing with that driver.
 
 Port budgets
 ------------
@@ -307,7 +310,14 @@ a domain fall while its reset is asserted. The stand-alone SDC counts each
 budget from a reference register near the mean, and its header gives that
 register's clock arrival.
 
-.. list-table:: Reference registers, clock arrival early and late (handoff_final, SDC headers)
+The SS model limits the transition at 148 inputs to less than 79 ps, and
+the FF model at 153. The lowest limit is that of ``wlk_rsp_did[11]``,
+65.48 ps at SS and 65.29 ps at FF. Drive each input within the limit that its
+model states. With the
+assumed drivers and loads, your timer reports no broken transition limit
+(handoff_rel, read-back report).
+
+.. list-table:: Reference registers, clock arrival early and late (handoff_rel, SDC headers)
    :header-rows: 1
    :widths: 10 46 22 22
 
@@ -316,28 +326,29 @@ register's clock arrival.
      - Early (ps)
      - Late (ps)
    * - SS
-     - ``u_context.open_addr[20]`` (``core_clk``)
-     - 202.85
-     - 246.34
+     - ``u_miss.g_entry[3].ppn_q[32]`` (``core_clk``)
+     - 202.10
+     - 244.59
    * - SS
-     - ``u_regs.read_data[19]`` (``reg_clk``)
-     - 95.13
-     - 113.98
+     - ``u_regs.read_data[23]`` (``reg_clk``)
+     - 101.67
+     - 121.81
    * - FF
-     - ``u_buffer.halves[83]`` (``core_clk``)
-     - 128.84
-     - 149.26
+     - ``u_miss.wlk_req_did[14]`` (``core_clk``)
+     - 127.75
+     - 148.43
    * - FF
-     - ``u_regs.read_data[19]`` (``reg_clk``)
-     - 61.35
-     - 71.06
+     - ``u_reg_reset_sync.stage1`` (``reg_clk``)
+     - 67.15
+     - 77.00
 
-With these budgets the block meets setup at SS with the grade by 32.75 ps
-and hold at FF by 11.54 ps in the functional mode (handoff_final, timing
-reports). The sign-off command read +42.9 ps and +11.3 ps with its own
-timer (so3).
+With these budgets the block meets setup at SS with the grade by 24.58 ps
+and hold at FF by 11.28 ps in the functional mode (handoff_rel, timing
+reports). The models are written in the same sessions, with the hand-off's
+own extraction. The sign-off command read +40.0 ps and +11.3 ps with its own
+timer and extraction (release build).
 
-.. list-table:: Sample ports as your timer reads them from the models (handoff_final, read-back report)
+.. list-table:: Sample ports as your timer reads them from the models (handoff_rel, read-back report)
    :header-rows: 1
    :widths: 22 30 24 24
 
@@ -347,39 +358,39 @@ timer (so3).
      - FF (ps)
    * - ``tl_data[0]``
      - setup
-     - 4.86
-     - -27.41
+     - 5.76
+     - -33.33
    * - ``tl_ready``
      - clock to output, late
-     - 573.41
-     - 324.82
+     - 533.12
+     - 305.69
    * - ``mesh_credit``
      - setup
-     - 27.71
-     - -13.34
+     - -1.05
+     - -33.18
    * - ``mesh_valid``
      - clock to output, late
-     - 504.47
-     - 284.41
+     - 528.01
+     - 305.62
    * - ``wlk_rsp_ppn[0]``
      - setup
-     - -38.76
-     - -49.69
+     - -9.13
+     - -38.33
    * - ``wlk_req_valid``
      - clock to output, late
-     - 518.11
-     - 293.66
+     - 536.11
+     - 301.91
    * - ``inv_req_valid``
      - setup
-     - 212.71
-     - 100.65
+     - 249.15
+     - 96.47
    * - ``inv_ack_valid``
      - clock to output, late
-     - 516.41
-     - 292.19
+     - 571.41
+     - 317.38
 
 The clock-to-output figures include the grade's cell derate, which your
-timer puts on the model's arcs. They lie within 1.92 ps of the block's own
+timer puts on the model's arcs. They lie within 1.75 ps of the block's own
 timing at these ports. The setup figures are those of the models' checks.
 
 Resets
@@ -425,8 +436,8 @@ as stated in Equuleus-WOU interface, section Resets.
 
 Inside the block both resets are bounded to 1.0 ns from the pin to the
 synchronizers and to the outputs that they force low. They reach the
-synchronizers 80.7 to 84.0 ps after the input of the assumed driver at SS
-(handoff_final, setup report, group asynchronous). Hold both resets high in
+synchronizers 50.4 to 53.9 ps after the input of the assumed driver at SS
+(handoff_rel, setup report, group asynchronous). Hold both resets high in
 shift mode.
 
 Scan
@@ -434,7 +445,7 @@ Scan
 
 The block has 16 scan chains of SDFH flip-flops, ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 and 8 hold 631 flops and the others 632, 10,110
-in all (handoff_final, scan chain report of the hand-off netlist). Chain 0
+in all (handoff_rel, scan chain report of the hand-off netlist). Chain 0
 starts in the ``reg_clk`` domain and passes into the ``core_clk`` domain
 through the one lockup latch, a ``DLLx1`` clocked by ``reg_clk``. Every
 other chain stays in ``core_clk``. The reset synchronizers are on no chain.
@@ -443,15 +454,15 @@ Chains 0 and 8 invert from ``scan_in`` to ``scan_out`` and the others don't.
 Shift with ``scan_en`` high and both clocks at 100 MHz in phase. Every clock
 gate is open while ``scan_en`` is high. In shift mode every port has half of
 the 10 ns period outside the block. The block meets setup at SS by
-931.04 ps (the reset synchronizers against their 1.0 ns bound) and by
-4,471.74 ps at its worst port (``scan_out[1]``), and hold at FF by 11.54 ps
-(handoff_final, timing reports).
+959.51 ps (the reset synchronizers against their 1.0 ns bound) and by
+4,472.94 ps at its worst port path (``inv_req_valid`` to the enable of a
+clock gate), and hold at FF by 11.28 ps (handoff_rel, timing reports).
 
 Neither mode times ``scan_en`` itself, because each holds it by case
 analysis. With that lifted in the shift mode, ``scan_en`` meets setup at SS
-by 3,948.19 ps and misses hold by 8.82 ps at SS and 10.87 ps at FF, at the
-scan enable of ``u_drain.mesh_data[43]`` (handoff_final, ``scan_en``
-reports). Change ``scan_en`` no sooner than 10.9 ps after the clock edge
+by 3,846.10 ps and misses hold by 27.06 ps at SS and 22.94 ps at FF, at the
+scan enable of ``u_drain.mesh_data[7]`` (handoff_rel, ``scan_en``
+reports). Change ``scan_en`` no sooner than 27.1 ps after the clock edge
 reaches the reference register named in the SDC header, and within 5 ns of
 that edge. Keep ``scan_en`` low in functional use. In functional mode
 ``scan_in`` and ``scan_out`` carry only a 1.0 ns bound inside the block,
@@ -551,35 +562,37 @@ the LEF with the DEF, the GDS's top cell with the die, the models in a
 one-cell chip with the block's reports at the sample ports, and the netlist
 with the stand-alone SDC against the block's timing.
 
-``make handoff`` was run on the closed layout (handoff_final). It wrote
-every view, passed the clock trunk check at SS and FF with none of 173
-trunk nets off M6 and M7, and ended in FAIL with 3 mismatches of the
-read-back, all in the models: the minimum period of ``core_clk`` at SS and
-at FF, and the SS model's limits broken in the chip's session. Every other
-comparison matched.
+``make handoff`` was run on the release layout (handoff_rel). It wrote
+every view, passed the clock trunk check at SS and FF with none of 202
+trunk nets off M6 and M7, and ended in FAIL with 2 mismatches of the
+read-back. Both come from the minimum period of ``core_clk`` in the SS
+model, which is compared with the block's least period and is also the one
+limit that the chip's session breaks. Every other comparison matched, the
+FF model included.
 
 Open points
 -----------
 
-- The models state a minimum period for ``core_clk`` of 1,191.46 ps at SS
-  and 632.74 ps at FF, where the block's least period is 1,078.25 ps and
-  594.94 ps (handoff_final, least period reports), so at 1.111 ns your
-  timer reports a period violation of 80.46 ps at the clock pin of the SS
-  model. The excess comes mostly, and at FF wholly, from the model writer's
-  timing of the paths that start at the slot flags ``u_context.active``,
-  which the block meets by 62.53 ps at SS. The exact cause inside the
-  writer is not known. Use the block's least period and its timing reports
-  in place of the models' minimum period, and waive that check at the
-  block's clock pin.
-- The SS model's 32 ps limit at ``core_clk`` is below the transition that
-  the block's constraints assumed. The model writer lowers it because its
-  own timing of the same paths from ``u_context.active`` exceeds the
-  1.111 ns clock. Without that excess the limit is 74.58 ps. It is not a
-  limit of the clock tree.
-- ``scan_en`` misses hold by 10.87 ps at FF against a change at the clock
-  edge (see Scan).
-- In the hand-off's SS session two clock buffer inputs read over the
-  specification's 45 ps (45.39 ps at ``u_tlb.u_tag0.u_ram_clk_buffer/A``
-  and 45.05 ps at ``u_context.u_ctx.u_ram_clk_buffer/A``), whatever the
-  transition at ``core_clk`` up to 36 ps. The sign-off command reads clock
-  slew at TT only, where it measured 14.9 ps (so3).
+- The SS model states a minimum period for ``core_clk`` of 1,117.20 ps,
+  where the block's least period is 1,086.42 ps (handoff_rel, least period
+  reports), so at 1.111 ns your timer reports a period violation of 6.20 ps
+  at the clock pin of the SS model. The FF model states 602.92 ps, equal to
+  the block. The model writer reads the long paths from several groups of
+  registers 29 to 41 ps slower than the block does (handoff_doc), and the
+  cause inside the writer is not known. Use the block's least period and
+  its timing reports in place of the SS model's minimum period, and waive
+  that check at the block's clock pin.
+- ``scan_en`` misses hold by 27.06 ps at SS and 22.94 ps at FF against a
+  change at the clock edge (see Scan).
+- The SRAM and register file timing rests on typical-only views (see
+  Macros), so the figures of paths that touch a macro, the power and the IR
+  drop are estimates.
+
+Two points that were open on the layout of commit ``bf4be34`` do not appear
+on the release layout. The SS model allows 74.4 ps at ``core_clk`` where it
+allowed only 32 ps, and no clock tree pin reads over the specification's
+45 ps in the hand-off's SS session, whose worst is 39.89 ps at a clock gate
+input (handoff_rel, clock slew table). The own checks read at most 39.3 ps
+at SS, 31.3 ps at TT and 30.4 ps at FF in both modes (release build, clock
+slew). The sign-off command reads the clock slew at the clock pins of the
+registers at TT only, and measured 16.4 ps there (release build).

@@ -1025,7 +1025,9 @@ and taps by the floorplan.
 
 The own cell count check reports the placed cells without taps and fillers
 (68,451) against this plan of 68,450, and the design is neither padded nor
-cut to reach a figure.
+cut to reach a figure. After the one RTL change since the freeze, the
+release build synthesized 41,654 cells and placed 67,644 without taps
+(69,495 with them), 1% under the plan (run record Release 1.0).
 
 The limit ``cells`` of the specification (100,000) is a ceiling at twice the
 estimate, because synthesis settings alone move the count by half. The count

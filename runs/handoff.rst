@@ -1,36 +1,37 @@
-Hand-off views of the closed layout
-===================================
+Hand-off views of the release layout
+====================================
 
-``make handoff`` ran on the closed layout of commit ``bf4be34``, the views
-of run so3 in ``build/so3/in`` (DEF sha256 ``d0daf096e746284b``, die
-223.776 × 159.840 µm), with ``CHECKS_DIR`` and ``HANDOFF_DIR`` in
-``build/handoff_final`` and ``CHECK_THREADS=4``. This run is named
-handoff_final below. It took 56 s, wrote every view and report, passed the
-clock trunk check at both corners, and then ended in FAIL because the
-read-back found 3 mismatches, all of them in the timing models. Most of
-each comes from the models' timing of one group of paths (see Minimum
-period of the model and Transition limit at the clock pin).
+``make handoff`` ran on the release layout, ``build/layout/final.def``
+(DEF sha256 ``82c32c61d2c0e07e``, die 223.776 × 159.840 µm), and wrote the
+views and reports into ``build/handoff``, with its log in
+``build/handoff_rel.log``. This run is named handoff_rel below. The release
+build made the layout with ``make signoff`` from a clean checkout of commit
+``57d143d``. The DEF, database and netlist that the hand-off copied have the
+same sha256 as the release build's layout, and the two GDS files differ only
+in the dates of the library and cell headers (294 records of 10,701,852,
+compared record by record).
 
-The earlier version of this record was made on a routed snapshot of the
-layout of commit ``47abe2c`` (DEF sha256 ``b40d4d8c512aef68``, die
-208.656 × 149.040 µm). Its figures appear below only in the comparison.
+The run took about a minute by the times of its files. Its sessions ran on
+3 threads, where
+handoff_final ran on 4. It wrote every view and report, passed the clock
+trunk check at both corners and the scan chain trace, and ended in FAIL
+because the read-back found 2 mismatches. Both come from the minimum period
+of ``core_clk`` in the SS model. The FF model now passes, and the SS
+model's transition limit at ``core_clk`` is no longer lowered.
+
+The earlier version of this record was made on the closed layout of commit
+``bf4be34`` (run handoff_final, DEF sha256 ``d0daf096e746284b``, the same
+die). Its figures appear below only in the comparison.
 
 What changed
 ------------
 
-The clock trunk check failed on the snapshot, so the hand-off kept its
-report and went on. It passes on the closed layout, and a failed trunk
-check now stops ``make handoff`` like any other failure. On the snapshot,
-through the new recipe, the hand-off stopped at that step:
-
-::
-
-   clock_trunk: FAIL, 162 trunk nets, 4 off the trunk layers, report in build/handoff_final/bad_trunk/handoff/reports/clock_trunk.rpt
-   handoff: trunk-layer check failed, see build/handoff_final/bad_trunk/handoff/reports/clock_trunk.rpt
-   make: *** [signoff/checks.mk:152: handoff] Error 1
-
-The checksum file of the copied views is now ``views.sha256``. No other
-script or view changed.
+One RTL change was made after ``bf4be34``. The translation cache holds C1 in
+the cycle of a wrap flush request (commit ``7e98d9e``, for the failing test
+``wrap_stale``, Equuleus-WOU design review, X9, and Equuleus-WOU plan,
+section Flushes). The release build synthesized and laid out that RTL again
+with the same flow and die. No script of the hand-off and no constraint changed
+after handoff_final.
 
 Report excerpts
 ---------------
@@ -38,47 +39,70 @@ Report excerpts
 ::
 
    Setup at SS with the grade, mode func
-   Layout      build/so3/in/final.def (sha256 d0daf096e746)
-   worst slack max 32.75
+   Layout      build/layout/final.def (sha256 82c32c61d2c0)
+   worst slack max 24.58
    tns max 0.00
-   u_buffer.line_candidate[0]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1286.19 1253.45   32.75 (MET)
-   u_drain.above_last[47]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R) 1261.12 1221.24   39.88 (MET)
-   u_drain.picked_onehot[114]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1256.01 1213.36   42.65 (MET)
+   u_context.round2_rank_q[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1267.00 1242.41   24.58 (MET)
+   u_context.round2_rank_q[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1266.94 1242.27   24.66 (MET)
+   u_context.slot_room[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1270.89 1243.44   27.45 (MET)
 
    Setup at SS with the grade, mode shift
-   worst slack max 931.04
-   u_core_reset_sync.stage2$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_SL) 1015.04   83.99  931.04 (MET)
-   scan_out[1] (output)                 5197.81  726.06 4471.74 (MET)
+   worst slack max 959.51
+   u_reg_reset_sync.stage2$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_SL) 1013.40   53.89  959.51 (MET)
+   clockgate$_1171/ENA (ICGx8DC_ASAP7_75t_R) 10030.27 5557.33 4472.94 (MET)
+   scan_out[15] (output)                5185.40  692.22 4493.18 (MET)
 
    Hold at FF, unaged, mode func
-   worst slack min 11.54
-   u_buffer.complete[16]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)  145.16  156.70   11.54 (MET)
-   u_regs.held_word[10]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)   80.31   93.18   12.87 (MET)
+   worst slack min 11.28
+   u_buffer.response_hits[111]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_R)  146.79  158.07   11.28 (MET)
+   u_buffer.complete[51]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)  147.37  159.54   12.16 (MET)
 
    Hold at FF, unaged, mode shift
-   worst slack min 11.54
-   u_buffer.complete[16]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)  145.16  156.70   11.54 (MET)
+   worst slack min 11.28
+   u_buffer.response_hits[111]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_R)  146.79  158.07   11.28 (MET)
 
-The sign-off command read +42.9 ps of setup at SS and +11.3 ps of hold at
-FF in mode ``func`` on the same layout with its own timer and extraction
-(run so3).
+The hand-off times the layout with its own extraction and reads less setup
+slack than the other timers of the release build. The sign-off command read
++40.0 ps of setup at SS and +11.3 ps of hold at FF in mode ``func``, and the
+own checks' worst paths +43.0 ps and +11.9 ps. On ``bf4be34`` the same three
+read +32.75, +42.9 and +44.4 ps of setup. The endpoint of the hand-off's
+worst setup path, ``u_context.round2_rank_q[0]``, has 56.4 ps in the own
+checks' list (from ``u_context.round1_valid_q[0]``). The difference between
+the extractions was not traced.
 
 The trunk-layer report (late arrival from the clock pin, counting the
 assumed ``BUFx4_ASAP7_75t_R`` at the pin, ps):
 
 ::
 
-   corner clock     pins       count  earliest      mean    latest    spread
-   SS     core_clk  macros        30     184.0     212.6     233.5      49.5
-   SS     core_clk  registers  10059     230.0     245.6     266.3      36.3
-   SS     reg_clk   registers     56     111.6     113.7     115.9       4.2
-   FF     core_clk  macros        30     112.7     130.8     143.7      31.0
-   FF     core_clk  registers  10059     138.5     149.2     161.0      22.5
-   FF     reg_clk   registers     56      69.3      70.9      72.6       3.3
-   clock_trunk: PASS, 173 trunk nets, 0 off the trunk layers
+   corner clock     pins       count  earliest      mean    latest    spread  latest pin
+   SS     core_clk  macros        30     153.7     224.4     249.5      95.8  u_buffer.u_data0.u_ram/wclk
+   SS     core_clk  registers  10059     227.8     244.2     262.3      34.5  u_context.c2_addr[61]$_DFFE_PP_/CLK
+   SS     reg_clk   registers     56     117.4     120.7     122.4       4.9  u_regs.read_data[9]$_SDFF_PP0_/CLK
+   FF     core_clk  macros        30      95.6     137.3     152.4      56.8  u_buffer.u_data4.u_ram/wclk
+   FF     core_clk  registers  10059     136.0     148.1     161.5      25.5  u_context.c2_addr[61]$_DFFE_PP_/CLK
+   FF     reg_clk   registers     56      74.8      77.0      78.1       3.3  u_regs.read_data[15]$_SDFF_PP0_/CLK
+   clock_trunk: PASS, 202 trunk nets, 0 off the trunk layers
+
+Timing sessions on the views, named handoff_doc, read the model's
+constraints, which have no driving cell, and write only into
+``build/handoff_doc``. One of them gave a mean register arrival of 221.1 ps
+at SS and 138.5 ps at FF from a sharp edge at ``core_clk``, so the assumed
+driver adds 23.1 ps and 9.6 ps. The SS model's clock tree path of 219.97 ps
+lies 1.1 ps below that mean.
+
+The spread of the macro clocks doubled. The SRAM clocks arrive at 153.7 to
+226.0 ps at SS (184.0 to 227.1 ps on ``bf4be34``), but the read and write
+clocks of the ten register files arrive at 214.6 to 249.5 ps (mean
+240.0 ps), where on ``bf4be34`` they arrived at 207.0 to 233.5 ps (mean
+218.6 ps). The early macro clock of Equuleus-WOU plan, section Clock plan,
+therefore holds for the SRAMs but no longer for the register files. Hold is
+met in the hand-off, the sign-off and the own checks, the register files'
+inputs included, so this is listed as a change and not as a miss. Its cause
+in the clock tree was not traced.
 
 The scan chain script traced 16 chains of 631 or 632 flops, 10,110 in all,
-with one lockup latch.
+with one lockup latch in chain 0. Chains 0 and 8 invert.
 
 Read-back
 ---------
@@ -100,8 +124,8 @@ Read-back
    * - LEF obstructions
      - M1 to M7 over the whole outline, none on M8 and M9
      - pass
-   * - LEF size and pin shapes, database die, components, pins and nets,
-       all against the DEF
+   * - LEF size and pin shapes, database die, components (325,022), pins
+       (1,040) and nets (69,412), all against the DEF
      - equal
      - pass
    * - Pin edges and layers
@@ -112,100 +136,131 @@ Read-back
      - pass
    * - Setup, hold and clock-to-output at the 10 sample ports, SS and FF,
        model against the block, 3.0 ps allowed
-     - largest difference +1.92 ps (``inv_ack_valid`` at SS)
+     - largest difference +1.75 ps (``wlk_req_valid`` at SS)
      - pass, 40 of 40
    * - Worst slack of every path group and at the sample ports, project SDC
        on the database against stand-alone SDC on the netlist
-     - 0.000 ps difference, 23 to 26 endpoints each
+     - 0.000 ps difference, 25 endpoints in ``func`` and 23 in ``shift``
      - pass, 4 of 4
    * - ``minimum_period`` of ``core_clk`` against the block's least period
-     - 1,191.46 against 1,078.25 ps at SS, 632.74 against 594.94 ps at FF
-     - fail
+     - 1,117.20 against 1,086.42 ps at SS, 602.92 against 602.92 ps at FF
+     - fail at SS
    * - ``minimum_period`` of ``reg_clk``
-     - 614.49 against 614.48 ps at SS, 312.11 against 312.11 ps at FF
+     - 635.30 against 635.30 ps at SS, 318.64 against 318.64 ps at FF
      - pass
    * - Limits of the model broken in the chip's session
-     - 2 at SS, 0 at FF
+     - 1 at SS (the period), 0 at FF
      - fail at SS
 
 ::
 
-   FAIL  core_clk: minimum_period 1191.46 ps in the model, least period 1078.25 ps in the block's session
-   FAIL  core_clk: minimum_period 632.74 ps in the model, least period 594.94 ps in the block's session
-   FAIL  SS: 2 limits broken: u_wou/core_clk 32.00 36.24 -4.24 (VIOLATED); u_wou/core_clk 1111.00 1191.46 -80.46 (VIOLATED)
+   FAIL  core_clk: minimum_period 1117.20 ps in the model, least period 1086.42 ps in the block's session
+   pass  core_clk: minimum_period 602.92 ps in the model, least period 602.92 ps in the block's session
+   FAIL  SS: 1 limits broken: u_wou/core_clk 1111.00 1117.20 -6.20 (VIOLATED)
+
+   core_clk: max_transition 74.44836 ps, clock tree path at 0 ps slew, rising: max 219.97 ps, min 117.22 ps
+   inputs whose max_transition is under 79 ps: 148, lowest 65.48 ps at wlk_rsp_did[11]
 
 Minimum period of the model
 ---------------------------
 
-A chip session at 1.111 ns reports a period violation of 80.46 ps at the
-clock pin of the SS model. The cause was looked for in probe sessions that
-read the model's own inputs (``build/handoff_final/probe``), for about three
-quarters of an hour, and was narrowed down but not removed.
+A chip session at 1.111 ns reports a period violation of 6.20 ps at the
+clock pin of the SS model. The block's least period at SS is the clock
+period less its worst setup slack (1,111 − 24.58 = 1,086.42 ps), so the
+block meets 1.111 ns and the model does not.
 
-The figure is not a check of the macros, whose views ask for 157 ps, nor a
-pulse width, which the model gives as 100 ps high and 162 ps low. Setting
-the setup uncertainty to 0 lowers the model and the block by exactly 33 ps,
-so the uncertainty is counted once. Without any derate the model still states
-1,076.82 ps against the block's 980.20 ps, and without parasitics
-1,005.52 ps against 917.29 ps. Slow input transitions and the case analysis
-on ``scan_en`` leave the block's figure unchanged.
+On ``bf4be34`` most of the excess came from the paths that start at the
+slot flags ``u_context.active``, which the model timed about 131 ps longer
+than the block (without derates). That is no longer so. Probe sessions of
+handoff_doc cut groups of paths with ``set_false_path -from`` and wrote a
+model of their own. They ran on 4 threads, and the session with nothing cut reproduced
+1,117.20 ps.
 
-The figure comes from paths that start at the slot flags
-``u_context.active``, each of which is clocked through a clock gate of its
-own. With the paths from all 48 flags cut in a probe, the FF model states
-595.04 ps, within 0.1 ps of the block, and the SS model 1,097.04 ps. With
-those of ``u_context.active[1]`` alone cut, the figures without derates fall
-from 1,076.82 to 1,069.45 ps. Raising the delay of that flag's clock gate or
-leaf buffer by hand moved the model exactly as far as it moved the block's
-path from the flag into ``u_context.free_index[3]``. The block times that
-path with 62.53 ps of slack at SS, and the model about 131 ps longer
-(without derates). Its stages read slower in the model. Fixing one AND4
-stage of the path at 100 ps moved the block by 64.3 ps and the model by
-56.1 ps, so the model had read that stage 8.1 ps slower.
+.. list-table:: Model and block periods at SS with paths cut (handoff_doc, ps)
+   :header-rows: 1
 
-No option of the model writer and no line of the SDC that it reads changes
-how it times these paths. Cutting them in the model's constraints would
-hide real paths, and editing the figure into the file would make the model
-disagree with its own tables, so neither was done. The model is handed
-over as written and the read-back keeps failing on it. The chip must take
-the block's least period (1,078.25 ps at SS, 594.94 ps at FF) and the
-hand-off timing reports in place of the model's minimum period.
+   * - Paths cut
+     - Model ``minimum_period``
+     - Block's least period
+   * - none
+     - 1,117.20
+     - 1,086.42
+   * - from ``u_context.active*``
+     - 1,117.20
+     - 1,086.42
+   * - from ``u_context.*``
+     - 1,117.20
+     - 1,076.66
+   * - from ``u_buffer.*``
+     - 1,115.26
+     - 1,086.42
+   * - from ``u_buffer.*`` and ``u_context.*``
+     - 1,111.81
+     - 1,071.74
+   * - from ``u_*``
+     - 862.40
+     - 808.69
+
+The model's figure comes from the paths that start in ``u_buffer``, and
+next from those that start in ``u_context``. The block's worst path from
+``u_buffer`` (``u_buffer.free[0]`` to ``u_buffer.line_candidate[0]``) needs
+1,076.66 ps, 40.5 ps less than the model, and its worst from ``u_context``
+needs 1,086.42 ps, 28.8 ps less than the model's 1,115.26 ps. The model
+therefore reads the long paths of several groups 29 to 41 ps slower than the
+block, and no one group accounts for the excess. On ``bf4be34`` one AND4
+stage was found to read 8.1 ps slower in the model, and a small excess on
+every stage would fit these two paths of 22 and 29 stages. The stage delays
+were not compared on the release layout, and the cause inside the model
+writer is still not known.
+
+As before, no path is cut in the model's constraints and no figure is
+edited into the file. The model is handed over as written and the read-back
+keeps failing on it. The chip must take the block's least period
+(1,086.42 ps at SS) and the hand-off timing reports in place of the SS
+model's minimum period.
 
 Transition limit at the clock pin
 ---------------------------------
 
-The SS model limits ``core_clk`` to 32 ps. The assumed driver gives 36.24 ps
-at the model's pin, so the chip session reports 4.24 ps over. The router's
-model writer lowers the limits of the ports ahead of internal paths that it
-finds failing, with the note that they fail when the synchronous resets
-make several inputs of one gate switch together, and it names
-``u_context.free_index[0]``. The failing paths are those of the minimum
-period above. In every probe whose model period exceeded the 1.111 ns
-clock the limit was 32 ps, and in every other it was 74.58 ps. Without
-derates the model
-states 1,076.82 ps and 74.58 ps, with the cell derate alone 1,182.75 ps and
-32 ps, and with the whole grade but the paths from ``u_context.active`` cut
-1,097.04 ps and 74.58 ps. At FF the period stays short of the clock and the
-limit is 73.98 ps. The 32 ps is therefore not the 45 ps limit on clock
-paths, nor a limit of the root buffer, which has none of its own beyond the
-library's 320 ps. It follows from the same timing of the paths from
-``u_context.active`` and has no fix of its own.
+The 32 ps limit at ``core_clk`` is gone. The SS model allows 74.45 ps at
+``core_clk`` and ``reg_clk``, and the FF model 73.85 ps. The model writer's
+log no longer holds its warning that paths to ``u_context.free_index[0]``
+fail under the synchronous resets, which came with the lowered limit on
+``bf4be34``. Note that the earlier record tied the 32 ps to a model period
+above the 1.111 ns clock. The present SS model states 1,117.20 ps and keeps
+74.45 ps, so that link did not hold. On both layouts the lowered limit came
+with the writer's warning, not with the period.
 
-In the SS session the worst clock tree pin read 45.39 ps
-(``u_tlb.u_tag0.u_ram_clk_buffer/A``), and 45.05 ps at
-``u_context.u_ctx.u_ram_clk_buffer/A``, for every transition at
-``core_clk`` from 0 to 36 ps. At 40 ps the root buffer's input passed 45 ps
-as well. These two pins are over the specification's 45 ps in this
-session's extraction. The hand-off does not check clock slew, and the own
-clock-slew check on the closed layout was not run as part of this record.
+Clock slew in the hand-off sessions
+-----------------------------------
+
+The worst clock tree pin of the hand-off's SS session now reads 39.89 ps
+(``clockgate$_1476/CLK``), and no pin reads over 40 ps at SS or FF. The two
+SRAM clock buffer inputs that read over 45 ps on ``bf4be34`` read 35.36 ps
+(``u_tlb.u_tag0.u_ram_clk_buffer/A``) and 35.34 ps
+(``u_context.u_ctx.u_ram_clk_buffer/A``), and the worst SRAM clock buffer
+input is 36.62 ps (``u_tlb.u_tag1.u_ram_clk_buffer/A``). The own clock-slew
+check of the release build read at most 39.3 ps at SS, 31.3 ps at TT and
+30.4 ps at FF in both modes, with no pin over 45 ps. The miss found by
+probing on ``bf4be34`` is closed.
 
 ``scan_en``
 -----------
 
 With its case analysis lifted in the shift sessions, ``scan_en`` meets
-setup by 3,948.19 ps at SS and misses hold by 8.82 ps at SS and 10.87 ps at
-FF, at the scan enable of ``u_drain.mesh_data[43]``, against the mode's
-0 ns of minimum delay outside.
+setup by 3,846.10 ps at SS and misses hold by 27.06 ps at SS and 22.94 ps at
+FF, at the scan enable of ``u_drain.mesh_data[7]``, against the mode's 0 ns
+of minimum delay outside. At FF the reference register of the SDC
+(``u_miss.wlk_req_did[14]``) takes its early clock at 127.75 ps, and the
+clock of ``u_drain.mesh_data[7]``, which is below the drain's flit clock
+gate, arrives at 158.90 ps. The path from ``scan_en`` through two inverters
+takes 23.2 ps, less than that 31.2 ps of skew plus 8 ps of uncertainty and
+7.03 ps of hold time.
+
+::
+
+   u_drain.mesh_data[7]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)  277.87  250.81  -27.06 (VIOLATED)
+   u_drain.mesh_data[7]$_DFF_P_/SE (SDFHx1_ASAP7_75t_R)  173.93  150.99  -22.94 (VIOLATED)
 
 Before and after
 ----------------
@@ -215,44 +270,56 @@ Before and after
    :widths: 40 30 30
 
    * - Figure
-     - Snapshot of ``47abe2c``
      - ``bf4be34`` (handoff_final)
+     - Release layout (handoff_rel)
    * - Die
-     - 208.656 × 149.040 µm
+     - 223.776 × 159.840 µm
      - 223.776 × 159.840 µm
    * - Setup at SS, ``func``
-     - +26.14 ps
      - +32.75 ps
+     - +24.58 ps
    * - Setup at SS, ``shift``
-     - +964.09 ps
      - +931.04 ps
+     - +959.51 ps
    * - Hold at FF, ``func`` and ``shift``
-     - +9.67 ps
      - +11.54 ps
+     - +11.28 ps
    * - Trunk nets off M6 and M7
-     - 4 of 162 (fail, kept)
-     - 0 of 173 (pass)
+     - 0 of 173
+     - 0 of 202
    * - ``core_clk`` mean arrival at registers, SS and FF
-     - 226.5 and 138.7 ps
      - 245.6 and 149.2 ps
+     - 244.2 and 148.1 ps
    * - ``core_clk`` register spread, SS and FF
-     - 38.2 and 25.8 ps
      - 36.3 and 22.5 ps
-   * - Model ``minimum_period`` of ``core_clk`` over the block's, SS
-     - +107.57 ps
-     - +113.21 ps
+     - 34.5 and 25.5 ps
+   * - ``core_clk`` macro spread, SS
+     - 49.5 ps
+     - 95.8 ps
+   * - Model ``minimum_period`` of ``core_clk``, SS
+     - 1,191.46 ps (block 1,078.25 ps)
+     - 1,117.20 ps (block 1,086.42 ps)
    * - The same at FF
-     - +31.47 ps
-     - +37.80 ps
+     - 632.74 ps (block 594.94 ps)
+     - 602.92 ps (block 602.92 ps)
    * - Model limit at ``core_clk``, SS
      - 32 ps
-     - 32 ps
-   * - ``scan_en`` hold at FF
-     - −12.26 ps
-     - −10.87 ps
+     - 74.45 ps
+   * - Worst clock tree pin, SS session
+     - 45.39 ps
+     - 39.89 ps
+   * - ``scan_en`` hold at SS and FF
+     - −8.82 and −10.87 ps
+     - −27.06 and −22.94 ps
+   * - Resets to the synchronizers at SS
+     - 80.7 to 84.0 ps
+     - 50.4 to 53.9 ps
    * - Read-back mismatches
      - 3
-     - 3
+     - 2
+   * - Sign-off setup at SS and hold at FF, ``func``
+     - +42.9 and +11.3 ps (run so3)
+     - +40.0 and +11.3 ps (release build)
 
 Unchecked
 ---------
@@ -262,15 +329,21 @@ Unchecked
   only for their names, directions and shapes.
 - The chip session takes the design-wide derates alone, since no arc of the
   model runs through a macro.
-- The model's cell area is the sum of the cells (17,907.6 µm²), not the
+- The model's cell area is the sum of the cells (17,840.9 µm²), not the
   outline (35,768.4 µm²).
 - The read-back's own bad inputs (a LEF pin removed, a Liberty pin renamed,
-  raised setup tables, a ``source`` line in the SDC) were run on the
+  raised setup tables, a ``source`` line in the SDC) were run on an earlier
   snapshot and not repeated on these views. The script is unchanged.
-- The remaining 18.8 ps between the SS model and the block, once the paths
-  from ``u_context.active`` are cut, were not traced.
-- Clock slew is not checked by the hand-off. Its SS session reads two
-  SRAM clock buffer inputs over 45 ps (see Transition limit at the clock
-  pin), which is listed here as a miss found by probing.
-- The models' minimum period of ``core_clk`` and the SS model's limit at
-  ``core_clk`` stay open, and the read-back fails on them.
+- The cause of the SS model's excess period was not found. The probes ran
+  at SS only and cut whole groups of registers, and no stage delay was
+  compared.
+- The difference in setup slack between the hand-off's extraction and
+  those of the sign-off command and the own checks was not traced.
+- The FF model's clock tree paths were not set against the FF arrivals.
+- The hand-off ran on 3 threads, not the default of 4. A probe on 4 threads
+  gave the same SS model period, and the other figures were not compared
+  across thread counts.
+- The release build's whole sign-off ran without ``--release``, so the
+  release bars were not applied in that run.
+- The SS model's minimum period of ``core_clk`` stays open, and the
+  read-back fails on it. The ``scan_en`` hold miss stays open.
