@@ -44,8 +44,8 @@ What stays open
   Use the block's period and timing reports, as the integration notes say.
 * Global routing ends 154 tracks over the router's adjusted capacity, all on
   edges with free tracks, and detailed routing is clean.
-* The DRC deck has drawn only part of the die's windows (see the run record
-  Release 1.0).
+* The DRC deck has drawn 194 of the die's 368 windows over nine seeds, all
+  clean, and the other 174 are unchecked (run record Release 1.0).
 * ``scan_en`` is not timed by either sign-off mode. With the case analysis
   lifted it misses hold by 27 ps at SS, so the chip must change it late
   enough, as the integration notes say.

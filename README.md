@@ -64,9 +64,9 @@ routed area of the frozen RTL (run record Outline at the routed area).
   Outline at the routed area): the grid's via stacks over the south row take
   M6 tracks, and halving them there, the largest gain found, would push the
   VSS drop past its 1.92%.
-- The sign-off DRC deck draws 74 of the die's 368 windows a run. The run
-  record Release 1.0 lists how many windows further seeds drew; not every
-  window has been drawn.
+- The sign-off DRC deck draws 74 of the die's 368 windows a run. Nine runs
+  with different seeds drew 194 of them with no judged marker (run record
+  Release 1.0); the other 174 have not been checked.
 - `make handoff` writes every view but its read-back fails on the timing
   model: the model's minimum period for core_clk at SS is 1117 ps against the
   block's own 1086 ps, from paths launched at the slot flags, with the cause
