@@ -19,10 +19,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source $constraints/grade.tcl
 grade_timing
 
-# Scan enable is high while the chains shift, which also holds every clock
-# gate open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -37,6 +33,8 @@ set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
 
 # Core clock ports, scan ports included
+# scan_en is timed as a port like scan_in, so its rise before the shift and its
+# fall before capture reach every scan flop and clock gate test enable.
 set_input_delay {*}$core_outside -max 5000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
