@@ -817,6 +817,94 @@ which have no scan form and are left out of the chains. Both resets are held
 high while shifting. ``scan_out`` is tied low in the RTL until the chains are
 stitched.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a logic fix found late in its life can
+be made in the metal and via layers alone. They stand in clusters on a grid
+over the standard-cell area. Each cluster holds the cells that a small fix
+needs, with every input tied low by the cluster's own tie cell and every
+output open.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 14 22 10 54
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - a register, as the design's scan flop (QN only)
+   * - ``nand``, ``nor``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gating and decoding
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - polarity, a select inverter, a buffered branch
+   * - ``aoi``, ``oai``
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an and-or term in one cell
+   * - ``mux``
+     - ``AO22x1``
+     - 1
+     - the kit has no MUX2, so AO22 with a spare inverter on the select
+       stands in for it
+   * - ``xor``
+     - ``XOR2x1``
+     - 1
+     - a compare or parity bit
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the low tie drives every input of the cluster, the high one is spare
+
+A cluster has 15 cells of 1.87 µm² in two abutted rows about 3.5 µm wide.
+The cells are named ``spare_<column>_<row>_<kind><index>`` (for example
+``spare_4_3_nand1``), and the tie net ``spare_<column>_<row>_low``, so that
+every check can tell them from the logic by name.
+
+The grid has an 18 µm pitch both ways, 12 columns by 8 rows over the core.
+A point is used when it lies in the standard-cell area, clear of the macros,
+their halos and the placement blockages, and its cluster is placed at the
+nearest free place within 8 rows and 16 µm of it, or the stage fails.
+Build ``build/h_spares`` used 49 points, so the block has 735 spare cells,
+about 1.1% of its placed cells (run record Spare cells). The reach, the largest Manhattan distance
+from any register to the middle of its nearest cluster, is 25.6 µm on the
+global placement of that build, and the mean is 9.6 µm. At about 0.8 ps/µm
+of repeated wire at SS (see Wire distance), the wire to a spare costs a fix
+at most about 20 ps.
+
+The spares are RVT, like 9,865 of the 10,110 scan flops of the release
+layout and most of the logic. A spare flop then times like the register that
+it joins, and cells that idle for the life of the part leak least in RVT of
+the three flavours that the block uses. A fix that needs a faster cell can't
+get one in metal, so a path that misses by more than an RVT gate can give
+must be taken to a base-layer change.
+
+The flow puts the spares in at stage ``3_3_spares``, after the chains are
+stitched and before detailed placement, so the design's cells are legalized
+around them. Every spare and every tie net is fixed and held against repair,
+so neither the tree builder, the repair steps, the routed ECO rounds nor fill
+moves, sizes or removes one. The spare flops' clock pins go to the tie as well,
+because a held flop on a clock net stops the tree builder. Every later stage
+checks that each spare stands at its place, master and tie, and fails if one
+is lost. The spares are in no scan chain and gate nothing. The cell count, SLVT
+share, clock gating and scan chain checks count them apart, and the plan's
+68,450 placed cells leave them out.
+
+To use a spare, lift the hold on it and on its tie net, take its inputs off
+the tie, connect them and its output to the logic, and route the changed nets
+again inside an incremental global route. The cells stay where they are, so only metal and via layers change.
+Take the used cells out of the spare record that the database carries
+(property ``spare_cells`` of the block), or the flow's spare check fails the
+next stage on them. No such ECO has been tried on this layout yet.
+
 Budgets
 -------
 

@@ -1,7 +1,7 @@
 # Clock tree of wou
 source [file join [file dirname [info script]] settings.tcl]
 set view_corners {slow fast}
-open_stage 3_3_place
+open_stage 3_4_place
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers

@@ -1,6 +1,6 @@
 # Placement repair and legalization of wou
 source [file join [file dirname [info script]] settings.tcl]
-open_stage 3_2_stitch
+open_stage 3_3_spares
 
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
@@ -25,10 +25,10 @@ check_placement -verbose
 # Report timing at the slow corner
 estimate_parasitics -placement
 set report_dir $layout_dir/reports
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/3_3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_3_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_3_place_limits.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/3_4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_4_place_limits.rpt
 
-write_stage_metrics 3_3_place
+write_stage_metrics 3_4_place
 
-finish_stage 3_3_place -macros -placement
+finish_stage 3_4_place -macros -placement

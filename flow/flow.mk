@@ -21,7 +21,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAY
 
 # Stages in order, each with its script and the stage before it
 LAYOUT_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 2_6_scan \
-  3_1_gplace 3_2_stitch 3_3_place 4_1_cts 5_1_groute 5_2_droute 5_3_repair 5_4_eco 5_5_eco_shift final
+  3_1_gplace 3_2_stitch 3_3_spares 3_4_place 4_1_cts 5_1_groute 5_2_droute 5_3_repair 5_4_eco 5_5_eco_shift final
 
 layout_script_2_1_floorplan = flow/floorplan.tcl
 layout_script_2_2_macros = flow/macros.tcl
@@ -31,7 +31,8 @@ layout_script_2_5_pdn = flow/pdn.tcl
 layout_script_2_6_scan = flow/scan_swap.tcl
 layout_script_3_1_gplace = flow/place.tcl
 layout_script_3_2_stitch = flow/scan_stitch.tcl
-layout_script_3_3_place = flow/detail_place.tcl
+layout_script_3_3_spares = flow/spares.tcl
+layout_script_3_4_place = flow/detail_place.tcl
 layout_script_4_1_cts = flow/cts.tcl
 layout_script_5_1_groute = flow/global_route.tcl
 layout_script_5_2_droute = flow/detail_route.tcl
@@ -48,8 +49,9 @@ layout_input_2_5_pdn = $(LAYOUT_DIR)/2_4_taps.odb
 layout_input_2_6_scan = $(LAYOUT_DIR)/2_5_pdn.odb
 layout_input_3_1_gplace = $(LAYOUT_DIR)/2_6_scan.odb
 layout_input_3_2_stitch = $(LAYOUT_DIR)/3_1_gplace.odb
-layout_input_3_3_place = $(LAYOUT_DIR)/3_2_stitch.odb
-layout_input_4_1_cts = $(LAYOUT_DIR)/3_3_place.odb
+layout_input_3_3_spares = $(LAYOUT_DIR)/3_2_stitch.odb
+layout_input_3_4_place = $(LAYOUT_DIR)/3_3_spares.odb
+layout_input_4_1_cts = $(LAYOUT_DIR)/3_4_place.odb
 layout_input_5_1_groute = $(LAYOUT_DIR)/4_1_cts.odb
 layout_input_5_2_droute = $(LAYOUT_DIR)/5_1_groute.odb
 layout_input_5_3_repair = $(LAYOUT_DIR)/5_2_droute.odb
@@ -71,7 +73,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(LAYOUT_DIR)/$(stage).odb: $(call layou
 .PHONY: floorplan place-global place cts global-route detail-route route-repair eco fill gds layout-image route-image layout-check
 floorplan: $(LAYOUT_DIR)/2_6_scan.odb
 place-global: $(LAYOUT_DIR)/3_2_stitch.odb
-place: $(LAYOUT_DIR)/3_3_place.odb
+place: $(LAYOUT_DIR)/3_4_place.odb
 cts: $(LAYOUT_DIR)/4_1_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_groute.odb
 detail-route: $(LAYOUT_DIR)/5_2_droute.odb
@@ -91,12 +93,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb scripts/merge_gds.py
 
 # Picture and floorplan check of the placed design
 LAYOUT_IMAGE ?= runs/wou_place.png
-layout-image: $(LAYOUT_DIR)/3_3_place.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_DIR)/3_3_place.def IMAGE=$(LAYOUT_IMAGE) \
+layout-image: $(LAYOUT_DIR)/3_4_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LAYOUT_DIR)/3_4_place.def IMAGE=$(LAYOUT_IMAGE) \
 	  openroad -exit -no_splash scripts/layout_image.tcl
 
-layout-check: $(LAYOUT_DIR)/3_3_place.odb
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/3_3_place.def --settings flow/settings.tcl
+layout-check: $(LAYOUT_DIR)/3_4_place.odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/3_4_place.def --settings flow/settings.tcl
 
 # Picture of the routed design
 ROUTE_IMAGE ?= runs/wou_route.png

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # Time at the typical corner
 set slow_libs [corner_libs TT]
 set ::grade_corner typical
-open_stage 3_3_place
+open_stage 3_4_place
 estimate_parasitics -placement
 
 # Price cells at a flat activity and macros at their stated power

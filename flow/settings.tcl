@@ -96,6 +96,26 @@ set scan_swap_pairs {
 }
 set sync_first_stage_pattern {*sync*stage1*}
 
+# Spare cells
+# Clusters for metal-only ECOs on a grid over the cell area, in RVT like the bulk of the
+# design, and fixed. Each cluster is kind, cell and count. The library has no MUX2, so AO22
+# stands in for it with a spare inverter on the select.
+set spare_pitch {18.0 18.0}
+set spare_flavour R
+set spare_cluster {
+  flop SDFHx1 2
+  nand NAND2x1 2
+  nor NOR2x1 2
+  inv INVx1 2
+  buf BUFx2 1
+  aoi AOI21x1 1
+  oai OAI21x1 1
+  mux AO22x1 1
+  xor XOR2x1 1
+  tiehi TIEHIx1 1
+  tielo TIELOx1 1
+}
+
 # Placement
 # At 0.62 the placer packed the middle band and left the west and east bands half empty.
 set place_density 0.55
@@ -297,11 +317,22 @@ proc exception_objects {} {
   return $objects
 }
 
+# Tell whether a pin belongs to a spare cell and sits on its cluster's tie
+proc is_spare_tie_pin {name} {
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  if {$inst eq "NULL" || ![string match spare_* [$inst getName]] || ![$inst isDoNotTouch]} {
+    return 0
+  }
+  set iterm [$inst findITerm [file tail $name]]
+  return [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [string match spare_*_low [[$iterm getNet] getName]]}]
+}
+
 # Check constraints for unconstrained endpoints, clocks and loops
 # An endpoint that an exception of the constraints names (a false path or a delay bound to it,
 # or from every one of its startpoints) is counted as excepted, because the checker lists paths
 # from unclocked ports under such a bound too. So is an input port that drives nothing, which the
-# checker lists once the clocks are propagated. Every other one fails the stage.
+# checker lists once the clocks are propagated. A spare flop's clock pin on its tie-low net is
+# counted apart. Every other one fails the stage.
 proc check_constraints {stage} {
   set report $::layout_dir/reports/${stage}_check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
@@ -316,11 +347,22 @@ proc check_constraints {stage} {
   set faults {}
   set excepted 0
   set unused 0
+  set spare_clocks 0
   set cut {}
+  set section ""
   foreach line $lines {
     if {![regexp {^\s+(\S+)$} $line -> endpoint]} {
-      if {![regexp {unconstrained endpoints} $line]} {
+      set section $line
+      if {![regexp {unconstrained endpoints|unclocked register/latch pins} $line]} {
         lappend faults $line
+      }
+      continue
+    }
+    if {[regexp {unclocked register/latch pins} $section]} {
+      if {[is_spare_tie_pin $endpoint]} {
+        incr spare_clocks
+      } else {
+        lappend faults "unclocked register pin $endpoint"
       }
       continue
     }
@@ -354,6 +396,9 @@ proc check_constraints {stage} {
   }
   if {$unused} {
     lappend notes "$unused inputs that drive nothing"
+  }
+  if {$spare_clocks} {
+    lappend notes "$spare_clocks spare flop clock pins on their ties"
   }
   puts "$stage: check_setup clean[expr {[llength $notes] ? ", [join $notes {, }]" : ""}]"
 }
@@ -472,9 +517,51 @@ proc write_stage_metrics {stage} {
   close $handle
 }
 
+# Check that every spare cell stands where the spare stage put it
+# The stage records its cells in the database, and every later stage must keep each one at its
+# place and master, fixed, held against repair and with its inputs on its cluster's tie.
+proc check_spares {stage} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block spare_cells]
+  if {$property eq "NULL"} return
+  set record [$property getValue]
+  set faults {}
+  foreach item $record {
+    lassign $item name master x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is [[$inst getMaster] getName], not $master"
+    }
+    if {[$inst getLocation] ne [list $x $y] || [$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "$name is [$inst getPlacementStatus] at [$inst getLocation], not FIRM (fixed) at $x $y"
+    }
+    if {![$inst isDoNotTouch]} {
+      lappend faults "$name is not held against repair"
+    }
+    set tie [regsub {_[a-z]+[0-9]*$} $name {}]_low
+    foreach iterm [$inst getITerms] {
+      if {!([$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK")} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne $tie} {
+        lappend faults "$name/[[$iterm getMTerm] getName] is off $tie"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts [join [lmap fault [lrange $faults 0 20] {format "%s: spare %s" $stage $fault}] \n]
+    error "$stage: [llength $faults] faults on the spare cells"
+  }
+  puts "$stage: [llength $record] spare cells in place"
+}
+
 # Write the stage's database and DEF after its checks
 proc finish_stage {stage args} {
   global_connect
+  check_spares $stage
   check_constraints $stage
   if {[lsearch $args -macros] >= 0} {
     check_macros $stage

@@ -16,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--planned", type=int, required=True)
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
     arguments = parser.parse_args()
 
     print("cell_count: reading %s" % arguments.def_file)
@@ -31,14 +32,20 @@ def main():
         return 1
     declared = int(section.group(1))
     counts = collections.Counter()
+    spares = collections.Counter()
+    loose_spares = []
     unplaced = 0
     total = 0
     for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(2), re.S | re.M):
         total += 1
-        master = match.group(2)
+        name, master = match.group(1), match.group(2)
         if not re.search(r"\+\s+(PLACED|FIXED)", match.group(3)):
             unplaced += 1
-        if PHYSICAL.match(master):
+        if name.startswith(arguments.spare_prefix):
+            spares[master] += 1
+            if not re.search(r"\+\s+FIXED", match.group(3)):
+                loose_spares.append(name)
+        elif PHYSICAL.match(master):
             counts["tap and filler"] += 1
         elif MACRO.match(master):
             counts["macro"] += 1
@@ -51,12 +58,20 @@ def main():
     if unplaced:
         print("cell_count: FAIL, %d components are not placed" % unplaced)
         return 1
+    if loose_spares:
+        print("cell_count: FAIL, %d spare cells are not fixed, first %s" % (len(loose_spares), loose_spares[0]))
+        return 1
 
     cells = sum(number for group, number in counts.items() if group not in ("tap and filler", "macro"))
     for group, number in sorted(counts.items(), key=lambda item: -item[1]):
         print("cell_count: %-16s %7d" % (group, number))
-    print("cell_count: %d placed standard cells without taps and fillers, %.0f%% of the %d planned (%+d)"
+    print("cell_count: %d placed standard cells without taps, fillers and spares, %.0f%% of the %d planned (%+d)"
           % (cells, 100.0 * cells / arguments.planned, arguments.planned, cells - arguments.planned))
+    spare_count = sum(spares.values())
+    for master, number in sorted(spares.items()):
+        print("cell_count: spare %-26s %5d" % (master, number))
+    print("cell_count: %d spare cells, all fixed, %.2f%% of the placed cells with them"
+          % (spare_count, 100.0 * spare_count / (cells + spare_count) if cells + spare_count else 0.0))
     print("cell_count: reported only, the size limit itself is judged by the sign-off run")
     return 0
 

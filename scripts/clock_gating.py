@@ -277,6 +277,7 @@ def main():
                         help="port held at a value in functional use")
     parser.add_argument("--report", required=True)
     parser.add_argument("--exceptions", help="registers left ungated on purpose: a name pattern and a reason a line")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
     arguments = parser.parse_args()
 
     libraries = sorted(glob.glob(os.path.join(arguments.platform, "lib", "NLDM",
@@ -301,14 +302,18 @@ def main():
     for item in arguments.constant:
         port, _, value = item.partition("=")
         constants[port] = MASK if value == "1" else 0
+    tie_nets = set()
     for net, (name, pin) in list(netlist.driver.items()):
         master = netlist.instances[name][0]
         if master.startswith("TIEHI"):
             constants[net] = MASK
+            tie_nets.add(net)
         elif master.startswith("TIELO"):
             constants[net] = 0
+            tie_nets.add(net)
 
     rows = []
+    spares = []
     failures = []
     counts = collections.Counter()
     registers = [(name, master, pins) for name, (master, pins) in netlist.instances.items()
@@ -317,6 +322,15 @@ def main():
     for index, (name, master, pins) in enumerate(sorted(registers)):
         if index and index % 2000 == 0:
             print("clock_gating: %d of %d" % (index, len(registers)))
+        # Take the spare flops apart, each with every input on a tie cell
+        if name.startswith(arguments.spare_prefix):
+            live = sorted(pin for pin, direction in cells[master]["directions"].items()
+                          if direction == "input" and netlist.resolve(pins.get(pin, "")) not in tie_nets)
+            if live:
+                failures.append("spare %s (%s): %s not on a tie cell" % (name, master, ", ".join(live)))
+            counts["spare"] += 1
+            spares.append((name, master))
+            continue
         if cells[master]["kind"] == "latch":
             rows.append((name, master, "-", "latch", "scan lockup latch or other latch, not a register"))
             counts["latch"] += 1
@@ -384,7 +398,7 @@ def main():
     lines = ["Clock gating of %s" % arguments.netlist, "",
              "%-28s %8s" % ("registers", "count")]
     for kind in ("gated", "load enable, not gated", "listed exception", "no load enable",
-                 "feedback without hold", "reset synchronizer", "latch"):
+                 "feedback without hold", "reset synchronizer", "latch", "spare"):
         lines.append("%-28s %8d" % (kind, counts[kind]))
     if exceptions:
         lines += ["", "Listed exceptions", "", "%-40s %6s  %s" % ("register", "bits", "reason")]
@@ -394,6 +408,8 @@ def main():
               "%-64s %6s" % ("register", "bits")]
     for group, number in sorted(groups.items(), key=lambda item: (-item[1], item[0])):
         lines.append("%-64s %6d" % (group, number))
+    lines += ["", "Spare flops, every input on a tie cell and out of the counts above", ""]
+    lines += ["%-70s %s" % spare for spare in sorted(spares)]
     lines += ["", "Every register without a clock gate", "",
               "%-70s %-26s %-24s %s" % ("register", "cell", "kind", "reason")]
     for name, master, source, kind, reason in sorted(rows, key=lambda row: (row[3], row[0])):
@@ -403,7 +419,7 @@ def main():
         if failures:
             handle.write("\nFailures\n\n" + "\n".join(failures) + "\n")
 
-    print("\n".join(lines[2:10]))
+    print("\n".join(lines[2:11]))
     for group, number in sorted(groups.items(), key=lambda item: (-item[1], item[0]))[:15]:
         print("clock_gating: not gated %-56s %5d bits" % (group, number))
     for failure in failures[:20]:

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--top", default="wou")
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--output", required=True, help="SystemVerilog include to write")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
     arguments = parser.parse_args()
 
     print("scan_chains: reading %s" % arguments.netlist)
@@ -63,6 +64,9 @@ def main():
     loads = build_loads(instances)
     pins_of = {name: pins for master, name, pins in instances}
     scan_flops = {name for master, name, pins in instances if SCAN_FLOP.match(master)}
+    spare_flops = {name for name in scan_flops if name.startswith(arguments.spare_prefix)}
+    scan_flops -= spare_flops
+    print("scan_chains: %d scan flops, %d spare flops kept off the chains" % (len(scan_flops), len(spare_flops)))
 
     lengths = []
     inverted = []
@@ -104,6 +108,9 @@ def main():
             chain, length, chain_latches, inversions))
 
     missing = scan_flops - set(on_chain)
+    stray = sorted(spare_flops & set(on_chain))
+    if stray:
+        failures.append("%d spare flops on a chain, first %s" % (len(stray), stray[0]))
     repeated = [name for name, count in on_chain.items() if count > 1]
     if missing:
         failures.append("%d scan flops on no chain, first %s" % (len(missing), sorted(missing)[0]))
@@ -118,8 +125,9 @@ def main():
         handle.write("localparam int LONGEST = %d;\n" % max(lengths))
     for failure in failures:
         print("scan_chains: FAIL %s" % failure)
-    print("scan_chains: %s, %d scan flops on %d chains, %d lockup latches, wrote %s" % (
-        "FAIL" if failures else "PASS", sum(lengths), arguments.chains, sum(latches), arguments.output))
+    print("scan_chains: %s, %d scan flops on %d chains, %d lockup latches, %d spare flops apart, wrote %s" % (
+        "FAIL" if failures else "PASS", sum(lengths), arguments.chains, sum(latches), len(spare_flops),
+        arguments.output))
     return 1 if failures else 0
 
 

@@ -3,8 +3,8 @@
 """Count the cells of a gate netlist by type and by threshold flavour.
 
 Standard cells are told apart by the suffix of the kit's names (_R, _L, _SL,
-_SRAM). Other instances (macros) are counted apart and left out of the
-shares. The run fails if the SLVT share of standard cells exceeds the limit,
+_SRAM). Other instances (macros) and the spare cells, by their name prefix,
+are counted apart and left out of the shares. The run fails if the SLVT share of standard cells exceeds the limit,
 or if the netlist holds no standard cell.
 """
 
@@ -18,14 +18,18 @@ CELL = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1", "tri"}
 
 
-def read_cells(path):
+def read_cells(path, spare_prefix):
     counts = collections.Counter()
+    spares = collections.Counter()
     with open(path) as handle:
         for line in handle:
             match = CELL.match(line)
             if match and match.group(1) not in KEYWORDS:
-                counts[match.group(1)] += 1
-    return counts
+                if spare_prefix and match.group(2).lstrip("\\").startswith(spare_prefix):
+                    spares[match.group(1)] += 1
+                else:
+                    counts[match.group(1)] += 1
+    return counts, spares
 
 
 def flavour_of(cell):
@@ -47,10 +51,12 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--max-pct", type=float, default=28.0)
     parser.add_argument("--report", help="file for the tables, besides standard output")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="instance name prefix of the spare cells, which are counted apart and left out of the shares")
     arguments = parser.parse_args()
 
     print(f"slvt_share: reading {arguments.netlist}", file=sys.stderr)
-    counts = read_cells(arguments.netlist)
+    counts, spares = read_cells(arguments.netlist, arguments.spare_prefix)
     by_flavour = collections.Counter()
     by_kind = collections.defaultdict(collections.Counter)
     by_group = collections.Counter()
@@ -81,6 +87,15 @@ def main():
     for kind, flavours in sorted(by_kind.items(), key=lambda item: (-sum(item[1].values()), item[0])):
         lines.append(f"{kind:24}" + "".join(f" {flavours[flavour]:7d}" for flavour in order) + f" {sum(flavours.values()):8d}")
     lines.append("")
+    spare_flavours = collections.Counter()
+    for cell, number in spares.items():
+        spare_flavours[flavour_of(cell) or "other"] += number
+    lines.append(f"{'spare cell':24} {'count':>8}")
+    for cell, number in sorted(spares.items()):
+        lines.append(f"{cell:24} {number:8d}")
+    lines.append(f"{'spares':24} {sum(spares.values()):8d}  " + ", ".join(
+        f"{flavour} {number}" for flavour, number in sorted(spare_flavours.items())))
+    lines.append("")
     lines.append(f"{'other instance':24} {'count':>8}")
     for cell, number in sorted(others.items()):
         lines.append(f"{cell:24} {number:8d}")
@@ -97,7 +112,8 @@ def main():
     if share > arguments.max_pct:
         print(f"slvt_share: FAIL, SLVT is {share:.1f}% of {standard} cells, over {arguments.max_pct:g}%", file=sys.stderr)
         return 1
-    print(f"slvt_share: pass, SLVT is {share:.1f}% of {standard} cells (limit {arguments.max_pct:g}%)", file=sys.stderr)
+    print(f"slvt_share: pass, SLVT is {share:.1f}% of {standard} cells (limit {arguments.max_pct:g}%), "
+          f"{sum(spares.values())} spare cells apart", file=sys.stderr)
     return 0
 
 

@@ -12,7 +12,9 @@ CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_NETLIST=$(CHECK_NETLIST) CHECK_SPEF=$(CHECK_SPEF) \
   CHECK_OUT=$(CHECK_CLOCK_DIR)
+# The plan's placed cells leave the spare cells out, and every check counts them apart by name.
 PLANNED_CELLS ?= 68450
+SPARE_PREFIX ?= spare_
 SLVT_MAX_PCT ?= 28
 OWN_CHECKS = check-clock-trunk check-clock-slew check-cells check-clock-gating scan-sim xcheck
 
@@ -65,18 +67,19 @@ check-cells: $(CHECK_NETLIST) $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	grep -Ev '^\s*(TAPCELL|FILLER|DECAP)\w* +\S+ *\(\);' $(CHECK_NETLIST) > $(CHECKS_DIR)/cells_only.v; \
-	python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) --report $(CHECKS_DIR)/vt.rpt $(CHECKS_DIR)/cells_only.v || status=1; \
+	python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) --spare-prefix $(SPARE_PREFIX) --report $(CHECKS_DIR)/vt.rpt \
+	  $(CHECKS_DIR)/cells_only.v || status=1; \
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl > $(CHECKS_DIR)/floorplan.rpt 2>&1 \
 	  || status=1; \
 	grep -E '^(FAIL|check_floorplan)|aspect|utilization' $(CHECKS_DIR)/floorplan.rpt; \
-	python3 scripts/cell_count.py --def $(CHECK_DEF) --planned $(PLANNED_CELLS) || status=1; \
+	python3 scripts/cell_count.py --def $(CHECK_DEF) --planned $(PLANNED_CELLS) --spare-prefix $(SPARE_PREFIX) || status=1; \
 	exit $$status
 
 # Clock gating of registers with a load enable
 check-clock-gating: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/clock_gating.py --netlist $(CHECK_NETLIST) --platform $(PLATFORM_DIR) \
-	  --exceptions signoff/ungated_registers.txt --report $(CHECKS_DIR)/clock_gating.rpt
+	  --exceptions signoff/ungated_registers.txt --spare-prefix $(SPARE_PREFIX) --report $(CHECKS_DIR)/clock_gating.rpt
 
 # Tabulate the worst paths after routing: setup at SS with the grade, hold at FF
 CHECK_PATHS_DIR = $(CHECKS_DIR)/paths

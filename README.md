@@ -47,6 +47,7 @@ all in doc/.
 | LVS, routing, antennas | clean | clean, 0 router markers; ASAP7 has no antenna rules | Release 1.0 |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 100% lines and branches; 28 of 30 and 19 of 20 | Release 1.0 |
 | Size | planned 68,450 placed cells without taps | 41,654 synthesized, 67,644 placed (69,495 with taps) | Release 1.0 |
+| Spare cells for metal-only ECOs | 1 to 2% of the placed cells, on a grid over the cell area | 735 in 49 clusters, 1.09%, every register within 25.6 um | Spare cells (build/h_spares, not in the release) |
 | Power at TT, workload | reported | 116.6 mW, of it about 100 mW in the macros (estimate) | Release 1.0 |
 
 The RTL was frozen at commit d87b6a0. One change has been made since, at
