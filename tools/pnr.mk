@@ -15,5 +15,5 @@ $(LAYOUT_DIR)/%.odb: private THREADS = $(PNR_THREADS)
 # Static IR estimate of the placed design
 .PHONY: layout-ir
 layout-ir: private THREADS = $(PNR_THREADS)
-layout-ir: $(LAYOUT_DIR)/3_3_place.odb
+layout-ir: $(LAYOUT_DIR)/3_4_place.odb
 	$(LAYOUT_ENV) PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -log $(LAYOUT_DIR)/logs/ir_estimate.log flow/ir_estimate.tcl

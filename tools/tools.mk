@@ -63,7 +63,7 @@ equiv: $(SYNTH_NETLIST)
 # The synthesis stages guide this search too, because the layout keeps the
 # register names of the synthesized netlist. Without them the proof was
 # undecided after 15 minutes.
-PLACE_NETLIST ?= $(BUILD)/layout/3_3_place.v
+PLACE_NETLIST ?= $(BUILD)/layout/3_4_place.v
 equiv-place:
 	$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(PLACE_NETLIST) EQUIV_DIR=$(BUILD)/equiv_place \
 		EQUIV_REMOVE_PORTS=scan_out EQUIV_STAGES=$(wildcard $(SYNTH_DIR)/stages)
