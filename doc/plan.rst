@@ -775,14 +775,19 @@ ahead of the registers' mean at FF (about 40 ps at SS), and let hold repair
 fill the rest. Paths into the macros lose that time in setup and paths out
 of them gain it, which the budgets below allow for. Each SRAM clock pin has a
 ``BUFx12`` at the mouth of its pin channel, hung two buffer levels above the
-leaves. In the run SRAM clocks and the clock slew limit, ``u_tag0`` was
-clocked at 190.6 ps at SS against 214.6 to 236.5 ps at the registers, and the
-hold check into its address pins met by 29.8 ps at FF.
+leaves.
 
-The clock slew is not met everywhere yet. The run Layout of the latest
-netlist left 24 clock pins over 45 ps after global routing (worst 72.2 ps, at
-the inputs of the SRAM clock buffers of the middle pair), and the flow does
-not repair them. The clock slew at TT is not read by the flow.
+The register files of the south row stand side by side, so up to six of
+their clock buffers would share one branch net, whose long wire then breaks
+the slew limit. Each such group is driven by one more ``BUFx12`` among the
+buffers, and that driver hangs one level higher than the branch, so that the
+register files are clocked as early as the other SRAMs. On the 1.0 layout the
+driver hung on the branch itself, which put the register files one buffer
+later (214.6 to 249.5 ps at SS, mean 240.0 ps, against the registers' mean
+of 244.2 ps). With the driver one level up, the trial layout of that change
+clocked them at 179.7 to 218.1 ps at SS, and the 30 macro clock pins at a
+mean of 201.0 ps against 240.5 ps at the registers (120.7 against 142.9 ps
+at FF), with the worst clock slew at 40.9 ps at SS.
 
 ``reg_clk`` has its own small tree for the register port at the south-west
 corner, under the same layer and slew rules. The two trees are not balanced

@@ -151,9 +151,10 @@ dict for {name pairs} $by_macro {
 # Drive the south row's SRAM buffers through one driver for each branch
 # Up to six of them hung on one branch net, and its long wire then missed the clock slew limit
 # at their inputs. The driver stands among them at the channel mouths and loads the branch once.
-# It clocks these SRAMs one buffer later, which their input hold can spare.
+# It hangs one buffer higher than the branch, because on the branch itself it clocked the register
+# files one buffer later than the other SRAMs, at the registers' mean or after it.
 dict for {branch buffers} $south_branches {
-  set branch_net [$block findNet $branch]
+  set branch_net [branch_above [$block findNet $branch] 1]
   set sum_x 0
   set sum_y 0
   foreach buffer $buffers {
