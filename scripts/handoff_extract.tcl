@@ -1,18 +1,53 @@
-# Parasitics of the hand-off database at one corner
+# Parasitics of the hand-off layout at one corner
 source [file join [file dirname [info script]] handoff_views.tcl]
 set spef_file $::env(HANDOFF_SPEF)
-read_db $::env(HANDOFF_ODB)
+set def_file $handoff_dir/wou.def
 
-# Refuse a database without detailed routes
+# Read the kit's views, the layout's macro abstracts and the DEF
+# The layout's own copy of a macro abstract is taken where it has one, as the
+# layout flow and the sign-off read it.
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef [lsort [glob $platform_dir/lef/asap7sc7p5t_28_*_1x_220121a.lef]] {
+  read_lef $lef
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_64x28 fakeram7_64x21} {
+  set lef $::env(HANDOFF_MACRO_LEF_DIR)/$macro.lef
+  if {![file exists $lef]} {
+    set lef $platform_dir/lef/$macro.lef
+  }
+  puts "handoff_extract: $macro from $lef"
+  read_lef $lef
+}
+read_def $def_file
+
+# Refuse a layout without detailed routes
 set nets [[ord::get_db_block] getNets]
 set routed [llength [lsearch -all -not -exact [lmap net $nets {$net getWire}] NULL]]
 if {$routed == 0} {
-  error "handoff_extract: $::env(HANDOFF_ODB) holds no routed wires"
+  error "handoff_extract: $def_file holds no routed wires"
 }
 puts "handoff_extract: $routed of [llength $nets] nets have routes"
 
+# Give the vias the kit's resistance
+# The technology LEF of ASAP7 states no cut resistance, so every via would be
+# extracted at 0 ohm. The platform's RC settings hold the kit's values (kohm).
+set handle [open $platform_dir/setRC.tcl]
+set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $handle]]
+close $handle
+if {[llength $cuts] == 0} {
+  error "handoff_extract: no via resistance in $platform_dir/setRC.tcl"
+}
+foreach {line name kohm} $cuts {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "handoff_extract: $platform_dir/setRC.tcl names via layer $name, which the technology LEF lacks"
+  }
+  $layer setResistance [expr {$kohm * 1000.0}]
+  puts [format "handoff_extract: %s %.1f ohm a cut" $name [$layer getResistance]]
+}
+
 # Choose the corner's model of the kit's rules
-# ASAP7 ships a single model, so both corners take model 0, each in a run of
+# ASAP7 ships a single model, so every corner takes model 0, each in a run of
 # its own. A kit with more models names one per corner in HANDOFF_RC_MODELS.
 set rules $platform_dir/rcx_patterns.rules
 set handle [open $rules]

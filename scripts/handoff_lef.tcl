@@ -53,7 +53,8 @@ write_abstract_lef -bloat_occupied_layers $lef_file.full
 
 # Keep the obstructions to the signal layers
 # The writer blocks every layer in use, M8 and M9 too, which would bury the
-# supply pins under an obstruction of their own layer.
+# supply pins under an obstruction of their own layer. The writer's stamp
+# line goes too, so that the file is the same from any build of the layout.
 set handle [open $lef_file.full]
 set lines [split [read $handle] \n]
 close $handle
@@ -64,6 +65,9 @@ set dropped {}
 set blocked {}
 foreach line $lines {
   set words [string trim $line]
+  if {[string match "# generated-by*" $words]} {
+    continue
+  }
   if {$words eq "OBS"} {
     set in_obstruction 1
   } elseif {$in_obstruction && $words eq "END"} {
@@ -80,6 +84,7 @@ foreach line $lines {
   lappend kept $line
 }
 set handle [open $lef_file w]
+puts $handle "# Abstract of wou, written by make handoff (scripts/handoff_lef.tcl) for $::env(HANDOFF_LAYOUT)"
 puts -nonewline $handle [join $kept \n]
 close $handle
 file delete $lef_file.full

@@ -1,12 +1,14 @@
 # Timing model of wou at one corner
 source [file join [file dirname [info script]] handoff_views.tcl]
 set lib_file $handoff_dir/lib/wou_$corner.lib
+set period_file $handoff_dir/reports/period_$corner.rpt
+set least_file $handoff_dir/reports/least_period_$corner.rpt
 puts "handoff_liberty: corner $corner"
 
 # Read the corner, the layout and its parasitics
 read_handoff_libraries $corner
 read_db $::env(HANDOFF_ODB)
-read_spef $::env(HANDOFF_SPEF)
+read_handoff_parasitics $::env(HANDOFF_SPEF)
 
 # Take the corner's stand-alone functional constraints without the drivers
 # A driving cell would be counted into every arc of the model, the one on the
@@ -21,12 +23,75 @@ if {$dropped == 0} {
 }
 set model_sdc $handoff_dir/lib/wou_${corner}_model.sdc
 set handle [open $model_sdc w]
-puts $handle "# Constraints of the timing model at $corner: sdc/wou_func_$corner.sdc less its $dropped set_driving_cell lines"
+puts $handle "# Constraints of the timing model at $corner, written by scripts/handoff_liberty.tcl:"
+puts $handle "# sdc/wou_func_$corner.sdc less its $dropped set_driving_cell lines"
 puts $handle [join $kept \n]
 close $handle
 read_sdc $model_sdc
+read_handoff_parasitics $::env(HANDOFF_SPEF)
 
-# Write the model, and the least period of each clock for the read-back
+# Write the model, and this session's least period of each clock
 write_timing_model -library_name wou_$corner -cell_name wou $lib_file
-report_clock_min_period > $handoff_dir/reports/period_$corner.rpt
-puts "handoff_liberty: wrote $lib_file"
+set handle [open $period_file w]
+puts $handle "Least period of each clock in the model session at $corner, written by scripts/handoff_liberty.tcl"
+close $handle
+report_clock_min_period >> $period_file
+puts "handoff_liberty: wrote $lib_file and $period_file"
+
+# Set each clock's minimum_period to the block's least period
+# The model writer states a longer period at SS than the block needs (1117.20
+# against 1086.42 ps on the release layout, with the cause inside the writer not
+# found), so the chip would flag a clock that the block meets. The value is
+# taken from the timing session of this corner, which times the layout as the
+# sign-off does, and the file must then differ in those values alone.
+set handle [open $least_file]
+set least [regexp -all -inline -line {^(\S+) period_min = (-?[\d.]+)} [read $handle]]
+close $handle
+set handle [open $lib_file]
+set written [split [read $handle] \n]
+close $handle
+set trimmed [lmap line $written {string trim $line}]
+set edited $written
+foreach clock {core_clk reg_clk} {
+  set at [lsearch -exact $least $clock]
+  if {$at < 0} {
+    error "handoff_liberty: no least period of $clock in $least_file"
+  }
+  set period [lindex $least $at+1]
+  set pin [lsearch -all -exact $trimmed "pin(\"$clock\") \u007b"]
+  if {[llength $pin] != 1} {
+    error "handoff_liberty: [llength $pin] pins $clock in $lib_file"
+  }
+  set next_pin [lsearch -start [expr {$pin + 1}] -regexp $trimmed {^pin\(}]
+  set type [lsearch -start $pin -exact $trimmed "timing_type : minimum_period;"]
+  if {$type < 0 || ($next_pin >= 0 && $type > $next_pin)} {
+    error "handoff_liberty: no minimum_period in pin $clock of $lib_file"
+  }
+  set values [lrange [lsearch -all -start $type -regexp $trimmed {^values\("[-\d.]+"\);$}] 0 1]
+  if {[llength $values] != 2 || ($next_pin >= 0 && [lindex $values 1] > $next_pin)} {
+    error "handoff_liberty: the minimum_period of pin $clock in $lib_file has no rise and fall value"
+  }
+  foreach line $values {
+    regexp {"([-\d.]+)"} [lindex $written $line] -> stated
+    lset edited $line [regsub {"[-\d.]+"} [lindex $written $line] "\"$period\""]
+  }
+  puts "handoff_liberty: $clock minimum_period $stated ps as written, $period ps set"
+}
+
+# Check that exactly the four period values differ
+set changed {}
+foreach old $written new $edited {
+  if {$old ne $new} {
+    lappend changed $new
+  }
+}
+if {[llength $changed] != 4 || [llength [lsearch -all -regexp $changed {^\s*values\("[-\d.]+"\);$}]] != 4} {
+  error "handoff_liberty: the edit of $lib_file changed [llength $changed] lines, the 4 period values expected"
+}
+set title "/* Timing model of wou at $corner, written by make handoff (scripts/handoff_liberty.tcl) for $::env(HANDOFF_LAYOUT) */"
+set edited [lsearch -all -inline -not -glob $edited "/\* generated-by*"]
+set handle [open $lib_file w]
+puts $handle $title
+puts -nonewline $handle [join $edited \n]
+close $handle
+puts "handoff_liberty: set 4 period values in $lib_file"

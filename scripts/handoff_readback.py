@@ -19,8 +19,15 @@ SUPPLY_LAYERS = ("M8", "M9")
 SIGNAL_OBSTRUCTIONS = ["M%d" % level for level in range(1, 8)]
 # The chip scales every arc of the model by the grade's cell derate, and the
 # block's wires carry the smaller net derate, so the model may read a little
-# slower than the block. The interpolation of its tables adds a little more.
+# slower than the block. The interpolation of its tables adds a little more,
+# and the model writer's own timer reads the long clock-to-output arcs at SS
+# about 3 ps slower than the timer of the block's reports. An arc may differ
+# by 3 ps or by 1% of its value, whichever is more, which is how closely the
+# sign-off holds a rebuilt Liberty view to the committed one.
 MODEL_TOLERANCE_PS = 3.0
+MODEL_TOLERANCE_SHARE = 0.01
+# The model states the least period that its own session reports, to two decimals.
+PERIOD_TOLERANCE_PS = 1.0
 SLACK_TOLERANCE_PS = 0.01
 
 
@@ -358,7 +365,8 @@ def compare_model(findings, corner, ports, block_report, chip_report, clock):
             ours = path_figures(block[(port, kind)], port, clock)
             theirs = path_figures(chip[(port, kind)], port, clock)
             difference = theirs["value"] - ours["value"]
-            ok = abs(difference) <= MODEL_TOLERANCE_PS and ours["check"] == theirs["check"] and \
+            allowed = max(MODEL_TOLERANCE_PS, MODEL_TOLERANCE_SHARE * abs(ours["value"]))
+            ok = abs(difference) <= allowed and ours["check"] == theirs["check"] and \
                 ours["table"] == theirs["table"]
             rows.append(difference)
             text = "%-6s %-16s %-4s %-16s %5s %9.2f %9.2f %+9.2f %7.2f" % (
@@ -412,7 +420,8 @@ def run_checks(findings, arguments, handoff):
     findings.note("The block's value comes from the sample-port report of the corner, read from the clock pin on")
     findings.note("(the driver of the clock port taken off). The model's value comes from a session that reads the")
     findings.note("model in a one-cell chip with the block's drivers, loads and design-wide derates and propagated")
-    findings.note("clocks. Tolerance: %.1f ps." % MODEL_TOLERANCE_PS)
+    findings.note("clocks. Tolerance: %.1f ps or %.0f%% of the block's value, whichever is more." % (
+        MODEL_TOLERANCE_PS, 100 * MODEL_TOLERANCE_SHARE))
     findings.note("")
     for corner in arguments.corners:
         compare_model(findings, corner, arguments.ports,
@@ -565,15 +574,15 @@ def check_liberty(findings, handoff, corner, expected, widths, top, size):
     findings.check(sorted(supplies) == sorted(SUPPLIES), "supply pins %s" % " ".join(supplies))
 
     # Limits and figures that the chip's timer will read
-    least = least_periods(os.path.join(handoff, "reports", "period_%s.rpt" % corner))
+    least = least_periods(os.path.join(handoff, "reports", "least_period_%s.rpt" % corner))
     lines = []
     for clock in ("core_clk", "reg_clk"):
         group = pins[clock]
         timings = {child.attributes.get("timing_type"): child for child in group.find("timing")}
         period = timings.get("minimum_period")
         stated = float(period.find("rise_constraint")[0].attributes["values"][0][0]) if period else None
-        findings.check(stated is not None and abs(stated - least[clock]) <= MODEL_TOLERANCE_PS,
-                       "%s: minimum_period %s ps in the model, least period %.2f ps in the block's session" % (
+        findings.check(stated is not None and abs(stated - least[clock]) <= PERIOD_TOLERANCE_PS,
+                       "%s: minimum_period %s ps in the model, least period %.2f ps in the block's timing session" % (
                            clock, "none" if stated is None else "%.2f" % stated, least[clock]))
         trees = ["%s %.2f ps" % (kind.split("_")[0], Table(timings[kind].find("cell_rise")[0], templates(library)).lookup(
             input_net_transition=0.0)) for kind in ("max_clock_tree_path", "min_clock_tree_path") if kind in timings]
@@ -626,7 +635,7 @@ def main():
     parser.add_argument("--handoff", required=True, help="hand-off folder")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--ports", nargs="+", required=True, help="sample ports of the model check")
     parser.add_argument("--lef-log", required=True, help="log of the LEF session, with the database's size")

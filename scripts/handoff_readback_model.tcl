@@ -4,13 +4,24 @@ set model_dir $handoff_dir/reports/readback
 puts "handoff_readback_model: corner $corner"
 
 # Wrap the model in a top whose ports join it one to one
+# The netlist is read by plain string search, because a regular expression
+# over the whole file ran for minutes in the timer's Tcl.
 set handle [open $handoff_dir/wou.v]
-set netlist [read $handle]
+set netlist "\n[read $handle]"
 close $handle
-if {![regexp {(?:^|\n)module wou \(([^;]*)\);(.*?)\nendmodule} $netlist -> port_list body]} {
+set start [string first "\nmodule wou (" $netlist]
+set header_end [string first ");" $netlist $start]
+set stop [string first "\nendmodule" $netlist $header_end]
+if {$start < 0 || $header_end < 0 || $stop < 0} {
   error "handoff_readback_model: no module wou in $handoff_dir/wou.v"
 }
-set declarations [regexp -all -inline -line {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?\w+;} $body]
+set port_list [string range $netlist [expr {$start + 13}] [expr {$header_end - 1}]]
+set declarations {}
+foreach line [split [string range $netlist $header_end $stop] \n] {
+  if {[regexp {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?\w+;} $line]} {
+    lappend declarations $line
+  }
+}
 set names [lmap word [split $port_list ,] {string trim $word}]
 set top_file $model_dir/chip_$corner.v
 set handle [open $top_file w]

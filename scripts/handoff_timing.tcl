@@ -4,22 +4,27 @@ set mode $::env(HANDOFF_MODE)
 set project_sdc $::env(HANDOFF_SDC)
 set report_dir $handoff_dir/reports
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
-set kind [dict get {SS max TT max FF min} $corner]
-set check [dict get {max setup min hold} $kind]
-puts "handoff_timing: $check at $corner ($::env(SIGNOFF_ROLE)), mode $mode"
+puts "handoff_timing: setup and hold at $corner ($::env(SIGNOFF_ROLE)), mode $mode"
 
-# Read the corner, the layout, its parasitics and the project's constraints
+# Read the corner, the netlist, its parasitics and the project's constraints
 read_handoff_libraries $corner
-read_db $::env(HANDOFF_ODB)
-read_spef $::env(HANDOFF_SPEF)
+read_verilog $handoff_dir/wou.v
+link_design wou
+read_handoff_parasitics $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $project_sdc
+
+# Read the parasitics again
+# The port budgets ask the timer for clock arrivals, after which it keeps the
+# reduced model of each net, and a load or driver set later would not reach it.
+read_handoff_parasitics $::env(HANDOFF_SPEF)
 
 # Start each report with what it was made from
 proc report_header {file title} {
   set handle [open $file w]
   puts $handle $title
   puts $handle ""
+  puts $handle "Script      scripts/handoff_timing.tcl"
   puts $handle "Layout      $::env(HANDOFF_LAYOUT)"
   puts $handle "Corner      $::corner ($::env(SIGNOFF_ROLE) grade of constraints/grade.tcl)"
   puts $handle "Mode        $::mode ($::project_sdc)"
@@ -28,20 +33,26 @@ proc report_header {file title} {
   close $handle
 }
 
-# Report the corner's check
-set file $report_dir/${check}_${corner}_${mode}.rpt
-set title [dict get {setup "Setup at SS with the grade" hold "Hold at FF, unaged"} $check]
-report_header $file "$title, mode $mode"
-report_worst_slack -$kind -digits 2 >> $file
-report_tns -$kind -digits 2 >> $file
-report_clock_skew -$check -digits 2 >> $file
-report_checks -path_delay $kind -group_path_count 5 -format end -digits 2 >> $file
-report_checks -path_delay $kind -group_path_count 3 -format full_clock_expanded -fields {slew cap} \
-  -digits 2 >> $file
-puts "handoff_timing: wrote $file"
+# Report setup and hold at the corner
+set grade [dict get {SS "with the grade" TT unaged FF unaged} $corner]
+foreach {kind check} {max setup min hold} {
+  set file $report_dir/${check}_${corner}_${mode}.rpt
+  report_header $file "[string totitle $check] at $corner $grade, mode $mode"
+  report_worst_slack -$kind -digits 2 >> $file
+  report_tns -$kind -digits 2 >> $file
+  report_clock_skew -$check -digits 2 >> $file
+  report_checks -path_delay $kind -group_path_count 5 -format end -digits 2 >> $file
+  report_checks -path_delay $kind -group_path_count 3 -format full_clock_expanded -fields {slew cap} \
+    -digits 2 >> $file
+  puts "handoff_timing: wrote $file"
+}
 
-# Report the sample ports both ways for the read-back of the timing model
+# Report the sample ports both ways and the least periods for the read-back of the timing model
 if {$mode eq "func"} {
+  set file $report_dir/least_period_$corner.rpt
+  report_header $file "Least period of each clock at $corner $grade, mode $mode"
+  report_clock_min_period >> $file
+
   set file $report_dir/ports_${corner}_$mode.rpt
   report_header $file "Sample ports, both path kinds, mode $mode"
   foreach name $sample_ports {
@@ -90,8 +101,8 @@ if {[llength $faults] > 0} {
 # shares with that register.
 set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]]
 set handle [open $sdc_file w]
-puts $handle "# Constraints of wou, mode $mode, at $corner ($::env(SIGNOFF_ROLE) grade), written in one timing session"
-puts $handle "# by scripts/handoff_timing.tcl from $project_sdc for the layout $::env(HANDOFF_LAYOUT)."
+puts $handle "# Constraints of wou, mode $mode, at $corner ($::env(SIGNOFF_ROLE) grade), written by make handoff in one timing"
+puts $handle "# session (scripts/handoff_timing.tcl) from $project_sdc for the layout $::env(HANDOFF_LAYOUT)."
 puts $handle "# Port delays count from the clock at the reference register, whose arrival at this corner is (ps):"
 foreach reference $references {
   regexp {\{([^\}]*)\}} $reference -> name
@@ -103,17 +114,23 @@ puts -nonewline $handle $text
 close $handle
 puts "handoff_timing: wrote $sdc_file, [llength $references] reference registers"
 
-# Time scan_en itself, with its case analysis lifted
-# The shift mode holds scan_en high, so no check above reaches its loads. Its
-# port keeps the half-period budget of the mode.
+# Time scan_en into the scan flops and clock gates
+# The shift constraints time scan_en as a port of the mode. Should a constraint
+# file hold it at a constant again, that is lifted here so that its loads are
+# still reported.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+  set scan_enable [get_ports scan_en]
+  set held [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]]
+  if {$held in {0 1}} {
+    unset_case_analysis $scan_enable
+    puts "handoff_timing: scan_en was held at $held, lifted for its own report"
+  }
   set file $report_dir/scan_en_$corner.rpt
-  report_header $file "scan_en into the scan flops and clock gates, mode shift with its case analysis lifted"
+  report_header $file "scan_en into the scan flops and clock gates, mode shift"
   foreach path_kind {max min} {
-    report_checks -path_delay $path_kind -from [get_ports scan_en] -format end -group_path_count 3 \
+    report_checks -path_delay $path_kind -from $scan_enable -format end -group_path_count 3 \
       -digits 2 >> $file
-    report_checks -path_delay $path_kind -from [get_ports scan_en] -format full_clock_expanded \
+    report_checks -path_delay $path_kind -from $scan_enable -format full_clock_expanded \
       -fields {slew cap fanout} -digits 2 >> $file
   }
   puts "handoff_timing: wrote $file"

@@ -12,6 +12,12 @@ proc read_handoff_libraries {corner} {
   puts "handoff: read $count libraries at $corner"
 }
 
+# Read the parasitics of one corner
+proc read_handoff_parasitics {file} {
+  read_spef $file
+  puts "handoff: read $file"
+}
+
 # Report the worst slack of every path group and at each sample port
 # The stand-alone constraints are accepted only if a session that reads them
 # gives the same lines as the session that read the project's constraints.

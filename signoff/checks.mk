@@ -106,7 +106,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
-# Rebuild from the sources to GDS, then run the sign-off and the own checks
+# Rebuild from the sources to GDS and the hand-off views, then run the sign-off and the own checks
+# The sign-off holds the committed views to the ones just built, so the views come first.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wou
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -114,6 +115,7 @@ signoff:
 	@test -s $(CHECK_DEF) && test -s $(CHECK_NETLIST) && test -s $(CHECK_GDS) \
 	  || { echo "signoff: the layout flow left no $(CHECK_DEF), $(CHECK_NETLIST) or $(CHECK_GDS)"; exit 1; }
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/wou.toml --record -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
@@ -121,16 +123,26 @@ signoff:
 # Hand-off views
 HANDOFF_DIR ?= $(BUILD)/handoff
 CHECK_ODB ?= $(CHECK_LAYOUT_DIR)/final.odb
-HANDOFF_CORNERS = SS FF
+HANDOFF_CORNERS = SS TT FF
 HANDOFF_PORTS ?= tl_data[0] tl_valid tl_ready mesh_credit mesh_valid mesh_data[255] wlk_rsp_ppn[0] wlk_req_valid \
   inv_req_valid inv_ack_valid
 HANDOFF_LAYOUT = $(CHECK_DEF) (sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-12))
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_DIR)/wou.odb \
   HANDOFF_PORTS="$(HANDOFF_PORTS)" HANDOFF_LAYOUT="$(HANDOFF_LAYOUT)"
 
-# Run one router session with its own log, and show its progress lines
-# The arguments are the log's name, the session's settings and its script.
-handoff_session = $(HANDOFF_ENV) $(2) $(PNR) $(3) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+# Tools of the hand-off sessions
+# Extraction, timing and the read-back use the open tools that the sign-off
+# runs, so that the views give the figures that were signed off. The router's
+# own extraction and timer read less setup slack on the same layout (run record
+# Hand-off timing against the sign-off). The router writes the abstract and the
+# timing models, whose port arcs the open timer's model writer missed by up to
+# 61 ps in the read-back.
+HANDOFF_RCX = openroad -threads $(CHECK_THREADS) -no_splash -exit
+HANDOFF_STA = sta -threads $(CHECK_THREADS) -no_splash -exit
+
+# Run one session with its own log, and show its progress lines
+# The arguments are the log's name, the session's settings, its tool and its script.
+handoff_session = $(HANDOFF_ENV) $(2) $(3) $(4) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
   || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }; \
   grep -hE '^(handoff|clock_timing)' $(HANDOFF_DIR)/logs/$(1).log
 
@@ -150,23 +162,25 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	cd $(HANDOFF_DIR) && sha256sum wou.odb wou.def wou.gds wou.v grade.tcl > views.sha256
 
 	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_session,extract_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,\
-	    scripts/handoff_extract.tcl); \
+	  $(call handoff_session,extract_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef \
+	    HANDOFF_MACRO_LEF_DIR=$(CHECK_LAYOUT_DIR)/lef,$(HANDOFF_RCX),scripts/handoff_extract.tcl); \
 	done
-	@$(call handoff_session,lef,,scripts/handoff_lef.tcl)
+	@$(call handoff_session,lef,,$(PNR),scripts/handoff_lef.tcl)
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
 	  $(call handoff_session,timing_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	    HANDOFF_SDC=constraints/wou_$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,scripts/handoff_timing.tcl); \
+	    HANDOFF_SDC=constraints/wou_$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,$(HANDOFF_STA),\
+	    scripts/handoff_timing.tcl); \
 	done; done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,liberty_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,\
-	    scripts/handoff_liberty.tcl); \
+	    $(PNR),scripts/handoff_liberty.tcl); \
 	done
 
 	@echo "handoff: clock latency and trunk layers at $(HANDOFF_CORNERS)"
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,clock_$$corner,CHECK_CORNER=$$corner CHECK_MODE=func CHECK_NETLIST=$(HANDOFF_DIR)/wou.v \
-	    CHECK_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef CHECK_OUT=$(HANDOFF_DIR)/reports/clock,scripts/clock_timing.tcl); \
+	    CHECK_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef CHECK_OUT=$(HANDOFF_DIR)/reports/clock,$(HANDOFF_STA),\
+	    scripts/clock_timing.tcl); \
 	done
 	@python3 scripts/clock_trunk_layers.py --def $(HANDOFF_DIR)/wou.def --platform $(PLATFORM_DIR) --access-um 1.0 \
 	  $(foreach corner,$(HANDOFF_CORNERS),--latency $(corner)=$(HANDOFF_DIR)/reports/clock/latency_$(corner)_func.csv) \
@@ -186,10 +200,11 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 
 	@echo "handoff: reading the views back"
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
-	  $(call handoff_session,readback_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode,\
+	  $(call handoff_session,readback_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode,$(HANDOFF_STA),\
 	    scripts/handoff_readback_netlist.tcl); \
 	done; \
-	$(call handoff_session,readback_model_$$corner,HANDOFF_CORNER=$$corner,scripts/handoff_readback_model.tcl); \
+	$(call handoff_session,readback_model_$$corner,HANDOFF_CORNER=$$corner,$(HANDOFF_STA),\
+	  scripts/handoff_readback_model.tcl); \
 	done
 	@$(PYTHON_EXE) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DIR)/wou.def \
 	  --settings flow/settings.tcl --corners $(HANDOFF_CORNERS) --modes $(CHECK_MODES) \
@@ -198,3 +213,18 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	  ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef; \
 	  if [ $$status -ne 0 ]; then echo "handoff: FAIL, the views are written and the read-back found mismatches"; \
 	  else echo "handoff: PASS"; fi; exit $$status
+
+# Copy the views that the chip reads into the checkout
+# The sign-off's rebuilt check holds these committed copies to the views of the
+# next build, so run this after make handoff on a layout that is to be released.
+HANDOFF_COMMITTED = handoff
+HANDOFF_VIEWS = wou.lef $(foreach corner,$(HANDOFF_CORNERS),lib/wou_$(corner).lib \
+  $(foreach mode,$(CHECK_MODES),sdc/wou_$(mode)_$(corner).sdc))
+.PHONY: handoff-views
+handoff-views:
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff-views: no $(HANDOFF_DIR)/$$view, run make handoff first"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_COMMITTED)/
+	@echo "handoff-views: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_LAYOUT) copied into $(HANDOFF_COMMITTED)/"
