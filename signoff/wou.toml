@@ -25,6 +25,20 @@ model = ["macros/fakeram7_64x28.sv"]
 name = "fakeram7_64x21"
 model = ["macros/fakeram7_64x21.sv"]
 
+# Views that the chip reads, written by make handoff and copied into handoff/
+# by make handoff-views; make signoff writes them again before the sign-off.
+[[rebuilt]]
+committed = "handoff/wou.lef"
+built = "build/handoff/wou.lef"
+
+[[rebuilt]]
+committed = "handoff/wou_*.lib"
+built = "build/handoff/lib/wou_*.lib"
+
+[[rebuilt]]
+committed = "handoff/wou_*.sdc"
+built = "build/handoff/sdc/wou_*.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wou_func.sdc"]
