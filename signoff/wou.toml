@@ -83,6 +83,20 @@ modes = ["func"]
 reason = "asynchronous reset, asserted at once and released through the reg_clk reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+modes = ["shift"]
+reason = "the same asynchronous reset in the shift mode, held high while the chains shift and released through the core_clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+modes = ["shift"]
+reason = "the same asynchronous reset in the shift mode, held high while the chains shift and released through the reg_clk reset synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_write", "u_regs.held_word", "u_regs.held_control"]
 reason = "held stable in reg_clk while the request is up, and taken in core_clk only after the synchronized request is seen"
