@@ -5,7 +5,6 @@
 #   u_regs.read_data[3]$_SDFF_PP0_/CLK  early 72.98  late 83.48
 ###############################################################################
 # Created by write_sdc
-# Fri Dec 25 14:30:37 2026
 ###############################################################################
 current_design wou
 ###############################################################################
@@ -3149,18 +3148,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
 set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################

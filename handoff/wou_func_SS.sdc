@@ -5,7 +5,6 @@
 #   u_regs.read_data[31]$_SDFF_PP0_/CLK  early 113.20  late 134.00
 ###############################################################################
 # Created by write_sdc
-# Fri Dec 25 14:25:41 2026
 ###############################################################################
 current_design wou
 ###############################################################################
@@ -3150,18 +3149,18 @@ set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -cell_delay -late 1.0920
 set_timing_derate -net_delay -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_check -late 1.6489 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_check -late 1.6489 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
 set_timing_derate -cell_check -late 1.6489 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
-set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_check -late 1.6489 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_check -late 1.6489 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_check -late 1.6489 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
+set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeram7_64x21/fakeram7_64x21}]
+set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.6489 [get_lib_cells {fakeregfile_128x64/fakeregfile_128x64}]
 ###############################################################################
 # Design Rules
 ###############################################################################

@@ -76,6 +76,22 @@ set text [read $handle]
 close $handle
 file delete $sdc_file.raw
 
+# Make the file the same from every session
+# The writer stamps the date and lists the derates of library cells in no fixed
+# order, so the date line goes and those derates are sorted in their places.
+set lines [split $text \n]
+set dated [lsearch -all -regexp $lines {^#\s+(Mon|Tue|Wed|Thu|Fri|Sat|Sun) \S+ +\d+ [\d:]+ \d{4}$}]
+if {[llength $dated] != 1} {
+  error "handoff_timing: [llength $dated] date lines in the written constraints, 1 expected"
+}
+set lines [lreplace $lines $dated $dated]
+set places [lsearch -all -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+set sorted [lsort [lmap place $places {lindex $lines $place}]]
+foreach place $places line $sorted {
+  lset lines $place $line
+}
+set text [join $lines \n]
+
 # Refuse anything that would need another file or a Tcl expression
 set faults {}
 foreach line [split $text \n] {
