@@ -228,3 +228,11 @@ handoff-views:
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_COMMITTED)/
 	@echo "handoff-views: $(words $(HANDOFF_VIEWS)) views of $(HANDOFF_LAYOUT) copied into $(HANDOFF_COMMITTED)/"
+
+# Place the windows of each DRC draw on the die
+# DRC_DRAWS lists NAME=FOLDER for sign-off runs of the drc check with their own seeds.
+DRC_DRAWS ?=
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(CHECK_DEF) --lef-dir $(PLATFORM_DIR)/lef \
+	  $(foreach draw,$(DRC_DRAWS),--draw $(draw)) --csv runs/drc_windows.csv --report runs/drc_windows.txt
