@@ -24,8 +24,11 @@ The table keeps each finding under its own number. In the column Covered by:
 * A cover marked planned does not exist yet.
 
 The design changed in places after the reviews. Those changes are in the
-last two tables, which list the points that the work found and the
-weaknesses that remain open. They have not had a separate review.
+tables Found while building the design and Open weaknesses, which list the
+points that the work found and the weaknesses that remain open. They have
+not had a separate review. The last table, Release 1.0 review, lists the
+points on which a chip team taking release 1.0 as it stood would have sent
+the hand-off back, each with the fix of release 1.1 on the same RTL.
 
 Ordinary operation
 ------------------
@@ -483,3 +486,92 @@ Open weaknesses
        phases of ``wrap_stale`` and passes, and fails on the RTL of d87b6a0.
        The binding case is closed by the same wait, by reasoning, since no
        run drives it.
+
+Release 1.0 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - The SS timing model gives ``core_clk`` a minimum period of
+       1,117.20 ps where the block's least period is 1,086.42 ps, so a chip
+       session at 1.111 ns reports a 6.2 ps violation at the block's clock
+       pin, and the integration notes asked the chip to waive it.
+     - Clock reconvergence removal was tested first and is not the cause:
+       without it the block needs 1,108.04 ps at SS. The model writer states
+       more than its own timer reports, for a reason inside the writer that
+       was not found. The hand-off sets each model's ``minimum_period`` of
+       both clocks to the least period of that corner's timing session, and
+       fails unless exactly those four values change.
+     - ``make handoff``, read-back of the models' periods at SS, TT and FF
+       (run record Hand-off timing against the sign-off). In the release
+       build of 1.1 the SS model states 1,083.44 ps, the block's least
+       period (run record Release 1.1).
+   * - R2
+     - On the 1.0 layout the hand-off read +24.6 ps of setup at SS, the
+       sign-off +40.0 ps and the own checks +43.0 ps.
+     - Two causes. The router's extraction gave 90.70 pF of net capacitance
+       against the sign-off's 82.91 pF and no via resistance, and the
+       router's timer reads some complex cells above every arc of their
+       Liberty tables. The hand-off now extracts in OpenROAD with the kit's
+       via resistances, which gives the sign-off's parasitics line for line,
+       and times in OpenSTA. The router still writes the abstract and the
+       models, so the models' arcs may read up to 1% slower than the block.
+     - Hand-off against sign-off within 0.21 ps at every corner and mode on
+       the 1.0 layout (run record Hand-off timing against the sign-off).
+   * - R3
+     - ``scan_en`` was held by case analysis in both modes. With it lifted
+       on 1.0 it missed hold by 27.06 ps at SS and 22.94 ps at FF into the
+       scan enable of ``u_drain.mesh_data[7]``.
+     - The shift mode times ``scan_en`` as a port with the shift budget of
+       the other scan ports and no case analysis, so the clock gates' test
+       enables are timed too. The functional mode keeps it at 0. The flow's
+       shift ECO round now mends its hold.
+     - Sign-off slack in both modes at SS, TT and FF (run record Release
+       1.1). ``scan_en`` meets hold by 15.0 ps at FF (hand-off ``scan_en``
+       report of the release build) and setup by 3.94 ns at SS (sign-off).
+       The integration notes give its port budget in place of the former
+       chip requirement.
+   * - R4
+     - The DRC deck judges 74 of the die's 368 windows a run, weighted
+       toward wiring, and nine draws on 1.0 covered 194 of them.
+     - Further draws with seeds 1 to 21 on the 1.1 layout, each window
+       placed on the die by ``scripts/drc_windows.py``, until the draws
+       reached 0 to 3 new windows each. 249 of the 368 windows were judged,
+       all clean, and the 119 others are listed by place.
+     - Run record DRC windows of release 1.1, with every draw's windows in
+       ``runs/drc_windows.csv``. Open for the 119 windows never judged.
+   * - R5
+     - The block had no spare cells for a metal-only ECO.
+     - 735 spare cells in 49 clusters on an 18 µm grid (1.1% of the placed
+       cells, every register within 25.6 µm of a cluster), put in by stage
+       ``3_3_spares`` before detailed placement, fixed and held against
+       repair, with inputs tied low (Equuleus-WOU plan, Spare cells).
+     - Run record Spare cells. The cell count, SLVT share, clock gating and
+       scan chain checks report the spares apart.
+   * - R6
+     - The views that the chip reads were rebuilt on each checkout and held
+       to nothing by the sign-off, and no TT views were written.
+     - The LEF abstract, Liberty at SS, TT and FF and the stand-alone SDC
+       of each mode and corner are committed in ``handoff/``, and the
+       sign-off's rebuilt check holds them to the views that ``make
+       signoff`` writes before it runs the sign-off.
+     - Sign-off rebuilt check, 10 of 10 views equal in the release build
+       (run record Release 1.1).
+   * - R7
+     - Equuleus-WOU plan, Clock plan, puts the macro clocks ahead of the
+       registers' mean, but on 1.0 the register files' clocks arrived at
+       214.6 to 249.5 ps at SS (mean 240.0 ps) against the registers' 244.2
+       ps. The driver that the south row's register file buffers share hung
+       on the branch itself and added one buffer.
+     - The driver hangs one buffer higher, so the register files are clocked
+       with the other SRAMs.
+     - Hand-off clock trunk report of the release build: the 30 macro clock
+       pins 51.2 ps ahead of the registers' mean at SS. Equuleus-WOU plan,
+       Clock plan.

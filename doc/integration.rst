@@ -10,15 +10,25 @@ invalidation source on the north edge, and to the register host on the south
 edge. What is seen at the ports is defined in Equuleus-WOU interface, and how
 the block is built in Equuleus-WOU plan.
 
-Every figure here comes from the release layout (DEF sha256
-``82c32c61d2c0e07e``, die 223.776 µm by 159.840 µm). The release build made
-it with ``make signoff`` from a clean checkout of commit ``57d143d``, whose
-RTL holds the translation cache in the cycle of a wrap flush request.
-Figures marked *handoff_rel* come from the hand-off views and reports of
-that layout, and those marked *handoff_doc* from timing sessions on the same
-views (run record Hand-off views of the release layout). Figures marked
-*release build* come from the build's whole sign-off and its own checks (run
-record Release 1.0). The whole sign-off passed its 28 checks (SIGNOFF PASS).
+These notes are for release 1.1, the layout with DEF sha256
+``d96e3982d3aaeea5`` on a die of 223.776 µm by 159.840 µm. Release 1.1 has
+the RTL and the die of release 1.0 (commit ``57d143d``) and differs from it
+in the flow and the hand-off. The block now carries spare cells for
+metal-only fixes, ``scan_en`` is timed in the shift mode as a port, the
+register files are clocked early with the other SRAMs, and the views are
+extracted and timed as the sign-off does, at SS, TT and FF. The LEF
+abstract, the Liberty models and the stand-alone SDC are committed with the
+design.
+
+The release build made the layout with ``make signoff`` from a clean
+checkout of commit ``b4001c9``. It ran synthesis, every layout stage to GDS,
+the hand-off, the whole sign-off and the own checks. The sign-off ended
+SIGNOFF PASS with 29 checks passed, the rebuilt check of the committed views
+among them, and the own checks passed (run record Release 1.1). Figures
+marked *release build, hand-off* come from the hand-off views and reports of
+that build, those marked *release build, sign-off* from its sign-off report,
+and those marked *release build, own checks* from its own checks. Figures
+of release 1.0 are marked *release 1.0*.
 
 Placing the copies
 ------------------
@@ -45,11 +55,11 @@ neighbouring copies.
 Pins
 ----
 
-The abstract has one pin for each bit of the netlist's 45 ports, each a
-single rectangle on the die edge. Signals use M1 to M7 inside the block,
-and M8 and M9 carry only the supply straps.
+The abstract has one pin for each of the 1,038 bits of the netlist's 45
+ports, each a single rectangle on the die edge. Signals use M1 to M7 inside
+the block, and M8 and M9 carry only the supply straps.
 
-.. list-table:: Pins by edge (handoff_rel, read-back report)
+.. list-table:: Pins by edge (release build, hand-off read-back report)
    :header-rows: 1
    :widths: 10 28 10 10 22 20
 
@@ -87,9 +97,9 @@ and M8 and M9 carry only the supply straps.
 The least pitch is also the usual one, because in the dense stretches a pin
 sits on every track. On the south edge the register port lies between
 x = 2.0 and 44.1 µm, and the scan ports between x = 98.6 and 125.2 µm.
-``core_clk`` (x = 110.86 µm), ``reg_clk`` (x = 112.91 µm), ``reg_rst_n``
-(x = 98.58 µm) and ``core_rst_n`` (x = 103.44 µm) are on M7 among them
-(handoff_rel, abstract).
+``reg_rst_n`` (x = 98.58 µm), ``core_rst_n`` (x = 103.44 µm), ``core_clk``
+(x = 110.86 µm) and ``reg_clk`` (x = 112.91 µm) are on M7 among them
+(release build, hand-off abstract).
 
 The abstract blocks M1 to M7 over the whole outline, pin rectangles included,
 so reach each pin at the edge from outside the outline. It has no
@@ -104,7 +114,7 @@ by the cells and the macros. Its grid has rails on M1 and M2, straps on M5,
 only the vias of the grid on M6 and M7, and a mesh on M8 and M9. In the
 abstract, each M8 and M9 strap is a pin shape of its supply.
 
-.. list-table:: Supply straps (handoff_rel, abstract)
+.. list-table:: Supply straps (release build, hand-off abstract)
    :header-rows: 1
    :widths: 12 14 24 50
 
@@ -127,11 +137,12 @@ are odd in both, so each rail's bumps are 50 µm apart. Each bump is a
 16 µm pad that lands on the M9 straps below it, and the feed points are the
 M9 strap segments under each pad. On this outline the lattice holds 15 VDD
 pads, the first centred at (11.888, 17.420) µm from the block's origin, and
-12 VSS pads, the first at (36.888, 42.420) µm. Place your bumps at those
-points. If a copy can't sit so, the block's IR figure does not hold for it,
-and its drop must be read again with your bump positions as feed points.
+12 VSS pads, the first at (36.888, 42.420) µm (release build, feed points of
+the layout's power grid stage). Place your bumps at those points. If a copy
+can't sit so, the block's IR figure does not hold for it, and its drop must
+be read again with your bump positions as feed points.
 
-.. list-table:: Static IR drop inside the block at TT (release build)
+.. list-table:: Static IR drop inside the block at TT (release build, sign-off)
    :header-rows: 1
    :widths: 20 30 50
 
@@ -139,8 +150,9 @@ and its drop must be read again with your bump positions as feed points.
      - Drop
      - Worst node
    * - VDD
-     - 0.94% (6.6 mV)
-     - ``u_context.u_ctx.u_ram``, at (28.40, 109.82) µm
+     - 0.95% (6.67 mV)
+     - the register file clock driver ``clknet_leaf_13_core_clk_sram_driver``,
+       at (90.72, 37.53) µm
    * - VSS
      - 1.92% (13.4 mV)
      - ``u_buffer.u_data3.u_ram``, at (102.66, 17.76) µm
@@ -148,13 +160,13 @@ and its drop must be read again with your bump positions as feed points.
 VSS drops further than VDD because its first row of pads lies above the
 south row of buffer macros, while VDD's first row lies over it. The
 specification's 2% per rail (14 mV) is the block's own share, counted from
-its M9 feed points, and the block uses 13.4 mV of it on VSS. Your drop from
-the bumps down to the block's M9 adds to it, so leave the block its full 2%
-of the supply on each rail within your budget.
+its M9 feed points, and the block uses 13.4 mV of it on VSS.
+Your drop from the bumps down to the block's M9 adds to it, so leave the
+block its full 2% of the supply on each rail within your budget.
 
-The sign-off power check gave 116.6 mW for one copy at TT on the testbench's
-workload (release build). The macros' 100.3 mW of that come from their
-typical-only views, so the total and the IR figures are estimates.
+The sign-off power check gave 116.3 mW for one copy at TT on the testbench's
+workload (release build, sign-off). The macros' 100.3 mW of that come from
+their typical-only views, so the total and the IR figures are estimates.
 
 Clocks
 ------
@@ -182,7 +194,7 @@ crossings between the two clocks are inside the block, through synchronizers,
 so the chip needs no relation between them. Balance your tree to the block
 by the insertion delay below.
 
-.. list-table:: Clock arrival, late, functional mode (handoff_rel, trunk-layer report)
+.. list-table:: Clock arrival, late, functional mode (release build, hand-off clock trunk report)
    :header-rows: 1
    :widths: 10 14 16 15 15 15 15
 
@@ -196,73 +208,164 @@ by the insertion delay below.
    * - SS
      - ``core_clk``
      - 10,059 registers
-     - 227.8
-     - 244.2
-     - 262.3
-     - 34.5
+     - 240.2
+     - 257.6
+     - 283.5
+     - 43.3
    * - SS
      - ``core_clk``
      - 30 macros
-     - 153.7
-     - 224.4
-     - 249.5
-     - 95.8
+     - 186.5
+     - 206.4
+     - 235.0
+     - 48.5
    * - SS
      - ``reg_clk``
      - 56 registers
-     - 117.4
-     - 120.7
-     - 122.4
-     - 4.9
+     - 131.6
+     - 134.0
+     - 138.1
+     - 6.6
+   * - TT
+     - ``core_clk``
+     - 10,059 registers
+     - 174.6
+     - 187.1
+     - 205.6
+     - 31.0
+   * - TT
+     - ``core_clk``
+     - 30 macros
+     - 137.4
+     - 151.0
+     - 172.3
+     - 34.9
+   * - TT
+     - ``reg_clk``
+     - 56 registers
+     - 97.0
+     - 99.2
+     - 102.3
+     - 5.3
    * - FF
      - ``core_clk``
      - 10,059 registers
-     - 136.0
-     - 148.1
-     - 161.5
-     - 25.5
+     - 143.4
+     - 153.9
+     - 168.8
+     - 25.4
    * - FF
      - ``core_clk``
      - 30 macros
-     - 95.6
-     - 137.3
-     - 152.4
-     - 56.8
+     - 114.5
+     - 125.0
+     - 143.1
+     - 28.6
    * - FF
      - ``reg_clk``
      - 56 registers
-     - 74.8
-     - 77.0
-     - 78.1
-     - 3.3
+     - 81.3
+     - 83.4
+     - 85.8
+     - 4.5
 
 These arrivals count from the input of the ``BUFx4_ASAP7_75t_R`` that the
-block's constraints assume at each clock pin. At SS that driver and its
-38.2 ps edge add 23.1 ps to the mean ``core_clk`` arrival at the registers,
-so from a sharp edge at the pin the mean is 221.1 ps at SS and 138.5 ps at
-FF (handoff_doc). The spread is the latest arrival less the earliest over
-the group, a global skew. The clocks of the ten SRAMs arrive early on
-purpose, for the macros' input hold (153.7 to 226.0 ps at SS). The read and
-write clock pins of the buffer's ten register files are reached at 214.6 to
-249.5 ps, around the registers' mean.
+block's constraints assume at each clock pin. At SS that driver gives the
+``core_clk`` pin an edge of 39.8 ps and a delay of 18.4 ps (release build,
+hand-off sample-port report). The spread is the latest arrival less the
+earliest over the group, a global skew. The 98 spare flops have their clock
+pins tied and are not counted.
 
-The sign-off command measured a mean ``core_clk`` arrival of 224.3 ps at SS,
-167.1 ps at TT and 138.9 ps at FF, and a mean ``reg_clk`` arrival of
-112.1 ps, 85.3 ps and 72.7 ps (release build). The registers on port paths
-must lie within 30 ps of the mean by the plan, and the farthest lay 17.3 ps
-from it at SS, 14.5 ps at TT and 13.0 ps at FF (release build, port register
-skew).
+The clocks of all 20 macros arrive early on purpose, for the macros' input
+hold. The driver of each group of register file clock buffers now hangs one
+buffer higher in the tree than on release 1.0, so the read and write clock
+pins of the buffer's ten register files are reached with the SRAMs, ahead of
+the registers' mean.
 
-The Liberty models carry the tree from the clock pin as clock tree paths.
-At a sharp edge the SS model gives 219.97 ps (max) and 117.22 ps (min) for
-``core_clk``, and the FF model 144.69 and 79.91 ps (handoff_rel, read-back
-report). Only the SS maximum was set against the arrivals above, and it lies
-1.1 ps below the mean register arrival from a sharp edge.
+.. list-table:: Macro clock arrival against the registers (release build, hand-off clock latency tables)
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-The models allow a transition of 74.4 ps at ``core_clk`` and ``reg_clk`` at
-SS and 73.8 ps at FF. The block's constraints assumed a
-``BUFx4_ASAP7_75t_R`` at each clock pin, which gives 38.2 ps at ``core_clk``
-at SS, and the block met its timing with that driver.
+   * - Corner
+     - Ten SRAMs (ps)
+     - Ten register files, 20 pins (ps)
+     - Registers' mean (ps)
+   * - SS
+     - 197.9 to 235.0
+     - 186.5 to 224.0
+     - 257.6
+   * - TT
+     - 144.1 to 172.3
+     - 137.4 to 163.8
+     - 187.1
+   * - FF
+     - 118.9 to 143.1
+     - 114.5 to 135.8
+     - 153.9
+
+Every clock tree pin stays within the specification's 45 ps of transition in
+the hand-off's sessions of the functional mode. The worst is at the input of
+the clock buffer of ``u_tlb.u_tag1``, with 44.45 ps at SS, 37.92 ps at TT
+and 35.78 ps at FF (release build, hand-off clock slew tables). The own
+check, which reads every clock tree pin in both modes from its own
+extraction, found at most 42.1 ps at SS, 32.3 ps at TT and 29.5 ps at FF
+(release build, own checks).
+
+The sign-off measures the clock arrival itself, from a sharp edge at the
+pin. It measured a mean ``core_clk`` arrival of 236.1 ps at SS, 174.4 ps at
+TT and 143.7 ps at FF, and a mean ``reg_clk`` arrival of 123.6 ps, 92.8 ps
+and 78.1 ps. The registers on port paths must lie within 30 ps of the mean
+by the plan, and the farthest lay 23.3 ps from it at SS, 17.0 ps at TT and
+13.7 ps at FF (release build, sign-off port register skew).
+
+The Liberty models carry the tree from each clock pin as clock tree paths,
+and state the transition that each clock pin allows. Your timer reads the
+block's least period at each corner as the ``minimum_period`` of its clock
+pins, so at 1.111 ns and 5.0 ns it reports no period violation at the block.
+
+.. list-table:: Clock pins of the Liberty models (release build, hand-off read-back report)
+   :header-rows: 1
+   :widths: 12 16 28 22 22
+
+   * - Corner
+     - Clock
+     - Clock tree path at a sharp edge, max and min (ps)
+     - Maximum transition (ps)
+     - Minimum period (ps)
+   * - SS
+     - ``core_clk``
+     - 238.32, 146.53
+     - 74.01
+     - 1,083.44
+   * - SS
+     - ``reg_clk``
+     - 104.22, 93.80
+     - 73.96
+     - 607.69
+   * - TT
+     - ``core_clk``
+     - 181.96, 114.89
+     - 73.77
+     - 754.08
+   * - TT
+     - ``reg_clk``
+     - 83.33, 74.83
+     - 73.72
+     - 405.19
+   * - FF
+     - ``core_clk``
+     - 151.17, 97.69
+     - 73.41
+     - 599.13
+   * - FF
+     - ``reg_clk``
+     - 72.02, 64.70
+     - 73.36
+     - 306.94
+
+The block's constraints assumed a ``BUFx4_ASAP7_75t_R`` at each clock pin,
+which gives 39.8 ps at ``core_clk`` at SS, and the block met its timing with
+that driver. Keep your clock edge at the pins within the models' limits.
 
 Port budgets
 ------------
@@ -310,14 +413,7 @@ a domain fall while its reset is asserted. The stand-alone SDC counts each
 budget from a reference register near the mean, and its header gives that
 register's clock arrival.
 
-The SS model limits the transition at 148 inputs to less than 79 ps, and
-the FF model at 153. The lowest limit is that of ``wlk_rsp_did[11]``,
-65.48 ps at SS and 65.29 ps at FF. Drive each input within the limit that its
-model states. With the
-assumed drivers and loads, your timer reports no broken transition limit
-(handoff_rel, read-back report).
-
-.. list-table:: Reference registers, clock arrival early and late (handoff_rel, SDC headers)
+.. list-table:: Reference registers, clock arrival early and late (release build, hand-off SDC headers)
    :header-rows: 1
    :widths: 10 46 22 22
 
@@ -326,72 +422,144 @@ assumed drivers and loads, your timer reports no broken transition limit
      - Early (ps)
      - Late (ps)
    * - SS
-     - ``u_miss.g_entry[3].ppn_q[32]`` (``core_clk``)
-     - 202.10
-     - 244.59
+     - ``u_context.epoch[296]`` (``core_clk``)
+     - 214.44
+     - 257.55
    * - SS
-     - ``u_regs.read_data[23]`` (``reg_clk``)
-     - 101.67
-     - 121.81
+     - ``u_regs.read_data[31]`` (``reg_clk``)
+     - 113.20
+     - 134.00
+   * - TT
+     - ``u_context.tail[210]`` (``core_clk``)
+     - 161.48
+     - 187.21
+   * - TT
+     - ``u_regs.read_data[3]`` (``reg_clk``)
+     - 86.58
+     - 99.32
    * - FF
-     - ``u_miss.wlk_req_did[14]`` (``core_clk``)
-     - 127.75
-     - 148.43
+     - ``u_context.epoch[193]`` (``core_clk``)
+     - 133.34
+     - 153.99
    * - FF
-     - ``u_reg_reset_sync.stage1`` (``reg_clk``)
-     - 67.15
-     - 77.00
+     - ``u_regs.read_data[3]`` (``reg_clk``)
+     - 72.98
+     - 83.48
 
-With these budgets the block meets setup at SS with the grade by 24.58 ps
-and hold at FF by 11.28 ps in the functional mode (handoff_rel, timing
-reports). The models are written in the same sessions, with the hand-off's
-own extraction. The sign-off command read +40.0 ps and +11.3 ps with its own
-timer and extraction (release build).
+Both modes use the same reference registers at each corner. With these
+budgets the block meets setup and hold at every corner in both modes.
 
-.. list-table:: Sample ports as your timer reads them from the models (handoff_rel, read-back report)
+.. list-table:: Worst slack, every check of its kind (release build, hand-off timing reports)
    :header-rows: 1
-   :widths: 22 30 24 24
+   :widths: 16 14 14 28 28
+
+   * - Corner
+     - Mode
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup endpoint
+   * - SS
+     - ``func``
+     - +27.56
+     - +25.43
+     - ``u_drain.above_last[47]``
+   * - SS
+     - ``shift``
+     - +935.59
+     - +25.43
+     - ``u_core_reset_sync.stage2`` (reset)
+   * - TT
+     - ``func``
+     - +253.59
+     - +14.76
+     - output ``mesh_be[27]``
+   * - TT
+     - ``shift``
+     - +960.92
+     - +14.76
+     - ``u_core_reset_sync.stage2`` (reset)
+   * - FF
+     - ``func``
+     - +315.50
+     - +8.73
+     - output ``mesh_be[27]``
+   * - FF
+     - ``shift``
+     - +971.19
+     - +8.73
+     - ``u_core_reset_sync.stage2`` (reset)
+
+Hold is worst at the scan input of ``u_context.active[0]`` in every case. The block's least
+period at SS is therefore 1,111 − 27.56 = 1,083.44 ps. The hand-off
+extracts and times the layout as the sign-off does, and on release 1.0 the
+two lay within 0.21 ps of each other at every corner and mode (run record
+Hand-off timing against the sign-off). The release build's sign-off read the
+same worst slack, +27.56 ps of setup at SS and +8.73 ps of hold at FF in
+the functional mode (release build, sign-off).
+
+The SS model limits the transition at 152 inputs to less than 79 ps, the TT
+model at 154 and the FF model at 155. The lowest limit is that of
+``inv_ack_ready``, 64.90 ps at SS, 64.79 ps at TT and 64.63 ps at FF. Drive
+each input within the limit that its model states. With the assumed drivers
+and loads, your timer reports no broken limit at any corner (release build,
+hand-off read-back report).
+
+.. list-table:: Sample ports as your timer reads them from the models (release build, hand-off read-back report)
+   :header-rows: 1
+   :widths: 22 27 17 17 17
 
    * - Port
-     - Figure from the clock pin, worse edge
+     - Figure from the clock pin
      - SS (ps)
+     - TT (ps)
      - FF (ps)
    * - ``tl_data[0]``
      - setup
-     - 5.76
-     - -33.33
+     - 7.49
+     - -20.59
+     - -32.54
    * - ``tl_ready``
      - clock to output, late
-     - 533.12
-     - 305.69
+     - 559.34
+     - 393.48
+     - 313.86
    * - ``mesh_credit``
      - setup
-     - -1.05
-     - -33.18
+     - 0.27
+     - -21.53
+     - -31.42
    * - ``mesh_valid``
      - clock to output, late
-     - 528.01
-     - 305.62
+     - 560.86
+     - 392.16
+     - 310.43
    * - ``wlk_rsp_ppn[0]``
      - setup
-     - -9.13
-     - -38.33
+     - -48.34
+     - -55.84
+     - -56.29
    * - ``wlk_req_valid``
      - clock to output, late
-     - 536.11
-     - 301.91
+     - 510.69
+     - 358.69
+     - 285.90
    * - ``inv_req_valid``
      - setup
-     - 249.15
-     - 96.47
+     - 190.65
+     - 114.81
+     - 82.36
    * - ``inv_ack_valid``
      - clock to output, late
-     - 571.41
-     - 317.38
+     - 535.64
+     - 375.23
+     - 298.09
 
-The clock-to-output figures include the grade's cell derate, which your
-timer puts on the model's arcs. They lie within 1.75 ps of the block's own
-timing at these ports. The setup figures are those of the models' checks.
+Each figure is that of the worse edge. The clock-to-output figures include
+the grade's cell derate, which your timer puts on the model's arcs. At SS the
+latest clock-to-output times of the model read 3.97 to 4.49 ps (at most
+0.9%) later than the block's own timing, and every other figure lies within
+1.91 ps of it. At TT and FF every figure lies within 2.85 ps. The setup
+figures are those of the models' checks.
 
 Resets
 ------
@@ -435,38 +603,106 @@ access can be made at any time, and one in flight across either reset ends
 as stated in Equuleus-WOU interface, section Resets.
 
 Inside the block both resets are bounded to 1.0 ns from the pin to the
-synchronizers and to the outputs that they force low. They reach the
-synchronizers 50.4 to 53.9 ps after the input of the assumed driver at SS
-(handoff_rel, setup report, group asynchronous). Hold both resets high in
-shift mode.
+synchronizers and to the outputs that they force low. At SS they reach the
+synchronizers 52.9 ps (``reg_rst_n``) and 79.5 ps (``core_rst_n``) after the
+input of the assumed driver (release build, hand-off setup report of the
+shift mode). Hold both resets high in shift mode.
 
 Scan
 ----
 
 The block has 16 scan chains of SDFH flip-flops, ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 and 8 hold 631 flops and the others 632, 10,110
-in all (handoff_rel, scan chain report of the hand-off netlist). Chain 0
-starts in the ``reg_clk`` domain and passes into the ``core_clk`` domain
-through the one lockup latch, a ``DLLx1`` clocked by ``reg_clk``. Every
-other chain stays in ``core_clk``. The reset synchronizers are on no chain.
-Chains 0 and 8 invert from ``scan_in`` to ``scan_out`` and the others don't.
+in all (release build, hand-off scan chain report). Chain 0 starts in the
+``reg_clk`` domain and passes into the ``core_clk`` domain through the one
+lockup latch, a ``DLLx1`` clocked by ``reg_clk``. Every other chain stays in
+``core_clk``. The reset synchronizers and the 98 spare flops are on no
+chain. Chains 0 and 8 invert from ``scan_in`` to ``scan_out`` and the others
+don't.
 
 Shift with ``scan_en`` high and both clocks at 100 MHz in phase. Every clock
 gate is open while ``scan_en`` is high. In shift mode every port has half of
 the 10 ns period outside the block. The block meets setup at SS by
-959.51 ps (the reset synchronizers against their 1.0 ns bound) and by
-4,472.94 ps at its worst port path (``inv_req_valid`` to the enable of a
-clock gate), and hold at FF by 11.28 ps (handoff_rel, timing reports).
+935.59 ps (the reset synchronizers against their 1.0 ns bound) and by
+3,940.12 ps at its worst port path, which is that of ``scan_en``, and hold
+at FF by 8.73 ps (release build, hand-off timing reports).
 
-Neither mode times ``scan_en`` itself, because each holds it by case
-analysis. With that lifted in the shift mode, ``scan_en`` meets setup at SS
-by 3,846.10 ps and misses hold by 27.06 ps at SS and 22.94 ps at FF, at the
-scan enable of ``u_drain.mesh_data[7]`` (handoff_rel, ``scan_en``
-reports). Change ``scan_en`` no sooner than 27.1 ps after the clock edge
-reaches the reference register named in the SDC header, and within 5 ns of
-that edge. Keep ``scan_en`` low in functional use. In functional mode
+``scan_en`` is timed in the shift mode as one of the scan ports, with the
+same budget of 5 ns outside and 0 ns minimum, counted from the mean clock
+arrival at the registers, and no case analysis holds it. Change it as you
+change ``scan_in``, within that budget after a clock edge, so that its rise
+before the shift and its fall before capture reach every scan flop and clock
+gate in time. It meets
+setup at SS by 3,940.12 ps at the test enable of the clock gate of
+``u_context.g_pasid[33]``. It meets hold into the scan enable of
+``u_drain.mesh_data[7]`` by 52.46 ps at SS, 33.78 ps at TT and 15.00 ps at
+FF (release build, hand-off ``scan_en`` reports). The functional mode holds
+``scan_en`` at 0 by case analysis, so keep it low in functional use. In functional mode
 ``scan_in`` and ``scan_out`` carry only a 1.0 ns bound inside the block,
 since no clock samples them there.
+
+Spare cells
+-----------
+
+The block carries 735 spare cells for logic fixes that change metal and
+vias only. They stand in 49 clusters of 15 cells on an 18 µm grid over the
+standard-cell area, between the north and south macro rows, at
+x = 12.9 to 210.8 µm and y = 37.3 to 107.2 µm. Every register lies within
+25.6 µm of a cluster, and 9.6 µm on average, measured on the global
+placement (release build, layout's spare cell report).
+
+.. list-table:: One spare cluster (Equuleus-WOU plan, Spare cells)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Cell
+     - Use
+     - Count
+   * - ``SDFHx1_ASAP7_75t_R``
+     - register, QN output only
+     - 2
+   * - ``NAND2x1_ASAP7_75t_R``
+     - gating and decoding
+     - 2
+   * - ``NOR2x1_ASAP7_75t_R``
+     - gating and decoding
+     - 2
+   * - ``INVx1_ASAP7_75t_R``
+     - polarity, select inverter
+     - 2
+   * - ``BUFx2_ASAP7_75t_R``
+     - buffered branch
+     - 1
+   * - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - and-or term
+     - 1 each
+   * - ``AO22x1_ASAP7_75t_R``
+     - multiplexer, with a spare inverter on the select
+     - 1
+   * - ``XOR2x1_ASAP7_75t_R``
+     - compare or parity bit
+     - 1
+   * - ``TIELOx1_ASAP7_75t_R``
+     - drives every input of the cluster
+     - 1
+   * - ``TIEHIx1_ASAP7_75t_R``
+     - spare high tie
+     - 1
+
+The cells are RVT and named ``spare_<column>_<row>_<kind><index>``, and each
+cluster's tie net ``spare_<column>_<row>_low``. Every input is tied low,
+every output is open, and the spare flops' clock pins are on the tie as
+well. The spares and their tie nets are fixed. They are on no scan chain and
+gate nothing.
+
+To use a spare in a metal-only fix, lift the hold on it and on its tie net,
+take its inputs off the tie, connect them and its output to the logic, and
+route the changed nets again. The cells stay where they are, so only metal
+and via layers change. Take each used cell out of the spare list that the
+database records (property ``spare_cells`` of the block), or the flow's
+spare check fails the next stage on it. A path that needs a faster cell than
+an RVT spare can give must go to a base-layer change. No such fix has been
+tried on this layout yet.
 
 Macros
 ------
@@ -517,82 +753,100 @@ four macro types.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database of the layout
-into ``build/handoff``. The router writes them, each corner in a session of
-its own, and none is committed, because each is rebuilt from the checkout.
+The views that your chip flow reads are committed in ``handoff/``. ``make
+handoff`` writes every view from the routed database into
+``build/handoff``, and ``make handoff-views`` copies the abstract, the
+models and the SDC from there into ``handoff/``. ``make signoff`` writes the
+views before the sign-off, whose rebuilt check holds the committed copies to
+the ones just built. The other views are not committed and are rebuilt by
+``make handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 30 70
 
    * - File
      - Contents
-   * - ``wou.odb``, ``wou.def``
-     - The routed database and its DEF.
-   * - ``wou.gds``
-     - The layout with the cells' layouts merged, and empty macro cells.
-   * - ``wou.v``
-     - The netlist of the layout, with scan stitched.
-   * - ``wou.lef``
+   * - ``handoff/wou.lef``
      - Abstract: pins on their edges and layers, M1 to M7 blocked, the M8
        and M9 straps as supply pins.
-   * - ``lib/wou_SS.lib``, ``lib/wou_FF.lib``
-     - Timing models at SS with the grade and at FF unaged, each made from
-       the corner's functional SDC without ``set_driving_cell``, which
-       stands beside it. No TT model is written.
-   * - ``spef/wou_SS.spef``, ``spef/wou_FF.spef``
-     - Parasitics, one extraction for each corner. The kit's rules hold one
-       model, so the two files are equal.
-   * - ``sdc/wou_MODE_CORNER.sdc``
-     - Constraints of ``func`` and ``shift`` at SS and FF, written by the
-       timing session of that corner. They source no file and hold numbers
-       and object names only.
-   * - ``grade.tcl``
+   * - ``handoff/wou_SS.lib``, ``handoff/wou_TT.lib``,
+       ``handoff/wou_FF.lib``
+     - Timing models at SS with the grade and at TT and FF unaged, each made
+       from the corner's functional SDC without ``set_driving_cell``, which
+       stands beside the model in ``build/handoff/lib``. The
+       ``minimum_period`` of both clocks is the block's least period at the
+       corner.
+   * - ``handoff/wou_MODE_CORNER.sdc``
+     - Constraints of ``func`` and ``shift`` at SS, TT and FF, written by
+       the timing session of that corner and mode. They source no file and
+       hold numbers and object names only.
+   * - ``build/handoff/wou.odb``, ``build/handoff/wou.def``
+     - The routed database and its DEF.
+   * - ``build/handoff/wou.gds``
+     - The layout with the cells' layouts merged, and empty macro cells.
+   * - ``build/handoff/wou.v``
+     - The netlist of the layout, with scan stitched and the spare cells.
+   * - ``build/handoff/spef/wou_SS.spef``, ``wou_TT.spef``, ``wou_FF.spef``
+     - Parasitics, one extraction for each corner with the kit's via
+       resistances, equal to the sign-off's. The kit's rules hold one
+       model, so the three files are equal.
+   * - ``build/handoff/grade.tcl``
      - The grade script that the constraints were written with.
-   * - ``reports/``
-     - Setup at SS and hold at FF in both modes, the sample ports, clock
-       latency and trunk layers at SS and FF, ``scan_en``, the scan chains,
-       the least period of each clock and the read-back.
-   * - ``views.sha256``
-     - Checksums of the copied files.
+   * - ``build/handoff/reports/``
+     - Setup and hold at every corner in both modes, the sample ports, the
+       least period of each clock, ``scan_en``, clock latency and slew at
+       each corner, the trunk layers, the scan chains and the read-back.
+   * - ``build/handoff/views.sha256``
+     - Checksums of the database, DEF, GDS, netlist and grade script.
+
+The router writes the abstract and the timing models, each corner in a
+session of its own. Extraction, the timing reports, the stand-alone SDC, the
+clock latency and the read-back run in OpenROAD and OpenSTA, as the sign-off
+does, and on release 1.0 they lay within 0.21 ps of the sign-off at every
+corner and mode (run record Hand-off timing against the sign-off). The GDS
+records the time at which it was written, so its checksum changes from one
+run of ``make handoff`` to the next on the same layout.
+
+The router's model writer stated a longer period at SS than the block needs
+on release 1.0 (1,117.20 ps against 1,086.42 ps), so the hand-off sets the
+``minimum_period`` of ``core_clk`` and ``reg_clk`` in each model to the least
+period of that corner's timing session. On release 1.1 the writer stated
+1,083.66 ps at SS, and the model carries the block's 1,083.44 ps (release
+build, hand-off model session log and least period report).
 
 A script reads each view back as the chip would use it and fails on any
 mismatch. It compares the pins of the LEF and the models with the netlist,
-the LEF with the DEF, the GDS's top cell with the die, the models in a
-one-cell chip with the block's reports at the sample ports, and the netlist
-with the stand-alone SDC against the block's timing.
+the LEF with the DEF, the GDS's top cell with the die, the models' periods
+with the block's least periods, the models in a one-cell chip with the
+block's reports at the sample ports, and the netlist with the stand-alone
+SDC against the block's timing. A model arc may differ from the block by
+3 ps or 1% of the block's figure, whichever is more, because the router's
+model writer reads the long clock-to-output arcs at SS up to 0.9% slower
+than the block.
 
-``make handoff`` was run on the release layout (handoff_rel). It wrote
-every view, passed the clock trunk check at SS and FF with none of 202
-trunk nets off M6 and M7, and ended in FAIL with 2 mismatches of the
-read-back. Both come from the minimum period of ``core_clk`` in the SS
-model, which is compared with the block's least period and is also the one
-limit that the chip's session breaks. Every other comparison matched, the
-FF model included.
+``make handoff`` ran in the release build. It wrote every view, passed the
+clock trunk check with none of 180 trunk nets off M6 and M7, and its
+read-back passed with no mismatch. The stand-alone SDC matched the block's
+timing to 0.000 ps at 24 endpoints in each corner and mode (release build,
+hand-off read-back report).
+
+In the release build the sign-off's rebuilt check found all ten committed
+views equal to the ones just built (release build, sign-off). An earlier
+build had found the SDC views unequal, because the constraint writer stamps
+the date and lists the macro derates in no fixed order. The hand-off now
+leaves out the date line and sorts those derates.
 
 Open points
 -----------
 
-- The SS model states a minimum period for ``core_clk`` of 1,117.20 ps,
-  where the block's least period is 1,086.42 ps (handoff_rel, least period
-  reports), so at 1.111 ns your timer reports a period violation of 6.20 ps
-  at the clock pin of the SS model. The FF model states 602.92 ps, equal to
-  the block. The model writer reads the long paths from several groups of
-  registers 29 to 41 ps slower than the block does (handoff_doc), and the
-  cause inside the writer is not known. Use the block's least period and
-  its timing reports in place of the SS model's minimum period, and waive
-  that check at the block's clock pin.
-- ``scan_en`` misses hold by 27.06 ps at SS and 22.94 ps at FF against a
-  change at the clock edge (see Scan).
 - The SRAM and register file timing rests on typical-only views (see
   Macros), so the figures of paths that touch a macro, the power and the IR
   drop are estimates.
-
-Two points that were open on the layout of commit ``bf4be34`` do not appear
-on the release layout. The SS model allows 74.4 ps at ``core_clk`` where it
-allowed only 32 ps, and no clock tree pin reads over the specification's
-45 ps in the hand-off's SS session, whose worst is 39.89 ps at a clock gate
-input (handoff_rel, clock slew table). The own checks read at most 39.3 ps
-at SS, 31.3 ps at TT and 30.4 ps at FF in both modes (release build, clock
-slew). The sign-off command reads the clock slew at the clock pins of the
-registers at TT only, and measured 16.4 ps there (release build).
+- The SS model's latest clock-to-output times read up to 4.49 ps (0.9%)
+  later than the block's own timing (see Port budgets). The error is on the
+  safe side for your setup checks. Its cause inside the router's timer was
+  not traced (run record Hand-off timing against the sign-off).
+- The sign-off's DRC deck judges the die in windows, and the windows that no
+  run has judged yet are listed in the README. Run DRC on the whole block in
+  your chip flow.

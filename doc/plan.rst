@@ -784,10 +784,14 @@ buffers, and that driver hangs one level higher than the branch, so that the
 register files are clocked as early as the other SRAMs. On the 1.0 layout the
 driver hung on the branch itself, which put the register files one buffer
 later (214.6 to 249.5 ps at SS, mean 240.0 ps, against the registers' mean
-of 244.2 ps). With the driver one level up, the trial layout of that change
-clocked them at 179.7 to 218.1 ps at SS, and the 30 macro clock pins at a
-mean of 201.0 ps against 240.5 ps at the registers (120.7 against 142.9 ps
-at FF), with the worst clock slew at 40.9 ps at SS.
+of 244.2 ps). With the driver one level up, the release 1.1 build clocks
+them at 186.5 to 224.0 ps at SS (mean 203.7 ps), with the SRAMs at 197.9 to
+235.0 ps, against a mean of 257.6 ps at the registers. The 30 macro clock
+pins arrive 51.2 ps ahead of the registers' mean at SS and 28.9 ps ahead at
+FF (release build, hand-off clock trunk report, counted from the input of
+the driver that the constraints assume at the clock pin). The setup paths
+into the macros that this costs are met (release build, sign-off slack), and
+the read paths out of the register files gain the same time.
 
 ``reg_clk`` has its own small tree for the register port at the south-west
 corner, under the same layer and slew rules. The two trees are not balanced

@@ -48,3 +48,4 @@ outline_mux_padding_4,42269,10114,5_1_groute,14.9,0.0,9.4,153,not routed,69584,9
 outline_south_stacks_4,42269,10114,5_1_groute,11.5,0.0,4.8,77,not routed,70075,9480.3,51.7,M5 to M8 stacks of 4 rows over the south row; M6 30 M2 30 M4 17; dropped since VSS drop is 1.92% of 2% at 8 rows
 outline_closure,42269,10114,final,32.7,0.0,10.8,105,0,70302,9574.2,51.9,commit bf4be34; flow estimates; sign-off run so3 below; fillers not counted
 release_1_0,41674,10114,final,40.0,0.0,11.3,154,0,69495,9507.5,51.8,make signoff from a clean checkout of 57d143d; sign-off figures; SIGNOFF PASS; fillers not counted
+release_1_1,41674,10114,final,27.6,0.0,8.7,145,0,69233,9489.1,51.7,make signoff from a clean checkout of b4001c9; sign-off figures; SIGNOFF PASS; 735 spare cells; fillers not counted
