@@ -260,6 +260,49 @@ input stage is full, while the cache is cleared, and during reset.
 ``wlk_rsp_ready`` is low while the cache is cleared and during reset, and
 stays high during a flush.
 
+Drain hold
+----------
+
+Release 1.2 adds a drain hold, so that the chip can stop each port's writes
+toward the mesh while it reconfigures the mesh or enters a power state,
+without losing or reordering any. You set it by writing 1 to
+``CONTROL.hold_set`` and release it by writing 1 to ``CONTROL.hold_release``.
+Both are commands that read 0, so a flush or clear written by other software
+never changes hold. ``CONTROL.hold`` reads the hold in force. A write with
+both command bits at 1 sets hold.
+
+While hold is in force the block starts no write on the mesh and retires no
+faulted write. A write whose first flit has been sent sends the rest, so a
+write is never split. Everything else goes on: beats are taken while buffer
+lines, slots and miss entries last (``tl_ready`` then falls as usual), misses
+are walked, translations are filled and mesh credits are counted as they
+return. The writes that were held leave in the usual order once hold is
+released. ``STATUS.quiet`` is 1 while hold is in force and no write has sent
+part of its flits.
+
+Hold changes at the ``core_clk`` edge that ends the cycle in which the
+``CONTROL`` write is carried out. That edge also raises the access's
+acknowledge in the ``core_clk`` domain, and ``reg_ack`` follows at least two
+``reg_clk`` cycles later, so hold is in force, or released, 0 ``core_clk``
+cycles after ``reg_ack`` at the latest. The first flit of a write that was
+issued in the cycle before hold came in force reaches ``mesh_valid`` within
+the next two ``core_clk`` cycles, which also lie before ``reg_ack``. After
+``reg_ack`` of a ``hold_set`` write, the mesh therefore sees only the
+remaining flit of a write that was part-sent, and after ``reg_ack`` of a
+``STATUS`` read that returns ``quiet`` at 1, it sees no flit until hold is
+released.
+
+An invalidation is acknowledged only once every earlier write of its PASID
+has left, so under hold an invalidation whose PASID holds writes waits until
+hold is released and those writes have left. You must therefore never make
+the release of hold wait on an invalidation's acknowledgement. An
+invalidation whose PASID holds no write is acknowledged as usual.
+
+A translation cache flush, the reset sweep and the flush that the block
+starts before an epoch wraps run under hold as at any other time: they
+neither wait for hold nor change it. ``core_rst_n`` clears hold, and
+``reg_rst_n`` alone leaves it as it is.
+
 Resets
 ------
 
@@ -277,8 +320,11 @@ released through a two-stage synchronizer in its own domain.
   (256 cycles), and ``tl_ready``, ``inv_req_ready`` and ``wlk_rsp_ready``
   rise when that sweep ends. A register access in flight completes once the
   reset has ended. A read then returns either the value before the reset or
-  the reset value, and a write to ``CONTROL`` may take effect twice, which
-  has no further effect because both of its bits are commands.
+  the reset value, and a write to ``CONTROL`` may take effect twice. Every
+  bit that it writes is a command, so the second time has no further effect,
+  except that a ``hold_set`` or ``hold_release`` write carried out again
+  after the reset sets or releases hold once more. Hold may therefore be in
+  force after a core reset: read ``CONTROL`` back after one.
 
 ``reg_rst_n``
   Must be held low for at least 4 ``reg_clk`` cycles. ``reg_ack`` is low
@@ -298,10 +344,16 @@ Address   Name              Kind  Fields
 0x0004    ``CONTROL``       RW    [0] ``flush``: write 1 to flush the
                                   translation cache (reads 0). [1] ``clear``:
                                   write 1 to clear every counter and the
-                                  fault capture (reads 0).
+                                  fault capture (reads 0). [2] ``hold``
+                                  (read only): the drain hold is in force.
+                                  [3] ``hold_set``: write 1 to set hold
+                                  (reads 0). [4] ``hold_release``: write 1
+                                  to release hold (reads 0).
 0x0008    ``STATUS``        RO    [0] ready: the reset sweep has ended.
                                   [1] flush or sweep running. [2] an
-                                  invalidation is outstanding. [15:8] free
+                                  invalidation is outstanding. [3]
+                                  ``quiet``: hold is in force and no write
+                                  is part-sent. [15:8] free
                                   lines (0 to 128). [22:16] bound slots.
 0x000C    ``CREDITS``       RO    [4:0] mesh credits held.
 0x0010    ``WRITES``        RO    Writes taken on the west edge.
@@ -471,7 +523,7 @@ are ignored. The counters and the fault capture are cleared by
 ``core_rst_n`` and by ``CONTROL.clear`` only.
 
 ``reg_rst_n`` alone changes nothing in the ``core_clk`` domain but an access
-in flight. Writes, flits, walks, invalidations, counters and the fault
+in flight, and leaves the drain hold as it is. Writes, flits, walks, invalidations, counters and the fault
 capture go on as if it had not been asserted.
 
 When both resets are asserted, each domain behaves as it does alone, and the

@@ -907,12 +907,45 @@ is lost. The spares are in no scan chain and gate nothing. The cell count, SLVT
 share, clock gating and scan chain checks count them apart, and the plan's
 68,450 placed cells leave them out.
 
-To use a spare, lift the hold on it and on its tie net, take its inputs off
-the tie, connect them and its output to the logic, and route the changed nets
-again inside an incremental global route. The cells stay where they are, so only metal and via layers change.
-Take the used cells out of the spare record that the database carries
-(property ``spare_cells`` of the block), or the flow's spare check fails the
-next stage on them. No such ECO has been tried on this layout yet.
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change in metal starts from the routed, filled database of the release that
+it patches, and never from a rebuild of a changed RTL. The change is written
+as a patch file in ``eco/``: each spare that it uses, what the spare becomes,
+the nets that its pins take, and each pin of an existing cell that moves from
+one net to another. A spare's pins that the patch does not name stay on the
+cluster's tie. Used spares leave the database's spare record, and the rest
+stay fixed, held and tied.
+
+Only the changed nets are routed again: the new nets, the nets that gain or
+lose a pin, and the tie nets of the clusters whose spares leave the tie. The
+router moves other wires too, even fixed ones, so the ECO stage holds every
+other net by making it a special net, with its wires as special wires, in a
+scratch copy of the layout. It routes the changed nets there and splices their
+new wiring into the patched DEF. No cell is added, removed, moved or resized,
+so the fillers stay and the base layers are those of the start.
+
+The masks are planned as follows:
+
+=================== ============================================================
+Layers              Use in a metal-only change
+=================== ============================================================
+M2 to M5, V1 to V4  The changed nets' wires and vias, with V1 onto the cells'
+                    M1 pins. Register port pins that a change reads (for
+                    example ``reg_wdata[3]`` and ``[4]``) are on M5.
+M1                  Unchanged: the cells' own pins and the rails.
+M6 and M7           Unchanged: the clock trunks and the grid's M6 and M7
+                    straps, which signals share.
+M8, M9, V5 to V9    Unchanged: the power grid.
+=================== ============================================================
+
+A net that can't be closed within M2 to M5 gets the fewest layers that close
+it, and the change record says why. The stage compares the result with its
+start layer by layer and fails on any change outside the patch's layers, on a
+net that the patch does not name and on any moved, added, removed or resized
+cell. A layer-by-layer XOR of the two GDS files lists the GDS layers that the
+change touches, which is the mask change list that the integration notes give.
 
 Budgets
 -------
@@ -1267,6 +1300,20 @@ failing test ``wrap_stale`` (Equuleus-WOU design review, X9): the translation
 cache holds C1 in the cycle of a wrap flush request. The release layout is
 built from that RTL, and its outline figures are in the run record Release
 1.0.
+
+Release 1.2 changes the function after the freeze, without a new base layer:
+the drain hold (``CONTROL.hold_set``, ``hold_release`` and ``hold``, and
+``STATUS.quiet``, see Equuleus-WOU interface, Drain hold), for a chip that must
+stop each port's writes toward the mesh while it reconfigures the mesh or
+enters a power state (Equuleus-WOU design review, table Release 1.1 review,
+S1). The frozen RTL and scripts stay as they are, so that ``make`` still
+rebuilds the 1.1 database. The RTL change is the patch ``eco/rtl.patch``, which
+``make`` applies to a copy of the sources, and its gates are 22 spare cells of
+the 1.1 layout, named in the patch file ``eco/drain_hold.toml`` (see Spare
+cells, Metal-only changes). The drain gates the issue of a write's first flit
+on the credit term, which had 270.8 ps of setup slack at SS on release 1.1,
+rather than on the pick, whose round-robin path ends the worst path of the
+block.
 
 Known risks
 -----------

@@ -13,7 +13,10 @@ with an empty build folder linked outside it, on this machine:
    and the own checks. It started at 15:41 and ended at 16:47 (synthesis and
    layout 7 minutes, hand-off 14, sign-off 40, own checks 5). The final DEF
    (sha256 ``d96e3982d3aaeea5``) and the netlist were the same as those of
-   ``make gds`` in the working tree, byte for byte.
+   ``make gds`` in the working tree, byte for byte. Its full digest, which
+   the ECO stage of release 1.2 holds its start to, is:
+
+   final.def sha256 d96e3982d3aaeea5d1aa03350878efdae8e252e8bb113e747e0456e2d41f3d1c
 #. ``signoff run signoff/wou.toml --release -j 4`` at commit ``cd5794b``,
    which adds only the figures that the release build recorded (the release
    run), on the same build folder.

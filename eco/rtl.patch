@@ -1,0 +1,168 @@
+diff -ruN a/rtl/wou.sv b/rtl/wou.sv
+--- a/rtl/wou.sv
++++ b/rtl/wou.sv
+@@ -233,6 +233,10 @@
+   logic [ENTRY_BITS-1:0]                  leave_entry;
+   logic [4:0]                             credits;
+ 
++  // Drain hold
++  logic                                   hold;
++  logic                                   quiet;
++
+   // Registers
+   logic                                   event_write;
+   logic                                   event_flit;
+@@ -561,7 +565,9 @@
+     .event_fault       (event_fault),
+     .event_fault_pasid (event_fault_pasid),
+     .event_fault_line  (event_fault_line),
+-    .credits           (credits)
++    .credits           (credits),
++    .hold              (hold),
++    .quiet             (quiet)
+   );
+ 
+   wou_teardown u_teardown (
+@@ -600,12 +606,14 @@
+     .core_rst_n         (core_reset_q),
+     .core_released      (core_reset_n),
+     .flush_request      (flush_request),
++    .hold               (hold),
+     .status_ready       (!clearing),
+     .status_sweep       (sweeping),
+     .status_inv_busy    (invalidation_busy),
+     .status_free_lines  (free_lines),
+     .status_bound_slots (bound_slots),
+     .status_credits     (credits),
++    .status_quiet       (quiet),
+     .event_write        (event_write),
+     .event_flit         (event_flit),
+     .event_miss         (event_miss),
+diff -ruN a/rtl/wou_drain.sv b/rtl/wou_drain.sv
+--- a/rtl/wou_drain.sv
++++ b/rtl/wou_drain.sv
+@@ -54,7 +54,11 @@
+   output logic                                   event_fault,
+   output logic [PASID_BITS-1:0]                  event_fault_pasid,
+   output logic [57:0]                            event_fault_line,
+-  output logic [4:0]                             credits
++  output logic [4:0]                             credits,
++
++  // Drain hold
++  input  logic                                   hold,
++  output logic                                   quiet
+ );
+ 
+   // Picked line
+@@ -92,12 +96,16 @@
+   logic [LINE_BITS-1:0]        choice_line;
+   logic [NUM_SLOTS-1:0]        choice_above;
+ 
++  // Start no write while hold is in force
++  // A write whose first flit has left still sends the rest, so a write is never split.
++  assign quiet = hold & !picked_step;
++
+   // Send the picked line half by half, or retire it when faulted
+   assign drain_line = picked_onehot;
+   assign retire     = picked_valid & drain_faulted;
+   assign half       = picked_step | !drain_halves[0];
+   assign last_half  = picked_step | (drain_halves != 2'b11);
+-  assign issue      = picked_valid & (credits != '0);
++  assign issue      = picked_valid & (credits != '0) & !quiet;
+   assign flit_issue = issue & !retire;
+   assign done       = issue & (retire | last_half);
+   assign available  = !picked_valid | done;
+diff -ruN a/rtl/wou_regs.sv b/rtl/wou_regs.sv
+--- a/rtl/wou_regs.sv
++++ b/rtl/wou_regs.sv
+@@ -14,6 +14,7 @@
+   input  logic        core_rst_n,       // synchronized reset of core_clk domain (from wou_reset_sync)
+   input  logic        core_released,    // synchronizer output, cleared at once by core_rst_n; checks only
+   output logic        flush_request,    // one core_clk cycle pulse: CONTROL.flush written with 1
++  output logic        hold,             // drain hold in force (CONTROL.hold)
+   // status
+   input  logic        status_ready,     // reset sweep has ended
+   input  logic        status_sweep,     // flush or sweep running
+@@ -21,6 +22,7 @@
+   input  logic [7:0]  status_free_lines,
+   input  logic [6:0]  status_bound_slots,
+   input  logic [4:0]  status_credits,
++  input  logic        status_quiet,     // hold in force and no write part-sent
+   // event pulses, one per core_clk cycle each (counters live in wou_regs)
+   input  logic        event_write,      // a write taken on the west edge (count once per write, at its first beat)
+   input  logic        event_flit,       // a flit sent
+@@ -65,7 +67,7 @@
+   logic        launch;
+   logic        held_write;
+   logic [13:0] held_word;
+-  logic [1:0]  held_control;
++  logic [3:0]  held_control;
+   logic        acknowledge_sync;
+   logic        ack_pulse;
+   logic [31:0] read_data;
+@@ -93,6 +95,7 @@
+   logic [7:0]  snapshot_free_lines;
+   logic [6:0]  snapshot_bound_slots;
+   logic [4:0]  snapshot_credits;
++  logic        snapshot_quiet;
+   logic [1:0]  snapshot_slot_state;
+   logic [7:0]  snapshot_slot_lines;
+   logic [19:0] snapshot_slot_pasid;
+@@ -145,7 +148,7 @@
+     if (launch) begin
+       held_write   <= reg_we;
+       held_word    <= reg_addr[15:2];
+-      held_control <= reg_wdata[1:0];
++      held_control <= {reg_wdata[4:3], reg_wdata[1:0]};
+     end
+   end
+ 
+@@ -207,7 +210,7 @@
+ 
+   always_ff @(posedge core_clk) begin
+     if (start) begin
+-      access_control <= held_control;
++      access_control <= held_control[1:0];
+     end
+   end
+ 
+@@ -222,6 +225,7 @@
+       snapshot_free_lines  <= status_free_lines;
+       snapshot_bound_slots <= status_bound_slots;
+       snapshot_credits     <= status_credits;
++      snapshot_quiet       <= status_quiet;
+       snapshot_slot_state  <= slot_state;
+       snapshot_slot_lines  <= slot_lines;
+       snapshot_slot_pasid  <= slot_pasid;
+@@ -240,6 +244,19 @@
+     end
+   end
+ 
++  // Set and release the drain hold
++  // The commands are read from the held access, which is stable until the acknowledge. A write
++  // with both bits at 1 sets hold, and flush and clear writes leave it as it is.
++  always_ff @(posedge core_clk) begin
++    if (!core_rst_n) begin
++      hold <= 1'b0;
++    end else if (control_write && held_control[2]) begin
++      hold <= 1'b1;
++    end else if (control_write && held_control[3]) begin
++      hold <= 1'b0;
++    end
++  end
++
+   // Count events
+   // A clear wins over an event in the same cycle, so that event is not counted.
+   assign events = {event_beat_error, event_inv_ack, event_fault, event_walk, event_miss, event_flit, event_write};
+@@ -274,8 +291,9 @@
+     read_value = '0;
+     case ({access_word, 2'b00})
+       ADDRESS_ID:            read_value = ID_VALUE;
+-      ADDRESS_STATUS:        read_value = {9'b0, snapshot_bound_slots, snapshot_free_lines, 5'b0,
+-                                           snapshot_inv_busy, snapshot_sweep, snapshot_ready};
++      ADDRESS_CONTROL:       read_value = {29'b0, hold, 2'b0};
++      ADDRESS_STATUS:        read_value = {9'b0, snapshot_bound_slots, snapshot_free_lines, 4'b0,
++                                           snapshot_quiet, snapshot_inv_busy, snapshot_sweep, snapshot_ready};
+       ADDRESS_CREDITS:       read_value = {27'b0, snapshot_credits};
+       ADDRESS_WRITES:        read_value = counter[0];
+       ADDRESS_FLITS:         read_value = counter[1];
