@@ -10,6 +10,8 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/eco.mk
+include eco/eco.mk
 include signoff/checks.mk
 include model/model.mk
 

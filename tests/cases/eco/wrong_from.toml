@@ -1,0 +1,18 @@
+layers = ["M2", "M3", "M4", "M5"]
+
+[[net]]
+name = "eco_issue_n"
+does = "Issue term through a spare inverter"
+
+[[spare]]
+instance = "spare_8_2_inv0"
+becomes = "u_buffer.issue_inverted"
+does = "Inverts the issue term"
+pins = { A = "_22196_", Y = "eco_issue_n" }
+
+[[rewire]]
+instance = "_52188_"
+pin = "D"
+from = "_22195_"
+to = "eco_issue_n"
+does = "Names the net of the neighbouring pin as the present one"
