@@ -3,8 +3,13 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_spares  # noqa: E402
+from def_reader import Def, ParseError  # noqa: E402
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO = re.compile(r"^fake")
@@ -17,7 +22,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--planned", type=int, required=True)
     parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
+    parser.add_argument("--eco-patch", help="ECO patch whose [[spare]] cells count as placed cells")
     arguments = parser.parse_args()
+
+    used = {}
+    if arguments.eco_patch:
+        used = eco_spares.load(arguments.eco_patch, arguments.spare_prefix, "cell_count")
+        if used is None:
+            return 1
 
     print("cell_count: reading %s" % arguments.def_file)
     try:
@@ -33,6 +45,7 @@ def main():
     declared = int(section.group(1))
     counts = collections.Counter()
     spares = collections.Counter()
+    used_spares = collections.Counter()
     loose_spares = []
     unplaced = 0
     total = 0
@@ -42,10 +55,13 @@ def main():
         if not re.search(r"\+\s+(PLACED|FIXED)", match.group(3)):
             unplaced += 1
         if name.startswith(arguments.spare_prefix):
-            spares[master] += 1
             if not re.search(r"\+\s+FIXED", match.group(3)):
                 loose_spares.append(name)
-        elif PHYSICAL.match(master):
+            if name.replace("\\", "") not in used:
+                spares[master] += 1
+                continue
+            used_spares[master] += 1
+        if PHYSICAL.match(master):
             counts["tap and filler"] += 1
         elif MACRO.match(master):
             counts["macro"] += 1
@@ -61,19 +77,50 @@ def main():
     if loose_spares:
         print("cell_count: FAIL, %d spare cells are not fixed, first %s" % (len(loose_spares), loose_spares[0]))
         return 1
+    if arguments.eco_patch:
+        failures = check_spares(arguments.def_file, used, arguments.spare_prefix)
+        if failures:
+            for failure in failures:
+                print("cell_count: FAIL %s" % failure)
+            print("cell_count: FAIL, %d spare cells do not match %s" % (len(failures), arguments.eco_patch))
+            return 1
 
     cells = sum(number for group, number in counts.items() if group not in ("tap and filler", "macro"))
     for group, number in sorted(counts.items(), key=lambda item: -item[1]):
         print("cell_count: %-16s %7d" % (group, number))
-    print("cell_count: %d placed standard cells without taps, fillers and spares, %.0f%% of the %d planned (%+d)"
-          % (cells, 100.0 * cells / arguments.planned, arguments.planned, cells - arguments.planned))
+    if arguments.eco_patch:
+        for master, number in sorted(used_spares.items()):
+            print("cell_count: used spare %-21s %5d" % (master, number))
+        print("cell_count: %d placed standard cells without taps, fillers and unused spares, %d of them used spares, "
+              "%.0f%% of the %d planned (%+d)" % (cells, sum(used_spares.values()), 100.0 * cells / arguments.planned,
+                                                arguments.planned, cells - arguments.planned))
+    else:
+        print("cell_count: %d placed standard cells without taps, fillers and spares, %.0f%% of the %d planned (%+d)"
+              % (cells, 100.0 * cells / arguments.planned, arguments.planned, cells - arguments.planned))
     spare_count = sum(spares.values())
     for master, number in sorted(spares.items()):
         print("cell_count: spare %-26s %5d" % (master, number))
-    print("cell_count: %d spare cells, all fixed, %.2f%% of the placed cells with them"
-          % (spare_count, 100.0 * spare_count / (cells + spare_count) if cells + spare_count else 0.0))
+    print("cell_count: %d %sspare cells, all fixed, %.2f%% of the placed cells with them"
+          % (spare_count, "unused " if arguments.eco_patch else "",
+             100.0 * spare_count / (cells + spare_count) if cells + spare_count else 0.0))
     print("cell_count: reported only, the size limit itself is judged by the sign-off run")
     return 0
+
+
+def check_spares(path, used, prefix):
+    # Read the spare and tie cells' pins from the nets, and hold them to the patch
+    try:
+        design = Def(path)
+    except (OSError, ParseError) as error:
+        return ["cannot read the nets of %s: %s" % (path, error)]
+    wanted = {name for name, (master, *_) in design.components.items()
+              if name.startswith(prefix) or master.startswith("TIE")}
+    pins = collections.defaultdict(dict)
+    for net, content in design.nets.items():
+        for instance, pin in content["connections"]:
+            if instance in wanted:
+                pins[instance][pin] = net
+    return eco_spares.check(((name, design.components[name][0], pins[name]) for name in wanted), used, prefix)
 
 
 if __name__ == "__main__":

@@ -10,6 +10,8 @@ import random
 import re
 import sys
 
+import eco_spares
+
 WIDTH = 64
 MASK = (1 << WIDTH) - 1
 ROUNDS = 8
@@ -278,7 +280,15 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--exceptions", help="registers left ungated on purpose: a name pattern and a reason a line")
     parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
+    parser.add_argument("--eco-patch", help="ECO patch whose [[spare]] flops are judged as registers, "
+                        "each named in the exceptions by its 'becomes' name")
     arguments = parser.parse_args()
+
+    used = {}
+    if arguments.eco_patch:
+        used = eco_spares.load(arguments.eco_patch, arguments.spare_prefix, "clock_gating")
+        if used is None:
+            return 1
 
     libraries = sorted(glob.glob(os.path.join(arguments.platform, "lib", "NLDM",
                                               "asap7sc7p5t_*_%s_nldm_2*.lib*" % arguments.corner)))
@@ -315,6 +325,10 @@ def main():
     rows = []
     spares = []
     failures = []
+    used_kinds = {}
+    if arguments.eco_patch:
+        failures += eco_spares.check(((name, master, pins) for name, (master, pins) in netlist.instances.items()),
+                                     used, arguments.spare_prefix)
     counts = collections.Counter()
     registers = [(name, master, pins) for name, (master, pins) in netlist.instances.items()
                  if cells[master]["kind"] in ("register", "latch")]
@@ -322,11 +336,11 @@ def main():
     for index, (name, master, pins) in enumerate(sorted(registers)):
         if index and index % 2000 == 0:
             print("clock_gating: %d of %d" % (index, len(registers)))
-        # Take the spare flops apart, each with every input on a tie cell
-        if name.startswith(arguments.spare_prefix):
+        # Take the unused spare flops apart, each with every input on a tie cell
+        if name.startswith(arguments.spare_prefix) and name not in used:
             live = sorted(pin for pin, direction in cells[master]["directions"].items()
                           if direction == "input" and netlist.resolve(pins.get(pin, "")) not in tie_nets)
-            if live:
+            if live and not arguments.eco_patch:
                 failures.append("spare %s (%s): %s not on a tie cell" % (name, master, ", ".join(live)))
             counts["spare"] += 1
             spares.append((name, master))
@@ -348,6 +362,8 @@ def main():
             continue
         if source_kind == "gate":
             counts["gated"] += 1
+            if name in used:
+                used_kinds[name] = "gated"
             continue
         if master.startswith("DFFASR"):
             reason = "asynchronous reset flop (reset synchronizer), %s" % (
@@ -366,6 +382,8 @@ def main():
             reason += ", cone cut at %d levels or %d gates" % (MAX_DEPTH, MAX_GATES)
         counts[kind] += 1
         rows.append((name, master, source, kind, reason))
+        if name in used:
+            used_kinds[name] = kind
 
     # Take out the registers that the exception list names, each with its reason
     exceptions = []
@@ -380,21 +398,28 @@ def main():
                     failures.append("%s:%d: an exception without a reason" % (arguments.exceptions, number))
                     continue
                 exceptions.append([pattern, reason.strip(), 0])
+
+    # Name a used spare flop by what it becomes, as the exception list does
+    def group_of(name):
+        return re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_.*$", "", used[name]["becomes"] if name in used else name))
+
     missing = []
     for row in rows:
         if row[3] != "load enable, not gated":
             continue
-        group = re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_.*$", "", row[0]))
+        group = group_of(row[0])
         listed = [entry for entry in exceptions if entry[0] == group]
         if listed:
             listed[0][2] += 1
             counts["listed exception"] += 1
+            if row[0] in used:
+                used_kinds[row[0]] = "listed exception"
             continue
         missing.append(row)
-    for pattern, reason, used in exceptions:
-        if not used:
+    for pattern, reason, matched in exceptions:
+        if not matched:
             failures.append("exception %s matches no ungated register" % pattern)
-    groups = collections.Counter(re.sub(r"\[\d+\]", "[*]", re.sub(r"\$_.*$", "", row[0])) for row in missing)
+    groups = collections.Counter(group_of(row[0]) for row in missing)
     lines = ["Clock gating of %s" % arguments.netlist, "",
              "%-28s %8s" % ("registers", "count")]
     for kind in ("gated", "load enable, not gated", "listed exception", "no load enable",
@@ -402,24 +427,35 @@ def main():
         lines.append("%-28s %8d" % (kind, counts[kind]))
     if exceptions:
         lines += ["", "Listed exceptions", "", "%-40s %6s  %s" % ("register", "bits", "reason")]
-        for pattern, reason, used in exceptions:
-            lines.append("%-40s %6d  %s" % (pattern, used, reason))
+        for pattern, reason, matched in exceptions:
+            lines.append("%-40s %6d  %s" % (pattern, matched, reason))
     lines += ["", "Registers with a load enable, no clock gate and no listed exception, by name", "",
               "%-64s %6s" % ("register", "bits")]
     for group, number in sorted(groups.items(), key=lambda item: (-item[1], item[0])):
         lines.append("%-64s %6d" % (group, number))
     lines += ["", "Spare flops, every input on a tie cell and out of the counts above", ""]
     lines += ["%-70s %s" % spare for spare in sorted(spares)]
+    if arguments.eco_patch:
+        lines += ["", "Spare flops in use by %s, judged as registers above" % arguments.eco_patch, "",
+                  "%-24s %-44s %-26s %s" % ("spare", "becomes", "cell", "kind")]
+        for name in sorted(used_kinds):
+            lines.append("%-24s %-44s %-26s %s" % (name, used[name]["becomes"], netlist.instances[name][0],
+                                                   used_kinds[name]))
     lines += ["", "Every register without a clock gate", "",
               "%-70s %-26s %-24s %s" % ("register", "cell", "kind", "reason")]
     for name, master, source, kind, reason in sorted(rows, key=lambda row: (row[3], row[0])):
-        lines.append("%-70s %-26s %-24s %s" % (name, master, kind, reason))
+        label = "%s (%s)" % (name, used[name]["becomes"]) if name in used else name
+        lines.append("%-70s %-26s %-24s %s" % (label, master, kind, reason))
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
         if failures:
             handle.write("\nFailures\n\n" + "\n".join(failures) + "\n")
 
     print("\n".join(lines[2:11]))
+    if arguments.eco_patch:
+        print("clock_gating: %d spare flops in use, %d unused spare flops apart" % (len(used_kinds), len(spares)))
+        for name in sorted(used_kinds):
+            print("clock_gating: used spare %s as %s, %s" % (name, used[name]["becomes"], used_kinds[name]))
     for group, number in sorted(groups.items(), key=lambda item: (-item[1], item[0]))[:15]:
         print("clock_gating: not gated %-56s %5d bits" % (group, number))
     for failure in failures[:20]:
