@@ -59,7 +59,7 @@ $(SCAN_DIR)/cells/.done: $(SCAN_KIT_CELLS)
 
 scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/cells/.done tb/wou_scan_tb.sv scripts/scan_chains.py
 	@mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/wou_scan_chains.svh
+	python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST) --output $(SCAN_DIR)/wou_scan_chains.svh $(CHECK_ECO_OPTION)
 	@$(POPPY) sim --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) -nospecify --top wou_scan_tb \
 	  +incdir+$(SCAN_DIR) $(addprefix -v ,$(SCAN_KIT_CELLS) $(wildcard $(SCAN_DIR)/cells/*.v) $(SCAN_MACROS)) \
 	  $(SCAN_NETLIST) tb/wou_scan_tb.sv > $(SCAN_DIR)/scan.log 2>&1; \
