@@ -28,6 +28,7 @@ BENCH_RUNS ?= \
   test=slots \
   test=credits \
   test=registers \
+  test=flush_response \
   test=reset_core \
   test=reset_reg \
   test=reset_both \

@@ -1024,20 +1024,40 @@ module wou_tb;
     end
   end
 
-  // Bound the acknowledgement of an invalidation that has no earlier write. The match stage takes a
-  // few cycles; every cycle with tl_ready low is allowed on top, because a flush or sweep holds the
-  // west edge off for its whole length.
-  localparam int ACK_MATCH_CYCLES = 16;
-  localparam int ACK_FLUSH_CYCLES = 300;
+  // Bound the acknowledgement of an invalidation that has no earlier write. C1 takes it in the cycle
+  // after the handshake and inv_ack_valid rises two cycles later. Each cycle that it waits in stage I
+  // adds one, and each such cycle shows at the ports as one of: tl_ready low (in the skid register
+  // behind a held beat, or one cycle later for a flush), the fill of a walker response taken from the
+  // cycle before the handshake on (two cycles after the response), or the wrap flush request of a
+  // binding just ahead, which is followed by a fall of tl_ready.
+  localparam int ACK_FILL_DELAY    = 2;
+  localparam int ACK_FALL_CYCLES   = 1;
+
+  // Take a shorter base from the command line only to see the check fail
+  int           ack_base_cycles;
+
+  initial begin
+    ack_base_cycles = 3;
+    void'($value$plusargs("ack_base=%d", ack_base_cycles));
+  end
 
   bit           ack_timed;
   bit           ack_pending;
   longint       ack_request_cycle;
   int           ack_blocked;
+  int           ack_falls;
   bit [19:0]    ack_pasid;
   longint       ack_rise_cycle;
   bit           ack_rise_seen;
   bit           ack_valid_before;
+  bit           ack_ready_before;
+  longint       response_cycles [$];
+
+  // Largest figures of the run, for the report at its end
+  int           ack_count;
+  longint       ack_longest;
+  longint       ack_longest_excess;
+  int           ack_longest_parts [3];
 
   always @(negedge core_rst_n) begin
     ack_pending = 1'b0;
@@ -1045,13 +1065,51 @@ module wou_tb;
   end
 
   always @(posedge core_clk) begin
+    if (core_rst_n && wlk_rsp_valid && wlk_rsp_ready) begin
+      response_cycles.push_back(cycle);
+      while (response_cycles[0] < cycle - 4096) begin
+        void'(response_cycles.pop_front());
+      end
+    end
+  end
+
+  // Count the responses whose fill can hold C1 before an acknowledgement that rises in cycle rise
+  function automatic int ack_fills(input longint rise);
+    int total;
+    total = 0;
+    foreach (response_cycles[i]) begin
+      if (response_cycles[i] >= ack_request_cycle - 1
+          && response_cycles[i] + ACK_FILL_DELAY <= rise - ack_base_cycles) begin
+        total++;
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic longint ack_allowed(input longint rise);
+    return ack_base_cycles + ack_blocked + ack_fills(rise) + ACK_FALL_CYCLES * ack_falls;
+  endfunction
+
+  always @(posedge core_clk) begin
     if (core_rst_n) begin
       if (inv_ack_valid && !ack_valid_before) begin
         ack_rise_cycle = cycle;
         ack_rise_seen = 1'b1;
-        if (ack_pending && ack_timed && cycle - ack_request_cycle > ACK_MATCH_CYCLES + ack_blocked) begin
-          `TB_FAIL(("invalidation of PASID 0x%05x with no earlier write acknowledged %0d cycles after its handshake, %0d of them with tl_ready low",
-                    ack_pasid, cycle - ack_request_cycle, ack_blocked))
+        if (ack_pending && ack_timed) begin
+          longint taken;
+          taken = cycle - ack_request_cycle;
+          ack_count++;
+          if (taken > ack_longest) begin
+            ack_longest = taken;
+            ack_longest_parts = '{ack_blocked, ack_fills(cycle), ack_falls};
+          end
+          if (taken - ack_allowed(cycle) + ack_base_cycles > ack_longest_excess) begin
+            ack_longest_excess = taken - ack_allowed(cycle) + ack_base_cycles;
+          end
+          if (taken > ack_allowed(cycle)) begin
+            `TB_FAIL(("invalidation of PASID 0x%05x with no earlier write acknowledged %0d cycles after its handshake, allowed %0d: %0d with tl_ready low, %0d walker fills, %0d falls of tl_ready",
+                      ack_pasid, taken, ack_allowed(cycle), ack_blocked, ack_fills(cycle), ack_falls))
+          end
         end
         ack_pending = 1'b0;
       end
@@ -1059,13 +1117,18 @@ module wou_tb;
       if (ack_pending) begin
         if (!tl_ready) begin
           ack_blocked++;
+          if (ack_ready_before) begin
+            ack_falls++;
+          end
         end
-        if (ack_timed && cycle - ack_request_cycle > ACK_MATCH_CYCLES + ACK_FLUSH_CYCLES) begin
+        // Count every response so far; each waiting cycle is already allowed for by this edge
+        if (ack_timed && cycle - ack_request_cycle > ack_allowed(cycle + ack_base_cycles + ACK_FILL_DELAY)) begin
           `TB_FAIL(("invalidation of PASID 0x%05x with no earlier write not acknowledged %0d cycles after its handshake",
                     ack_pasid, cycle - ack_request_cycle))
           ack_pending = 1'b0;
         end
       end
+      ack_ready_before = tl_ready;
     end
   end
 
@@ -1083,10 +1146,17 @@ module wou_tb;
       ack_pending = 1'b1;
       ack_request_cycle = cycle - 1;
       ack_blocked = 0;
+      ack_falls = 0;
       ack_pasid = inv_req_pasid;
       ack_timed = !model.inv_has_earlier;
     end
   end
+
+  function automatic void ack_report();
+    $display("[%0t] acknowledgements with no earlier write: %0d timed, longest %0d cycles (%0d with tl_ready low, %0d walker fills, %0d falls), largest figure less its allowances %0d (bound %0d)",
+             $time, ack_count, ack_longest, ack_longest_parts[0], ack_longest_parts[1], ack_longest_parts[2],
+             ack_longest_excess, ack_base_cycles);
+  endfunction
 
   // Cycle of each write's last flit, by PASID, from the model's page owners
   longint last_flit_cycle [bit [19:0]];
@@ -1569,6 +1639,8 @@ module wou_tb;
 
     cases_invalidate();
     check_counters();
+
+    ack_bound_cases();
 
     test_wrap_stale();
   endtask
@@ -2189,6 +2261,290 @@ module wou_tb;
     check_counters();
   endtask
 
+  // Walker responses against a flush. The flush shows at the ports as one run of tl_ready low, with
+  // nothing else to hold the west edge off.
+  bit        flush_watch;
+  bit        low_at [longint];
+  longint    flush_first_low;
+  bit        watch_armed;
+  bit [2:0]  watch_tag;
+  bit        watch_seen;
+  longint    watch_cycle;
+  bit [39:0] watch_ppn;
+  bit [15:0] watch_did;
+  int        watch_flits;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && flush_watch) begin
+      if (!tl_ready) begin
+        low_at[cycle] = 1'b1;
+        if (flush_first_low < 0) begin
+          flush_first_low = cycle;
+        end
+      end
+      if (watch_armed && wlk_rsp_valid && wlk_rsp_ready && !walker_offering_bogus && wlk_rsp_tag == watch_tag) begin
+        watch_armed = 1'b0;
+        watch_seen = 1'b1;
+        watch_cycle = cycle;
+        watch_ppn = wlk_rsp_ppn;
+        watch_did = wlk_rsp_did;
+      end
+      if (watch_seen && mesh_valid && mesh_addr[51:12] == watch_ppn) begin
+        watch_flits++;
+      end
+    end
+  end
+
+  function automatic longint low_run_end(input longint first);
+    longint last;
+    last = first;
+    while (low_at.exists(last + 1)) begin
+      last++;
+    end
+    return last;
+  endfunction
+
+  // Queue writes of one PASID that wait on one walk, with a hit behind them, and hold the walk
+  task automatic hold_walk_of_writes(input bit [19:0] pasid, input bit [51:0] page, input bit [51:0] warm_page);
+    walker_hold = 1'b0;
+    send_write(pasid, warm_page, 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    walker_hold = 1'b1;
+    send_write(pasid, page, 6'd1, 2, 1'b0, 0, 1'b0);
+    send_write(pasid, page, 6'd2, 1, 1'b1, 0, 1'b0);
+    send_write(pasid, warm_page, 6'd3, 2, 1'b0, 0, 1'b0);
+    send_write(pasid, page, 6'd4, 1, 1'b0, 0, 1'b0);
+    wait_tl_idle(200);
+    wait_walk(pasid, page, 200);
+    core_tick(4);
+    foreach (walker_list[i]) begin
+      if (walker_list[i].pasid == pasid && walker_list[i].vpn == page) begin
+        watch_tag = walker_list[i].tag;
+      end
+    end
+    low_at.delete();
+    flush_first_low = -1;
+    watch_seen = 1'b0;
+    watch_flits = 0;
+    watch_armed = 1'b1;
+    flush_watch = 1'b1;
+  endtask
+
+  // Release the held walk so that its response is taken in cycle target
+  task automatic release_at(input longint target, input bit [19:0] pasid, input bit [51:0] page);
+    while (cycle < target) begin
+      core_tick(1);
+    end
+    walker_release_page(pasid, page);
+    walker_hold = 1'b0;
+  endtask
+
+  task automatic wait_flush_low(input int limit);
+    int waited;
+    waited = 0;
+    while (flush_first_low < 0 && waited < limit) begin
+      core_tick(1);
+      waited++;
+    end
+  endtask
+
+  // Check the outcome of one response against the flush around it. A response taken up to the cycle
+  // before the last one with tl_ready low must leave the cache empty, one taken in that last cycle may
+  // fill or not, and one taken later fills.
+  task automatic check_flush_response(input string name, input bit [19:0] pasid, input bit [51:0] page,
+                                      output longint first, output longint last);
+    bit [31:0] misses_before;
+    bit [31:0] misses_after;
+    bit [51:0] fresh;
+    int        marker;
+    int        walks;
+    int        expected;
+    string     place;
+
+    // Wait for the register write and then for the end of the flush
+    wait (!host_go);
+    for (int i = 0; i < 2 * SWEEP_CYCLES && (watch_armed || !tl_ready); i++) begin
+      core_tick(1);
+    end
+    drain(4000);
+    flush_watch = 1'b0;
+    first = flush_first_low;
+    last = first < 0 ? -1 : low_run_end(first);
+    if (first < 0 || last - first + 1 < SWEEP_CYCLES - 6) begin
+      `TB_FAIL(("%s: no flush seen at the ports (tl_ready low from cycle %0d to %0d)", name, first, last))
+      return;
+    end
+    if (!watch_seen) begin
+      `TB_FAIL(("%s: the held walker response was never taken", name))
+      return;
+    end
+    if (watch_flits != 4) begin
+      `TB_FAIL(("%s: %0d flits of the four waiting on the walk carry the responded page 0x%010x", name, watch_flits, watch_ppn))
+    end
+
+    if (watch_cycle < last) begin
+      expected = 1;
+      place = (watch_cycle >= first) ? "during" : "before";
+    end else if (watch_cycle == last) begin
+      expected = -1;
+      place = "at the end of";
+    end else begin
+      expected = 0;
+      place = "after";
+    end
+    $display("[%0t] %s: response taken in cycle %0d, %s the flush (tl_ready low %0d to %0d, offset %0d from its start, %0d before its end)",
+             $time, name, watch_cycle, place, first, last, watch_cycle - first, last - watch_cycle);
+
+    // Write the page again; it misses unless the response filled the cache after the flush
+    reg_read(ADDR_MISSES, misses_before);
+    marker = request_log.size();
+    send_write(pasid, page, 6'd5, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    reg_read(ADDR_MISSES, misses_after);
+    walks = 0;
+    for (int i = marker; i < request_log.size(); i++) begin
+      if (request_log[i].pasid == pasid && request_log[i].vpn == page) begin
+        walks++;
+      end
+    end
+    if (expected >= 0 && walks != expected) begin
+      `TB_FAIL(("%s: write of the page after a response taken %s the flush (cycle %0d, tl_ready low %0d to %0d) gave %0d walks, expected %0d",
+                name, place, watch_cycle, first, last, walks, expected))
+    end
+    if (misses_after - misses_before != walks) begin
+      `TB_FAIL(("%s: MISSES went up by %0d for a write that gave %0d walks", name, misses_after - misses_before, walks))
+    end
+
+    // Check that the domain was recorded, on the walk of a new page
+    fresh = random_page();
+    marker = request_log.size();
+    send_write(pasid, fresh, 6'd6, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    if (request_log.size() != marker + 1) begin
+      `TB_FAIL(("%s: a new page gave %0d walks", name, request_log.size() - marker))
+    end else if (!request_log[marker].did_valid || request_log[marker].did != watch_did) begin
+      `TB_FAIL(("%s: walk after the response carries domain 0x%04x valid %0d, expected 0x%04x valid",
+                name, request_log[marker].did, request_log[marker].did_valid, watch_did))
+    end
+  endtask
+
+  // Write CONTROL.flush with one walk held, and release the walk at an offset from the first cycle
+  // with tl_ready low: one seen, or one predicted from reg_req when the offset comes before the fall
+  task automatic flush_case(input int offset, input bit predicted, inout longint start_delay,
+                            output longint first, output longint last);
+    bit [19:0] pasid;
+    bit [51:0] page;
+    longint    requested;
+    pasid = fresh_pasid();
+    page = random_page();
+    hold_walk_of_writes(pasid, page, random_page());
+    fork
+      reg_write(ADDR_CONTROL, 32'h1);
+    join_none
+    wait (reg_req);
+    requested = cycle;
+    if (predicted) begin
+      release_at(requested + start_delay + offset, pasid, page);
+    end else begin
+      wait_flush_low(400);
+      start_delay = flush_first_low - requested;
+      release_at(flush_first_low + offset, pasid, page);
+    end
+    if (predicted) begin
+      check_flush_response($sformatf("flush offset %0d, predicted", offset), pasid, page, first, last);
+    end else begin
+      check_flush_response($sformatf("flush offset %0d", offset), pasid, page, first, last);
+    end
+  endtask
+
+  task automatic responses_during_flush();
+    bit [19:0] pasid;
+    bit [19:0] stepped;
+    bit [51:0] page;
+    longint    requested;
+    longint    first;
+    longint    last;
+    longint    start_delay;
+    longint    run_length;
+    int        offsets [$];
+
+    walker_setup(2, 6, 100);
+    mesh_setup(1, 6);
+    start_delay = -1;
+    run_length = SWEEP_CYCLES;
+
+    // Measure the fall of tl_ready and the length of the run first, then place responses before the
+    // fall and around the end of the run
+    phase("walker response taken during a flush");
+    offsets = '{1, 2, 3, 128};
+    foreach (offsets[n]) begin
+      flush_case(offsets[n], 1'b0, start_delay, first, last);
+      run_length = last - first + 1;
+    end
+    $display("[%0t] tl_ready falls %0d cycles after reg_req and stays low for %0d cycles", $time, start_delay, run_length);
+    for (int offset = -4; offset <= 2; offset++) begin
+      flush_case(offset, 1'b1, start_delay, first, last);
+    end
+    for (int from_end = -5; from_end <= 2; from_end++) begin
+      flush_case(run_length - 1 + from_end, 1'b0, start_delay, first, last);
+    end
+
+    // Restart the flush with a second write and take the response near the end of the second sweep
+    phase("walker response taken at the end of a restarted flush");
+    for (int from_end = -5; from_end <= 0; from_end++) begin
+      pasid = fresh_pasid();
+      page = random_page();
+      hold_walk_of_writes(pasid, page, random_page());
+      reg_write(ADDR_CONTROL, 32'h1);
+      core_tick(40);
+      fork
+        reg_write(ADDR_CONTROL, 32'h1);
+      join_none
+      wait (reg_req);
+      requested = cycle;
+      release_at(requested + start_delay + run_length - 1 + from_end, pasid, page);
+      check_flush_response($sformatf("restarted flush, %0d from the predicted end", from_end), pasid, page,
+                           first, last);
+      if (last - first + 1 < run_length + 40) begin
+        `TB_FAIL(("restarted flush: tl_ready low for only %0d cycles", last - first + 1))
+      end
+    end
+
+    // Step one slot's epoch to 254, then let each 256th invalidation start the wrap flush
+    phase("walker response taken during a wrap flush");
+    core_reset(8);
+    wait_core_ready();
+    walker_setup(2, 6, 100);
+    inv_ack_percent = 100;
+    stepped = fresh_pasid();
+    send_write(stepped, random_page(), 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+    for (int i = 0; i < 253; i++) begin
+      send_invalidation(stepped, 0);
+    end
+    wait_invalidations(20000);
+    offsets = '{1, 128, run_length - 4, run_length - 3, run_length - 2, run_length - 1, run_length};
+    foreach (offsets[n]) begin
+      if (n > 0) begin
+        for (int i = 0; i < 255; i++) begin
+          send_invalidation(stepped, 0);
+        end
+        wait_invalidations(20000);
+      end
+      pasid = fresh_pasid();
+      page = random_page();
+      hold_walk_of_writes(pasid, page, random_page());
+      flush_watch = 1'b0;
+      send_invalidation(stepped, 0);
+      @(posedge core_clk iff (core_rst_n && inv_req_valid && inv_req_ready));
+      core_tick(1);
+      flush_watch = 1'b1;
+      wait_flush_low(400);
+      release_at(flush_first_low + offsets[n], pasid, page);
+      check_flush_response($sformatf("wrap flush offset %0d", offsets[n]), pasid, page, first, last);
+    end
+  endtask
+
   // Resets
   bit        traffic_on;
   bit [19:0] traffic_pasids [16];
@@ -2727,6 +3083,123 @@ module wou_tb;
                   owners[probe], request_log.size() - marker, owners[i]))
       end
     end
+  endtask
+
+  // Print the figures of the last timed acknowledgement
+  function automatic void ack_note(input string name);
+    $display("[%0t] %s: acknowledged %0d cycles after the handshake, %0d with tl_ready low, %0d walker fills, %0d falls",
+             $time, name, ack_rise_cycle - ack_request_cycle, ack_blocked, ack_fills(ack_rise_cycle), ack_falls);
+  endfunction
+
+  // Drive each cause that holds an invalidation with no earlier write in stage I
+  task automatic ack_bound_cases();
+    bit [19:0] idle;
+    bit [19:0] walkers [6];
+    bit [19:0] pasids [NUM_SLOTS];
+    bit [51:0] pages [NUM_SLOTS];
+    bit [19:0] newcomer;
+    bit [19:0] stepped;
+    longint    requested;
+    longint    start_delay;
+    int        steps;
+
+    walker_setup(2, 6, 100);
+    mesh_setup(1, 6);
+    inv_ack_percent = 100;
+    idle = fresh_pasid();
+    send_write(idle, random_page(), 6'd0, 1, 1'b0, 0, 1'b0);
+    drain(2000);
+
+    // Take the invalidation while six walker responses fill the cache in consecutive cycles. Two miss
+    // entries stay free, so that tl_ready stays high.
+    phase("acknowledgement against walker fills");
+    for (int offset = -2; offset <= 4; offset++) begin
+      walker_hold = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        walkers[i] = fresh_pasid();
+        send_write(walkers[i], random_page(), 6'(i), 1, 1'b0, 0, 1'b0);
+      end
+      for (int i = 0; i < 400 && walker_list.size() < 6; i++) begin
+        core_tick(1);
+      end
+      core_tick(4);
+      walker_release_all();
+      walker_hold = 1'b0;
+      core_tick(offset + 2);
+      send_invalidation(idle, 0);
+      wait_invalidations(2000);
+      ack_note($sformatf("fills, invalidation sent %0d cycles after the release", offset + 2));
+      drain(3000);
+    end
+
+    // Start a flush around the handshake, then restart one while the invalidation waits
+    phase("acknowledgement against a flush that starts around it");
+    start_delay = -1;
+    for (int offset = -6; offset <= 2; offset++) begin
+      fork
+        reg_write(ADDR_CONTROL, 32'h1);
+      join_none
+      wait (reg_req);
+      requested = cycle;
+      if (start_delay < 0) begin
+        while (tl_ready) begin
+          core_tick(1);
+        end
+        start_delay = cycle - requested;
+      end else begin
+        while (cycle < requested + start_delay + offset) begin
+          core_tick(1);
+        end
+        send_invalidation(idle, 0);
+        wait_invalidations(2000);
+        ack_note($sformatf("flush, invalidation sent %0d cycles from the fall of tl_ready", offset));
+      end
+      wait (!host_go);
+      while (!tl_ready) begin
+        core_tick(1);
+      end
+      core_tick(10);
+    end
+    reg_write(ADDR_CONTROL, 32'h1);
+    core_tick(30);
+    send_invalidation(idle, 0);
+    core_tick(100);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_invalidations(2000);
+    ack_note("flush restarted while the invalidation waits");
+    drain(2000);
+
+    // Bring one slot to epoch 254 and rebind it, so that the binding starts the wrap flush with an
+    // invalidation of an idle PASID right behind it
+    phase("acknowledgement behind a binding that starts the wrap flush");
+    bind_every_slot(pasids, pages);
+    inv_ack_percent = 100;
+    idle = pasids[NUM_SLOTS - 1];
+    stepped = pasids[0];
+    steps = 253;
+    for (int offset = 0; offset <= 2; offset++) begin
+      for (int i = 0; i < steps; i++) begin
+        send_invalidation(stepped, 0);
+      end
+      wait_invalidations(20000);
+      for (int i = 1; i < NUM_SLOTS; i++) begin
+        send_write(pasids[i], pages[i], 6'(offset), 1, 1'b0, 0, 1'b0);
+      end
+      drain(4000);
+      newcomer = fresh_pasid();
+      send_write(newcomer, random_page(), 6'd1, 1, 1'b0, 0, 1'b0);
+      send_invalidation(idle, offset);
+      wait_invalidations(2000);
+      ack_note($sformatf("wrap flush of a binding, invalidation offered %0d cycles after the write", offset));
+      drain(2000);
+      stepped = newcomer;
+      pasids[0] = newcomer;
+      pages[0] = random_page();
+      send_write(newcomer, pages[0], 6'd2, 1, 1'b0, 0, 1'b0);
+      drain(2000);
+      steps = 255;
+    end
+    check_counters();
   endtask
 
   // Cache a page while the slot's epoch is 255, step the epoch 256 times back to 255, and offer a write
@@ -3449,6 +3922,9 @@ module wou_tb;
     case_end();
   endtask
 
+  // Deadline from queueing the invalidation, which waits for the credit of A1 at cycle 11
+  localparam int TAIL_ACK_CYCLES = 24;
+
   task automatic pc_tail_leaves_at_match(input int shift);
     longint match_cycle;
     case_begin("pc_tail_leaves_at_match", shift);
@@ -3464,9 +3940,9 @@ module wou_tb;
     match_cycle = cycle;
     at(11);
     credit_pulses = 1;
-    wait_invalidations(ACK_MATCH_CYCLES + 40);
-    if (!ack_rise_seen || ack_rise_cycle > match_cycle + ACK_MATCH_CYCLES + 8) begin
-      `TB_FAIL(("%s: no acknowledgement within %0d cycles of the invalidation", case_name, ACK_MATCH_CYCLES + 8))
+    wait_invalidations(TAIL_ACK_CYCLES + 32);
+    if (!ack_rise_seen || ack_rise_cycle > match_cycle + TAIL_ACK_CYCLES) begin
+      `TB_FAIL(("%s: no acknowledgement within %0d cycles of the invalidation", case_name, TAIL_ACK_CYCLES))
     end
     case_end();
     expect_flits(CASE_A, 1);
@@ -3600,6 +4076,14 @@ module wou_tb;
     mesh_flood = 1'b0;
     ack_pending = 1'b0;
     ack_handshake = 1'b0;
+    ack_ready_before = 1'b0;
+    flush_watch = 1'b0;
+    watch_armed = 1'b0;
+    watch_seen = 1'b0;
+    ack_count = 0;
+    ack_longest = 0;
+    ack_longest_excess = 0;
+    ack_longest_parts = '{0, 0, 0};
     ack_rise_seen = 1'b0;
     ack_valid_before = 1'b0;
     tl_ready_mid_valid = 1'b0;
@@ -3645,11 +4129,16 @@ module wou_tb;
       "reset_both":  test_reset_both();
       "random":      test_random();
       "wrap_stale":  test_wrap_stale();
+      "flush_response": begin
+        responses_during_flush();
+        check_counters();
+      end
       default: begin
         `TB_FAIL(("unknown test %s", test_name))
       end
     endcase
 
+    ack_report();
     $display("[%0t] run %s ends after %0d core cycles with %0d errors", $time, test_name, cycle, total_errors());
     if (total_errors() == 0) begin
       $display("BENCH PASS");
