@@ -341,3 +341,202 @@ Not checked
   constraint holds ``scan_en`` now.
 - The integration notes were rewritten for release 1.1 from the release
   build's hand-off, not from h12/handoff.
+
+Open timer's model writer on the release 1.1 layout
+---------------------------------------------------
+
+The models were written once more by OpenSTA's ``write_timing_model``, to see
+whether the open timer could replace the router's model writer now that the
+model session drops the ``set_driving_cell`` lines. The layout is that of
+release 1.1 (DEF sha256 ``d96e3982d3aaeea5``). Two runs were made:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it is
+   * - s4/handoff
+     - ``make handoff BUILD=build/s4 CHECK_LAYOUT_DIR=<release 1.1 layout>
+       HANDOFF_DIR=build/s4/handoff CHECK_THREADS=4``, with the router's
+       models, 14 minutes on 4 threads.
+   * - s4/handoff_sta
+     - The views of s4/handoff with the models written again in ``sta``, one
+       corner a session, from the same netlist, parasitics, libraries and
+       functional constraints less their 530 ``set_driving_cell`` lines,
+       then read back in the hand-off's own model sessions. Scratch sessions
+       in ``build/s4/handoff_sta``, not part of ``make handoff``.
+
+Both sets of models were read back with a tolerance of 3 ps on every model
+arc, without the 1% share. The router's models failed on the five latest
+clock-to-output arcs at SS (+3.97 to +4.49 ps) and passed the rest (116 of
+121). The open timer's models failed 62 of 121 checks, at every corner, so the
+router still writes the models and the tolerance stays at 3 ps or 1%.
+
+**Grade.** The open writer times the block with the grade's derates off. Its
+SS model is the same to the byte when the constraints are read without any
+``set_timing_derate`` line. The chip puts the grade back on delay arcs only,
+so every setup and hold check of the model lacks it. At SS the setup check
+from ``tl_valid`` reads 118.18 ps in the model against 149.35 ps in the block.
+The same path in the model session with the derates on gives 150.52 ps, so
+32.34 ps of the miss is the grade and −1.17 ps the slews at the ports. The checks err
+on the unsafe side at every corner. The driving cells were not the cause, as
+they had already been dropped.
+
+**Early clock-to-output arcs.** The open writer writes one arc from the clock
+to each output, taken from the latest path. The chip then reads the earliest
+time from that arc with the early derate of 0.95. At ``tl_ready`` (SS) this
+gives 477.48 ps, while the block's earliest path starts at
+``u_ingress.tl_ready_q`` and reads 404.64 ps.
+
+**Clock slew.** The checks are scalars, and the clock-to-output tables vary
+with the load only. Both are timed at the 0 ps slew of an undriven clock port,
+where the chip has 18 to 40 ps. At SS the root buffer ``clkbuf_0_core_clk``
+takes 19.78 ps at 0 ps and 25.11 ps at 39.78 ps, which accounts for most of
+the 4.46 to 6.26 ps by which the latest clock-to-output times read early at
+SS.
+
+**Missing groups.** The open models hold no ``minimum_period``,
+``min_pulse_width``, ``pg_pin`` or ``max_transition``. The read-back flags the
+period of both clocks and the supply pins at each corner (9 checks).
+
+Read-back at 3 ps, differences of the model from the block (ps, model less
+block, failures over sample arcs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - Corner
+     - Arc
+     - Router (s4/handoff)
+     - OpenSTA (s4/handoff_sta)
+   * - SS
+     - setup
+     - −1.37 to +1.39, 0 of 5
+     - −39.81 to −21.07, 5 of 5
+   * - SS
+     - hold
+     - −0.36 to +1.91, 0 of 5
+     - −27.05 to −22.47, 5 of 5
+   * - SS
+     - clock to output, late
+     - +3.97 to +4.49, 5 of 5
+     - −6.26 to −4.46, 5 of 5
+   * - SS
+     - clock to output, early
+     - +1.49 to +1.90, 0 of 5
+     - +7.52 to +72.84, 5 of 5
+   * - TT
+     - setup
+     - −1.53 to +1.01, 0 of 5
+     - −20.45 to −12.23, 5 of 5
+   * - TT
+     - hold
+     - −0.13 to +2.10, 0 of 5
+     - −12.07 to −10.80, 5 of 5
+   * - TT
+     - clock to output, late
+     - +2.62 to +2.85, 0 of 5
+     - −4.07 to −2.19, 3 of 5
+   * - TT
+     - clock to output, early
+     - +1.82 to +1.94, 0 of 5
+     - +6.24 to +59.18, 5 of 5
+   * - FF
+     - setup
+     - −1.62 to +0.80, 0 of 5
+     - −15.80 to −9.59, 5 of 5
+   * - FF
+     - hold
+     - +0.04 to +2.22, 0 of 5
+     - −9.48 to −8.60, 5 of 5
+   * - FF
+     - clock to output, late
+     - +2.68 to +2.78, 0 of 5
+     - −2.70 to −0.54, 0 of 5
+   * - FF
+     - clock to output, early
+     - +1.83 to +1.95, 0 of 5
+     - +5.25 to +50.59, 5 of 5
+
+Some of the lines of s4/handoff_sta::
+
+   FAIL  SS     tl_valid         max  setup             rise    149.35    118.18    -31.17   37.39
+   FAIL  SS     tl_ready         min  clock to output   fall    404.64    477.48    +72.84   37.39
+   FAIL  SS     inv_ack_valid    max  clock to output   fall    531.60    525.34     -6.26   39.78
+   FAIL  core_clk: minimum_period none ps in the model, least period 1083.44 ps in the block's timing session
+
+With the 1% share, s4/handoff ended ``handoff_readback: PASS, 0
+mismatches`` and ``handoff: PASS``, and its three models are the same as the
+committed ones below the title line.
+
+Model periods
+~~~~~~~~~~~~~
+
+.. list-table:: ``minimum_period`` as written against the least period (ps)
+   :header-rows: 1
+   :widths: 10 14 18 18 20 20
+
+   * - Corner
+     - Clock
+     - OpenSTA writer
+     - Its session
+     - Router's writer
+     - Timing session
+   * - SS
+     - ``core_clk``
+     - none
+     - 1,083.44
+     - 1,083.66
+     - 1,083.44
+   * - SS
+     - ``reg_clk``
+     - none
+     - 607.69
+     - 607.58
+     - 607.69
+   * - TT
+     - ``core_clk``
+     - none
+     - 754.08
+     - 754.15
+     - 754.08
+   * - TT
+     - ``reg_clk``
+     - none
+     - 405.19
+     - 405.11
+     - 405.19
+   * - FF
+     - ``core_clk``
+     - none
+     - 599.13
+     - 600.13
+     - 599.13
+   * - FF
+     - ``reg_clk``
+     - none
+     - 306.94
+     - 306.96
+     - 306.94
+
+The open writer's session reports the same least periods as the corner's
+timing session. The router's writer states up to 1.00 ps more, and 0.11 ps
+less for ``reg_clk`` at SS, so ``scripts/handoff_liberty.tcl`` still sets the
+four values from the timing session.
+
+Not checked
+~~~~~~~~~~~
+
+- In the model session, a ``report_clock_min_period`` run before
+  ``write_timing_model`` made the open writer's clock-to-output arcs up to
+  17.6 ps later (``tl_ready`` at SS, 521.6 against 504.0 ps at the chip's
+  load). Written first, the arc matches the session's own timing with the
+  derates unset (504.23 ps). The figures above come from sessions that write
+  first. Why an earlier update changes the arcs was not traced.
+- No setting of the open writer was found that keeps the grade or writes
+  early arcs. Editing its model beyond the four period values was not tried,
+  since that would be a model writer of the project's own.
+- The 3 ps read-back was run outside ``make handoff``, on the same read-back
+  script with the 1% share set to zero in the run, not in the file.

@@ -31,6 +31,9 @@ read_sdc $model_sdc
 read_handoff_parasitics $::env(HANDOFF_SPEF)
 
 # Write the model, and this session's least period of each clock
+# This session runs in the router. The open timer's writer leaves the grade out
+# of its checks and failed the read-back at every corner (run record Hand-off
+# timing against the sign-off).
 write_timing_model -library_name wou_$corner -cell_name wou $lib_file
 set handle [open $period_file w]
 puts $handle "Least period of each clock in the model session at $corner, written by scripts/handoff_liberty.tcl"
@@ -39,11 +42,12 @@ report_clock_min_period >> $period_file
 puts "handoff_liberty: wrote $lib_file and $period_file"
 
 # Set each clock's minimum_period to the block's least period
-# The model writer states a longer period at SS than the block needs (1117.20
-# against 1086.42 ps on the release layout, with the cause inside the writer not
-# found), so the chip would flag a clock that the block meets. The value is
-# taken from the timing session of this corner, which times the layout as the
-# sign-off does, and the file must then differ in those values alone.
+# The router's writer misses the least period of the timing session. On the
+# release 1.1 layout it stated 600.13 ps for core_clk at FF against 599.13 ps,
+# and 607.58 ps for reg_clk at SS, shorter than the 607.69 ps that the block
+# meets. The value is taken from the timing session of this corner, which times
+# the layout as the sign-off does, and the file must then differ in those values
+# alone.
 set handle [open $least_file]
 set least [regexp -all -inline -line {^(\S+) period_min = (-?[\d.]+)} [read $handle]]
 close $handle

@@ -20,10 +20,11 @@ SIGNAL_OBSTRUCTIONS = ["M%d" % level for level in range(1, 8)]
 # The chip scales every arc of the model by the grade's cell derate, and the
 # block's wires carry the smaller net derate, so the model may read a little
 # slower than the block. The interpolation of its tables adds a little more,
-# and the model writer's own timer reads the long clock-to-output arcs at SS
-# about 3 ps slower than the timer of the block's reports. An arc may differ
-# by 3 ps or by 1% of its value, whichever is more, which is how closely the
-# sign-off holds a rebuilt Liberty view to the committed one.
+# and the router's timer, which writes the model, reads the long
+# clock-to-output arcs at SS up to 4.5 ps slower than the timer of the block's
+# reports. An arc may differ by 3 ps or by 1% of its value, whichever is more,
+# which is how closely the sign-off holds a rebuilt Liberty view to the
+# committed one.
 MODEL_TOLERANCE_PS = 3.0
 MODEL_TOLERANCE_SHARE = 0.01
 # The model states the least period that its own session reports, to two decimals.
