@@ -226,10 +226,15 @@ and ``tl_valid`` are both high, the block takes only one of them in a cycle.
 
 When the PASID holds no slot, or its slot holds no earlier write that has not
 left, the acknowledgement is offered as soon as the invalidation has passed
-the match stage, which takes a few cycles, or up to 300 cycles when a
-translation cache flush is running (longer if the flush is started again). Otherwise it is offered when
-the last earlier write of that PASID has left (its last flit sent, or
-retired). An invalidation also makes every translation of the PASID stale
+the match stage: ``inv_ack_valid`` rises in the third cycle after the
+handshake, later by one cycle for each cycle with ``tl_ready`` low after the
+handshake, for each walker response taken from the cycle before the
+handshake on, and for each fall of ``tl_ready`` in between. A translation
+cache flush holds ``tl_ready`` low, so it lengthens the wait by up to 256
+cycles, and more when it is started again. The drain hold does not lengthen
+it. Otherwise the acknowledgement is offered when the last earlier write of
+that PASID has left (its last flit sent, or retired), which under the drain
+hold waits for the hold to be released. An invalidation also makes every translation of the PASID stale
 and clears its domain ID, so a later write of the PASID misses and is walked
 again with ``wlk_req_did_valid`` low, and can't join a miss entry made before
 the invalidation. Later writes never delay the acknowledgement.
@@ -277,20 +282,21 @@ write is never split. Everything else goes on: beats are taken while buffer
 lines, slots and miss entries last (``tl_ready`` then falls as usual), misses
 are walked, translations are filled and mesh credits are counted as they
 return. The writes that were held leave in the usual order once hold is
-released. ``STATUS.quiet`` is 1 while hold is in force and no write has sent
-part of its flits.
+released. ``STATUS.quiet`` is 1 while hold is in force at the drain and no
+write has sent part of its flits.
 
 Hold changes at the ``core_clk`` edge that ends the cycle in which the
-``CONTROL`` write is carried out. That edge also raises the access's
-acknowledge in the ``core_clk`` domain, and ``reg_ack`` follows at least two
-``reg_clk`` cycles later, so hold is in force, or released, 0 ``core_clk``
-cycles after ``reg_ack`` at the latest. The first flit of a write that was
-issued in the cycle before hold came in force reaches ``mesh_valid`` within
-the next two ``core_clk`` cycles, which also lie before ``reg_ack``. After
-``reg_ack`` of a ``hold_set`` write, the mesh therefore sees only the
-remaining flit of a write that was part-sent, and after ``reg_ack`` of a
-``STATUS`` read that returns ``quiet`` at 1, it sees no flit until hold is
-released.
+``CONTROL`` write is carried out, and the drain acts on it one ``core_clk``
+cycle later. The same edge raises the access's acknowledge in the
+``core_clk`` domain, and ``reg_ack`` follows at least two ``reg_clk`` cycles
+(about nine ``core_clk`` cycles) later. Hold is therefore in force at the
+drain, or released, 0 ``core_clk`` cycles after ``reg_ack`` at the latest.
+The first flit of a write that was issued in the cycle before the drain took
+hold reaches ``mesh_valid`` within the next two ``core_clk`` cycles, which
+also lie before ``reg_ack``. After ``reg_ack`` of a ``hold_set`` write, the
+mesh therefore sees only the remaining flit of a write that was part-sent,
+and after ``reg_ack`` of a ``STATUS`` read that returns ``quiet`` at 1, it
+sees no flit until hold is released.
 
 An invalidation is acknowledged only once every earlier write of its PASID
 has left, so under hold an invalidation whose PASID holds writes waits until

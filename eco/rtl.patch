@@ -54,13 +54,27 @@ diff -ruN a/rtl/wou_drain.sv b/rtl/wou_drain.sv
  );
  
    // Picked line
-@@ -92,12 +96,16 @@
+@@ -75,6 +79,7 @@
+   logic [LINE_BITS-1:0]        flight_line;
+ 
+   logic                        credit_in;
++  logic                        hold_drain;
+   logic                        mesh_valid_q;
+   logic                        retire;
+   logic                        half;
+@@ -92,12 +97,22 @@
    logic [LINE_BITS-1:0]        choice_line;
    logic [NUM_SLOTS-1:0]        choice_above;
  
 +  // Start no write while hold is in force
-+  // A write whose first flit has left still sends the rest, so a write is never split.
-+  assign quiet = hold & !picked_step;
++  // Hold is taken into a register beside the drain first, so that the issue decision waits on
++  // no wire from the register port. A write whose first flit has left still sends the rest, so
++  // a write is never split.
++  always_ff @(posedge clk) begin
++    hold_drain <= hold;
++  end
++
++  assign quiet = hold_drain & !picked_step;
 +
    // Send the picked line half by half, or retire it when faulted
    assign drain_line = picked_onehot;
@@ -166,3 +180,36 @@ diff -ruN a/rtl/wou_regs.sv b/rtl/wou_regs.sv
        ADDRESS_CREDITS:       read_value = {27'b0, snapshot_credits};
        ADDRESS_WRITES:        read_value = counter[0];
        ADDRESS_FLITS:         read_value = counter[1];
+diff -ruN a/rtl/wou_tlb.sv b/rtl/wou_tlb.sv
+--- a/rtl/wou_tlb.sv
++++ b/rtl/wou_tlb.sv
+@@ -54,6 +54,8 @@
+   logic [1:0]             victim_way;
+   logic                   sweep_write;
+   logic                   fill_write;
++  logic                   swept_early;
++  logic                   swept_response;
+   logic                   lookup_read;
+   logic [7:0]             lookup_set;
+   logic [7:0]             fill_set;
+@@ -84,11 +86,19 @@
+     end
+   end
+ 
++  // Note a sweep until a response taken in it reaches fill_valid
++  // The fill comes two cycles after the response's handshake, when a sweep in its last two
++  // sets has already ended, so the sweep of that cycle is kept for two cycles.
++  always_ff @(posedge clk) begin
++    swept_early    <= sweeping;
++    swept_response <= swept_early;
++  end
++
+   // A fill takes its cycle ahead of a lookup, so C1 waits. A fill during a sweep is dropped, because
+   // the sweep would clear it anyway if it had not yet passed the set.
+   // C1 also waits in the cycle of a wrap flush request, before the sweep has started, because a
+   // lookup then would still find the tags of the epoch that the slot has just returned to.
+-  assign fill_write  = fill_valid & !sweeping;
++  assign fill_write  = fill_valid & !sweeping & !swept_response;
+   assign sweep_write = sweeping;
+   assign busy        = sweeping | fill_valid | wrap_flush;
+   assign lookup_read = lookup_valid & !busy;

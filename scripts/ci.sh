@@ -26,6 +26,11 @@ run_step() {
 # Check lock, design and bench
 run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_function
 
+# Check the patched copy of release 1.2: its bench, coverage and mutants
+run_step eco_source make eco-src
+run_step signoff_function_eco signoff run signoff/wou_eco.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+  --out build/ci/signoff_function_eco
+
 # Run the flow through global placement
 run_step flow_place make place-global THREADS="$threads"
 

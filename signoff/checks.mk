@@ -63,23 +63,32 @@ check-clock-trunk: $(CHECK_CLOCK_DIR)/slew_SS_func.csv $(CHECK_CLOCK_DIR)/slew_F
 # Threshold flavours, outline, utilization and cell count
 # Taps, fillers and decaps are taken out before the SLVT share, as in the cell count,
 # because the fill stage adds fillers in every flavour.
+# CHECK_ECO_PATCH names a metal-only ECO patch, whose [[spare]] cells the cell,
+# clock gating and scan checks then judge as logic. Left empty, every spare is
+# judged as a spare, as for release 1.1. It is kept apart from the ECO flow's
+# ECO_PATCH, which has a default, so that the checks never take a patch unasked.
+CHECK_ECO_PATCH ?=
+CHECK_ECO_OPTION = $(if $(CHECK_ECO_PATCH),--eco-patch $(CHECK_ECO_PATCH))
 check-cells: $(CHECK_NETLIST) $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	grep -Ev '^\s*(TAPCELL|FILLER|DECAP)\w* +\S+ *\(\);' $(CHECK_NETLIST) > $(CHECKS_DIR)/cells_only.v; \
 	python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) --spare-prefix $(SPARE_PREFIX) --report $(CHECKS_DIR)/vt.rpt \
-	  $(CHECKS_DIR)/cells_only.v || status=1; \
+	  $(CHECK_ECO_OPTION) $(CHECKS_DIR)/cells_only.v || status=1; \
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl > $(CHECKS_DIR)/floorplan.rpt 2>&1 \
 	  || status=1; \
 	grep -E '^(FAIL|check_floorplan)|aspect|utilization' $(CHECKS_DIR)/floorplan.rpt; \
-	python3 scripts/cell_count.py --def $(CHECK_DEF) --planned $(PLANNED_CELLS) --spare-prefix $(SPARE_PREFIX) || status=1; \
+	python3 scripts/cell_count.py --def $(CHECK_DEF) --planned $(PLANNED_CELLS) --spare-prefix $(SPARE_PREFIX) \
+	  $(CHECK_ECO_OPTION) || status=1; \
 	exit $$status
 
 # Clock gating of registers with a load enable
+CHECK_UNGATED ?= signoff/ungated_registers.txt
 check-clock-gating: $(CHECK_NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/clock_gating.py --netlist $(CHECK_NETLIST) --platform $(PLATFORM_DIR) \
-	  --exceptions signoff/ungated_registers.txt --spare-prefix $(SPARE_PREFIX) --report $(CHECKS_DIR)/clock_gating.rpt
+	  --exceptions $(CHECK_UNGATED) --spare-prefix $(SPARE_PREFIX) --report $(CHECKS_DIR)/clock_gating.rpt \
+	  $(CHECK_ECO_OPTION)
 
 # Tabulate the worst paths after routing: setup at SS with the grade, hold at FF
 CHECK_PATHS_DIR = $(CHECKS_DIR)/paths
@@ -106,19 +115,38 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
-# Rebuild from the sources to GDS and the hand-off views, then run the sign-off and the own checks
-# The sign-off holds the committed views to the ones just built, so the views come first.
+# Run the spare checks on a made-up ECO of the layout and on bad patches of it
+# Each bad patch must fail for its own reason. The expected figures are those
+# of the release 1.1 layout, so point CHECK_LAYOUT_DIR at that layout.
+OWN_TEST_DIR ?= $(CHECKS_DIR)/own_test
+.PHONY: own-checks-test
+own-checks-test: $(CHECK_NETLIST) $(CHECK_DEF)
+	python3 tests/fake_eco.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) --out $(OWN_TEST_DIR)
+	python3 tests/own_checks_test.py --dir $(OWN_TEST_DIR) --platform $(PLATFORM_DIR) \
+	  --exceptions signoff/ungated_registers.txt --planned $(PLANNED_CELLS)
+
+# Rebuild release 1.2 from the sources: the 1.1 layout, the ECO on it, the
+# ECO's hand-off views, its sign-off and the own checks
+# The sign-off holds the committed views to the ones just built, so the views
+# come first. The 1.1 layout is rebuilt as the ECO's start and is not signed
+# off again here; its sign-off record stands in runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wou
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	@test -s $(CHECK_DEF) && test -s $(CHECK_NETLIST) && test -s $(CHECK_GDS) \
 	  || { echo "signoff: the layout flow left no $(CHECK_DEF), $(CHECK_NETLIST) or $(CHECK_GDS)"; exit 1; }
+	$(MAKE) --no-print-directory eco-layout eco-mask-changes
+	$(MAKE) --no-print-directory eco-synth
 	@status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/wou.toml --record -j $(CHECK_THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# Sign off the frozen 1.1 layout on its own configuration
+signoff-1.1:
+	signoff run signoff/wou.toml --record -j $(CHECK_THREADS) --out $(SIGNOFF_OUT)
 
 # Hand-off views
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -135,8 +163,10 @@ HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_OD
 # runs, so that the views give the figures that were signed off. The router's
 # own extraction and timer read less setup slack on the same layout (run record
 # Hand-off timing against the sign-off). The router writes the abstract and the
-# timing models, whose port arcs the open timer's model writer missed by up to
-# 61 ps in the read-back.
+# timing models. The open timer's model writer, run without the drivers, still
+# missed the block's port arcs by up to 73 ps in the read-back, because it times
+# with the grade's derates off (the chip puts them back on delay arcs only),
+# writes no early clock-to-output arcs and states no minimum_period.
 HANDOFF_RCX = openroad -threads $(CHECK_THREADS) -no_splash -exit
 HANDOFF_STA = sta -threads $(CHECK_THREADS) -no_splash -exit
 
