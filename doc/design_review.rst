@@ -26,9 +26,11 @@ The table keeps each finding under its own number. In the column Covered by:
 The design changed in places after the reviews. Those changes are in the
 tables Found while building the design and Open weaknesses, which list the
 points that the work found and the weaknesses that remain open. They have
-not had a separate review. The last table, Release 1.0 review, lists the
-points on which a chip team taking release 1.0 as it stood would have sent
-the hand-off back, each with the fix of release 1.1 on the same RTL.
+not had a separate review. The table Release 1.0 review lists the points
+on which a chip team taking release 1.0 as it stood would have sent the
+hand-off back, each with the fix of release 1.1 on the same RTL. The last
+table, Release 1.1 review, lists the change of release 1.2, made in metal on
+the 1.1 layout, and the cases that a review of its plan named.
 
 Ordinary operation
 ------------------
@@ -429,7 +431,9 @@ Open weaknesses
        acknowledgement within 16 cycles of its handshake, plus every cycle
        with ``tl_ready`` low. The 16 cycles are a choice of the testbench.
        The specification says only "a few cycles".
-     - Open. The specification should state the bound.
+     - Closed in release 1.2: Equuleus-WOU interface, Invalidations,
+       states the bound, and the testbench holds it (table Release 1.1
+       review, S5).
    * - X2
      - Sign-off's mutant check on the present RTL leaves three mutants
        alive (Bench, coverage and mutants at 48 slots): the clearing of one
@@ -465,7 +469,9 @@ Open weaknesses
      - Open (Protocol models, section What the models leave out).
    * - X7
      - No response taken during a flush is driven by the testbench (W2).
-     - Planned.
+     - Closed by ``flush_response``, which failed on the 1.1 RTL: a response
+       taken in the last two sets of a sweep filled the cache after the
+       sweep. Fixed in release 1.2 (table Release 1.1 review, S3).
    * - X8
      - No synthesis, layout or timing of the present RTL at 48 slots was
        recorded under runs/.
@@ -575,3 +581,71 @@ Release 1.0 review
      - Hand-off clock trunk report of the release build: the 30 macro clock
        pins 51.2 ps ahead of the registers' mean at SS. Equuleus-WOU plan,
        Clock plan.
+
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - A chip that reconfigures its mesh or enters a power state can't stop
+       the port's writes toward the mesh without losing or reordering any.
+       The plan's review named the cases to cover: a CONTROL write of flush
+       or clear while hold is in force, each reset alone with hold in force,
+       a core reset in each cycle of a CONTROL transfer, and the own checks
+       on the used spares.
+     - The drain hold (Equuleus-WOU interface, Drain hold): write-1
+       commands ``hold_set`` and ``hold_release``, ``CONTROL.hold`` and
+       ``STATUS.quiet``. The drain starts no write while hold is in force,
+       and a part-sent write sends the rest.
+     - ECO bench runs ``hold`` (hold under full hit traffic, a part-sent
+       write, misses and fills, an invalidation with held writes, a flush
+       and a clear under hold, read-back) and ``hold_reset`` (each reset
+       alone and both with hold in force, and a core reset and a register
+       reset in each cycle of a ``hold_set`` and a ``hold_release``
+       transfer); both fail on the 1.1 RTL. ``workload`` unchanged at 32.00
+       bytes a cycle and 7 cycles. Own checks on the ECO's layout with
+       ``eco/drain_hold.toml`` (run record Release 1.2).
+   * - S2
+     - The change must be made in metal alone on the taped-out 1.1 layout,
+       and the 1.1 worst path (``u_context.head_ready[8]`` to
+       ``u_drain.above_last[47]``) ends beside the drain's issue decision.
+     - 55 spare cells and 4 rewires (``eco/drain_hold.toml``), routed on
+       M2 to M5 by the ECO stage with every other net held; the issue is
+       gated on the credit term, and the drain takes hold into a register
+       of its own so that no wire from the register port lies on the issue
+       path.
+     - ECO stage comparison and mask change list (M1 and M6 to M9
+       unchanged), sign-off frozen, equiv and rtl checks, ``make
+       eco-stage-test`` (run record Release 1.2).
+   * - S3
+     - A walker response taken in the last two sets of a flush's sweep
+       fills the cache two cycles later, after the sweep has ended (X7).
+     - The translation cache keeps the sweep of the response's cycle for
+       two cycles and drops that fill, in the same ECO.
+     - ``flush_response`` fails on the 1.1 RTL and passes on 1.2.
+   * - S4
+     - The hand-off's Liberty models come from the router's timer, whose
+       clock-to-output arcs read up to 4.5 ps over the block at SS, so the
+       read-back tolerance of model arcs was widened to 1%.
+     - The open timer's model writer was tried in the hand-off's own
+       timing session and failed 62 of 121 read-back checks at 3 ps: it
+       drops the grade's derates from the checks, writes no early arcs and
+       no minimum_period. The router's models and the 1% tolerance stay.
+     - Run record Hand-off timing against the sign-off, section on the
+       open timer's models. Open.
+   * - S5
+     - The interface left the invalidation acknowledgement to "a few
+       cycles", while the testbench held 16 (X1).
+     - Equuleus-WOU interface, Invalidations, states the bound: the third
+       cycle after the handshake, plus one for each cycle with ``tl_ready``
+       low, each walker response taken from the cycle before and each fall
+       of ``tl_ready``. Hold does not lengthen it.
+     - Every bench run holds that figure (``invalidate`` has a phase for
+       each cause; ``+ack_base=2`` makes it fail).

@@ -470,7 +470,8 @@ translation or their data.
 
 A walker response taken while a flush runs translates the writes that wait
 on its entry and records the domain ID as at any other time, but does not
-fill the cache. ``CONTROL.flush`` written while a flush or the reset sweep
+fill the cache. On release 1.1 a response taken in the last two sets of the
+sweep still filled it; release 1.2 drops that fill. ``CONTROL.flush`` written while a flush or the reset sweep
 runs starts the sweep again from its first set, so writes are held off for
 up to 256 cycles more. The cache is empty when it ends, as before.
 

@@ -1308,12 +1308,17 @@ stop each port's writes toward the mesh while it reconfigures the mesh or
 enters a power state (Equuleus-WOU design review, table Release 1.1 review,
 S1). The frozen RTL and scripts stay as they are, so that ``make`` still
 rebuilds the 1.1 database. The RTL change is the patch ``eco/rtl.patch``, which
-``make`` applies to a copy of the sources, and its gates are 22 spare cells of
-the 1.1 layout, named in the patch file ``eco/drain_hold.toml`` (see Spare
-cells, Metal-only changes). The drain gates the issue of a write's first flit
-on the credit term, which had 270.8 ps of setup slack at SS on release 1.1,
-rather than on the pick, whose round-robin path ends the worst path of the
-block.
+``make`` applies to a copy of the sources, and its gates are 55 spare cells of
+the 1.1 layout with 4 rewired pins, named in the patch file
+``eco/drain_hold.toml`` (see Spare cells, Metal-only changes). The drain gates
+the issue of a write's first flit on the credit term, which had 270.8 ps of
+setup slack at SS on release 1.1, rather than on the pick, whose round-robin
+path ends the worst path of the block. The drain takes hold into a register of
+its own, because the wire from the register port, with a buffer every 36 µm,
+took about 280 ps and left the credit term's path to the buffer memories' read
+enables with 2.9 ps by the router's timer. The same patch drops the fill of a
+walker response taken in the last two sets of a sweep, which the test
+``flush_response`` found on the 1.1 RTL (Equuleus-WOU design review, X7).
 
 Known risks
 -----------

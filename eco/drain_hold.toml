@@ -367,6 +367,10 @@ name = "eco_hold"
 does = "hold in force"
 
 [[net]]
+name = "eco_hold_up"
+does = "hold on its way to the read mux and the drain"
+
+[[net]]
 name = "eco_hold_next_n"
 does = "next hold before the reset, inverted"
 
@@ -384,8 +388,14 @@ pins = { CLK = "clknet_leaf_375_core_clk", D = "eco_hold_next", QN = "eco_hold_n
 [[spare]]
 instance = "spare_2_3_inv1"
 becomes = "hold"
-does = "eco_hold = not eco_hold_n; it also drives hold one step toward the read mux and the drain"
+does = "eco_hold = not eco_hold_n"
 pins = { A = "eco_hold_n", Y = "eco_hold" }
+
+[[spare]]
+instance = "spare_2_3_inv0"
+becomes = "repeater"
+does = "eco_hold_up = not eco_hold_n, one step toward the read mux and the drain"
+pins = { A = "eco_hold_n", Y = "eco_hold_up" }
 
 [[spare]]
 instance = "spare_2_3_aoi"
@@ -413,8 +423,8 @@ does = "read value of bit 2 with CONTROL.hold, inverted"
 [[spare]]
 instance = "spare_2_4_nand0"
 becomes = "read mux, bit 2"
-does = "eco_control_hold_n = not (eco_control_word_north and eco_hold)"
-pins = { A = "eco_control_word_north", B = "eco_hold", Y = "eco_control_hold_n" }
+does = "eco_control_hold_n = not (eco_control_word_north and eco_hold_north)"
+pins = { A = "eco_control_word_north", B = "eco_hold_north", Y = "eco_control_hold_n" }
 
 [[spare]]
 instance = "spare_2_4_mux"
@@ -464,8 +474,8 @@ does = "no credit, or quiet: the drain issues nothing"
 [[spare]]
 instance = "spare_2_4_buf"
 becomes = "repeater"
-does = "drives hold toward the drain"
-pins = { A = "eco_hold", Y = "eco_hold_north" }
+does = "drives hold toward the drain and to the read mux"
+pins = { A = "eco_hold_up", Y = "eco_hold_north" }
 
 [[spare]]
 instance = "spare_4_4_buf"

@@ -102,10 +102,12 @@ def main():
             [r"component spare_0_2_inv0 \(INVx1_ASAP7_75t_R\) is removed"])
 
     # Give a changed net a wire on M6
-    found = re.search(r"^    - eco_issue_n .*?\n(      \+ ROUTED M\d \( (\d+) (\d+) \).*)$", result, re.M)
-    line, x, y = found.groups()
+    found = re.search(r"^    - (eco_\w+) .*?\n(      \+ ROUTED M\d \( (\d+) (\d+) \).*)$", result, re.M)
+    if not found:
+        sys.exit("eco_stage_test: no routed net of the patch in the result")
+    name, line, x, y = found.groups()
     compare("outside_layers", result.replace(line, f"{line}\n      NEW M6 ( {x} {y} ) ( {int(x) + 640} * )", 1),
-            [r"layer M6, net eco_issue_n: 1 shapes changed outside the patch's layers"])
+            [rf"layer M6, net {name}: 1 shapes changed outside the patch's layers"])
 
     # Mask change list with a layer that may not change
     before = db.Layout()
