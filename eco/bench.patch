@@ -64,8 +64,13 @@ diff -ruN a/model/wou_ref_model.sv b/model/wou_ref_model.sv
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -22,6 +22,8 @@
+@@ -20,8 +20,13 @@
+ 
+ # One entry per run, with commas between plusargs. The invalidate run ends with the
  # phases of test=wrap_stale, which make bench-one TEST=wrap_stale also runs alone.
++# The sign-off takes at most 12 runs, so the miss, registers and reset_core runs
++# go on, after a core reset, with the phases of test=flush_response, test=hold and
++# test=hold_reset. Those three are listed here as runs of their own as well.
  BENCH_RUNS ?= \
    test=workload \
 +  test=hold \
@@ -148,7 +153,7 @@ diff -ruN a/tb/wou_tb.sv b/tb/wou_tb.sv
        $display("[%0t] counters: %0d writes, %0d flits, %0d walks, %0d faults, %0d invalidations, %0d beat errors",
                 $time, model.count_writes, model.count_flits, model.count_walks, model.count_faulted,
                 model.count_invalidations, model.count_beat_errors);
-@@ -1227,6 +1262,12 @@
+@@ -1297,6 +1332,12 @@
      $display("[%0t] steady window: flits 400 to %0d, %0d bytes", $time, 2 * writes - 401, 32 * (2 * writes - 800));
      $display("FIGURE hit_bytes_per_cycle %0.2f", rate);
      $display("FIGURE hit_latency_cycles %0d", worst);
@@ -161,7 +166,7 @@ diff -ruN a/tb/wou_tb.sv b/tb/wou_tb.sv
      check_counters();
    endtask
  
-@@ -3540,6 +3581,400 @@
+@@ -4016,6 +4057,415 @@
      end
    endtask
  
@@ -559,10 +564,25 @@ diff -ruN a/tb/wou_tb.sv b/tb/wou_tb.sv
 +    check_counters();
 +  endtask
 +
++  // Combined runs
++
++  // Reset the core domain before the next part of a run, so that the part starts as it does in a run of
++  // its own, with no slot bound, nothing cached and hold released
++  task automatic next_part(input string part);
++    phase({"core reset before the ", part, " phases"});
++    mesh_frozen = 1'b0;
++    walker_hold = 1'b0;
++    core_reset(8);
++    wait_core_ready();
++    walker_setup(2, 8, 100);
++    mesh_setup(2, 6);
++    inv_ack_percent = 100;
++  endtask
++
    // Watchdog
    longint watchdog_ns;
  
-@@ -3585,6 +4020,9 @@
+@@ -4061,6 +4511,9 @@
      scan_en = 1'b0;
      scan_in = '0;
      reg_ack_last = 1'b0;
@@ -572,7 +592,7 @@ diff -ruN a/tb/wou_tb.sv b/tb/wou_tb.sv
      tl_taken = 1'b0;
      tl_waiting = 1'b0;
      tl_wait = 0;
-@@ -3633,6 +4071,8 @@
+@@ -4117,14 +4570,29 @@
      $display("[%0t] out of reset after %0d core cycles", $time, cycle - core_release_cycle);
  
      case (test_name)
@@ -580,18 +600,28 @@ diff -ruN a/tb/wou_tb.sv b/tb/wou_tb.sv
 +      "hold_reset":  test_hold_reset();
        "workload":    test_workload();
        "mix":         test_mix();
-       "miss":        test_miss();
---- a/design.json
-+++ b/design.json
-@@ -65,7 +65,10 @@
-       "+test=reset_reg",
-       "+test=reset_both",
-       "+test=random +seed=1",
--      "+test=random +seed=2"
-+      "+test=random +seed=2",
-+      "+test=flush_response",
-+      "+test=hold",
-+      "+test=hold_reset"
-     ]
-   },
-   "spec": "doc/interface.rst",
+-      "miss":        test_miss();
+       "invalidate":  test_invalidate();
+       "slots":       test_slots();
+       "credits":     test_credits();
+-      "registers":   test_registers();
+-      "reset_core":  test_reset_core();
++      "miss": begin
++        test_miss();
++        next_part("flush_response");
++        responses_during_flush();
++        check_counters();
++      end
++      "registers": begin
++        test_registers();
++        next_part("hold");
++        test_hold();
++      end
++      "reset_core": begin
++        test_reset_core();
++        next_part("hold_reset");
++        test_hold_reset();
++      end
+       "reset_reg":   test_reset_reg();
+       "reset_both":  test_reset_both();
+       "random":      test_random();
