@@ -25,18 +25,18 @@ model = ["macros/fakeram7_64x28.sv"]
 name = "fakeram7_64x21"
 model = ["macros/fakeram7_64x21.sv"]
 
-# Views that the chip reads, written by make handoff and copied into handoff/
-# by make handoff-views; make signoff writes them again before the sign-off.
+# Views of release 1.1, written by make handoff and kept in
+# handoff/release_1_1/; the chip reads release 1.2's views in handoff/.
 [[rebuilt]]
-committed = "handoff/wou.lef"
+committed = "handoff/release_1_1/wou.lef"
 built = "build/handoff/wou.lef"
 
 [[rebuilt]]
-committed = "handoff/wou_*.lib"
+committed = "handoff/release_1_1/wou_*.lib"
 built = "build/handoff/lib/wou_*.lib"
 
 [[rebuilt]]
-committed = "handoff/wou_*.sdc"
+committed = "handoff/release_1_1/wou_*.sdc"
 built = "build/handoff/sdc/wou_*.sdc"
 
 [[mode]]
