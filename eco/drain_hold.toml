@@ -464,8 +464,8 @@ name = "eco_quiet"
 does = "hold in force and no write part-sent (u_drain.quiet)"
 
 [[net]]
-name = "eco_drain_high"
-does = "logic 1 for the issue gate"
+name = "eco_issue_open"
+does = "a credit is held and the drain is not quiet"
 
 [[net]]
 name = "eco_issue_blocked"
@@ -503,16 +503,16 @@ does = "eco_quiet = u_drain.hold_drain and not u_drain.picked_step"
 pins = { A = "eco_hold_drain_n", B = "_22272_", Y = "eco_quiet" }
 
 [[spare]]
-instance = "spare_7_4_tiehi"
-becomes = "tie-high"
-does = "gives eco_drain_high"
-pins = { H = "eco_drain_high" }
+instance = "spare_7_4_nor1"
+becomes = "issue gate"
+does = "eco_issue_open = not _12911_ and not eco_quiet"
+pins = { A = "_12911_", B = "eco_quiet", Y = "eco_issue_open" }
 
 [[spare]]
-instance = "spare_7_4_mux"
+instance = "spare_7_4_inv0"
 becomes = "issue gate"
-does = "eco_issue_blocked = _12911_ or eco_quiet"
-pins = { A1 = "_12911_", A2 = "eco_drain_high", B1 = "eco_quiet", B2 = "eco_drain_high", Y = "eco_issue_blocked" }
+does = "eco_issue_blocked = not eco_issue_open: no credit, or quiet"
+pins = { A = "eco_issue_open", Y = "eco_issue_blocked" }
 
 [[rewire]]
 instance = "_43064_"
@@ -584,13 +584,12 @@ to = "eco_read_bit3_n"
 does = "the inverter that drives read_hold[3] takes the new bit 3, so the net into the register keeps its wiring"
 
 # Fill of a response taken in the last sets of a sweep (design review, X7)
-# _04369_ is u_tlb.sweeping, inverted, and _50215_ the AND of fill_valid and
-# not sweeping that gives the translation cache's fill write. The two flops
-# take the ungated core_clk leaf of the nearest clock gates.
-
-[[net]]
-name = "eco_sweeping"
-does = "u_tlb.sweeping"
+# net75261 is u_tlb.sweeping, buffered beside the translation cache's write
+# enables, and net88553 the fill write of 1.1 (fill_valid and not sweeping)
+# at the end of its buffer chain. Its loads that make the memories' write and
+# chip enables and step the victim way take the new fill write; its address
+# and write data loads keep the old term, which the patched RTL names
+# fill_select, because a dropped fill accesses no memory.
 
 [[net]]
 name = "eco_swept_early_n"
@@ -605,44 +604,69 @@ name = "eco_swept_response_n"
 does = "u_tlb.swept_response, inverted"
 
 [[net]]
-name = "eco_fill_allowed"
-does = "not sweeping now and not sweeping when the response was taken"
+name = "eco_fill_write_local"
+does = "u_tlb.fill_write"
+
+[[net]]
+name = "eco_fill_write"
+does = "u_tlb.fill_write at the write enables"
 
 [[spare]]
-instance = "spare_2_5_inv0"
-becomes = "u_tlb sweep delay"
-does = "eco_sweeping = not _04369_"
-pins = { A = "_04369_", Y = "eco_sweeping" }
-
-[[spare]]
-instance = "spare_2_5_flop0"
+instance = "spare_5_5_flop0"
 becomes = "u_tlb.swept_early"
-does = "sweeping one cycle before"
+does = "sweeping one cycle before, on the ungated core_clk leaf beside the cluster"
 unscanned = "no scan chain is stitched through it in metal; its stuck-at faults and those of the logic that only it observes are left untested by scan"
-pins = { CLK = "clknet_leaf_87_core_clk", D = "eco_sweeping", QN = "eco_swept_early_n" }
+pins = { CLK = "clknet_leaf_419_core_clk", D = "net75261", QN = "eco_swept_early_n" }
 
 [[spare]]
-instance = "spare_2_5_inv1"
+instance = "spare_5_5_inv0"
 becomes = "u_tlb sweep delay"
 does = "eco_swept_early = not eco_swept_early_n"
 pins = { A = "eco_swept_early_n", Y = "eco_swept_early" }
 
 [[spare]]
-instance = "spare_2_5_flop1"
+instance = "spare_5_5_flop1"
 becomes = "u_tlb.swept_response"
 does = "sweeping two cycles before, in the cycle of the response that fill_valid now carries"
 unscanned = "no scan chain is stitched through it in metal; its stuck-at faults and those of the logic that only it observes are left untested by scan"
-pins = { CLK = "clknet_leaf_87_core_clk", D = "eco_swept_early", QN = "eco_swept_response_n" }
+pins = { CLK = "clknet_leaf_419_core_clk", D = "eco_swept_early", QN = "eco_swept_response_n" }
 
 [[spare]]
-instance = "spare_2_5_mux"
+instance = "spare_5_5_mux"
 becomes = "fill gate"
-does = "eco_fill_allowed = _04369_ and eco_swept_response_n; B1 and B2 stay on the tie, so the cell is a two-input AND"
-pins = { A1 = "_04369_", A2 = "eco_swept_response_n", Y = "eco_fill_allowed" }
+does = "eco_fill_write_local = net88553 and eco_swept_response_n; B1 and B2 stay on the tie, so the cell is a two-input AND"
+pins = { A1 = "net88553", A2 = "eco_swept_response_n", Y = "eco_fill_write_local" }
+
+[[spare]]
+instance = "spare_5_5_buf"
+becomes = "repeater"
+does = "drives the fill write to the write enables and the victim way"
+pins = { A = "eco_fill_write_local", Y = "eco_fill_write" }
 
 [[rewire]]
-instance = "_50215_"
-pin = "B"
-from = "_04369_"
-to = "eco_fill_allowed"
-does = "the fill write takes not sweeping and not swept when the response was taken"
+instance = "_50216_"
+pin = "C"
+from = "net88553"
+to = "eco_fill_write"
+does = "the write and chip enables of way 0 take the new fill write"
+
+[[rewire]]
+instance = "_50312_"
+pin = "C"
+from = "net88553"
+to = "eco_fill_write"
+does = "the write and chip enables of way 2 take the new fill write"
+
+[[rewire]]
+instance = "_59698_"
+pin = "A2"
+from = "net88553"
+to = "eco_fill_write"
+does = "the victim way's step take the new fill write"
+
+[[rewire]]
+instance = "rebuffer94790"
+pin = "A"
+from = "net88553"
+to = "eco_fill_write"
+does = "the write and chip enables of ways 1 and 3 and the victim way's step take the new fill write"

@@ -183,22 +183,24 @@ diff -ruN a/rtl/wou_regs.sv b/rtl/wou_regs.sv
 diff -ruN a/rtl/wou_tlb.sv b/rtl/wou_tlb.sv
 --- a/rtl/wou_tlb.sv
 +++ b/rtl/wou_tlb.sv
-@@ -54,6 +54,8 @@
+@@ -54,6 +54,9 @@
    logic [1:0]             victim_way;
    logic                   sweep_write;
    logic                   fill_write;
++  logic                   fill_select;
 +  logic                   swept_early;
 +  logic                   swept_response;
    logic                   lookup_read;
    logic [7:0]             lookup_set;
    logic [7:0]             fill_set;
-@@ -84,11 +86,19 @@
+@@ -84,11 +87,21 @@
      end
    end
  
 +  // Note a sweep until a response taken in it reaches fill_valid
 +  // The fill comes two cycles after the response's handshake, when a sweep in its last two
-+  // sets has already ended, so the sweep of that cycle is kept for two cycles.
++  // sets has already ended, so the sweep of that cycle is kept for two cycles. Such a fill
++  // still selects the fill address and data, but writes nothing; no lookup reads in its cycle.
 +  always_ff @(posedge clk) begin
 +    swept_early    <= sweeping;
 +    swept_response <= swept_early;
@@ -209,7 +211,26 @@ diff -ruN a/rtl/wou_tlb.sv b/rtl/wou_tlb.sv
    // C1 also waits in the cycle of a wrap flush request, before the sweep has started, because a
    // lookup then would still find the tags of the epoch that the slot has just returned to.
 -  assign fill_write  = fill_valid & !sweeping;
-+  assign fill_write  = fill_valid & !sweeping & !swept_response;
++  assign fill_select = fill_valid & !sweeping;
++  assign fill_write  = fill_select & !swept_response;
    assign sweep_write = sweeping;
    assign busy        = sweeping | fill_valid | wrap_flush;
    assign lookup_read = lookup_valid & !busy;
+@@ -104,7 +117,7 @@
+ 
+   assign lookup_set = lookup_page ^ lookup_pasid;
+   assign fill_set   = fill_vpn[7:0] ^ fill_pasid;
+-  assign address    = fill_write ? fill_set : (sweeping ? sweep_set : lookup_set);
++  assign address    = fill_select ? fill_set : (sweeping ? sweep_set : lookup_set);
+ 
+   assign fill_tag         = {1'b1, fill_slot, fill_epoch, fill_vpn[VPN_BITS-1:8], 5'd0};
+   assign fill_translation = {24'd0, fill_ppn};
+@@ -123,7 +136,7 @@
+     end
+   end
+ 
+-  assign tag_write_data = fill_write ? fill_tag : 64'd0;
++  assign tag_write_data = fill_select ? fill_tag : 64'd0;
+ 
+   wou_sram_1rw_256x64 u_tag0 (
+     .clk        (clk),

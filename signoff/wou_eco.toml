@@ -51,7 +51,7 @@ built = "build/eco/handoff/sdc/wou_*.sdc"
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_2_2_flop0", "spare_2_2_flop1", "spare_2_3_flop0", "spare_3_4_flop0", "spare_2_5_flop0", "spare_2_5_flop1", "spare_7_4_flop0"]
+except = ["spare_2_2_flop0", "spare_2_2_flop1", "spare_2_3_flop0", "spare_3_4_flop0", "spare_5_5_flop0", "spare_5_5_flop1", "spare_7_4_flop0"]
 reason = "spare flops of the 1.1 layout that the patch clocks: two from the gated reg_clk leaf of the held access bits, four from ungated core_clk leaves and one from the gated clock of the STATUS snapshot; no tree cell is added, moved or resized"
 
 [[goal]]
