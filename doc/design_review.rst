@@ -609,9 +609,13 @@ Release 1.1 review
        and a clear under hold, read-back) and ``hold_reset`` (each reset
        alone and both with hold in force, and a core reset and a register
        reset in each cycle of a ``hold_set`` and a ``hold_release``
-       transfer); both fail on the 1.1 RTL. ``workload`` unchanged at 32.00
-       bytes a cycle and 7 cycles. Own checks on the ECO's layout with
-       ``eco/drain_hold.toml`` (run record Release 1.2).
+       transfer); both fail on the 1.1 RTL, and the sign-off's bench runs
+       them inside ``registers`` and ``reset_core``. ``workload`` unchanged
+       at 32.00 bytes a cycle and 7 cycles. Mutants of the patched RTL, 29
+       of 30 and 19 of 20 caught, among them both drawn in the new logic
+       (the hold set term and ``u_tlb.swept_response``, each stuck at 0).
+       Own checks on the ECO's layout with ``eco/drain_hold.toml`` (run
+       record Release 1.2).
    * - S2
      - The change must be made in metal alone on the taped-out 1.1 layout,
        and the 1.1 worst path (``u_context.head_ready[8]`` to

@@ -10,17 +10,25 @@ invalidation source on the north edge, and to the register host on the south
 edge. What is seen at the ports is defined in Equuleus-WOU interface, and how
 the block is built in Equuleus-WOU plan.
 
-These notes are for release 1.1, the layout with DEF sha256
-``d96e3982d3aaeea5`` on a die of 223.776 µm by 159.840 µm. Release 1.1 has
-the RTL and the die of release 1.0 (commit ``57d143d``) and differs from it
-in the flow and the hand-off. The block now carries spare cells for
-metal-only fixes, ``scan_en`` is timed in the shift mode as a port, the
+These notes are for release 1.2, the layout of release 1.1 (DEF sha256
+``d96e3982d3aaeea5``) with one metal-only change: the drain hold, and the fix
+of a translation fill after a flush, made from spare cells with wires on M2
+to M5 alone. The cells, their places, the clock tree, M1 and M6 to M9 are
+those of release 1.1, so every figure below that does not name release 1.2
+is release 1.1's and holds for it. Section Release 1.2 gives what changed:
+the registers, the new input arcs, the mask change list and the spare cells
+left. The views in ``handoff/`` are release 1.2's, and release 1.1's stand in
+``handoff/release_1_1/``.
+
+Release 1.1 has the RTL and the die of release 1.0 (commit ``57d143d``) and
+differs from it in the flow and the hand-off. The block carries spare cells
+for metal-only fixes, ``scan_en`` is timed in the shift mode as a port, the
 register files are clocked early with the other SRAMs, and the views are
 extracted and timed as the sign-off does, at SS, TT and FF. The LEF
 abstract, the Liberty models and the stand-alone SDC are committed with the
 design.
 
-The release build made the layout with ``make signoff`` from a clean
+The release 1.1 build made the layout with ``make signoff`` from a clean
 checkout of commit ``b4001c9``. It ran synthesis, every layout stage to GDS,
 the hand-off, the whole sign-off and the own checks. The sign-off ended
 SIGNOFF PASS with 29 checks passed, the rebuilt check of the committed views
@@ -28,7 +36,8 @@ among them, and the own checks passed (run record Release 1.1). Figures
 marked *release build, hand-off* come from the hand-off views and reports of
 that build, those marked *release build, sign-off* from its sign-off report,
 and those marked *release build, own checks* from its own checks. Figures
-of release 1.0 are marked *release 1.0*.
+of release 1.0 are marked *release 1.0*, and those of the release 1.2 build
+(run record Release 1.2) *release 1.2 build*.
 
 Placing the copies
 ------------------
@@ -701,8 +710,111 @@ route the changed nets again. The cells stay where they are, so only metal
 and via layers change. Take each used cell out of the spare list that the
 database records (property ``spare_cells`` of the block), or the flow's
 spare check fails the next stage on it. A path that needs a faster cell than
-an RVT spare can give must go to a base-layer change. No such fix has been
-tried on this layout yet.
+an RVT spare can give must go to a base-layer change. Release 1.2 is such a
+fix (section Release 1.2, and Equuleus-WOU plan, Spare cells, Metal-only
+changes).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the drain hold to the register port (Equuleus-WOU
+interface, Drain hold): ``CONTROL`` bits 3 (``hold_set``) and 4
+(``hold_release``) are write-1 commands, bit 2 reads the hold in force, and
+``STATUS`` bit 3 (``quiet``) is 1 while hold is in force and no write is
+part-sent. It also drops the translation cache's fill of a walker response
+taken in the last two sets of a flush, which release 1.1 kept (Equuleus-WOU
+design review, X7). Nothing else that you see at the ports changes.
+
+Use the hold as follows:
+
+* Set hold, then read ``STATUS`` until ``quiet`` reads 1. From that read's
+  ``reg_ack`` on, no flit leaves until you release hold.
+* Never make the release of hold wait on an invalidation's acknowledgement.
+  An invalidation whose PASID holds writes is acknowledged only after those
+  writes leave, which under hold is after the release.
+* Read ``CONTROL`` back after a core reset. A ``CONTROL`` write in flight at
+  ``core_rst_n`` may be carried out again after the reset, so hold may be in
+  force then.
+* ``reg_rst_n`` alone leaves hold as it is.
+
+``reg_wdata[3]`` and ``reg_wdata[4]`` were unread on release 1.1 and now
+reach registers on ``reg_clk``. Each pin drives a buffer about 64 to 82 µm
+into the block, so its capacitance is higher than that of the other data
+pins, and the models carry setup and hold arcs for both:
+
+.. list-table:: New input arcs, from the committed models (ps and fF)
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Pin
+     - Corner
+     - Capacitance
+     - Setup to ``reg_clk``
+     - Hold to ``reg_clk``
+   * - ``reg_wdata[3]``
+     - SS
+     - 7.51
+     - 24.9 to 73.4
+     - -14.0 to 35.0
+   * - ``reg_wdata[4]``
+     - SS
+     - 8.81
+     - 47.6 to 97.8
+     - -35.6 to 17.4
+   * - ``reg_wdata[3]``
+     - FF
+     - 7.58
+     - -7.2 to 20.2
+     - 9.5 to 35.2
+   * - ``reg_wdata[4]``
+     - FF
+     - 8.88
+     - 5.6 to 31.1
+     - -2.9 to 22.9
+   * - ``reg_wdata[0]``, for comparison
+     - SS
+     - 4.51
+     - -17.9 to 25.2
+     - 28.4 to 75.2
+
+The ranges span the models' tables of input slew and clock slew. Both pins
+keep the register port's budget of 2 ns (see Port budgets), which these
+arcs meet with wide margin.
+
+The change touches these GDS layers only (release 1.2 build, mask change
+list of ``make eco-mask-changes``, a layer-by-layer XOR of the 1.1 and 1.2
+GDS): M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0),
+V4 (45/0) and M5 (50/0). M1 (19/0) has 59 more shapes, the M1 pads of new
+V1 vias, which all lie inside the cells' own M1 pins, so its XOR is empty.
+Every other layer, M6 to M9 and V5 to V9 included, is unchanged.
+
+The patch uses 56 of the 735 spare cells. The 679 left are, by kind, with
+their reach (the largest Manhattan distance from a register to the nearest
+spare of that kind) and mean distance (``runs/spare_reach_1_2.txt``, written
+by ``scripts/spare_reach.py`` from the release 1.2 build's DEF):
+
+=========== ====== ============ ===========
+Kind        Left   Reach (µm)   Mean (µm)
+=========== ====== ============ ===========
+``flop``    91     33.2         10.0
+``nand``    93     32.7         9.7
+``nor``     91     32.7         10.2
+``inv``     85     38.2         10.7
+``buf``     36     60.4         14.4
+``aoi``     47     32.8         10.1
+``oai``     47     32.3         10.0
+``mux``     44     32.5         10.6
+``xor``     48     31.9         9.9
+``tiehi``   48     25.0         9.7
+``tielo``   49     25.2         9.6
+=========== ====== ============ ===========
+
+The buffers are the scarcest kind. A net between two clusters, which stand
+18 µm apart, needs a buffer or an inverter, because a spare NOR2 or a
+flop's QN misses the 80 ps slew limit at SS over that distance, and a buffer
+drives at most about 36 µm (run record Drain hold in metal). A spare
+tie-high that starts to drive a net counts as an added cell in the
+sign-off's frozen check, because it has no pin on any net before.
 
 Macros
 ------
@@ -753,13 +865,15 @@ four macro types.
 Hand-off views
 --------------
 
-The views that your chip flow reads are committed in ``handoff/``. ``make
-handoff`` writes every view from the routed database into
-``build/handoff``, and ``make handoff-views`` copies the abstract, the
+The views that your chip flow reads are committed in ``handoff/``, those of
+release 1.2. ``make eco-handoff`` writes every view of the ECO's layout into
+``build/eco/handoff`` (``make handoff`` does the same for the 1.1 layout into
+``build/handoff``), and ``make eco-handoff-views`` copies the abstract, the
 models and the SDC from there into ``handoff/``. ``make signoff`` writes the
 views before the sign-off, whose rebuilt check holds the committed copies to
 the ones just built. The other views are not committed and are rebuilt by
-``make handoff``.
+``make eco-handoff``. The paths below under ``build/handoff`` stand under
+``build/eco/handoff`` for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -850,3 +964,7 @@ Open points
 - The sign-off's DRC deck judges the die in windows, and the windows that no
   run has judged yet are listed in the README. Run DRC on the whole block in
   your chip flow.
+- The seven registers of release 1.2 (``held_control[2]`` and ``[3]``,
+  ``hold``, ``hold_drain``, ``snapshot_quiet``, ``swept_early`` and
+  ``swept_response``) are on no scan chain, so scan leaves their stuck-at
+  faults untested (the scan chains are those of release 1.1).

@@ -98,14 +98,15 @@ under sign-off and the register files' clock arrival.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the layout flow
-through global placement and scan stitching, the equivalence proof of that
-netlist against the RTL, the early sign-off on the stitched DEF, and the
-floorplan check, and ends with a line `ci: N passed, N failed`.
+command's lock, design, bench, coverage and mutant checks on the RTL of
+release 1.1 and on the patched copy of release 1.2, the layout flow through
+global placement and scan stitching, the equivalence proof of that netlist
+against the RTL, the early sign-off on the stitched DEF, and the floorplan
+check, and ends with a line `ci: N passed, N failed`.
 
 | Command | What it does |
 | --- | --- |
-| `make bench` | All twelve testbench runs on the RTL, with the slot index bounds |
+| `make bench` | The thirteen testbench runs on the 1.1 RTL, with the slot index bounds; `flush_response` fails there (design review, X7) |
 | `make xcheck` | Four-state check that no control output is unknown after each reset |
 | `make model` | Both Murphi models (needs Rumur; not part of CI) |
 | `make synth` | Synthesis into `build/synth/wou_synth.v` |
@@ -114,7 +115,12 @@ floorplan check, and ends with a line `ci: N passed, N failed`.
 | `make gds` | The whole layout to `build/layout/final.gds` |
 | `make own-checks` | The project's own checks on the routed design |
 | `make worst-paths` | The ten worst setup paths at SS and five worst hold paths at FF |
-| `make signoff` | Synthesis, the layout to GDS, the hand-off views, the whole sign-off with `--record` and the own checks |
+| `make signoff` | Release 1.2: synthesis and the 1.1 layout to GDS, the ECO on it, the ECO's hand-off views, its whole sign-off with `--record` and its own checks |
+| `make signoff-1.1` | The whole sign-off of the 1.1 layout on its own configuration |
+| `make eco-src`, `make eco-bench`, `make eco-synth` | The patched copy of the sources in `build/eco/src`, its bench and its synthesis |
+| `make eco-layout`, `make eco-mask-changes` | The metal-only ECO on the routed 1.1 database, and the GDS layers that it changes |
+| `make eco-handoff`, `make eco-handoff-views`, `make eco-own-checks` | The hand-off views of the ECO's layout, their copy into `handoff/`, and the own checks with the used spares judged as logic |
+| `make eco-stage-test`, `make own-checks-test` | Bad inputs of the ECO stage and of the own checks' spare handling, each of which must fail for its own reason |
 | `make handoff` | The hand-off views in `build/handoff`, read back against the block |
 | `make handoff-views` | Copy the views that the chip reads into `handoff/` |
 | `make drc-windows DRC_DRAWS="NAME=FOLDER ..."` | Place the windows of sign-off DRC draws on the die |
@@ -144,8 +150,9 @@ ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and Rumur for `make model`.
 | `flow/` | Layout stages and settings |
 | `tools/` | Everything that names a tool of the flow |
 | `scripts/` | The project's own checks and generators |
-| `signoff/` | Sign-off configuration, the specification's limits and the clock gating list |
+| `signoff/` | Sign-off configurations of release 1.1 (`wou.toml`) and 1.2 (`wou_eco.toml`), the specification's limits and the clock gating list |
 | `doc/` | Plan, interface, design review, models, integration notes and release note |
-| `handoff/` | LEF abstract, Liberty models and stand-alone SDC of the release layout, written by `make handoff` |
+| `eco/` | The release 1.2 ECO: RTL and bench patches, the metal patch of spare cells, its make include and ungated-register list |
+| `handoff/` | LEF abstract, Liberty models and stand-alone SDC of the release 1.2 layout, written by `make eco-handoff`; release 1.1's in `handoff/release_1_1/` |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | Test inputs written by the project |
