@@ -62,3 +62,19 @@ eco-own-checks: $(ECO_UNGATED)
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/wou_eco
 eco-signoff:
 	signoff run signoff/wou_eco.toml --record -j $(CHECK_THREADS) --out $(ECO_SIGNOFF_OUT)
+
+# Slack through every cell of the patch: setup at SS, hold at FF in both modes
+ECO_PATHS_DIR = $(ECO_BUILD)/checks/paths
+.PHONY: eco-paths
+eco-paths: scripts/eco_paths.tcl $(ECO_PATCH)
+	$(MAKE) --no-print-directory check-rc CHECKS_DIR=$(ECO_BUILD)/checks CHECK_LAYOUT_DIR=$(ECO_LAYOUT_DIR)
+	@mkdir -p $(ECO_PATHS_DIR)
+	@for run in SS:func FF:func FF:shift; do \
+	  corner=$${run%%:*}; mode=$${run##*:}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_PATCH=$(ECO_PATCH) \
+	    PATHS_REPORT=$(ECO_PATHS_DIR)/eco_$${corner}_$$mode.txt PATHS_NETLIST=$(ECO_LAYOUT_DIR)/final.v \
+	    PATHS_SPEF=$(ECO_BUILD)/checks/rc/wou.spef \
+	    sta -threads $(CHECK_THREADS) -no_splash -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${corner}_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO_PATHS_DIR)/$${corner}_$$mode.log; exit 1; }; \
+	  tail -1 $(ECO_PATHS_DIR)/$${corner}_$$mode.log; \
+	done
