@@ -14,3 +14,18 @@ wou,setup_slack_ns,0.02756
 wou,synth_cells,41654
 wou,timed_endpoints,59097
 wou,wire_length_um,513192
+wou_eco,bench_hit_bytes_per_cycle,32
+wou_eco,bench_hit_latency_cycles,7
+wou_eco,cell_area_um2,9435.13
+wou_eco,core_area_um2,17173
+wou_eco,die_area_um2,35768.4
+wou_eco,excepted_endpoints,186
+wou_eco,exceptions,11
+wou_eco,hold_slack_ns,0.005838
+wou_eco,max_delays_ns,1
+wou_eco,period_ns,1.111
+wou_eco,power_mw,116.271
+wou_eco,setup_slack_ns,0.02756
+wou_eco,synth_cells,41500
+wou_eco,timed_endpoints,59111
+wou_eco,wire_length_um,513970
