@@ -13,7 +13,10 @@ The table keeps each finding under its own number. In the column Covered by:
 
 * Testbench runs are named by their ``+test=`` argument, with the phase that
   the run prints in quotes. The reference model checks every run at the
-  ports. All twelve runs of ``make bench`` pass at 48 slots.
+  ports. The twelve runs of the sign-off's bench pass at 48 slots on the
+  1.1 RTL, and ``make bench`` adds ``flush_response``, which fails there
+  (X7). Runs of release 1.2 are those of the patched copy (``make
+  eco-bench``).
 * Model rules are the switches of the message model (``wou_messages``) and
   the pipeline model (``wou_pipeline``). With a rule set to 0 the checker
   finds the counterexample named beside it, and the testbench replays that

@@ -784,7 +784,7 @@ arcs meet with wide margin.
 The change touches these GDS layers only (release 1.2 build, mask change
 list of ``make eco-mask-changes``, a layer-by-layer XOR of the 1.1 and 1.2
 GDS): M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0),
-V4 (45/0) and M5 (50/0). M1 (19/0) has 59 more shapes, the M1 pads of new
+V4 (45/0) and M5 (50/0). M1 (19/0) has 60 more shapes, the M1 pads of new
 V1 vias, which all lie inside the cells' own M1 pins, so its XOR is empty.
 Every other layer, M6 to M9 and V5 to V9 included, is unchanged.
 
@@ -796,16 +796,16 @@ by ``scripts/spare_reach.py`` from the release 1.2 build's DEF):
 =========== ====== ============ ===========
 Kind        Left   Reach (µm)   Mean (µm)
 =========== ====== ============ ===========
-``flop``    91     33.2         10.0
+``flop``    91     33.2         9.9
 ``nand``    93     32.7         9.7
-``nor``     91     32.7         10.2
-``inv``     85     38.2         10.7
-``buf``     36     60.4         14.4
+``nor``     90     32.7         10.3
+``inv``     85     38.2         10.4
+``buf``     35     60.4         14.7
 ``aoi``     47     32.8         10.1
 ``oai``     47     32.3         10.0
-``mux``     44     32.5         10.6
+``mux``     45     32.5         10.3
 ``xor``     48     31.9         9.9
-``tiehi``   48     25.0         9.7
+``tiehi``   49     25.0         9.6
 ``tielo``   49     25.2         9.6
 =========== ====== ============ ===========
 

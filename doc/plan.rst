@@ -1232,10 +1232,14 @@ ports.
      - Random traffic on every port.
 
 The runs against the review's cases are listed in Equuleus-WOU design
-review. All twelve runs of ``make bench`` pass at 48 slots in 7.1 s
+review. The twelve runs of the sign-off's bench pass at 48 slots in 7.1 s
 together, the longest (``miss``) in 3.1 s, and ``workload`` prints ``FIGURE
 hit_bytes_per_cycle 32.00`` and ``FIGURE hit_latency_cycles 7`` (run record
-Bench, coverage and mutants at 48 slots).
+Bench, coverage and mutants at 48 slots). ``make bench`` also runs
+``flush_response``, which fails on the 1.1 RTL (Equuleus-WOU design review,
+X7). The patched copy of release 1.2 runs the hold and flush-response phases
+inside ``miss``, ``registers`` and ``reset_core``, and ``make eco-bench``
+runs them alone too.
 
 The last phases of ``invalidate`` (also ``make bench-one TEST=wrap_stale``)
 cache a page while its slot's epoch is 255, step the epoch 256 times back to

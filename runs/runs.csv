@@ -49,3 +49,4 @@ outline_south_stacks_4,42269,10114,5_1_groute,11.5,0.0,4.8,77,not routed,70075,9
 outline_closure,42269,10114,final,32.7,0.0,10.8,105,0,70302,9574.2,51.9,commit bf4be34; flow estimates; sign-off run so3 below; fillers not counted
 release_1_0,41674,10114,final,40.0,0.0,11.3,154,0,69495,9507.5,51.8,make signoff from a clean checkout of 57d143d; sign-off figures; SIGNOFF PASS; fillers not counted
 release_1_1,41674,10114,final,27.6,0.0,8.7,145,0,69233,9489.1,51.7,make signoff from a clean checkout of b4001c9; sign-off figures; SIGNOFF PASS; 735 spare cells; fillers not counted
+release_1_2,41500,10121,final,27.6,0.0,5.8,145,0,69289,9489.1,51.7,make signoff from a clean checkout of fc3a0d8; metal-only ECO of 56 spare cells on the 1.1 layout; sign-off figures; SIGNOFF PASS; overflow is that of the 1.1 global route; fillers not counted
