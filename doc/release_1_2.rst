@@ -5,7 +5,10 @@ Release 1.2 of ``wou`` is the routed layout of release 1.1 with one change
 made in metal alone: the drain hold, and the fix of a translation fill taken
 after a flush. It is built from a clean checkout by ``make signoff``, which
 rebuilds the 1.1 layout from the frozen RTL and scripts, runs the ECO on it
-and signs off the result on ``signoff/wou_eco.toml``. The run record Release
+and signs off the result on ``signoff/wou_eco.toml``: the release build of
+commit ``fc3a0d8`` ended ``SIGNOFF PASS wou_eco: 30 passed``, and the release
+run ``signoff run signoff/wou_eco.toml --release`` at commit ``04cff2b``,
+which adds the recorded figures, ``SIGNOFF PASS wou_eco: 31 passed``. The run record Release
 1.2 holds the release build's and the release run's output and figures, and
 the run record Drain hold in metal the trials that led to the patch. Release
 1.1 stays buildable from its commit, and its note is Equuleus-WOU release
@@ -58,8 +61,9 @@ Bench, coverage, mutants       12 runs pass (the hold and flush-response
 ============================== =============================================
 
 The figures come from the release build's sign-off, hand-off and own checks,
-and the slack through the patch from ``make eco-paths`` on the same layout
-(run record Release 1.2).
+and the slack through the patch from ``make eco-paths`` on the same layout.
+The run record Release 1.2 tabulates the frozen check's figures and the
+worst setup paths at SS and hold paths at FF of 1.1 and 1.2.
 
 What stays open
 ---------------

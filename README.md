@@ -12,88 +12,109 @@ port on its own clock sits on the south edge. The block is one flat level,
 `wou`, on ASAP7 at 900 MHz for a long-life grade, with 48 slots and 20 SRAM
 macros.
 
-![Routed layout of release 1.1](runs/wou_route_small.png)
+![Routed layout of release 1.1, whose cells, places and M6 to M9 release 1.2 keeps](runs/wou_route_small.png)
 
-**Status: release 1.1, signed off, SIGNOFF PASS.** The release build ran
-`make signoff` from a clean checkout of commit b4001c9 with an empty build
-folder: synthesis, every layout stage to GDS with the spare cells, the
-hand-off views, the whole sign-off with `--record` (SIGNOFF PASS, 29 checks
-passed, the rebuilt check of the committed views included) and the own
-checks (all passed). The release run, `signoff run signoff/wou.toml
---release`, ran on the same build at commit cd5794b, which adds only the
-recorded figures, and ended SIGNOFF PASS with 30 checks passed (run record
-Release 1.1). The figures below come from the
+**Status: release 1.2, signed off, SIGNOFF PASS.** Release 1.2 is
+the routed 1.1 layout with the drain hold (Equuleus-WOU interface, Drain
+hold) and the fix of a translation fill after a flush (design review, X7)
+made in metal alone, from 56 spare cells with wires on M2 to M5. The release
+build ran `make signoff` from a clean checkout of commit fc3a0d8 with an
+empty build folder: synthesis and the 1.1 layout to GDS (its final DEF equal
+to release 1.1's), the ECO on it, the ECO's hand-off views, the whole
+sign-off of `signoff/wou_eco.toml` with `--record` (SIGNOFF PASS, 30 checks
+passed, the frozen and rebuilt checks among them) and the own checks on the
+ECO's layout (all passed). The release run, `signoff run
+signoff/wou_eco.toml --release`, ran on the same build at commit 04cff2b, which adds the recorded figures, and ended SIGNOFF PASS with 31 checks passed
+(run record Release 1.2). The 1.1 layout is not signed off again there; its
+record stands (run record Release 1.1). The figures below come from the
 release build unless a row names another run. The design, its floorplan and
 its clocking are in Equuleus-WOU plan, the ports and registers in
 Equuleus-WOU interface, what the chip team needs in Equuleus-WOU integration
-notes, and the release notes of 1.0 and 1.1, all in doc/. The views that the
-chip reads are committed in `handoff/`.
+notes, and the release notes of 1.0, 1.1 and 1.2, all in doc/. The views that
+the chip reads are committed in `handoff/` (release 1.1's in
+`handoff/release_1_1/`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C, with the grade | 900 MHz, setup slack >= 0 | +27.6 ps | Release 1.1 |
-| Hold, unaged at TT and FF | >= 0 | +8.7 ps (FF) | Release 1.1 |
-| reg_clk, asynchronous | 200 MHz | met, crossings bounded within 1 ns | Release 1.1 |
-| Modes | func, and shift at 100 MHz | both timed at SS, TT and FF, `scan_en` timed in shift; shift setup +935.6 ps (reset bound), hold +8.7 ps | Release 1.1 |
-| Clock slew, every clock-tree pin, every corner and mode | 45 ps | 42.1 ps at SS, 32.3 at TT, 29.5 at FF | Release 1.1 (own checks) |
-| Clock trunk on M6 and M7 only | no other layer beyond pin access | 180 trunk nets, none off M6/M7, at SS and FF | Release 1.1 (own checks) |
-| Port registers against the mean arrival | 30 ps | 23.3 ps at SS | Release 1.1 |
-| Data transition and capacitance | 80 ps, Liberty limits | 0 over; worst 74.5 ps at SS | Release 1.1 |
-| Hit throughput | >= 32 bytes a cycle (28.8 GB/s) | 32.0 | Release 1.1 |
-| Hit latency, west input to east output register | <= 8 cycles | 7 (6 for a one-beat write) | Release 1.1 |
-| SLVT share | <= 28% of cells | 7.6% (spares apart) | Release 1.1 (own checks) |
-| Outline | 1.4:1, 52% of the routed area, die 34,500 to 36,700 um2 | 223.776 x 159.840 um, 35,768 um2, 1.400, 51.7% routed | Release 1.1 |
-| Signal layers | M1 to M7 | met; M8 and M9 hold only the grid | Release 1.1 |
-| Static IR drop | <= 2% per rail | 0.95% VDD, 1.92% VSS | Release 1.1 |
-| Scan | 16 chains, full clock gating | 16 chains of 631 or 632, shifted intact; 975 single-bit flags ungated and listed | Release 1.1 (own checks) |
-| DRC | no class beyond a stock block's | 0 judged markers in the 249 of 368 windows that 22 draws judged (see Open items) | DRC windows of release 1.1 |
-| LVS, routing, antennas | clean | clean, 0 router markers; ASAP7 has no antenna rules | Release 1.1 |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 100% lines and branches; 28 of 30 and 19 of 20 | Release 1.1 |
-| Size | planned 68,450 placed cells without taps and spares | 41,654 synthesized, 66,647 placed without taps and spares | Release 1.1 |
-| Spare cells for metal-only ECOs | 1 to 2% of the placed cells, on a grid over the cell area | 735 in 49 clusters, 1.09%, every register within 25.6 um of one | Release 1.1 (own checks) |
-| Hand-off views | read back against the block, committed views rebuilt equal | read-back passes at SS, TT and FF; models' minimum periods equal the block's least periods | Release 1.1 |
-| Power at TT, workload | reported | 116.3 mW, of it about 100 mW in the macros (estimate) | Release 1.1 |
+| core_clk at SS, 0.63 V, 100 C, with the grade | 900 MHz, setup slack >= 0 | +27.6 ps | Release 1.2 |
+| Hold, unaged at TT and FF | >= 0 | +5.8 ps (FF) | Release 1.2 |
+| reg_clk, asynchronous | 200 MHz | met, crossings bounded within 1 ns | Release 1.2 |
+| Modes | func, and shift at 100 MHz | both timed at SS, TT and FF; shift setup +935.6 ps, `scan_en` +3.94 ns, hold +5.8 ps | Release 1.2 |
+| Metal-only ECO | no cell added, removed, moved or resized; M1, M6 to M9, V5 to V9 unchanged | 0, 0, 0, 0; 91 nets routed again on M2 to M5; mask change list M2 to M5 and V1 to V4 | Release 1.2 (frozen check, mask change list) |
+| Slack through the patch | >= 0 | setup +175.8 ps (SS), hold +30.1 ps (FF), +14.1 ps shift | Release 1.2 (`make eco-paths`) |
+| Clock slew, every clock-tree pin, every corner and mode | 45 ps | 42.1 ps at SS, 32.3 at TT, 29.5 at FF | Release 1.2 (own checks) |
+| Clock trunk on M6 and M7 only | no other layer beyond pin access | 180 trunk nets, none off M6/M7, at SS and FF | Release 1.2 (own checks) |
+| Port registers against the mean arrival | 30 ps | 23.3 ps at SS | Release 1.2 |
+| Data transition and capacitance | 80 ps, Liberty limits | 0 over; worst 74.5 ps at SS | Release 1.2 |
+| Hit throughput | >= 32 bytes a cycle (28.8 GB/s) | 32.0, hold never set | Release 1.2 |
+| Hit latency, west input to east output register | <= 8 cycles | 7 (6 for a one-beat write) | Release 1.2 |
+| SLVT share | <= 28% of cells | 7.6% (unused spares apart) | Release 1.2 (own checks) |
+| Outline | 1.4:1, 52% of the routed area, die 34,500 to 36,700 um2 | 223.776 x 159.840 um, 35,768 um2, 1.400, 51.7% routed | Release 1.2 |
+| Signal layers | M1 to M7 | met; M8 and M9 hold only the grid | Release 1.2 |
+| Static IR drop | <= 2% per rail | 0.95% VDD, 1.92% VSS | Release 1.2 |
+| Scan | 16 chains, full clock gating | 16 chains of 631 or 632, shifted intact; the 7 new registers unscanned and listed; 975 single-bit flags and the hold register ungated and listed | Release 1.2 (own checks) |
+| DRC | no class beyond a stock block's | 0 judged markers in the release build's draw; 249 of 368 windows judged on 1.1 (see Open items) | Release 1.2; DRC windows of release 1.1 |
+| LVS, routing, antennas | clean | clean, 0 router markers; ASAP7 has no antenna rules | Release 1.2 |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, with the hold and flush-response phases; 100% lines and branches; 29 of 30 and 19 of 20, both mutants drawn in the new logic caught | Release 1.2 |
+| Size | planned 68,450 placed cells without taps and spares | 41,500 synthesized, 66,703 placed without taps and unused spares (56 used spares among them) | Release 1.2 |
+| Spare cells left | 1 to 2% of the placed cells | 679 in 49 clusters, 1.01%; reach 25 to 38 um by kind, 60.4 um for buffers | Release 1.2 (own checks, `runs/spare_reach_1_2.txt`) |
+| Hand-off views | read back against the block, committed views rebuilt equal | read-back passes at SS, TT and FF; rebuilt 10 of 10 | Release 1.2 |
+| Power at TT, workload | reported | 116.3 mW, of it about 100 mW in the macros (estimate) | Release 1.2 |
 
-The RTL was frozen at commit d87b6a0. One change has been made since, at
-commit 7e98d9e, for the failing test `wrap_stale` (Equuleus-WOU design
-review, X9). Release 1.1 keeps that RTL and the die of release 1.0, and
-fixes the points of the table Release 1.0 review of Equuleus-WOU design
-review: the timing models' minimum period, the hand-off's extraction and
-timer, `scan_en` timing, the DRC windows, spare cells, the committed views
-under sign-off and the register files' clock arrival.
+The RTL was frozen at commit d87b6a0, and one change was made at commit
+7e98d9e for the failing test `wrap_stale` (design review, X9). Releases 1.1
+and 1.2 keep that RTL in `rtl/`, so that `make` still rebuilds the 1.1
+database. Release 1.2's RTL and bench changes are the patches
+`eco/rtl.patch` and `eco/bench.patch`, which `make eco-src` applies to a copy,
+and its gates are the metal patch `eco/drain_hold.toml` (design review, table
+Release 1.1 review, S1 to S5; Equuleus-WOU plan, Spare cells and RTL
+freeze).
 
 ## Open items
 
-- Global routing ends 145 tracks over the adjusted capacity on the 1.1
-  layout (M6 89, M2 30, M4 26), all on edges that still have free tracks,
+- On the 1.1 RTL, the bench run `flush_response` of `make bench` fails: a
+  walker response taken in the last two sets of a flush's sweep fills the
+  cache after it (design review, X7). Release 1.2 fixes it; the run stays
+  in the 1.1 bench as a listed miss.
+- The hand-off's timing models come from the router, whose latest
+  clock-to-output arcs at SS read up to 4.5 ps (0.9%) later than the block,
+  and the read-back allows 3 ps or 1%. The open timer's model writer, tried
+  in the hand-off's own session, failed 62 of 121 read-back checks at 3 ps
+  (run record Hand-off timing against the sign-off; design review, S4).
+- The seven registers of release 1.2 are on no scan chain, so scan leaves
+  their stuck-at faults untested; the hold register has a load enable and
+  no clock gate (listed in `eco/ungated_registers.txt`).
+- Hold at FF fell from +8.7 ps to +5.8 ps, on the port path from
+  `reg_addr[15]` into the held access, whose gated clock took the two new
+  command registers.
+- Global routing of the 1.1 layout ends 145 tracks over the adjusted
+  capacity (M6 89, M2 30, M4 26), all on edges that still have free tracks,
   and detailed routing is clean. The largest cause found is the grid's via
   stacks over the south row (run record Outline at the routed area).
 - The sign-off DRC deck judges 74 of the die's 368 windows a run, weighted
-  toward signal wire. The release build's draw and 21 further seeds judged
-  249 windows with no judged marker, and the last six seeds reached 0 to 3
-  new windows each (run record DRC windows of release 1.1). The 119 windows
-  never judged are not DRC-checked: 60 in the placement blockages of the
-  closed corners and between the macros of the north and south rows, 37 over
-  the translation cache SRAMs, 10 over the buffer's register files, 1 over
-  `u_miss.u_domain`, and 11 in cell rows at the west edge (columns 0 and 1,
-  rows 5 to 8), the east edge (columns 21 and 22, rows 5, 9 and 10) and
-  below the north row (columns 13 and 15, row 10), counting 9.73 by 9.99 um
-  windows from the die's south-west corner. runs/drc_windows.txt lists each
-  one.
-- The SS timing model's latest clock-to-output arcs read up to 4.5 ps
-  (0.9%) later than the block, because the router that writes the models
-  times some complex cells slower than the sign-off's timer. The read-back
-  allows 3 ps or 1% (run record Hand-off timing against the sign-off).
-- Mutants 1, 7 and 98 survive; the run record Bench, coverage and mutants at
-  48 slots gives the reasons. A walker response taken during a flush is not
-  driven by the testbench (design review, W2 and X7).
+  toward signal wire. On 1.1 the release build's draw and 21 further seeds
+  judged 249 windows with no judged marker (run record DRC windows of
+  release 1.1); on 1.2 only the release build's and the release run's draws
+  ran. The 119 windows never judged are not DRC-checked: 60 in the
+  placement blockages of the closed corners and between the macros of the
+  north and south rows, 37 over the translation cache SRAMs, 10 over the
+  buffer's register files, 1 over `u_miss.u_domain`, and 11 in cell rows at
+  the west edge (columns 0 and 1, rows 5 to 8), the east edge (columns 21
+  and 22, rows 5, 9 and 10) and below the north row (columns 13 and 15, row
+  10), counting 9.73 by 9.99 um windows from the die's south-west corner.
+  runs/drc_windows.txt lists each one.
+- The own equivalence proof of the patched netlist against the patched RTL
+  ended inconclusive (the checker paired no registers on it); the
+  sign-off's equiv and rtl checks passed on it (run record Drain hold in
+  metal).
+- Mutants 1 and 98 survive (run record Bench, coverage and mutants at 48
+  slots gives the reasons).
 - 975 single-bit flags per line, slot and miss entry carry a load enable and
   no clock gate; they are listed with the reason in
   signoff/ungated_registers.txt, which the clock gating check reads.
 - Macro timing rests on the kit's typical-only views, scaled at SS by the
   measured cell delay ratio of 1.51 (an estimate), and macro power is the
   requirements' figure, so IR drop and power are estimates too.
-- No metal-only ECO has been made with the spare cells yet.
 
 ## Using the repository
 
