@@ -12,6 +12,8 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/eco.mk
 include eco/eco.mk
+include flow/digests.mk
+include wou64/wou64.mk
 include signoff/checks.mk
 include model/model.mk
 

@@ -16,8 +16,11 @@ $(LAYOUT_LEFS): $(LAYOUT_DIR)/lef/%.lef: $(PLATFORM_DIR)/lef/%.lef scripts/pull_
 	@mkdir -p $(@D)
 	python3 scripts/pull_back_supply.py $< $@
 
+# A derivative names its own settings, which flow/settings.tcl sources last; left empty for release 1.1
+LAYOUT_SETTINGS ?=
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) \
-  SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) GRADE_FILE=$(LAYOUT_GRADE)
+  SDC_FILE=$(LAYOUT_SDC) SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) GRADE_FILE=$(LAYOUT_GRADE) \
+  $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS))
 
 # Stages in order, each with its script and the stage before it
 LAYOUT_STAGES = 2_1_floorplan 2_2_macros 2_3_pins 2_4_taps 2_5_pdn 2_6_scan \
@@ -61,7 +64,7 @@ layout_input_final = $(LAYOUT_DIR)/5_5_eco_shift.odb
 
 # A stage reruns only when the content of one of its inputs changed
 layout_sums = $(patsubst %,$(LAYOUT_DIR)/sums/%.sum,$(1))
-layout_inputs = $(call layout_sums,$(layout_script_$(1)) flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_GRADE) \
+layout_inputs = $(call layout_sums,$(layout_script_$(1)) flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_GRADE) \
   $(layout_input_$(1)))
 
 $(LAYOUT_DIR)/sums/%.sum: %
@@ -106,3 +109,10 @@ ROUTE_IMAGE_WIDTH ?= 1600
 route-image: $(LAYOUT_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LEF_DIR=$(LAYOUT_DIR)/lef DEF=$(LAYOUT_DIR)/final.def \
 	  IMAGE=$(ROUTE_IMAGE) IMAGE_WIDTH=$(ROUTE_IMAGE_WIDTH) openroad -exit -no_splash scripts/route_image.tcl
+
+# Ten worst setup paths of the placed design, before the first route
+.PHONY: placed-paths
+placed-paths: $(LAYOUT_DIR)/3_4_place.odb
+	$(LAYOUT_ENV) PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -log $(LAYOUT_DIR)/logs/placed_paths.log flow/placed_paths.tcl
+	python3 scripts/path_table.py $(LAYOUT_DIR)/reports/3_4_place_worst.rpt --count 10 > $(LAYOUT_DIR)/reports/3_4_place_worst.txt
+	@cat $(LAYOUT_DIR)/reports/3_4_place_worst.txt

@@ -576,3 +576,8 @@ proc finish_stage {stage args} {
   write_db $::layout_dir/$stage.odb
   puts "$stage: written"
 }
+
+# A derivative's own settings replace the ones above; release 1.1 names none
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

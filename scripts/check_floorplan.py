@@ -389,13 +389,16 @@ def check_settings(settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings; a file given earlier replaces the later ones' values")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
     args = parser.parse_args()
 
     print("check_floorplan: reading %s" % args.def_file)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in reversed(args.settings):
+        settings.update(read_settings(path))
     sizes = read_lef_sizes(args.platform)
     if not sizes:
         print("check_floorplan: no LEF found under %s" % args.platform)

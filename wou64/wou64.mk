@@ -1,0 +1,70 @@
+# Release 2.0: the 64-slot derivative, made from the released sources
+
+W64_BUILD ?= $(BUILD)/wou64
+# Synthesis and layout repeat exactly only at one thread count, so the
+# derivative's are pinned, whatever the rest of the build uses
+W64_THREADS = 8
+W64_SRC = $(W64_BUILD)/src
+# The release 1.2 patches first, then the derivative's own
+W64_SOURCE_PATCHES = eco/rtl.patch eco/bench.patch wou64/rtl.patch wou64/bench.patch
+W64_COPIED = Makefile design.json rtl tb model macros tools constraints scripts signoff flow tests eco wou64
+
+# Copy the sources and apply the patches
+# The copy holds the whole build, so that its bench runs the patched bench.mk
+# too. The derivative's design.json names the copy's files from the checkout's
+# root, as its sign-off configuration reads it.
+W64_STAMP = $(W64_SRC)/.patched
+$(W64_STAMP): $(W64_SOURCE_PATCHES) $(shell find $(W64_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null) \
+		scripts/eco_design.py
+	rm -rf $(W64_SRC)
+	mkdir -p $(W64_SRC)
+	cp -r $(W64_COPIED) $(W64_SRC)/
+	for patch in $(W64_SOURCE_PATCHES); do \
+	  echo "wou64: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(W64_SRC) < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --design $(W64_SRC)/design.json --prefix $(W64_SRC) --out $(W64_BUILD)/design.json
+	touch $@
+
+.PHONY: wou64-src wou64-synth wou64-bench wou64-equiv wou64-equiv-place
+wou64-src: $(W64_STAMP)
+
+# Synthesis of the derivative's RTL; its slot count stands in its own wou.sv
+W64_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+  | sed 's|[^ ]*|$(W64_SRC)/&|g')
+W64_SYNTH_DIR = $(W64_BUILD)/synth
+W64_NETLIST = $(W64_SYNTH_DIR)/wou_synth.v
+wou64-synth: $(W64_STAMP)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(W64_SYNTH_DIR) RTL_FILES="$(W64_RTL_FILES)" THREADS=$(W64_THREADS)
+
+# Run the derivative's bench in the copy
+wou64-bench: $(W64_STAMP)
+	$(MAKE) --no-print-directory -C $(W64_SRC) bench BUILD=$(abspath $(W64_BUILD))/src_build
+
+# Layout of the derivative: the flow's stages with the derivative's settings
+W64_LAYOUT_DIR = $(W64_BUILD)/layout
+W64_SETTINGS = wou64/settings.tcl
+W64_LAYOUT_VARS = LAYOUT_DIR=$(W64_LAYOUT_DIR) LAYOUT_NETLIST=$(W64_NETLIST) LAYOUT_SETTINGS=$(W64_SETTINGS)
+W64_LAYOUT_TARGETS = floorplan place-global place placed-paths cts global-route detail-route route-repair eco fill gds layout-ir
+.PHONY: $(addprefix wou64-,$(W64_LAYOUT_TARGETS)) wou64-layout-image wou64-route-image wou64-layout-check
+$(addprefix wou64-,$(W64_LAYOUT_TARGETS)): wou64-%: wou64-synth
+	$(MAKE) --no-print-directory $* $(W64_LAYOUT_VARS) THREADS=$(W64_THREADS)
+
+wou64-layout-image: wou64-place
+	$(MAKE) --no-print-directory layout-image $(W64_LAYOUT_VARS) THREADS=$(W64_THREADS) LAYOUT_IMAGE=runs/wou64_place.png
+wou64-route-image: wou64-fill
+	$(MAKE) --no-print-directory route-image $(W64_LAYOUT_VARS) THREADS=$(W64_THREADS) ROUTE_IMAGE=runs/wou64_route.png
+
+# The floorplan check on the placed derivative, against its own settings
+W64_CHECK_DEF ?= $(W64_LAYOUT_DIR)/3_4_place.def
+wou64-layout-check:
+	python3 scripts/check_floorplan.py --def $(W64_CHECK_DEF) --settings $(W64_SETTINGS) --settings flow/settings.tcl
+
+# Equivalence of the derivative's netlists with its RTL
+wou64-equiv: wou64-synth
+	$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(W64_NETLIST) EQUIV_DIR=$(W64_BUILD)/equiv \
+	  RTL_FILES="$(W64_RTL_FILES)" EQUIV_STAGES=$(W64_SYNTH_DIR)/stages
+W64_PLACE_NETLIST ?= $(W64_LAYOUT_DIR)/3_4_place.v
+wou64-equiv-place:
+	$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(W64_PLACE_NETLIST) EQUIV_DIR=$(W64_BUILD)/equiv_place \
+	  RTL_FILES="$(W64_RTL_FILES)" EQUIV_REMOVE_PORTS=scan_out EQUIV_STAGES=$(wildcard $(W64_SYNTH_DIR)/stages)
