@@ -17,8 +17,9 @@ Parameters
 ================ ======= ===================================================
 Parameter        Value   Meaning
 ================ ======= ===================================================
-``NUM_SLOTS``    48      Slot registers, and so the number of PASIDs that can
-                         hold lines at once (48 to 64 are accepted).
+``NUM_SLOTS``    48, 64  Slot registers, and so the number of PASIDs that can
+                         hold lines at once: 48 in release 1.x and 64 in the
+                         derivative (release 2.0). ``ID`` gives the count.
 ``NUM_LINES``    128     Write buffer lines of 64 bytes.
 ``NUM_MISSES``   8       Miss entries, and so outstanding walker requests.
 ``MESH_CREDITS`` 16      Mesh credits after reset.
@@ -346,7 +347,11 @@ bits, wrap at 2\ :sup:`32`, and are cleared by reset and by ``CONTROL.clear``.
 ========= ================= ===== ===========================================
 Address   Name              Kind  Fields
 ========= ================= ===== ===========================================
-0x0000    ``ID``            RO    0x574F_0001
+0x0000    ``ID``            RO    [31:16] 0x574F. [15:8] slot count,
+                                  0 on release 1.x (48 slots) and 0x40 on
+                                  the derivative (64 slots). [7:0] release
+                                  major, 0x01 or 0x02. Release 1.x reads
+                                  0x574F_0001, the derivative 0x574F_4002.
 0x0004    ``CONTROL``       RW    [0] ``flush``: write 1 to flush the
                                   translation cache (reads 0). [1] ``clear``:
                                   write 1 to clear every counter and the

@@ -23,25 +23,30 @@ run_step() {
   fi
 }
 
-# Check lock, design and bench
-run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/signoff_function
-
-# Check the patched copy of release 1.2: its bench, coverage and mutants
+# Check lock, design and bench of release 1.1 and of the patched copy of release 1.2
+run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench -j "$threads" \
+  --out build/ci/signoff_function
 run_step eco_source make eco-src
-run_step signoff_function_eco signoff run signoff/wou_eco.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+run_step signoff_function_eco signoff run signoff/wou_eco.toml --only lock,design,bench -j "$threads" \
   --out build/ci/signoff_function_eco
 
-# Run the flow through global placement
-run_step flow_place make place-global THREADS="$threads"
+# Check the derivative's sources: lock, design, bench, coverage and mutants
+run_step wou64_source make wou64-src
+run_step signoff_function_wou64 signoff run signoff/wou64.toml --only lock,design,bench,coverage,mutants \
+  -j "$threads" --out build/ci/signoff_function_wou64
 
-# Prove the placed netlist equal to the RTL
-run_step equivalence make equiv-place PLACE_NETLIST=build/layout/3_2_stitch.v THREADS="$threads"
+# Run the derivative's flow through global placement
+run_step flow_place make wou64-place-global THREADS="$threads"
+
+# Prove the placed netlist equal to the derivative's RTL
+run_step equivalence make wou64-equiv-place W64_PLACE_NETLIST=build/wou64/layout/3_2_stitch.v THREADS="$threads"
 
 # Judge constraints and taps on the placed design
-run_step signoff_early signoff run signoff/wou.toml --early build/layout/3_2_stitch.def -j "$threads" --out build/ci/signoff_early
+run_step signoff_early signoff run signoff/wou64.toml --early build/wou64/layout/3_2_stitch.def -j "$threads" \
+  --out build/ci/signoff_early
 
 # Hold the placed design to the floorplan and scan targets
-run_step floorplan_check python3 scripts/check_floorplan.py --def build/layout/3_2_stitch.def --settings flow/settings.tcl
+run_step floorplan_check make wou64-layout-check W64_CHECK_DEF=build/wou64/layout/3_2_stitch.def
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]

@@ -18,7 +18,7 @@ SPARE_PREFIX ?= spare_
 SLVT_MAX_PCT ?= 28
 OWN_CHECKS = check-clock-trunk check-clock-slew check-cells check-clock-gating scan-sim xcheck
 
-.PHONY: own-checks signoff handoff check-rc check-clock-timing check-inputs $(OWN_CHECKS)
+.PHONY: own-checks signoff signoff-1.2 handoff check-rc check-clock-timing check-inputs $(OWN_CHECKS)
 
 # Note the content of the layout and netlist under check
 # A result made from another DEF or netlist, even an older one, is then made again.
@@ -68,6 +68,7 @@ check-clock-trunk: $(CHECK_CLOCK_DIR)/slew_SS_func.csv $(CHECK_CLOCK_DIR)/slew_F
 # judged as a spare, as for release 1.1. It is kept apart from the ECO flow's
 # ECO_PATCH, which has a default, so that the checks never take a patch unasked.
 CHECK_ECO_PATCH ?=
+CHECK_SETTINGS ?= flow/settings.tcl
 CHECK_ECO_OPTION = $(if $(CHECK_ECO_PATCH),--eco-patch $(CHECK_ECO_PATCH))
 check-cells: $(CHECK_NETLIST) $(CHECK_DEF)
 	@mkdir -p $(CHECKS_DIR)
@@ -75,7 +76,7 @@ check-cells: $(CHECK_NETLIST) $(CHECK_DEF)
 	grep -Ev '^\s*(TAPCELL|FILLER|DECAP)\w* +\S+ *\(\);' $(CHECK_NETLIST) > $(CHECKS_DIR)/cells_only.v; \
 	python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT) --spare-prefix $(SPARE_PREFIX) --report $(CHECKS_DIR)/vt.rpt \
 	  $(CHECK_ECO_OPTION) $(CHECKS_DIR)/cells_only.v || status=1; \
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl > $(CHECKS_DIR)/floorplan.rpt 2>&1 \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) $(addprefix --settings ,$(CHECK_SETTINGS)) > $(CHECKS_DIR)/floorplan.rpt 2>&1 \
 	  || status=1; \
 	grep -E '^(FAIL|check_floorplan)|aspect|utilization' $(CHECKS_DIR)/floorplan.rpt; \
 	python3 scripts/cell_count.py --def $(CHECK_DEF) --planned $(PLANNED_CELLS) --spare-prefix $(SPARE_PREFIX) \
@@ -125,13 +126,27 @@ own-checks-test: $(CHECK_NETLIST) $(CHECK_DEF)
 	python3 tests/own_checks_test.py --dir $(OWN_TEST_DIR) --platform $(PLATFORM_DIR) \
 	  --exceptions signoff/ungated_registers.txt --planned $(PLANNED_CELLS)
 
-# Rebuild release 1.2 from the sources: the 1.1 layout, the ECO on it, the
-# ECO's hand-off views, its sign-off and the own checks
+# Rebuild release 1.2's layouts to their digests, then build and sign off the
+# derivative: synthesis, layout to GDS, hand-off views, the whole sign-off of
+# signoff/wou64.toml and the own checks
 # The sign-off holds the committed views to the ones just built, so the views
-# come first. The 1.1 layout is rebuilt as the ECO's start and is not signed
-# off again here; its sign-off record stands in runs/signoff.csv.
+# come first. The 1.x layouts are not signed off again here; their records
+# stand in runs/signoff.csv, and make signoff-1.2 signs off release 1.2 again.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wou
 signoff:
+	$(MAKE) --no-print-directory release-digests
+	$(MAKE) --no-print-directory wou64-gds
+	@test -s $(W64_LAYOUT_DIR)/final.def && test -s $(W64_LAYOUT_DIR)/final.v && test -s $(W64_LAYOUT_DIR)/final.gds \
+	  || { echo "signoff: the derivative's layout flow left no final DEF, netlist or GDS"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory wou64-handoff || status=1; \
+	$(MAKE) --no-print-directory wou64-signoff || status=1; \
+	$(MAKE) --no-print-directory wou64-own-checks || status=1; \
+	exit $$status
+
+# Rebuild and sign off release 1.2: the 1.1 layout, the ECO on it, the ECO's
+# hand-off views, its sign-off and the own checks
+signoff-1.2:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory gds
 	@test -s $(CHECK_DEF) && test -s $(CHECK_NETLIST) && test -s $(CHECK_GDS) \

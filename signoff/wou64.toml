@@ -2,15 +2,16 @@
 include = "signoff/wou64.limits.toml"
 design = "$work/design.json"
 
-# The derivative's build folder; a bench under work elsewhere can set -D work=FOLDER
+# The derivative's build folder and layout; a trial elsewhere sets -D work=FOLDER or -D layout=FOLDER
 [vars]
 work = "build/wou64"
+layout = "build/wou64/layout"
 
 # The derivative's synthesis and layout
 [files]
 synth = "build/wou64/synth/wou_synth.v"
-def = "build/wou64/layout/final.def"
-gds = "build/wou64/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -20,7 +21,7 @@ model = ["macros/fakeram_256x64.sv"]
 # short of the signal pins; scripts/pull_back_supply.py writes it.
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/wou64/layout/lef/fakeregfile_128x64.lef"
+lef = "$layout/lef/fakeregfile_128x64.lef"
 model = ["macros/fakeregfile_128x64.sv"]
 
 [[macro]]
@@ -117,3 +118,5 @@ reason = "held stable in core_clk while the acknowledge is up, and taken in reg_
 # (reports/2_5_pdn_sources.toml) for the derivative's die.
 [power]
 mode = "func"
+sources.VDD = [["M9", 17.080, 13.985], ["M9", 17.080, 19.985], ["M9", 17.080, 25.985], ["M9", 11.080, 13.985], ["M9", 11.080, 19.985], ["M9", 11.080, 25.985], ["M9", 17.080, 63.985], ["M9", 17.080, 69.985], ["M9", 17.080, 75.985], ["M9", 11.080, 63.985], ["M9", 11.080, 69.985], ["M9", 11.080, 75.985], ["M9", 17.080, 113.985], ["M9", 17.080, 119.985], ["M9", 17.080, 125.985], ["M9", 11.080, 113.985], ["M9", 11.080, 119.985], ["M9", 11.080, 125.985], ["M9", 71.080, 13.985], ["M9", 71.080, 19.985], ["M9", 71.080, 25.985], ["M9", 65.080, 13.985], ["M9", 65.080, 19.985], ["M9", 65.080, 25.985], ["M9", 59.080, 13.985], ["M9", 59.080, 19.985], ["M9", 59.080, 25.985], ["M9", 71.080, 63.985], ["M9", 71.080, 69.985], ["M9", 71.080, 75.985], ["M9", 65.080, 63.985], ["M9", 65.080, 69.985], ["M9", 65.080, 75.985], ["M9", 59.080, 63.985], ["M9", 59.080, 69.985], ["M9", 59.080, 75.985], ["M9", 71.080, 113.985], ["M9", 71.080, 119.985], ["M9", 71.080, 125.985], ["M9", 65.080, 113.985], ["M9", 65.080, 119.985], ["M9", 65.080, 125.985], ["M9", 59.080, 113.985], ["M9", 59.080, 119.985], ["M9", 59.080, 125.985], ["M9", 119.080, 13.985], ["M9", 119.080, 19.985], ["M9", 119.080, 25.985], ["M9", 113.080, 13.985], ["M9", 113.080, 19.985], ["M9", 113.080, 25.985], ["M9", 119.080, 63.985], ["M9", 119.080, 69.985], ["M9", 119.080, 75.985], ["M9", 113.080, 63.985], ["M9", 113.080, 69.985], ["M9", 113.080, 75.985], ["M9", 119.080, 113.985], ["M9", 119.080, 119.985], ["M9", 119.080, 125.985], ["M9", 113.080, 113.985], ["M9", 113.080, 119.985], ["M9", 113.080, 125.985], ["M9", 167.080, 13.985], ["M9", 167.080, 19.985], ["M9", 167.080, 25.985], ["M9", 161.080, 13.985], ["M9", 161.080, 19.985], ["M9", 161.080, 25.985], ["M9", 167.080, 63.985], ["M9", 167.080, 69.985], ["M9", 167.080, 75.985], ["M9", 161.080, 63.985], ["M9", 161.080, 69.985], ["M9", 161.080, 75.985], ["M9", 167.080, 113.985], ["M9", 167.080, 119.985], ["M9", 167.080, 125.985], ["M9", 161.080, 113.985], ["M9", 161.080, 119.985], ["M9", 161.080, 125.985], ["M9", 221.080, 13.985], ["M9", 221.080, 19.985], ["M9", 221.080, 25.985], ["M9", 215.080, 13.985], ["M9", 215.080, 19.985], ["M9", 215.080, 25.985], ["M9", 209.080, 13.985], ["M9", 209.080, 19.985], ["M9", 209.080, 25.985], ["M9", 221.080, 63.985], ["M9", 221.080, 69.985], ["M9", 221.080, 75.985], ["M9", 215.080, 63.985], ["M9", 215.080, 69.985], ["M9", 215.080, 75.985], ["M9", 209.080, 63.985], ["M9", 209.080, 69.985], ["M9", 209.080, 75.985], ["M9", 221.080, 113.985], ["M9", 221.080, 119.985], ["M9", 221.080, 125.985], ["M9", 215.080, 113.985], ["M9", 215.080, 119.985], ["M9", 215.080, 125.985], ["M9", 209.080, 113.985], ["M9", 209.080, 119.985], ["M9", 209.080, 125.985]]
+sources.VSS = [["M9", 44.080, 38.985], ["M9", 44.080, 44.985], ["M9", 44.080, 50.985], ["M9", 38.080, 38.985], ["M9", 38.080, 44.985], ["M9", 38.080, 50.985], ["M9", 44.080, 88.985], ["M9", 44.080, 94.985], ["M9", 44.080, 100.985], ["M9", 38.080, 88.985], ["M9", 38.080, 94.985], ["M9", 38.080, 100.985], ["M9", 44.080, 138.985], ["M9", 44.080, 144.985], ["M9", 44.080, 150.985], ["M9", 38.080, 138.985], ["M9", 38.080, 144.985], ["M9", 38.080, 150.985], ["M9", 92.080, 38.985], ["M9", 92.080, 44.985], ["M9", 92.080, 50.985], ["M9", 86.080, 38.985], ["M9", 86.080, 44.985], ["M9", 86.080, 50.985], ["M9", 92.080, 88.985], ["M9", 92.080, 94.985], ["M9", 92.080, 100.985], ["M9", 86.080, 88.985], ["M9", 86.080, 94.985], ["M9", 86.080, 100.985], ["M9", 92.080, 138.985], ["M9", 92.080, 144.985], ["M9", 92.080, 150.985], ["M9", 86.080, 138.985], ["M9", 86.080, 144.985], ["M9", 86.080, 150.985], ["M9", 146.080, 38.985], ["M9", 146.080, 44.985], ["M9", 146.080, 50.985], ["M9", 140.080, 38.985], ["M9", 140.080, 44.985], ["M9", 140.080, 50.985], ["M9", 134.080, 38.985], ["M9", 134.080, 44.985], ["M9", 134.080, 50.985], ["M9", 146.080, 88.985], ["M9", 146.080, 94.985], ["M9", 146.080, 100.985], ["M9", 140.080, 88.985], ["M9", 140.080, 94.985], ["M9", 140.080, 100.985], ["M9", 134.080, 88.985], ["M9", 134.080, 94.985], ["M9", 134.080, 100.985], ["M9", 146.080, 138.985], ["M9", 146.080, 144.985], ["M9", 146.080, 150.985], ["M9", 140.080, 138.985], ["M9", 140.080, 144.985], ["M9", 140.080, 150.985], ["M9", 134.080, 138.985], ["M9", 134.080, 144.985], ["M9", 134.080, 150.985], ["M9", 194.080, 38.985], ["M9", 194.080, 44.985], ["M9", 194.080, 50.985], ["M9", 188.080, 38.985], ["M9", 188.080, 44.985], ["M9", 188.080, 50.985], ["M9", 194.080, 88.985], ["M9", 194.080, 94.985], ["M9", 194.080, 100.985], ["M9", 188.080, 88.985], ["M9", 188.080, 94.985], ["M9", 188.080, 100.985], ["M9", 194.080, 138.985], ["M9", 194.080, 144.985], ["M9", 194.080, 150.985], ["M9", 188.080, 138.985], ["M9", 188.080, 144.985], ["M9", 188.080, 150.985]]

@@ -4,6 +4,5 @@
 
 # Floorplan
 # The core is sized from the routed cell area, as for release 1.1 (cells, taps and
-# repair buffers without fill). The first figure is the plan's estimate at 64 slots,
-# to be replaced by the derivative's own routed figure.
-set routed_cell_area 10700.0
+# repair buffers without fill), here that of the first routed layout at 64 slots.
+set routed_cell_area 10849.9

@@ -10,19 +10,23 @@ W64_SOURCE_PATCHES = eco/rtl.patch eco/bench.patch wou64/rtl.patch wou64/bench.p
 W64_COPIED = Makefile design.json rtl tb model macros tools constraints scripts signoff flow tests eco wou64
 
 # Copy the sources and apply the patches
+# Only files whose content changed are written into the copy, so that an edit
+# elsewhere in the checkout doesn't make synthesis run again.
 # The copy holds the whole build, so that its bench runs the patched bench.mk
 # too. The derivative's design.json names the copy's files from the checkout's
 # root, as its sign-off configuration reads it.
 W64_STAMP = $(W64_SRC)/.patched
 $(W64_STAMP): $(W64_SOURCE_PATCHES) $(shell find $(W64_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null) \
 		scripts/eco_design.py
-	rm -rf $(W64_SRC)
-	mkdir -p $(W64_SRC)
-	cp -r $(W64_COPIED) $(W64_SRC)/
+	rm -rf $(W64_SRC).new
+	mkdir -p $(W64_SRC).new
+	cp -r $(W64_COPIED) $(W64_SRC).new/
 	for patch in $(W64_SOURCE_PATCHES); do \
 	  echo "wou64: applying $$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(W64_SRC) < $$patch || exit 1; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(W64_SRC).new < $$patch || exit 1; \
 	done
+	rsync -rc --delete --exclude .patched $(W64_SRC).new/ $(W64_SRC)/
+	rm -rf $(W64_SRC).new
 	python3 scripts/eco_design.py --design $(W64_SRC)/design.json --prefix $(W64_SRC) --out $(W64_BUILD)/design.json
 	touch $@
 
@@ -68,3 +72,31 @@ W64_PLACE_NETLIST ?= $(W64_LAYOUT_DIR)/3_4_place.v
 wou64-equiv-place:
 	$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(W64_PLACE_NETLIST) EQUIV_DIR=$(W64_BUILD)/equiv_place \
 	  RTL_FILES="$(W64_RTL_FILES)" EQUIV_REMOVE_PORTS=scan_out EQUIV_STAGES=$(wildcard $(W64_SYNTH_DIR)/stages)
+
+# Own checks of the derivative's layout
+# The four-state check runs on the derivative's RTL. The planned cell count is
+# the plan's placed figure at 64 slots, without taps and spares.
+W64_PLANNED_CELLS = 75000
+W64_CHECK_VARS = CHECKS_DIR=$(W64_BUILD)/checks CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) SCAN_DIR=$(W64_BUILD)/checks/scan \
+  PLANNED_CELLS=$(W64_PLANNED_CELLS) CHECK_SETTINGS="$(W64_SETTINGS) flow/settings.tcl" \
+  XCHECK_RTL="$(W64_RTL_FILES)" XCHECK_DIR=$(W64_BUILD)/checks/xcheck
+.PHONY: wou64-own-checks wou64-worst-paths wou64-handoff wou64-handoff-views wou64-signoff
+wou64-own-checks: $(W64_STAMP)
+	$(MAKE) --no-print-directory own-checks $(W64_CHECK_VARS)
+
+wou64-worst-paths:
+	$(MAKE) --no-print-directory worst-paths $(W64_CHECK_VARS)
+
+# Hand-off views of the derivative, in a folder of their own
+W64_HANDOFF_DIR = $(W64_BUILD)/handoff
+wou64-handoff:
+	$(MAKE) --no-print-directory handoff CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) HANDOFF_DIR=$(W64_HANDOFF_DIR)
+
+wou64-handoff-views:
+	$(MAKE) --no-print-directory handoff-views CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) HANDOFF_DIR=$(W64_HANDOFF_DIR) \
+	  HANDOFF_COMMITTED=handoff/wou64
+
+# Whole sign-off of the derivative on its own configuration
+W64_SIGNOFF_OUT ?= $(BUILD)/signoff/wou64
+wou64-signoff:
+	signoff run signoff/wou64.toml --record -j $(CHECK_THREADS) --out $(W64_SIGNOFF_OUT)
