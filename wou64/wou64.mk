@@ -75,13 +75,21 @@ wou64-equiv-place:
 
 # Own checks of the derivative's layout
 # The four-state check runs on the derivative's RTL. The planned cell count is
-# the plan's placed figure at 64 slots, without taps and spares.
-W64_PLANNED_CELLS = 75000
+# the plan's placed figure at 64 slots without taps and spares, corrected from
+# the first synthesis by release 1.2's ratio of placed to synthesized cells.
+# The registers that the derivative leaves ungated are listed in wou64/ on top
+# of release 1.1's list.
+W64_PLANNED_CELLS = 76200
+W64_UNGATED = $(W64_BUILD)/ungated_registers.txt
+$(W64_UNGATED): signoff/ungated_registers.txt wou64/ungated_registers.txt
+	@mkdir -p $(@D)
+	cat $^ > $@
+
 W64_CHECK_VARS = CHECKS_DIR=$(W64_BUILD)/checks CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) SCAN_DIR=$(W64_BUILD)/checks/scan \
   PLANNED_CELLS=$(W64_PLANNED_CELLS) CHECK_SETTINGS="$(W64_SETTINGS) flow/settings.tcl" \
-  XCHECK_RTL="$(W64_RTL_FILES)" XCHECK_DIR=$(W64_BUILD)/checks/xcheck
+  XCHECK_RTL="$(W64_RTL_FILES)" XCHECK_DIR=$(W64_BUILD)/checks/xcheck CHECK_UNGATED=$(W64_UNGATED)
 .PHONY: wou64-own-checks wou64-worst-paths wou64-handoff wou64-handoff-views wou64-signoff
-wou64-own-checks: $(W64_STAMP)
+wou64-own-checks: $(W64_STAMP) $(W64_UNGATED)
 	$(MAKE) --no-print-directory own-checks $(W64_CHECK_VARS)
 
 wou64-worst-paths:
