@@ -4,5 +4,7 @@
 
 # Floorplan
 # The core is sized from the routed cell area, as for release 1.1 (cells, taps and
-# repair buffers without fill), here that of the first routed layout at 64 slots.
-set routed_cell_area 10849.9
+# repair buffers without fill). The plan's estimate at 64 slots gave a layout whose
+# routed cells fill 52.2% of the core; sizing from its own routed area instead
+# routed to 51.5% with less setup slack, so the estimate stands.
+set routed_cell_area 10700.0
