@@ -656,3 +656,108 @@ Release 1.1 review
        of ``tl_ready``. Hold does not lengthen it.
      - Every bench run holds that figure (``invalidate`` has a phase for
        each cause; ``+ack_base=2`` makes it fail).
+
+Release 1.2 review
+------------------
+
+The plan of release 2.0 (Equuleus-WOU plan, Release 2.0: the 64-slot
+derivative) was reviewed against the budgets and the sign-off's rules before
+any work on it. D1 to D7 are the plan's own items, each with its failing
+case, and G1 to G3 the cases that the review found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - A derivative built by editing ``rtl/``, ``tb/`` or a shared flow
+       setting would no longer rebuild release 1.2 to the layouts on
+       record, and software could not tell a 64-slot block from a 48-slot
+       one.
+     - The derivative's sources are made by ``make wou64-src`` from the
+       released ones, with ``eco/`` and then ``wou64/rtl.patch`` and
+       ``wou64/bench.patch``. ``NUM_SLOTS`` is 64 in the derivative's own
+       ``wou.sv`` and bench, and ``ID`` reads 0x574F_4002 (slot count in
+       [15:8]). The layout reads ``wou64/settings.tcl`` after the shared
+       settings. The drain hold's registers are ordinary registers, scanned
+       and gated by the same rule as their neighbours.
+     - ``make release-digests``: the 1.1 final DEF (d96e3982d3aaeea5) and
+       the ECO's final DEF (c9faa6149518) rebuilt equal to their records
+       after every change to a shared script or setting, and in the release
+       build. The bench's ID check and ``registers`` run.
+   * - D2
+     - The size at 64 slots rested on an estimate (about 46,500 cells
+       synthesized and 75,000 placed).
+     - The plan is corrected from the first synthesis: 47,404 cells, about
+       370 a slot over release 1.2, and 76,200 placed cells without taps
+       and spares (the first synthesis times release 1.2's ratio of placed
+       to synthesized cells). Nothing was added or cut to reach a figure.
+     - Run record Derivative at 64 slots; the run table's ``num_slots``
+       column.
+   * - D3
+     - A die sized for 48 slots can't hold 64, and the floorplan, grid,
+       pins, clock and spares were placed for release 1.1's outline.
+     - The outline follows the derivative's routed cell area at 52% and
+       1.4:1 (230.958 × 164.970 µm). The flow places the macros, pins,
+       grid, feed points and spare clusters from the die's dimensions, so
+       the 1.1 arrangement is kept on the larger die. The 16 more slots'
+       registers stand among the first 48 (Equuleus-WOU plan, Floorplan
+       at 64 slots).
+     - Floorplan check in CI and in the own checks; sign-off grid and ir;
+       ``runs/wou64/slot_placement.txt`` and ``runs/wou64/spare_reach.txt``.
+   * - D4
+     - The C1 loop fans out to 64 slots and the drain's pick chooses among
+       64 heads, so the worst paths of 1.1 could fail after routing.
+     - The placed paths were judged before the first route. The worst,
+       the free-line search and the pick, kept +56.0 ps at SS with the full
+       grade, so no RTL change was needed. The layout then closed as 1.1
+       did.
+     - ``runs/wou64/placed_paths.txt``; sign-off slack, clocks and
+       electrical; own checks (run record Derivative at 64 slots and
+       Release 2.0).
+   * - D5
+     - The release 1.2 bench at 48 slots never binds slots 48 to 63.
+     - The derivative's bench binds all 64 slots and reuses them
+       (``slot_reuse``), invalidates each slot from 48 to 63 with writes
+       held and idle (``invalidate_upper``), and rebinds slot 63 after an
+       invalidation and after idling (``rebind_63``), inside the twelve
+       sign-off runs.
+     - Sign-off bench, coverage and mutants on the derivative's RTL; a
+       planted fault that keeps slot 63's epoch fails all three phases.
+   * - D6
+     - The derivative needs its own configuration, views and CI without
+       pushing CI past its 20 minutes.
+     - ``signoff/wou64.toml`` with both modes, the crossing entries and
+       ``[[rebuilt]]`` entries for ``handoff/wou64/``; CI runs the function
+       checks of all three configurations and the layout checks of
+       ``wou64`` alone.
+     - CI's time in the run record Release 2.0; the sign-off's rebuilt
+       check.
+   * - D7
+     - The plan's own review (G1 to G3 below).
+     - As below.
+     - As below.
+   * - G1
+     - Named ``wou``, the derivative would include 1.1's die-area goal
+       (34,500 to 36,700 µm²), fail it at about 38,000 µm² and be recorded
+       against 1.1's rows.
+     - The derivative is the level ``wou64``: ``signoff/wou64.toml`` has no
+       ``name`` key and includes ``signoff/wou64.limits.toml`` alone.
+     - The derivative's lock, goals and record checks, and its own rows in
+       runs/signoff.csv (run record Release 2.0).
+   * - G2
+     - Placed slack within 5% of the period routes at about -80 to -90 ps
+       on this block.
+     - The bar before the first route is +35 ps placed at SS with the full
+       grade. The derivative placed at +56.0 ps.
+     - ``runs/wou64/placed_paths.txt``, the ten worst placed paths,
+       recorded before the first route (run record Derivative at 64 slots).
+   * - G3
+     - CI with all three configurations in full would take about 21 to 23
+       minutes before any layout step.
+     - Coverage, mutants and the layout steps run on ``wou64`` alone.
+     - CI's time, recorded in the run record Release 2.0.
