@@ -1102,7 +1102,9 @@ nearest 50,000 placed cells, and logic is never added to reach the figure.
 
 The run First synthesis of the full RTL gave 49,118 cells at 64 slots and
 44,188 at 48, about 310 cells a slot. Every placed count at 64 slots lay
-above 50,000, so the block is built with the fewest slots accepted, 48.
+above 50,000, so release 1.x is built with the fewest slots accepted, 48.
+The derivative (release 2.0) is built with 64, and its size is in Release
+2.0: the 64-slot derivative.
 
 The estimate of 50,000 placed cells left out the repair of the 80 ps
 transition limit, which buffers every wide fan-out and every long net. At
@@ -1323,6 +1325,244 @@ took about 280 ps and left the credit term's path to the buffer memories' read
 enables with 2.9 ps by the router's timer. The same patch drops the fill of a
 walker response taken in the last two sets of a sweep, which the test
 ``flush_response`` found on the 1.1 RTL (Equuleus-WOU design review, X7).
+
+Release 2.0: the 64-slot derivative
+-----------------------------------
+
+The derivative is the same block at ``NUM_SLOTS = 64``, with the function of
+release 1.2 (the drain hold and the fix of X7) in its RTL. It is signed off
+as its own level, ``wou64``, by ``signoff/wou64.toml``, which includes the
+specification's limits of the derivative alone. The top module stays ``wou``,
+and its clocks, modes and port prefixes keep their names. Only the outline
+changes, and every target of the specification applies unchanged.
+
+Sources
+~~~~~~~
+
+``rtl/``, ``tb/``, ``eco/`` and the flow's settings for release 1.1 stay as
+released, so that ``make signoff`` still rebuilds the 1.1 final DEF and the
+ECO's final DEF to their recorded digests (``make release-digests`` checks
+both). ``make wou64-src`` copies the sources to ``build/wou64/src`` and applies
+``eco/rtl.patch`` and ``eco/bench.patch``, then the derivative's own patches
+``wou64/rtl.patch`` and ``wou64/bench.patch``. The slot count stands in the
+derivative's own ``wou.sv`` and bench, and no parameter is overridden. The
+layout reads ``wou64/settings.tcl`` after ``flow/settings.tcl``, and it sets
+only the routed cell area that sizes the outline.
+
+The drain hold's registers are ordinary registers of the RTL here. Synthesis
+gates their clocks like those of their neighbours, and the scan swap puts
+them on the chains.
+
+Record of changes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``NUM_SLOTS`` 48 to 64 in ``wou.sv`` and in the bench
+     - The requirements plan 64 slots, and the number of processes that can
+       hold writes at once follows the slot count (design review, table
+       Release 1.2 review, D1).
+   * - ``ID`` reads 0x574F_4002: the slot count in [15:8] and the release
+       major in [7:0]
+     - Software must tell the derivative from release 1.x and read its slot
+       count (D1). Release 1.x reads 0x574F_0001 (Equuleus-WOU interface,
+       Registers).
+
+No change was made for timing. The ten worst placed paths at SS with the full
+grade have +56.0 ps or more, above the +35 ps that the review asks before
+the first route (D4, G2), and of them only the drain's pick grows with the
+slot count (see Timing at 64 slots below).
+
+Size at 64 slots
+~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative gave 47,404 cells, against 41,500 for
+release 1.2 at 48 slots, or about 370 cells a slot. The plan's estimate of
+about 46,500 cells is corrected to that figure. Synthesis then held
+11,320 flip-flops and 1,768 clock gates.
+
+.. list-table:: Size at 64 slots (run record Derivative at 64 slots)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.2 (48 slots)
+     - Derivative (64 slots)
+   * - Synthesized cells
+     - 41,500
+     - 47,404
+   * - Placed cells without taps and unused spares, routed
+     - 66,703
+     - 76,792
+   * - Routed cell area without fill
+     - 9,489.1 µm²
+     - 10,849.9 µm²
+   * - Spare cells
+     - 735 (679 left after the ECO)
+     - 885 in 59 clusters
+
+The placed count is planned at 76,200, the first synthesis times release
+1.2's ratio of placed to synthesized cells (1.607), and the own cell count
+check reports the layout's 76,792 against it (101%). The limit ``cells`` of
+100,000 stays a ceiling at twice the requirements' estimate.
+
+Outline
+~~~~~~~
+
+The outline follows the derivative's own routed cell area at 52% and 1.4:1,
+as for release 1.1. The core was first sized from the plan's estimate of
+10,700 µm² of routed cells: with the 8,576.4 µm² of macros at 52% this gives
+a core of 37,069 µm², laid out in whole rows and sites at 1.4:1. That layout
+(run record Derivative at 64 slots, ``wou64_first``) routed to 10,849.9 µm² of
+cells, taps and repair buffers without fill, 52.2% of its core. Sized from
+that figure instead (``wou64_outline``), the core grew by 0.76 × 0.54 µm and
+routed to 51.5%, with less setup slack and more read-back mismatches of its
+views, so the first outline was kept:
+
+=========================== ========================
+Figure                      Value
+=========================== ========================
+Die                         230.958 × 164.970 µm (38,101 µm²)
+Core                        228.798 × 162.810 µm (37,251 µm²)
+Aspect ratio                1.400
+Utilization, planned        51.7%
+Utilization, routed         52.2%
+=========================== ========================
+
+The floorplan check holds the derivative to 52 ± 1.5 points and 1.4:1 against
+``wou64/settings.tcl``, as it holds release 1.1, and runs in CI on the
+derivative's global placement.
+
+Floorplan at 64 slots
+~~~~~~~~~~~~~~~~~~~~~
+
+The flow places the macros, pins, grid and spare clusters from the die's own
+dimensions, so the arrangement of release 1.1 is kept on the larger die: the
+eight translation macros along the north edge and the ten buffer macros along
+the south edge in mirrored pairs, ``u_ctx`` and ``u_domain`` in the west band,
+the register port at the south-west corner and the clock pins on M7 in the
+middle of the south edge. Each edge keeps its pins in their order and on
+their layers, spread over the longer edges.
+
+The 16 more slots' registers were left to the placer, with no region. On the
+chosen layout they stand among the first 48 slots' registers in the west half
+of the logic band, and the field of slot registers grows from 121.8 × 33.2 µm
+on release 1.1 to 135.6 × 42.9 µm (``scripts/slot_placement.py``, on the
+PASID, active, linked, head-ready and non-empty registers of each slot):
+
+.. list-table:: Slot registers on the placed layouts
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (48 slots)
+     - Derivative (64 slots)
+   * - Centre of slots 0 to 47
+     - (51.4, 65.5) µm
+     - (63.0, 60.7) µm
+   * - Centre of slots 48 to 63
+     - none
+     - (58.1, 58.3) µm
+   * - Box of all slot registers
+     - 121.8 × 33.2 µm
+     - 135.6 × 42.9 µm
+   * - Mean distance of a slot's registers from the centre
+     - 30.2 µm
+     - 30.4 µm (slots 0 to 47), 33.8 µm (48 to 63)
+
+The C1 loop's match and binding wires therefore span about 14 µm more in x
+and 10 µm more in y, and a new slot's registers lie about 3 µm further out
+than an old one's. No C1 path is among the ten worst placed paths, and the
+worst slot-indexed path after routing, ``u_context.count`` to
+``u_context.slot_room``, kept +108.5 ps at SS in the sign-off, so no region
+was set for the slots.
+
+The grid keeps its pitches and is rebuilt for the die, with 108 VDD and 108
+VSS feed points on the M9 straps under the bumps, which the power grid stage
+writes for ``signoff/wou64.toml``. The spare grid of 18 µm gives 59 clusters
+of 15 cells, whose farthest reach from a register is 20.2 to 22.4 µm by kind
+(``runs/wou64/spare_reach.txt``).
+
+Timing at 64 slots
+~~~~~~~~~~~~~~~~~~
+
+The worst placed paths at SS with scan flops, clock gates, OCV, the aging
+derate and uncertainty are those of the free-line search of the write buffer
+and the drain's round-robin pick, which now picks among 64 heads:
+
+.. list-table:: Ten worst placed setup paths at SS (run record Derivative at 64 slots)
+   :header-rows: 1
+   :widths: 34 34 12 10
+
+   * - Start
+     - End
+     - Slack (ps)
+     - Stages
+   * - ``u_buffer.free[0]``
+     - ``u_buffer.line_candidate[1]``
+     - 56.0
+     - 31
+   * - ``u_buffer.free[0]``
+     - ``u_buffer.line_candidate[2]``
+     - 62.3
+     - 29
+   * - ``u_buffer.candidate_onehot[0]``
+     - ``u_buffer.line_candidate[0]``
+     - 65.9
+     - 22
+   * - ``u_buffer.free[0]``
+     - ``u_buffer.line_candidate[6]``
+     - 70.9
+     - 30
+   * - ``u_buffer.candidate_onehot[0]``
+     - ``u_buffer.line_candidate[5]``
+     - 74.7
+     - 24
+   * - ``u_drain.above_last[0]``
+     - ``u_drain.above_last[63]``
+     - 85.3
+     - 30
+   * - ``u_buffer.free[0]``
+     - ``u_buffer.line_candidate[3]``
+     - 85.8
+     - 29
+   * - ``u_buffer.free[0]``
+     - ``u_buffer.line_candidate[4]``
+     - 86.8
+     - 29
+   * - ``u_buffer.candidate_onehot[0]``
+     - ``u_buffer.candidate_onehot[126]``
+     - 93.8
+     - 25
+   * - ``u_buffer.candidate_onehot[0]``
+     - ``u_buffer.candidate_onehot[127]``
+     - 98.7
+     - 25
+
+The free-line search does not depend on the slot count. The pick's path runs
+30 stages over 64 heads, and ``u_context.count`` to ``u_context.slot_room``,
+which limited the 64-slot layout of commit 449fda4, is not among the worst
+placed paths. The timing repair after global routing gained more than the
+wires cost on this layout (+81.2 ps at global route and +84.1 ps routed, by
+the router's timer), and the sign-off read +92.2 ps at SS on the pick. The
+same netlist on an outline 0.76 µm wider (``wou64_outline``) placed at
++46.0 ps and routed to +27.2 ps, so on this block the placed figure alone
+foretells the routed one only to some 60 ps.
+
+Verification at 64 slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench is the release 1.2 bench at 64 slots with every check
+kept and the slot-index bounds at 64 (see Equuleus-WOU design review, table
+Release 1.2 review, D5, for its new runs). The Murphi models check one slot
+(message model) and two slots (pipeline model), with every slot alike and no
+rule that counts slots, so they are unchanged by the slot count and were not
+run again for the derivative.
+
 
 Known risks
 -----------
