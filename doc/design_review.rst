@@ -692,7 +692,7 @@ case, and G1 to G3 the cases that the review found in it.
    * - D2
      - The size at 64 slots rested on an estimate (about 46,500 cells
        synthesized and 75,000 placed).
-     - The plan is corrected from the first synthesis: 47,404 cells, about
+     - The plan is corrected from the first synthesis: 47,384 cells, about
        370 a slot over release 1.2, and 76,200 placed cells without taps
        and spares (the first synthesis times release 1.2's ratio of placed
        to synthesized cells). Nothing was added or cut to reach a figure.

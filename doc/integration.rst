@@ -10,7 +10,9 @@ invalidation source on the north edge, and to the register host on the south
 edge. What is seen at the ports is defined in Equuleus-WOU interface, and how
 the block is built in Equuleus-WOU plan.
 
-These notes are for release 1.2, the layout of release 1.1 (DEF sha256
+Section Release 2.0 gives the derivative at 64 slots, with its own outline
+and views in ``handoff/wou64/``, and what differs from release 1.2. The rest
+of these notes is for release 1.2, the layout of release 1.1 (DEF sha256
 ``d96e3982d3aaeea5``) with one metal-only change: the drain hold, and the fix
 of a translation fill after a flush, made from spare cells with wires on M2
 to M5 alone. The cells, their places, the clock tree, M1 and M6 to M9 are
@@ -951,6 +953,152 @@ build had found the SDC views unequal, because the constraint writer stamps
 the date and lists the macro derates in no fixed order. The hand-off now
 leaves out the date line and sorts those derates.
 
+Release 2.0: the 64-slot derivative
+-----------------------------------
+
+Release 2.0 is the block at 64 slots, so 64 processes can hold writes in one
+copy at once, against 48 in release 1.x. It carries the function of release
+1.2 (the drain hold and the fix of X7) in its RTL, meets every target of the
+specification at the same grade, and has its own outline, layout and views,
+in ``handoff/wou64/``. The top module, ports, clocks, modes and registers are
+those of release 1.2, except ``ID`` and the 16 more ``SLOT[s]`` registers.
+Figures in this section are marked
+*release 2.0 build* (its hand-off and own checks) or *release 2.0 run* (the
+sign-off of the release run on the same layout), both in run record
+Release 2.0.
+
+What differs from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Slots (``NUM_SLOTS``)
+     - 48
+     - 64
+   * - ``ID`` (0x0000)
+     - 0x574F_0001
+     - 0x574F_4002: slot count 0x40 in [15:8], release major 2 in [7:0]
+   * - ``STATUS[22:16]`` bound slots
+     - 0 to 48
+     - 0 to 64
+   * - ``SLOT[s]`` registers
+     - 0x0100 to 0x01BC
+     - 0x0100 to 0x01FC
+   * - Die
+     - 223.776 × 159.840 µm (35,768 µm²)
+     - 230.958 × 164.970 µm (38,101 µm²)
+   * - Placed cells, spares
+     - 66,703, 679 spares left
+     - 76,792, 885 spares
+   * - Setup at SS, hold
+     - +27.6 ps, +5.8 ps (FF)
+     - +92.2 ps (SS), +11.2 ps (FF)
+   * - Power at TT, workload
+     - 116.3 mW
+     - 118.1 mW
+   * - Drain hold registers
+     - spare flops, unscanned
+     - ordinary registers, on the scan chains
+
+Read ``ID`` to tell the releases apart: a slot count field of 0 means
+release 1.x with 48 slots. Software that walks the ``SLOT[s]`` registers
+should take the count from ``ID[15:8]`` when it is not 0.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract is 230.958 µm wide and 164.970 µm tall, 1.4:1, with the core
+1.08 µm inside it. Place it R0, as release 1.x. Steps of 250 µm east to west
+and 200 µm north to south still clear the outline and keep each copy on the
+bump lattice, with channels of 19.0 µm and 35.0 µm between copies. Each edge
+keeps its ports, their order and layers, spread over the longer edges
+(release 2.0 build, hand-off read-back report):
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 10 28 10 10 22 20
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+     - Span along the edge
+     - Least pitch
+   * - West
+     - ``tl_*``
+     - M4, M6
+     - 375
+     - y = 28.1 to 119.0 µm
+     - 0.096 µm on M4, 0.128 µm on M6
+   * - East
+     - ``mesh_*``
+     - M4, M6
+     - 343
+     - y = 2.0 to 114.4 µm
+     - 0.096 µm on M4, 0.128 µm on M6
+   * - North
+     - ``wlk_*``, ``inv_*``
+     - M5, M7
+     - 200
+     - x = 32.7 to 184.7 µm
+     - 0.096 µm on M5, 0.128 µm on M7
+   * - South
+     - ``reg_*``, clocks, resets, ``scan_*``
+     - M5, M7
+     - 120
+     - x = 2.0 to 128.8 µm
+     - 0.096 µm on M5, 0.128 µm on M7
+
+On the south edge the register port lies between x = 2.0 and 47.6 µm, and
+the scan ports between x = 102.2 and 128.8 µm, with ``reg_rst_n``
+(x = 102.16 µm), ``core_rst_n`` (111.89 µm), ``core_clk`` (114.45 µm) and
+``reg_clk`` (116.50 µm) among them.
+
+Power and clocks
+~~~~~~~~~~~~~~~~
+
+The grid has the pitches of release 1.x. On this outline the bump lattice
+holds 15 VDD pads, the first centred at (15.479, 19.985) µm from the
+block's origin, and 12 VSS pads, the first at (40.479, 44.985) µm (release
+2.0 build, feed points of the power grid stage). The static drop inside the
+block at TT is 1.00% on VDD and 1.95% on VSS, and one copy draws
+118.1 mW at TT on the workload, 100.2 mW of it in the macros' typical
+views (release 2.0 run, sign-off; estimates, as for release 1.x).
+
+The sign-off measured a mean ``core_clk`` arrival at the registers of
+247.7 ps at SS, 184.8 ps at TT and 153.6 ps at FF, and a mean ``reg_clk``
+arrival of 130.4 ps, 98.7 ps and 83.4 ps, about 11 ps more than release 1.x
+for ``core_clk`` at SS on the larger die. The port registers lie within
+15.5 ps of the mean at SS, 10.8 ps at TT and 8.7 ps at FF (release 2.0 run,
+sign-off). Balance your clock to these figures.
+
+The SS model states a ``max_transition`` of 32 ps on ``core_clk``, against
+73 to 74 ps at TT and FF and on release 1.2, and the read-back's stand-in
+for your timer drives the pin at 39.3 ps, so it reports that limit as
+broken. The router's model writer warned that paths into
+``u_context.free_index`` fail when a reset makes the inputs of their gates
+switch together, lowered the slew limit of the clock pin for them, and
+wrote a least period of 1,139.9 ps at SS, which the hand-off script
+replaces with the block's own 1,018.8 ps. The 64 ``active`` bits that feed
+that search are cleared together only by the core reset, which holds
+``free_index`` in reset in the same cycles, so by this reasoning the path
+never carries such a transition into a capture; the sign-off, which does
+not model inputs switching together, gives those paths more than 100 ps of
+setup slack at SS. The block was timed with a ``BUFx4_ASAP7_75t_R`` at the
+pin, which gives about 42 ps at the first buffer, and every clock-tree pin
+stayed within 45 ps (release 2.0 build, own checks). Drive ``core_clk`` with
+no more slew than that buffer gives at SS, and expect your timer to flag the
+model's 32 ps limit until the views are written again (see Open points).
+Two arcs of the models also read later than the block: ``wlk_req_valid``'s
+clock-to-output at SS by 5.09 ps and ``mesh_valid``'s at FF by 3.19 ps,
+against a read-back tolerance of 3 ps or 1%. Both errors are on the safe
+side for your setup checks.
+
 Open points
 -----------
 
@@ -968,3 +1116,10 @@ Open points
   ``hold``, ``hold_drain``, ``snapshot_quiet``, ``swept_early`` and
   ``swept_response``) are on no scan chain, so scan leaves their stuck-at
   faults untested (the scan chains are those of release 1.1).
+- Release 2.0: the read-back of the views in ``handoff/wou64/`` found three
+  mismatches, the 32 ps slew limit of ``core_clk`` in the SS model and two
+  clock-to-output arcs 5.09 ps (SS) and 3.19 ps (FF) late (see Release 2.0,
+  Power and clocks). The views are committed as written.
+- Release 2.0: the sign-off's DRC draws judged @@DRCJUDGED@@ of the derivative's
+  408 windows (run record Release 2.0); run DRC on the whole block in your
+  chip flow.

@@ -1380,7 +1380,8 @@ slot count (see Timing at 64 slots below).
 Size at 64 slots
 ~~~~~~~~~~~~~~~~
 
-The first synthesis of the derivative gave 47,404 cells, against 41,500 for
+The first synthesis of the derivative gave 47,384 standard cells (the 20
+macros apart, as the sign-off counts them), against 41,500 for
 release 1.2 at 48 slots, or about 370 cells a slot. The plan's estimate of
 about 46,500 cells is corrected to that figure. Synthesis then held
 11,320 flip-flops and 1,768 clock gates.
@@ -1394,7 +1395,7 @@ about 46,500 cells is corrected to that figure. Synthesis then held
      - Derivative (64 slots)
    * - Synthesized cells
      - 41,500
-     - 47,404
+     - 47,384
    * - Placed cells without taps and unused spares, routed
      - 66,703
      - 76,792

@@ -50,8 +50,10 @@ outline_closure,42269,10114,48,final,32.7,0.0,10.8,105,0,70302,9574.2,51.9,commi
 release_1_0,41674,10114,48,final,40.0,0.0,11.3,154,0,69495,9507.5,51.8,make signoff from a clean checkout of 57d143d; sign-off figures; SIGNOFF PASS; fillers not counted
 release_1_1,41674,10114,48,final,27.6,0.0,8.7,145,0,69233,9489.1,51.7,make signoff from a clean checkout of b4001c9; sign-off figures; SIGNOFF PASS; 735 spare cells; fillers not counted
 release_1_2,41500,10121,48,final,27.6,0.0,5.8,145,0,69289,9489.1,51.7,make signoff from a clean checkout of fc3a0d8; metal-only ECO of 56 spare cells on the 1.1 layout; sign-off figures; SIGNOFF PASS; overflow is that of the 1.1 global route; fillers not counted
-wou64_first,47404,11320,64,3_4_place,56.0,0.0,29.5,not routed,not run,74812,10264.9,50.6,derivative's sources at 889be10; die from the plan's 10700 um2; hold at SS with ideal clocks
-wou64_first,47404,11320,64,5_1_groute,81.2,0.0,2.4,209,not run,79060,10796.6,52.0,hold worst of SS (19.6) and FF (2.4)
-wou64_outline,47404,11320,64,3_4_place,46.0,0.0,30.5,not routed,not run,74508,10235.5,50.2,die from the first layout's routed 10849.9 um2; hold at SS with ideal clocks
-wou64_outline,47404,11320,64,5_1_groute,16.3,0.0,5.7,207,not run,78061,10680.9,51.4,hold worst of SS (22.3) and FF (5.7)
-wou64_outline,47404,11320,64,final,27.2,0.0,10.2,207,0,78724,10732.4,51.5,sign-off figures (run so64_b): 28 passed; rebuilt and record failed with no views committed and no record rows; 9 read-back mismatches; dropped; fillers not counted
+wou64_first,47384,11320,64,3_4_place,56.0,0.0,29.5,not routed,not run,74812,10264.9,50.6,derivative's sources at 889be10; die from the plan's 10700 um2; hold at SS with ideal clocks
+wou64_first,47384,11320,64,5_1_groute,81.2,0.0,2.4,209,not run,79060,10796.6,52.0,hold worst of SS (19.6) and FF (2.4)
+wou64_outline,47384,11320,64,3_4_place,46.0,0.0,30.5,not routed,not run,74508,10235.5,50.2,die from the first layout's routed 10849.9 um2; hold at SS with ideal clocks
+wou64_outline,47384,11320,64,5_1_groute,16.3,0.0,5.7,207,not run,78061,10680.9,51.4,hold worst of SS (22.3) and FF (5.7)
+wou64_outline,47384,11320,64,final,27.2,0.0,10.2,207,0,78724,10732.4,51.5,sign-off figures (run so64_b): 28 passed; rebuilt and record failed with no views committed and no record rows; 9 read-back mismatches; dropped; fillers not counted
+wou64_first,47384,11320,64,final,84.1,0.0,8.1,209,not run,79776,10849.9,52.2,router's figures; hold at FF; fillers not counted; kept as the derivative's layout
+release_2_0,47384,11320,64,final,92.2,0.0,11.2,209,0,79776,10849.9,52.2,make signoff from a clean checkout of 85f3508; sign-off figures of the release run at 3b14421; SIGNOFF PASS; 885 spare cells; fillers not counted

@@ -9,7 +9,8 @@ to choose its outline and judge its timing before and after routing.
 Synthesis
 ---------
 
-The first synthesis at ``NUM_SLOTS = 64`` gave 47,404 cells, with 11,320
+The first synthesis at ``NUM_SLOTS = 64`` gave 47,384 standard cells (47,404
+with the 20 macros), with 11,320
 flip-flops and 1,768 clock gates, against 41,500 cells, 10,121 flip-flops
 and 1,581 gates for release 1.2 at 48 slots. The 16 more slots cost about
 370 cells each, more than the 310 a slot of the first synthesis of the full

@@ -1,0 +1,494 @@
+# DRC windows judged by each draw, written by scripts/drc_windows.py from build/wou64/layout/final.def
+draw,file,column,row,x_um,y_um
+release_run,window0.gds,19,8,182.842,77.633
+release_run,window1.gds,13,6,125.102,58.225
+release_run,window2.gds,20,8,192.465,77.633
+release_run,window3.gds,9,7,86.609,67.929
+release_run,window4.gds,10,6,96.233,58.225
+release_run,window5.gds,10,8,96.233,77.633
+release_run,window6.gds,14,6,134.726,58.225
+release_run,window7.gds,10,4,96.233,38.816
+release_run,window8.gds,11,6,105.856,58.225
+release_run,window9.gds,10,5,96.233,48.521
+release_run,window10.gds,9,4,86.609,38.816
+release_run,window11.gds,8,8,76.986,77.633
+release_run,window12.gds,7,5,67.363,48.521
+release_run,window13.gds,4,6,38.493,58.225
+release_run,window14.gds,7,11,67.363,106.745
+release_run,window15.gds,18,6,173.219,58.225
+release_run,window16.gds,20,9,192.465,87.337
+release_run,window17.gds,17,6,163.595,58.225
+release_run,window18.gds,11,4,105.856,38.816
+release_run,window19.gds,4,4,38.493,38.816
+release_run,window20.gds,18,7,173.219,67.929
+release_run,window21.gds,19,4,182.842,38.816
+release_run,window22.gds,7,6,67.363,58.225
+release_run,window23.gds,21,6,202.088,58.225
+release_run,window24.gds,11,5,105.856,48.521
+release_run,window25.gds,13,7,125.102,67.929
+release_run,window26.gds,6,11,57.740,106.745
+release_run,window27.gds,18,8,173.219,77.633
+release_run,window28.gds,17,7,163.595,67.929
+release_run,window29.gds,7,8,67.363,77.633
+release_run,window30.gds,21,7,202.088,67.929
+release_run,window31.gds,7,7,67.363,67.929
+release_run,window32.gds,9,5,86.609,48.521
+release_run,window33.gds,17,8,163.595,77.633
+release_run,window34.gds,15,8,144.349,77.633
+release_run,window35.gds,9,10,86.609,97.041
+release_run,window36.gds,6,7,57.740,67.929
+release_run,window37.gds,2,4,19.247,38.816
+release_run,window38.gds,21,8,202.088,77.633
+release_run,window39.gds,13,9,125.102,87.337
+release_run,window40.gds,15,6,144.349,58.225
+release_run,window41.gds,11,7,105.856,67.929
+release_run,window42.gds,14,8,134.726,77.633
+release_run,window43.gds,4,8,38.493,77.633
+release_run,window44.gds,9,11,86.609,106.745
+release_run,window45.gds,3,4,28.870,38.816
+release_run,window46.gds,2,6,19.247,58.225
+release_run,window47.gds,20,5,192.465,48.521
+release_run,window48.gds,7,9,67.363,87.337
+release_run,window49.gds,22,4,211.712,38.816
+release_run,window50.gds,12,4,115.479,38.816
+release_run,window51.gds,12,10,115.479,97.041
+release_run,window52.gds,10,10,96.233,97.041
+release_run,window53.gds,22,6,211.712,58.225
+release_run,window54.gds,3,10,28.870,97.041
+release_run,window55.gds,21,5,202.088,48.521
+release_run,window56.gds,12,8,115.479,77.633
+release_run,window57.gds,22,8,211.712,77.633
+release_run,window58.gds,18,5,173.219,48.521
+release_run,window59.gds,7,4,67.363,38.816
+release_run,window60.gds,19,10,182.842,97.041
+release_run,window61.gds,12,3,115.479,29.112
+release_run,window62.gds,20,10,192.465,97.041
+release_run,window63.gds,2,8,19.247,77.633
+release_run,window64.gds,13,12,125.102,116.449
+release_run,window65.gds,22,9,211.712,87.337
+release_run,window66.gds,2,7,19.247,67.929
+release_run,window67.gds,9,12,86.609,116.449
+release_run,window68.gds,11,3,105.856,29.112
+release_run,window69.gds,8,4,76.986,38.816
+release_run,window70.gds,18,3,173.219,29.112
+release_run,window71.gds,5,9,48.116,87.337
+release_run,window72.gds,15,12,144.349,116.449
+release_run,window73.gds,22,5,211.712,48.521
+release_run,window74.gds,10,3,96.233,29.112
+release_run,window75.gds,6,3,57.740,29.112
+release_run,window76.gds,23,7,221.335,67.929
+release_run,window77.gds,17,4,163.595,38.816
+release_run,window78.gds,21,3,202.088,29.112
+release_run,window79.gds,0,3,0.000,29.112
+release_run,window80.gds,10,2,96.233,19.408
+release_run,window81.gds,20,0,192.465,0.000
+seed1,window0.gds,20,6,192.465,58.225
+seed1,window1.gds,19,8,182.842,77.633
+seed1,window2.gds,19,6,182.842,58.225
+seed1,window3.gds,13,6,125.102,58.225
+seed1,window4.gds,10,8,96.233,77.633
+seed1,window5.gds,14,6,134.726,58.225
+seed1,window6.gds,5,4,48.116,38.816
+seed1,window7.gds,8,7,76.986,67.929
+seed1,window8.gds,10,4,96.233,38.816
+seed1,window9.gds,9,6,86.609,58.225
+seed1,window10.gds,8,10,76.986,97.041
+seed1,window11.gds,14,7,134.726,67.929
+seed1,window12.gds,10,5,96.233,48.521
+seed1,window13.gds,8,8,76.986,77.633
+seed1,window14.gds,19,9,182.842,87.337
+seed1,window15.gds,18,6,173.219,58.225
+seed1,window16.gds,20,9,192.465,87.337
+seed1,window17.gds,5,5,48.116,48.521
+seed1,window18.gds,6,10,57.740,97.041
+seed1,window19.gds,13,11,125.102,106.745
+seed1,window20.gds,11,5,105.856,48.521
+seed1,window21.gds,13,7,125.102,67.929
+seed1,window22.gds,11,8,105.856,77.633
+seed1,window23.gds,6,11,57.740,106.745
+seed1,window24.gds,18,8,173.219,77.633
+seed1,window25.gds,14,4,134.726,38.816
+seed1,window26.gds,6,6,57.740,58.225
+seed1,window27.gds,13,4,125.102,38.816
+seed1,window28.gds,21,7,202.088,67.929
+seed1,window29.gds,13,10,125.102,97.041
+seed1,window30.gds,7,7,67.363,67.929
+seed1,window31.gds,10,7,96.233,67.929
+seed1,window32.gds,4,10,38.493,97.041
+seed1,window33.gds,17,8,163.595,77.633
+seed1,window34.gds,9,10,86.609,97.041
+seed1,window35.gds,15,5,144.349,48.521
+seed1,window36.gds,1,4,9.623,38.816
+seed1,window37.gds,21,8,202.088,77.633
+seed1,window38.gds,18,9,173.219,87.337
+seed1,window39.gds,14,9,134.726,87.337
+seed1,window40.gds,15,9,144.349,87.337
+seed1,window41.gds,20,5,192.465,48.521
+seed1,window42.gds,11,9,105.856,87.337
+seed1,window43.gds,7,9,67.363,87.337
+seed1,window44.gds,12,4,115.479,38.816
+seed1,window45.gds,10,10,96.233,97.041
+seed1,window46.gds,22,6,211.712,58.225
+seed1,window47.gds,22,7,211.712,67.929
+seed1,window48.gds,13,5,125.102,48.521
+seed1,window49.gds,12,6,115.479,58.225
+seed1,window50.gds,3,10,28.870,97.041
+seed1,window51.gds,21,5,202.088,48.521
+seed1,window52.gds,12,8,115.479,77.633
+seed1,window53.gds,14,11,134.726,106.745
+seed1,window54.gds,22,8,211.712,77.633
+seed1,window55.gds,2,5,19.247,48.521
+seed1,window56.gds,19,11,182.842,106.745
+seed1,window57.gds,14,12,134.726,116.449
+seed1,window58.gds,7,4,67.363,38.816
+seed1,window59.gds,2,9,19.247,87.337
+seed1,window60.gds,10,11,96.233,106.745
+seed1,window61.gds,2,8,19.247,77.633
+seed1,window62.gds,16,8,153.972,77.633
+seed1,window63.gds,18,4,173.219,38.816
+seed1,window64.gds,17,5,163.595,48.521
+seed1,window65.gds,12,7,115.479,67.929
+seed1,window66.gds,9,3,86.609,29.112
+seed1,window67.gds,11,3,105.856,29.112
+seed1,window68.gds,8,3,76.986,29.112
+seed1,window69.gds,22,3,211.712,29.112
+seed1,window70.gds,5,9,48.116,87.337
+seed1,window71.gds,15,12,144.349,116.449
+seed1,window72.gds,5,12,48.116,116.449
+seed1,window73.gds,8,12,76.986,116.449
+seed1,window74.gds,21,3,202.088,29.112
+seed1,window75.gds,3,3,28.870,29.112
+seed1,window76.gds,12,0,115.479,0.000
+seed1,window77.gds,9,2,86.609,19.408
+seed1,window78.gds,18,2,173.219,19.408
+seed1,window79.gds,13,15,125.102,145.562
+seed1,window80.gds,4,16,38.493,155.266
+seed1,window81.gds,15,13,144.349,126.154
+seed2,window0.gds,19,7,182.842,67.929
+seed2,window1.gds,19,6,182.842,58.225
+seed2,window2.gds,20,8,192.465,77.633
+seed2,window3.gds,9,7,86.609,67.929
+seed2,window4.gds,10,6,96.233,58.225
+seed2,window5.gds,10,8,96.233,77.633
+seed2,window6.gds,9,8,86.609,77.633
+seed2,window7.gds,14,6,134.726,58.225
+seed2,window8.gds,11,6,105.856,58.225
+seed2,window9.gds,5,11,48.116,106.745
+seed2,window10.gds,10,5,96.233,48.521
+seed2,window11.gds,9,4,86.609,38.816
+seed2,window12.gds,4,6,38.493,58.225
+seed2,window13.gds,7,11,67.363,106.745
+seed2,window14.gds,21,4,202.088,38.816
+seed2,window15.gds,20,9,192.465,87.337
+seed2,window16.gds,17,6,163.595,58.225
+seed2,window17.gds,7,10,67.363,97.041
+seed2,window18.gds,4,4,38.493,38.816
+seed2,window19.gds,6,4,57.740,38.816
+seed2,window20.gds,5,5,48.116,48.521
+seed2,window21.gds,18,7,173.219,67.929
+seed2,window22.gds,6,10,57.740,97.041
+seed2,window23.gds,19,4,182.842,38.816
+seed2,window24.gds,7,6,67.363,58.225
+seed2,window25.gds,13,11,125.102,106.745
+seed2,window26.gds,13,7,125.102,67.929
+seed2,window27.gds,11,8,105.856,77.633
+seed2,window28.gds,6,11,57.740,106.745
+seed2,window29.gds,18,8,173.219,77.633
+seed2,window30.gds,3,5,28.870,48.521
+seed2,window31.gds,6,6,57.740,58.225
+seed2,window32.gds,8,6,76.986,58.225
+seed2,window33.gds,13,4,125.102,38.816
+seed2,window34.gds,21,7,202.088,67.929
+seed2,window35.gds,8,11,76.986,106.745
+seed2,window36.gds,3,6,28.870,58.225
+seed2,window37.gds,10,7,96.233,67.929
+seed2,window38.gds,5,10,48.116,97.041
+seed2,window39.gds,4,10,38.493,97.041
+seed2,window40.gds,15,8,144.349,77.633
+seed2,window41.gds,9,10,86.609,97.041
+seed2,window42.gds,15,5,144.349,48.521
+seed2,window43.gds,6,7,57.740,67.929
+seed2,window44.gds,5,7,48.116,67.929
+seed2,window45.gds,3,8,28.870,77.633
+seed2,window46.gds,14,8,134.726,77.633
+seed2,window47.gds,17,9,163.595,87.337
+seed2,window48.gds,9,11,86.609,106.745
+seed2,window49.gds,20,5,192.465,48.521
+seed2,window50.gds,21,9,202.088,87.337
+seed2,window51.gds,12,10,115.479,97.041
+seed2,window52.gds,22,7,211.712,67.929
+seed2,window53.gds,12,6,115.479,58.225
+seed2,window54.gds,3,10,28.870,97.041
+seed2,window55.gds,12,8,115.479,77.633
+seed2,window56.gds,14,11,134.726,106.745
+seed2,window57.gds,15,7,144.349,67.929
+seed2,window58.gds,15,10,144.349,97.041
+seed2,window59.gds,18,5,173.219,48.521
+seed2,window60.gds,19,10,182.842,97.041
+seed2,window61.gds,4,9,38.493,87.337
+seed2,window62.gds,22,9,211.712,87.337
+seed2,window63.gds,17,3,163.595,29.112
+seed2,window64.gds,2,7,19.247,67.929
+seed2,window65.gds,9,12,86.609,116.449
+seed2,window66.gds,8,4,76.986,38.816
+seed2,window67.gds,10,12,96.233,116.449
+seed2,window68.gds,22,3,211.712,29.112
+seed2,window69.gds,22,5,211.712,48.521
+seed2,window70.gds,6,3,57.740,29.112
+seed2,window71.gds,21,3,202.088,29.112
+seed2,window72.gds,5,3,48.116,29.112
+seed2,window73.gds,16,3,153.972,29.112
+seed2,window74.gds,23,8,221.335,77.633
+seed2,window75.gds,1,3,9.623,29.112
+seed2,window76.gds,7,3,67.363,29.112
+seed2,window77.gds,16,12,153.972,116.449
+seed2,window78.gds,0,12,0.000,116.449
+seed2,window79.gds,9,2,86.609,19.408
+seed2,window80.gds,15,0,144.349,0.000
+seed2,window81.gds,16,15,153.972,145.562
+seed3,window0.gds,19,7,182.842,67.929
+seed3,window1.gds,20,6,192.465,58.225
+seed3,window2.gds,19,8,182.842,77.633
+seed3,window3.gds,13,6,125.102,58.225
+seed3,window4.gds,20,8,192.465,77.633
+seed3,window5.gds,10,8,96.233,77.633
+seed3,window6.gds,14,6,134.726,58.225
+seed3,window7.gds,8,7,76.986,67.929
+seed3,window8.gds,11,6,105.856,58.225
+seed3,window9.gds,20,4,192.465,38.816
+seed3,window10.gds,14,7,134.726,67.929
+seed3,window11.gds,5,11,48.116,106.745
+seed3,window12.gds,9,4,86.609,38.816
+seed3,window13.gds,8,8,76.986,77.633
+seed3,window14.gds,7,5,67.363,48.521
+seed3,window15.gds,4,6,38.493,58.225
+seed3,window16.gds,7,11,67.363,106.745
+seed3,window17.gds,18,6,173.219,58.225
+seed3,window18.gds,20,9,192.465,87.337
+seed3,window19.gds,17,6,163.595,58.225
+seed3,window20.gds,11,4,105.856,38.816
+seed3,window21.gds,18,7,173.219,67.929
+seed3,window22.gds,6,10,57.740,97.041
+seed3,window23.gds,21,6,202.088,58.225
+seed3,window24.gds,11,5,105.856,48.521
+seed3,window25.gds,13,7,125.102,67.929
+seed3,window26.gds,6,11,57.740,106.745
+seed3,window27.gds,14,4,134.726,38.816
+seed3,window28.gds,6,6,57.740,58.225
+seed3,window29.gds,14,5,134.726,48.521
+seed3,window30.gds,13,4,125.102,38.816
+seed3,window31.gds,21,7,202.088,67.929
+seed3,window32.gds,10,7,96.233,67.929
+seed3,window33.gds,4,11,38.493,106.745
+seed3,window34.gds,15,5,144.349,48.521
+seed3,window35.gds,1,4,9.623,38.816
+seed3,window36.gds,6,7,57.740,67.929
+seed3,window37.gds,2,4,19.247,38.816
+seed3,window38.gds,3,8,28.870,77.633
+seed3,window39.gds,18,9,173.219,87.337
+seed3,window40.gds,4,7,38.493,67.929
+seed3,window41.gds,17,9,163.595,87.337
+seed3,window42.gds,15,9,144.349,87.337
+seed3,window43.gds,2,6,19.247,58.225
+seed3,window44.gds,14,10,134.726,97.041
+seed3,window45.gds,11,9,105.856,87.337
+seed3,window46.gds,7,9,67.363,87.337
+seed3,window47.gds,12,4,115.479,38.816
+seed3,window48.gds,13,5,125.102,48.521
+seed3,window49.gds,3,10,28.870,97.041
+seed3,window50.gds,21,5,202.088,48.521
+seed3,window51.gds,12,8,115.479,77.633
+seed3,window52.gds,14,11,134.726,106.745
+seed3,window53.gds,22,8,211.712,77.633
+seed3,window54.gds,2,5,19.247,48.521
+seed3,window55.gds,19,11,182.842,106.745
+seed3,window56.gds,14,12,134.726,116.449
+seed3,window57.gds,19,10,182.842,97.041
+seed3,window58.gds,10,11,96.233,106.745
+seed3,window59.gds,17,5,163.595,48.521
+seed3,window60.gds,16,9,153.972,87.337
+seed3,window61.gds,14,3,134.726,29.112
+seed3,window62.gds,15,3,144.349,29.112
+seed3,window63.gds,17,3,163.595,29.112
+seed3,window64.gds,10,3,96.233,29.112
+seed3,window65.gds,5,12,48.116,116.449
+seed3,window66.gds,7,12,67.363,116.449
+seed3,window67.gds,23,7,221.335,67.929
+seed3,window68.gds,13,3,125.102,29.112
+seed3,window69.gds,16,4,153.972,38.816
+seed3,window70.gds,0,3,0.000,29.112
+seed3,window71.gds,23,6,221.335,58.225
+seed3,window72.gds,19,3,182.842,29.112
+seed3,window73.gds,3,11,28.870,106.745
+seed3,window74.gds,2,3,19.247,29.112
+seed3,window75.gds,20,12,192.465,116.449
+seed3,window76.gds,17,12,163.595,116.449
+seed3,window77.gds,12,0,115.479,0.000
+seed3,window78.gds,18,16,173.219,155.266
+seed3,window79.gds,18,0,173.219,0.000
+seed3,window80.gds,0,9,0.000,87.337
+seed3,window81.gds,9,15,86.609,145.562
+seed4,window0.gds,20,6,192.465,58.225
+seed4,window1.gds,19,8,182.842,77.633
+seed4,window2.gds,19,6,182.842,58.225
+seed4,window3.gds,13,6,125.102,58.225
+seed4,window4.gds,20,8,192.465,77.633
+seed4,window5.gds,9,7,86.609,67.929
+seed4,window6.gds,20,7,192.465,67.929
+seed4,window7.gds,10,6,96.233,58.225
+seed4,window8.gds,10,8,96.233,77.633
+seed4,window9.gds,14,6,134.726,58.225
+seed4,window10.gds,8,7,76.986,67.929
+seed4,window11.gds,14,7,134.726,67.929
+seed4,window12.gds,0,4,0.000,38.816
+seed4,window13.gds,5,11,48.116,106.745
+seed4,window14.gds,9,9,86.609,87.337
+seed4,window15.gds,8,8,76.986,77.633
+seed4,window16.gds,7,5,67.363,48.521
+seed4,window17.gds,19,9,182.842,87.337
+seed4,window18.gds,21,4,202.088,38.816
+seed4,window19.gds,20,9,192.465,87.337
+seed4,window20.gds,7,10,67.363,97.041
+seed4,window21.gds,6,4,57.740,38.816
+seed4,window22.gds,19,4,182.842,38.816
+seed4,window23.gds,7,6,67.363,58.225
+seed4,window24.gds,11,5,105.856,48.521
+seed4,window25.gds,6,11,57.740,106.745
+seed4,window26.gds,3,5,28.870,48.521
+seed4,window27.gds,17,7,163.595,67.929
+seed4,window28.gds,13,4,125.102,38.816
+seed4,window29.gds,21,7,202.088,67.929
+seed4,window30.gds,8,11,76.986,106.745
+seed4,window31.gds,3,6,28.870,58.225
+seed4,window32.gds,13,10,125.102,97.041
+seed4,window33.gds,7,7,67.363,67.929
+seed4,window34.gds,5,10,48.116,97.041
+seed4,window35.gds,10,9,96.233,87.337
+seed4,window36.gds,9,5,86.609,48.521
+seed4,window37.gds,1,4,9.623,38.816
+seed4,window38.gds,2,4,19.247,38.816
+seed4,window39.gds,13,9,125.102,87.337
+seed4,window40.gds,4,5,38.493,48.521
+seed4,window41.gds,3,8,28.870,77.633
+seed4,window42.gds,18,9,173.219,87.337
+seed4,window43.gds,15,6,144.349,58.225
+seed4,window44.gds,4,8,38.493,77.633
+seed4,window45.gds,4,7,38.493,67.929
+seed4,window46.gds,14,9,134.726,87.337
+seed4,window47.gds,17,9,163.595,87.337
+seed4,window48.gds,19,5,182.842,48.521
+seed4,window49.gds,15,9,144.349,87.337
+seed4,window50.gds,21,9,202.088,87.337
+seed4,window51.gds,22,4,211.712,38.816
+seed4,window52.gds,12,4,115.479,38.816
+seed4,window53.gds,3,7,28.870,67.929
+seed4,window54.gds,22,6,211.712,58.225
+seed4,window55.gds,22,7,211.712,67.929
+seed4,window56.gds,15,10,144.349,97.041
+seed4,window57.gds,22,8,211.712,77.633
+seed4,window58.gds,18,5,173.219,48.521
+seed4,window59.gds,14,12,134.726,116.449
+seed4,window60.gds,8,5,76.986,48.521
+seed4,window61.gds,19,10,182.842,97.041
+seed4,window62.gds,12,3,115.479,29.112
+seed4,window63.gds,20,10,192.465,97.041
+seed4,window64.gds,2,8,19.247,77.633
+seed4,window65.gds,15,4,144.349,38.816
+seed4,window66.gds,14,3,134.726,29.112
+seed4,window67.gds,21,10,202.088,97.041
+seed4,window68.gds,12,9,115.479,87.337
+seed4,window69.gds,9,12,86.609,116.449
+seed4,window70.gds,8,4,76.986,38.816
+seed4,window71.gds,6,9,57.740,87.337
+seed4,window72.gds,10,12,96.233,116.449
+seed4,window73.gds,8,3,76.986,29.112
+seed4,window74.gds,18,3,173.219,29.112
+seed4,window75.gds,22,3,211.712,29.112
+seed4,window76.gds,7,12,67.363,116.449
+seed4,window77.gds,5,3,48.116,29.112
+seed4,window78.gds,19,3,182.842,29.112
+seed4,window79.gds,16,12,153.972,116.449
+seed4,window80.gds,18,14,173.219,135.858
+seed4,window81.gds,1,5,9.623,48.521
+seed5,window0.gds,19,8,182.842,77.633
+seed5,window1.gds,19,6,182.842,58.225
+seed5,window2.gds,13,6,125.102,58.225
+seed5,window3.gds,20,8,192.465,77.633
+seed5,window4.gds,20,7,192.465,67.929
+seed5,window5.gds,10,8,96.233,77.633
+seed5,window6.gds,14,6,134.726,58.225
+seed5,window7.gds,5,4,48.116,38.816
+seed5,window8.gds,8,7,76.986,67.929
+seed5,window9.gds,10,4,96.233,38.816
+seed5,window10.gds,20,4,192.465,38.816
+seed5,window11.gds,14,7,134.726,67.929
+seed5,window12.gds,5,6,48.116,58.225
+seed5,window13.gds,9,9,86.609,87.337
+seed5,window14.gds,9,4,86.609,38.816
+seed5,window15.gds,8,8,76.986,77.633
+seed5,window16.gds,19,9,182.842,87.337
+seed5,window17.gds,21,4,202.088,38.816
+seed5,window18.gds,20,9,192.465,87.337
+seed5,window19.gds,17,6,163.595,58.225
+seed5,window20.gds,7,10,67.363,97.041
+seed5,window21.gds,11,4,105.856,38.816
+seed5,window22.gds,4,4,38.493,38.816
+seed5,window23.gds,6,4,57.740,38.816
+seed5,window24.gds,7,6,67.363,58.225
+seed5,window25.gds,13,11,125.102,106.745
+seed5,window26.gds,11,5,105.856,48.521
+seed5,window27.gds,13,7,125.102,67.929
+seed5,window28.gds,6,11,57.740,106.745
+seed5,window29.gds,14,4,134.726,38.816
+seed5,window30.gds,6,6,57.740,58.225
+seed5,window31.gds,17,7,163.595,67.929
+seed5,window32.gds,8,6,76.986,58.225
+seed5,window33.gds,21,7,202.088,67.929
+seed5,window34.gds,10,7,96.233,67.929
+seed5,window35.gds,8,9,76.986,87.337
+seed5,window36.gds,10,9,96.233,87.337
+seed5,window37.gds,4,10,38.493,97.041
+seed5,window38.gds,17,8,163.595,77.633
+seed5,window39.gds,15,8,144.349,77.633
+seed5,window40.gds,15,5,144.349,48.521
+seed5,window41.gds,1,4,9.623,38.816
+seed5,window42.gds,2,4,19.247,38.816
+seed5,window43.gds,15,6,144.349,58.225
+seed5,window44.gds,11,7,105.856,67.929
+seed5,window45.gds,14,8,134.726,77.633
+seed5,window46.gds,17,9,163.595,87.337
+seed5,window47.gds,15,9,144.349,87.337
+seed5,window48.gds,2,6,19.247,58.225
+seed5,window49.gds,20,5,192.465,48.521
+seed5,window50.gds,21,9,202.088,87.337
+seed5,window51.gds,11,9,105.856,87.337
+seed5,window52.gds,22,4,211.712,38.816
+seed5,window53.gds,12,4,115.479,38.816
+seed5,window54.gds,16,6,153.972,58.225
+seed5,window55.gds,3,10,28.870,97.041
+seed5,window56.gds,12,11,115.479,106.745
+seed5,window57.gds,14,11,134.726,106.745
+seed5,window58.gds,19,11,182.842,106.745
+seed5,window59.gds,5,8,48.116,77.633
+seed5,window60.gds,4,9,38.493,87.337
+seed5,window61.gds,2,8,19.247,77.633
+seed5,window62.gds,13,12,125.102,116.449
+seed5,window63.gds,15,4,144.349,38.816
+seed5,window64.gds,14,3,134.726,29.112
+seed5,window65.gds,2,7,19.247,67.929
+seed5,window66.gds,12,7,115.479,67.929
+seed5,window67.gds,9,3,86.609,29.112
+seed5,window68.gds,8,4,76.986,38.816
+seed5,window69.gds,6,9,57.740,87.337
+seed5,window70.gds,18,3,173.219,29.112
+seed5,window71.gds,5,9,48.116,87.337
+seed5,window72.gds,5,12,48.116,116.449
+seed5,window73.gds,16,4,153.972,38.816
+seed5,window74.gds,3,11,28.870,106.745
+seed5,window75.gds,16,12,153.972,116.449
+seed5,window76.gds,17,12,163.595,116.449
+seed5,window77.gds,17,2,163.595,19.408
+seed5,window78.gds,14,0,134.726,0.000
+seed5,window79.gds,6,1,57.740,9.704
+seed5,window80.gds,2,10,19.247,97.041
+seed5,window81.gds,8,0,76.986,0.000

@@ -8,79 +8,125 @@ buffer of 128 lines, and drains the writes to the coherent mesh on its east
 edge over a credit link. Writes of one PASID leave in arrival order, and
 writes of different PASIDs may pass each other. Misses go to the IOMMU
 walker and PASID invalidations come in on the north edge, and a register
-port on its own clock sits on the south edge. The block is one flat level,
-`wou`, on ASAP7 at 900 MHz for a long-life grade, with 48 slots and 20 SRAM
-macros.
+port on its own clock sits on the south edge. The block is one flat level on
+ASAP7 at 900 MHz for a long-life grade, with 20 SRAM macros. It comes as two
+products: release 1.2, the level `wou` with 48 slots, and release 2.0, the
+derivative at 64 slots, signed off as the level `wou64`. The slot count sets
+how many processes can hold writes in one copy at once.
 
-![Routed layout of release 1.1, whose cells, places and M6 to M9 release 1.2 keeps](runs/wou_route_small.png)
 
-**Status: release 1.2, signed off, SIGNOFF PASS.** Release 1.2 is
-the routed 1.1 layout with the drain hold (Equuleus-WOU interface, Drain
-hold) and the fix of a translation fill after a flush (design review, X7)
-made in metal alone, from 56 spare cells with wires on M2 to M5. The release
-build ran `make signoff` from a clean checkout of commit fc3a0d8 with an
-empty build folder: synthesis and the 1.1 layout to GDS (its final DEF equal
-to release 1.1's), the ECO on it, the ECO's hand-off views, the whole
-sign-off of `signoff/wou_eco.toml` with `--record` (SIGNOFF PASS, 30 checks
-passed, the frozen and rebuilt checks among them) and the own checks on the
-ECO's layout (all passed). The release run, `signoff run
-signoff/wou_eco.toml --release`, ran on the same build at commit 04cff2b, which adds the recorded figures, and ended SIGNOFF PASS with 31 checks passed
-(run record Release 1.2). The 1.1 layout is not signed off again there; its
-record stands (run record Release 1.1). The figures below come from the
-release build unless a row names another run. The design, its floorplan and
-its clocking are in Equuleus-WOU plan, the ports and registers in
-Equuleus-WOU interface, what the chip team needs in Equuleus-WOU integration
-notes, and the release notes of 1.0, 1.1 and 1.2, all in doc/. The views that
-the chip reads are committed in `handoff/` (release 1.1's in
-`handoff/release_1_1/`).
+![Routed layout of release 2.0, the 64-slot derivative](runs/wou64_route_small.png)
 
-| Target | Limit | Measured | Run |
+**Status: release 2.0, the 64-slot derivative, signed off, SIGNOFF PASS.** The
+release build ran `make signoff` from a clean checkout of commit 85f3508
+with an empty build folder: the release 1.2 layouts rebuilt to their
+recorded digests (`make release-digests`, both equal), then the
+derivative's synthesis, layout to GDS, hand-off views, the whole sign-off
+of `signoff/wou64.toml` with `--record` (SIGNOFF PASS wou64, 29 checks passed, the rebuilt check among them) and the own checks
+on its layout (all passed). The hand-off's read-back of its views found 3
+mismatches (see Open items), so `make signoff` ended with exit status 2
+although the sign-off passed. The release run, `signoff run
+signoff/wou64.toml --release` at commit 3b14421, which adds the recorded
+figures, ended SIGNOFF PASS wou64 with 30 checks passed, the record check among them (run record Release 2.0).
+
+**Release 1.2 stays signed off, SIGNOFF PASS,** and rebuildable from the
+same checkout: `make signoff` rebuilt its 1.1 final DEF (sha256
+d96e3982d3aaeea5) and its ECO's final DEF (sha256 c9faa6149518) byte for
+byte, and `make signoff-1.2` runs its own release procedure (run record
+Release 1.2). Its figures below are those of its release build of commit
+fc3a0d8.
+
+The design, its floorplan and its clocking are in Equuleus-WOU plan (the
+derivative in its section Release 2.0: the 64-slot derivative), the ports
+and registers in Equuleus-WOU interface, what the chip team needs in
+Equuleus-WOU integration notes, and the release notes of 1.0 to 2.0, all in
+doc/. The views that the chip reads are committed in `handoff/wou64/` for
+release 2.0, `handoff/` for release 1.2 and `handoff/release_1_1/`. The
+sign-off figures of release 2.0 below come from the release run, which
+signed off the release build's layout again (the release build's own main
+figures are its record rows in runs/signoff.csv, which the release run's record
+check matched), and the rest
+from the release build's own checks and hand-off.
+
+| Target | Limit | Release 2.0 (64 slots) | Release 1.2 (48 slots) |
 | --- | --- | --- | --- |
-| core_clk at SS, 0.63 V, 100 C, with the grade | 900 MHz, setup slack >= 0 | +27.6 ps | Release 1.2 |
-| Hold, unaged at TT and FF | >= 0 | +5.8 ps (FF) | Release 1.2 |
-| reg_clk, asynchronous | 200 MHz | met, crossings bounded within 1 ns | Release 1.2 |
-| Modes | func, and shift at 100 MHz | both timed at SS, TT and FF; shift setup +935.6 ps, `scan_en` +3.94 ns, hold +5.8 ps | Release 1.2 |
-| Metal-only ECO | no cell added, removed, moved or resized; M1, M6 to M9, V5 to V9 unchanged | 0, 0, 0, 0; 91 nets routed again on M2 to M5; mask change list M2 to M5 and V1 to V4 | Release 1.2 (frozen check, mask change list) |
-| Slack through the patch | >= 0 | setup +175.8 ps (SS), hold +30.1 ps (FF), +14.1 ps shift | Release 1.2 (`make eco-paths`) |
-| Clock slew, every clock-tree pin, every corner and mode | 45 ps | 42.1 ps at SS, 32.3 at TT, 29.5 at FF | Release 1.2 (own checks) |
-| Clock trunk on M6 and M7 only | no other layer beyond pin access | 180 trunk nets, none off M6/M7, at SS and FF | Release 1.2 (own checks) |
-| Port registers against the mean arrival | 30 ps | 23.3 ps at SS | Release 1.2 |
-| Data transition and capacitance | 80 ps, Liberty limits | 0 over; worst 74.5 ps at SS | Release 1.2 |
-| Hit throughput | >= 32 bytes a cycle (28.8 GB/s) | 32.0, hold never set | Release 1.2 |
-| Hit latency, west input to east output register | <= 8 cycles | 7 (6 for a one-beat write) | Release 1.2 |
-| SLVT share | <= 28% of cells | 7.6% (unused spares apart) | Release 1.2 (own checks) |
-| Outline | 1.4:1, 52% of the routed area, die 34,500 to 36,700 um2 | 223.776 x 159.840 um, 35,768 um2, 1.400, 51.7% routed | Release 1.2 |
-| Signal layers | M1 to M7 | met; M8 and M9 hold only the grid | Release 1.2 |
-| Static IR drop | <= 2% per rail | 0.95% VDD, 1.92% VSS | Release 1.2 |
-| Scan | 16 chains, full clock gating | 16 chains of 631 or 632, shifted intact; the 7 new registers unscanned and listed; 975 single-bit flags and the hold register ungated and listed | Release 1.2 (own checks) |
-| DRC | no class beyond a stock block's | 0 judged markers in the release build's draw; 249 of 368 windows judged on 1.1 (see Open items) | Release 1.2; DRC windows of release 1.1 |
-| LVS, routing, antennas | clean | clean, 0 router markers; ASAP7 has no antenna rules | Release 1.2 |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, with the hold and flush-response phases; 100% lines and branches; 29 of 30 and 19 of 20, both mutants drawn in the new logic caught | Release 1.2 |
-| Size | planned 68,450 placed cells without taps and spares | 41,500 synthesized, 66,703 placed without taps and unused spares (56 used spares among them) | Release 1.2 |
-| Spare cells left | 1 to 2% of the placed cells | 679 in 49 clusters, 1.01%; reach 25 to 38 um by kind, 60.4 um for buffers | Release 1.2 (own checks, `runs/spare_reach_1_2.txt`) |
-| Hand-off views | read back against the block, committed views rebuilt equal | read-back passes at SS, TT and FF; rebuilt 10 of 10 | Release 1.2 |
-| Power at TT, workload | reported | 116.3 mW, of it about 100 mW in the macros (estimate) | Release 1.2 |
+| core_clk at SS, 0.63 V, 100 C, with the grade | 900 MHz, setup slack >= 0 | +92.2 ps | +27.6 ps |
+| Hold, unaged at TT and FF | >= 0 | +11.2 ps (FF) | +5.8 ps (FF) |
+| reg_clk, asynchronous | 200 MHz | met, crossings bounded within 1 ns | met |
+| Modes | func, and shift at 100 MHz | both timed at SS, TT and FF; shift setup +962.0 ps, `scan_en` +3.98 ns | shift setup +935.6 ps, `scan_en` +3.94 ns |
+| Clock slew, every clock-tree pin, every corner and mode | 45 ps | 41.7 ps at SS, 30.2 at TT, 28.2 at FF (own checks) | 42.1, 32.3, 29.5 ps |
+| Clock trunk on M6 and M7 only | no other layer beyond pin access | 255 trunk nets, none off M6/M7, at SS and FF (own checks) | 180 nets, none off |
+| Port registers against the mean arrival | 30 ps | 15.5 ps at SS | 23.3 ps at SS |
+| Data transition and capacitance | 80 ps, Liberty limits | 0 over; worst 76.4 ps at SS | 0 over; worst 74.5 ps |
+| Hit throughput | >= 32 bytes a cycle (28.8 GB/s) | 32.0 | 32.0 |
+| Hit latency, west input to east output register | <= 8 cycles | 7 | 7 |
+| SLVT share | <= 28% of cells | 9.9% (spares apart; own checks) | 7.6% |
+| Outline | 1.4:1, 52% of the routed area | 230.958 x 164.970 um (38,101 um2), 1.400, 52.2% routed (own floorplan check) | 223.776 x 159.840 um, 51.7% |
+| Signal layers | M1 to M7 | met; M8 and M9 hold only the grid | met |
+| Static IR drop | <= 2% per rail | 1.00% VDD, 1.95% VSS | 0.95% VDD, 1.92% VSS |
+| Scan | 16 chains, full clock gating | 16 chains, 11,316 scan flops shifted intact, the drain hold's registers among them; 975 single-bit flags and `u_regs.hold` ungated and listed (own checks) | 7 registers unscanned |
+| DRC | no class beyond a stock block's | 0 judged markers in each draw; @@DRCJUDGED@@ of 408 windows judged (see Open items) | 0 judged markers; 249 of 368 windows judged on 1.1 |
+| LVS, routing, antennas | clean | clean, 0 router markers; ASAP7 has no antenna rules | clean |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, with all 64 slots bound and reused, slots 48 to 63 invalidated and slot 63 rebound; 100% lines and branches; 29 of 30 and 19 of 20 | 12 runs; 100%; 29 of 30, 19 of 20 |
+| Size | cells <= 100,000; planned 76,200 placed without taps and spares | 47,384 synthesized (sign-off count), 76,792 placed without taps and spares (own checks) | 41,500, 66,703 |
+| Spare cells | 1 to 2% of the placed cells | 885 in 59 clusters, 1.14%; reach 20.2 to 22.4 um by kind (`runs/wou64/spare_reach.txt`) | 679 left, 1.01% |
+| Hand-off views | read back against the block, committed views rebuilt equal | rebuilt 10 of 10; read-back: 3 mismatches (see Open items) | read-back passes; rebuilt 10 of 10 |
+| Power at TT, workload | reported | 118.1 mW, of it about 100 mW in the macros (estimate) | 116.3 mW |
 
-The RTL was frozen at commit d87b6a0, and one change was made at commit
-7e98d9e for the failing test `wrap_stale` (design review, X9). Releases 1.1
-and 1.2 keep that RTL in `rtl/`, so that `make` still rebuilds the 1.1
-database. Release 1.2's RTL and bench changes are the patches
-`eco/rtl.patch` and `eco/bench.patch`, which `make eco-src` applies to a copy,
-and its gates are the metal patch `eco/drain_hold.toml` (design review, table
-Release 1.1 review, S1 to S5; Equuleus-WOU plan, Spare cells and RTL
-freeze).
+The RTL of release 1.x was frozen at commit d87b6a0, with one change at
+commit 7e98d9e for the failing test `wrap_stale` (design review, X9), and
+stays in `rtl/`, so that `make` still rebuilds the 1.1 database. Release
+1.2's RTL and bench changes are the patches in `eco/`, and its gates the
+metal patch `eco/drain_hold.toml`. The derivative's sources are made by
+`make wou64-src` from `rtl/` and `tb/` with the patches of `eco/` and then of
+`wou64/` (the slot count of 64 and the `ID` value; Equuleus-WOU plan, Record
+of changes). Its layout reads `wou64/settings.tcl` after the shared settings.
 
 ## Open items
+
+Release 2.0:
+
+- The hand-off's read-back of the views in `handoff/wou64/` found three
+  mismatches: the SS model's `core_clk` slew limit of 32 ps (73 to 74 ps at
+  TT and FF), which the router's model writer lowered because it judged that
+  paths into `u_context.free_index` fail when a reset switches the inputs of
+  their gates together, and the clock-to-output arcs of `wlk_req_valid` at
+  SS (+5.09 ps) and `mesh_valid` at FF (+3.19 ps) against a tolerance of
+  3 ps or 1%. `make signoff` therefore ends with an error after the sign-off
+  and the own checks have passed. The views are committed as written (run
+  record Release 2.0; Equuleus-WOU integration notes, Release 2.0).
+- The sign-off's DRC draws judged @@DRCJUDGED@@ of the derivative's 408 windows
+  (the release run's draw and five seeded draws), each with no judged
+  marker; the other @@DRCLEFT@@ windows are not DRC-checked
+  (`runs/wou64/drc_windows.txt` lists them).
+- `u_regs.hold` carries a load enable and no clock gate, like the other
+  single-bit states, and is listed in `wou64/ungated_registers.txt`.
+- Mutants 1 and 99 of the derivative's draws survive; the bench's author
+  judged both unobservable by reasoning, which no proof backs.
+- Global routing ends 209 tracks over the adjusted capacity, all on edges
+  that keep free tracks, and detailed routing is clean.
+- The Murphi models were not run again for the derivative: they model one
+  and two slots with no rule that counts slots (Equuleus-WOU plan,
+  Verification at 64 slots).
+
+Both releases:
+
+- The hand-off's timing models come from the router (design review, S4):
+  the open timer's model writer, tried in the hand-off's own session for
+  release 1.2, failed 62 of 121 read-back checks at 3 ps.
+- Macro timing rests on the kit's typical-only views, scaled at SS by the
+  measured cell delay ratio of 1.51 (an estimate), and macro power is the
+  requirements' figure, so IR drop and power are estimates too.
+- 975 single-bit flags per line, slot and miss entry carry a load enable and
+  no clock gate; they are listed with the reason in
+  signoff/ungated_registers.txt, which the clock gating check reads.
+
+Release 1.2 (unchanged from its release):
 
 - On the 1.1 RTL, the bench run `flush_response` of `make bench` fails: a
   walker response taken in the last two sets of a flush's sweep fills the
   cache after it (design review, X7). Release 1.2 fixes it; the run stays
   in the 1.1 bench as a listed miss.
-- The hand-off's timing models come from the router, whose latest
-  clock-to-output arcs at SS read up to 4.5 ps (0.9%) later than the block,
-  and the read-back allows 3 ps or 1%. The open timer's model writer, tried
-  in the hand-off's own session, failed 62 of 121 read-back checks at 3 ps
-  (run record Hand-off timing against the sign-off; design review, S4).
 - The seven registers of release 1.2 are on no scan chain, so scan leaves
   their stuck-at faults untested; the hold register has a load enable and
   no clock gate (listed in `eco/ungated_registers.txt`).
@@ -88,92 +134,81 @@ freeze).
   `reg_addr[15]` into the held access, whose gated clock took the two new
   command registers.
 - Global routing of the 1.1 layout ends 145 tracks over the adjusted
-  capacity (M6 89, M2 30, M4 26), all on edges that still have free tracks,
-  and detailed routing is clean. The largest cause found is the grid's via
-  stacks over the south row (run record Outline at the routed area).
-- The sign-off DRC deck judges 74 of the die's 368 windows a run, weighted
-  toward signal wire. On 1.1 the release build's draw and 21 further seeds
-  judged 249 windows with no judged marker (run record DRC windows of
-  release 1.1); on 1.2 only the release build's and the release run's draws
-  ran. The 119 windows never judged are not DRC-checked: 60 in the
-  placement blockages of the closed corners and between the macros of the
-  north and south rows, 37 over the translation cache SRAMs, 10 over the
-  buffer's register files, 1 over `u_miss.u_domain`, and 11 in cell rows at
-  the west edge (columns 0 and 1, rows 5 to 8), the east edge (columns 21
-  and 22, rows 5, 9 and 10) and below the north row (columns 13 and 15, row
-  10), counting 9.73 by 9.99 um windows from the die's south-west corner.
-  runs/drc_windows.txt lists each one.
+  capacity, and detailed routing is clean.
+- On 1.1 the sign-off's DRC draws judged 249 of 368 windows; the 119 never
+  judged are listed in runs/drc_windows.txt, and on 1.2 only the release
+  build's and the release run's draws ran.
 - The own equivalence proof of the patched netlist against the patched RTL
-  ended inconclusive (the checker paired no registers on it); the
-  sign-off's equiv and rtl checks passed on it (run record Drain hold in
-  metal).
-- Mutants 1 and 98 survive (run record Bench, coverage and mutants at 48
-  slots gives the reasons).
-- 975 single-bit flags per line, slot and miss entry carry a load enable and
-  no clock gate; they are listed with the reason in
-  signoff/ungated_registers.txt, which the clock gating check reads.
-- Macro timing rests on the kit's typical-only views, scaled at SS by the
-  measured cell delay ratio of 1.51 (an estimate), and macro power is the
-  requirements' figure, so IR drop and power are estimates too.
+  ended inconclusive; the sign-off's equiv and rtl checks passed on it (run
+  record Drain hold in metal).
+- Mutants 1 and 98 of release 1.1's draws survive (run record Bench,
+  coverage and mutants at 48 slots).
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks on the RTL of
-release 1.1 and on the patched copy of release 1.2, the layout flow through
-global placement and scan stitching, the equivalence proof of that netlist
-against the RTL, the early sign-off on the stitched DEF, and the floorplan
-check, and ends with a line `ci: N passed, N failed`.
+command's lock, design and bench checks on release 1.1 (`signoff/wou.toml`),
+on the patched copy of release 1.2 (`signoff/wou_eco.toml`) and on the
+derivative (`signoff/wou64.toml`), then, on the derivative alone, coverage
+and mutants, the layout flow through global placement and scan stitching,
+the equivalence proof of that netlist against the derivative's RTL, the
+early sign-off on the stitched DEF and the floorplan check. It ends with a
+line `ci: N passed, N failed in N s`.
 
 | Command | What it does |
 | --- | --- |
+| `make signoff` | Release 2.0: the release 1.2 layouts rebuilt to their digests (`make release-digests`), then the derivative's synthesis, layout to GDS, hand-off views, whole sign-off of `signoff/wou64.toml` with `--record`, and own checks |
+| `make signoff-1.2` | Release 1.2: synthesis and the 1.1 layout to GDS, the ECO on it, the ECO's hand-off views, its whole sign-off with `--record` and its own checks |
+| `make signoff-1.1` | The whole sign-off of the 1.1 layout on its own configuration |
+| `make release-digests` | Rebuild the 1.1 final DEF and the ECO's final DEF and compare them with the digests on record; run it after any change to a shared script or setting |
+| `make wou64-src`, `make wou64-bench`, `make wou64-synth` | The derivative's sources in `build/wou64/src` (the 1.2 patches and `wou64/`'s), its bench and its synthesis |
+| `make wou64-place-global`, `make wou64-place`, `make wou64-placed-paths`, `make wou64-global-route`, `make wou64-gds` | The derivative's layout stages, and its ten worst placed setup paths before the first route |
+| `make wou64-own-checks`, `make wou64-worst-paths`, `make wou64-layout-check` | The own checks, the worst routed paths and the floorplan check of the derivative |
+| `make wou64-handoff`, `make wou64-handoff-views` | The derivative's hand-off views in `build/wou64/handoff`, read back against the block, and their copy into `handoff/wou64/` |
+| `make wou64-equiv`, `make wou64-equiv-place` | Equivalence of the derivative's synthesized or placed netlist with its RTL |
 | `make bench` | The thirteen testbench runs on the 1.1 RTL, with the slot index bounds; `flush_response` fails there (design review, X7) |
 | `make xcheck` | Four-state check that no control output is unknown after each reset |
 | `make model` | Both Murphi models (needs Rumur; not part of CI) |
-| `make synth` | Synthesis into `build/synth/wou_synth.v` |
-| `make equiv`, `make equiv-place` | Equivalence of the synthesized or placed netlist with the RTL |
-| `make place-global`, `make place`, `make cts`, `make global-route` | Layout stages up to the stage named |
-| `make gds` | The whole layout to `build/layout/final.gds` |
-| `make own-checks` | The project's own checks on the routed design |
-| `make worst-paths` | The ten worst setup paths at SS and five worst hold paths at FF |
-| `make signoff` | Release 1.2: synthesis and the 1.1 layout to GDS, the ECO on it, the ECO's hand-off views, its whole sign-off with `--record` and its own checks |
-| `make signoff-1.1` | The whole sign-off of the 1.1 layout on its own configuration |
+| `make synth`, `make gds` | Synthesis and the whole 1.1 layout |
+| `make equiv`, `make equiv-place` | Equivalence of the 1.1 synthesized or placed netlist with the RTL |
+| `make own-checks`, `make worst-paths`, `make handoff`, `make handoff-views` | The own checks, worst paths and hand-off views of the 1.1 layout |
 | `make eco-src`, `make eco-bench`, `make eco-synth` | The patched copy of the sources in `build/eco/src`, its bench and its synthesis |
 | `make eco-layout`, `make eco-mask-changes` | The metal-only ECO on the routed 1.1 database, and the GDS layers that it changes |
 | `make eco-handoff`, `make eco-handoff-views`, `make eco-own-checks` | The hand-off views of the ECO's layout, their copy into `handoff/`, and the own checks with the used spares judged as logic |
 | `make eco-stage-test`, `make own-checks-test` | Bad inputs of the ECO stage and of the own checks' spare handling, each of which must fail for its own reason |
-| `make handoff` | The hand-off views in `build/handoff`, read back against the block |
-| `make handoff-views` | Copy the views that the chip reads into `handoff/` |
 | `make drc-windows DRC_DRAWS="NAME=FOLDER ..."` | Place the windows of sign-off DRC draws on the die |
 
 Make `build/` a link to a folder outside the checkout if you keep large
-results elsewhere. Each layout stage saves its database and DEF under
-`build/layout` and reruns only when the content of one of its inputs
-changed. The layout repeats exactly at the pinned thread counts (synthesis
-at 4, the router at 8).
+results elsewhere. Each layout stage saves its database and DEF and reruns
+only when the content of one of its inputs changed. The layouts repeat
+exactly at fixed thread counts: the 1.1 layout at the `THREADS` given to
+make (4 in the release builds), the derivative's synthesis and layout at 8,
+which `wou64/wou64.mk` pins.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off, and the
 installed synthesis tool, router, simulator and equivalence checker; their
 versions and the step that each one runs are in the README of tools/. It also
-uses Verilator, OpenROAD, OpenSTA, KLayout and Python 3 as installed, the
+uses Verilator, OpenROAD, OpenSTA, KLayout, Python 3, rsync and patch as
+installed (`.ci/run` installs the last two where they are missing), the
 ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and Rumur for `make model`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | The RTL, one module per file, with wrappers for the macros, the clock gate and the synchronizers |
+| `rtl/` | The RTL of release 1.1, one module per file, with wrappers for the macros, the clock gate and the synchronizers |
 | `macros/` | Behavioural views of the four macro types |
 | `tb/`, `model/` | Testbench, slot index bounds, reference model and Murphi models |
 | `constraints/` | SDC by mode and the grade script |
-| `flow/` | Layout stages and settings |
+| `flow/` | Layout stages and settings, the ECO stage and the digest check of release 1.2 |
 | `tools/` | Everything that names a tool of the flow |
 | `scripts/` | The project's own checks and generators |
-| `signoff/` | Sign-off configurations of release 1.1 (`wou.toml`) and 1.2 (`wou_eco.toml`), the specification's limits and the clock gating list |
-| `doc/` | Plan, interface, design review, models, integration notes and release note |
+| `signoff/` | Sign-off configurations of release 1.1 (`wou.toml`), 1.2 (`wou_eco.toml`) and 2.0 (`wou64.toml`), the specification's limits and the clock gating list |
+| `doc/` | Plan, interface, design review, models, integration notes and release notes 1.0 to 2.0 |
 | `eco/` | The release 1.2 ECO: RTL and bench patches, the metal patch of spare cells, its make include and ungated-register list |
-| `handoff/` | LEF abstract, Liberty models and stand-alone SDC of the release 1.2 layout, written by `make eco-handoff`; release 1.1's in `handoff/release_1_1/` |
+| `wou64/` | The derivative: its RTL and bench patches, layout settings, make include and ungated-register list |
+| `handoff/` | LEF abstract, Liberty models and stand-alone SDC of release 1.2; release 1.1's in `handoff/release_1_1/`, release 2.0's in `handoff/wou64/` |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | Test inputs written by the project |
