@@ -1120,6 +1120,6 @@ Open points
   mismatches, the 32 ps slew limit of ``core_clk`` in the SS model and two
   clock-to-output arcs 5.09 ps (SS) and 3.19 ps (FF) late (see Release 2.0,
   Power and clocks). The views are committed as written.
-- Release 2.0: the sign-off's DRC draws judged @@DRCJUDGED@@ of the derivative's
+- Release 2.0: the sign-off's DRC draws judged 231 of the derivative's
   408 windows (run record Release 2.0); run DRC on the whole block in your
   chip flow.

@@ -72,7 +72,7 @@ What stays open
   (+3.19 ps), both later than the block. ``make signoff`` therefore ends
   with an error after the sign-off has passed (Equuleus-WOU integration
   notes, Release 2.0).
-- The sign-off's DRC draws judged @@DRCJUDGED@@ of the derivative's 408
+- The sign-off's DRC draws judged 231 of the derivative's 408
   windows, with no judged marker in any draw; the others are not
   DRC-checked (run record Release 2.0).
 - ``u_regs.hold`` and the 975 single-bit flags of release 1.x carry a load

@@ -201,13 +201,19 @@ DRC windows
 
 The sign-off's DRC deck draws 82 of the derivative's 408 windows (24
 columns of 9.623 µm by 17 rows of 9.704 µm) in a run. Besides the release
-run's draw, five draws with their own seeds ran on the same layout in the
-working tree (``signoff run signoff/wou64.toml --only drc --seed N -j 4``,
-seeds 1 to 5, 11 to 13 minutes each), and every one passed with no judged
+run's draw, nine draws with their own seeds ran on the same layout in the
+working tree (``signoff run signoff/wou64.toml --only drc --seed N``, seeds
+1 to 5 one after another at ``-j 4``, 11 to 13 minutes each, and 6 to 9 side
+by side at ``-j 3``, 16 to 17 minutes each), and every one passed with no judged
 marker. The release build's draw was emptied by the release run before its
-windows were read. Together the draws judged @@DRCJUDGED@@ windows
+windows were read. Together the draws judged 231 windows
 (``scripts/drc_windows.py``, ``runs/wou64/drc_windows.csv`` and
-``drc_windows.txt``); the other @@DRCLEFT@@ are not DRC-checked.
+``drc_windows.txt``); the other 177 are not DRC-checked: 86 in placement
+blockages (the closed corners and the macro channels), 48 over the
+translation macros, 16 over the buffer macros, 22 in cell rows and 5
+outside the rows. The draws' weight for signal wire favours the logic band,
+so each further draw added fewer new windows (82, 49, 29, 21, 14, 10, 9, 7,
+3, 7 for the ten draws in turn).
 
 CI
 --

@@ -492,3 +492,331 @@ seed5,window78.gds,14,0,134.726,0.000
 seed5,window79.gds,6,1,57.740,9.704
 seed5,window80.gds,2,10,19.247,97.041
 seed5,window81.gds,8,0,76.986,0.000
+seed6,window0.gds,19,7,182.842,67.929
+seed6,window1.gds,13,6,125.102,58.225
+seed6,window2.gds,20,7,192.465,67.929
+seed6,window3.gds,10,6,96.233,58.225
+seed6,window4.gds,10,8,96.233,77.633
+seed6,window5.gds,9,8,86.609,77.633
+seed6,window6.gds,5,4,48.116,38.816
+seed6,window7.gds,8,7,76.986,67.929
+seed6,window8.gds,10,4,96.233,38.816
+seed6,window9.gds,9,6,86.609,58.225
+seed6,window10.gds,20,4,192.465,38.816
+seed6,window11.gds,14,7,134.726,67.929
+seed6,window12.gds,5,6,48.116,58.225
+seed6,window13.gds,9,4,86.609,38.816
+seed6,window14.gds,19,9,182.842,87.337
+seed6,window15.gds,4,6,38.493,58.225
+seed6,window16.gds,21,4,202.088,38.816
+seed6,window17.gds,20,9,192.465,87.337
+seed6,window18.gds,7,10,67.363,97.041
+seed6,window19.gds,6,4,57.740,38.816
+seed6,window20.gds,5,5,48.116,48.521
+seed6,window21.gds,18,7,173.219,67.929
+seed6,window22.gds,6,10,57.740,97.041
+seed6,window23.gds,19,4,182.842,38.816
+seed6,window24.gds,13,7,125.102,67.929
+seed6,window25.gds,6,11,57.740,106.745
+seed6,window26.gds,13,4,125.102,38.816
+seed6,window27.gds,21,7,202.088,67.929
+seed6,window28.gds,5,10,48.116,97.041
+seed6,window29.gds,8,9,76.986,87.337
+seed6,window30.gds,9,5,86.609,48.521
+seed6,window31.gds,15,8,144.349,77.633
+seed6,window32.gds,9,10,86.609,97.041
+seed6,window33.gds,2,4,19.247,38.816
+seed6,window34.gds,13,9,125.102,87.337
+seed6,window35.gds,11,11,105.856,106.745
+seed6,window36.gds,4,5,38.493,48.521
+seed6,window37.gds,5,7,48.116,67.929
+seed6,window38.gds,3,8,28.870,77.633
+seed6,window39.gds,11,7,105.856,67.929
+seed6,window40.gds,4,8,38.493,77.633
+seed6,window41.gds,4,7,38.493,67.929
+seed6,window42.gds,14,9,134.726,87.337
+seed6,window43.gds,3,4,28.870,38.816
+seed6,window44.gds,15,9,144.349,87.337
+seed6,window45.gds,2,6,19.247,58.225
+seed6,window46.gds,14,10,134.726,97.041
+seed6,window47.gds,21,9,202.088,87.337
+seed6,window48.gds,11,9,105.856,87.337
+seed6,window49.gds,7,9,67.363,87.337
+seed6,window50.gds,11,10,105.856,97.041
+seed6,window51.gds,22,6,211.712,58.225
+seed6,window52.gds,12,6,115.479,58.225
+seed6,window53.gds,21,5,202.088,48.521
+seed6,window54.gds,15,7,144.349,67.929
+seed6,window55.gds,15,10,144.349,97.041
+seed6,window56.gds,2,5,19.247,48.521
+seed6,window57.gds,19,10,182.842,97.041
+seed6,window58.gds,3,9,28.870,87.337
+seed6,window59.gds,2,8,19.247,77.633
+seed6,window60.gds,16,9,153.972,87.337
+seed6,window61.gds,22,9,211.712,87.337
+seed6,window62.gds,21,10,202.088,97.041
+seed6,window63.gds,2,7,19.247,67.929
+seed6,window64.gds,12,7,115.479,67.929
+seed6,window65.gds,9,3,86.609,29.112
+seed6,window66.gds,11,3,105.856,29.112
+seed6,window67.gds,10,12,96.233,116.449
+seed6,window68.gds,8,3,76.986,29.112
+seed6,window69.gds,5,9,48.116,87.337
+seed6,window70.gds,15,12,144.349,116.449
+seed6,window71.gds,5,12,48.116,116.449
+seed6,window72.gds,7,12,67.363,116.449
+seed6,window73.gds,21,3,202.088,29.112
+seed6,window74.gds,5,3,48.116,29.112
+seed6,window75.gds,16,4,153.972,38.816
+seed6,window76.gds,4,3,38.493,29.112
+seed6,window77.gds,4,12,38.493,116.449
+seed6,window78.gds,23,4,221.335,38.816
+seed6,window79.gds,23,11,221.335,106.745
+seed6,window80.gds,9,1,86.609,9.704
+seed6,window81.gds,6,13,57.740,126.154
+seed7,window0.gds,20,6,192.465,58.225
+seed7,window1.gds,19,6,182.842,58.225
+seed7,window2.gds,13,6,125.102,58.225
+seed7,window3.gds,20,8,192.465,77.633
+seed7,window4.gds,20,7,192.465,67.929
+seed7,window5.gds,9,8,86.609,77.633
+seed7,window6.gds,14,6,134.726,58.225
+seed7,window7.gds,5,4,48.116,38.816
+seed7,window8.gds,8,7,76.986,67.929
+seed7,window9.gds,11,6,105.856,58.225
+seed7,window10.gds,9,6,86.609,58.225
+seed7,window11.gds,20,4,192.465,38.816
+seed7,window12.gds,10,5,96.233,48.521
+seed7,window13.gds,9,9,86.609,87.337
+seed7,window14.gds,9,4,86.609,38.816
+seed7,window15.gds,19,9,182.842,87.337
+seed7,window16.gds,7,11,67.363,106.745
+seed7,window17.gds,20,9,192.465,87.337
+seed7,window18.gds,17,6,163.595,58.225
+seed7,window19.gds,11,4,105.856,38.816
+seed7,window20.gds,5,5,48.116,48.521
+seed7,window21.gds,7,6,67.363,58.225
+seed7,window22.gds,13,11,125.102,106.745
+seed7,window23.gds,21,6,202.088,58.225
+seed7,window24.gds,11,5,105.856,48.521
+seed7,window25.gds,11,8,105.856,77.633
+seed7,window26.gds,18,8,173.219,77.633
+seed7,window27.gds,6,5,57.740,48.521
+seed7,window28.gds,14,4,134.726,38.816
+seed7,window29.gds,6,6,57.740,58.225
+seed7,window30.gds,13,4,125.102,38.816
+seed7,window31.gds,7,8,67.363,77.633
+seed7,window32.gds,21,7,202.088,67.929
+seed7,window33.gds,8,11,76.986,106.745
+seed7,window34.gds,3,6,28.870,58.225
+seed7,window35.gds,13,10,125.102,97.041
+seed7,window36.gds,7,7,67.363,67.929
+seed7,window37.gds,5,10,48.116,97.041
+seed7,window38.gds,4,10,38.493,97.041
+seed7,window39.gds,15,5,144.349,48.521
+seed7,window40.gds,6,7,57.740,67.929
+seed7,window41.gds,2,4,19.247,38.816
+seed7,window42.gds,13,9,125.102,87.337
+seed7,window43.gds,11,11,105.856,106.745
+seed7,window44.gds,3,8,28.870,77.633
+seed7,window45.gds,14,8,134.726,77.633
+seed7,window46.gds,4,8,38.493,77.633
+seed7,window47.gds,14,9,134.726,87.337
+seed7,window48.gds,14,10,134.726,97.041
+seed7,window49.gds,21,9,202.088,87.337
+seed7,window50.gds,22,4,211.712,38.816
+seed7,window51.gds,12,10,115.479,97.041
+seed7,window52.gds,11,10,105.856,97.041
+seed7,window53.gds,3,7,28.870,67.929
+seed7,window54.gds,16,6,153.972,58.225
+seed7,window55.gds,13,5,125.102,48.521
+seed7,window56.gds,12,11,115.479,106.745
+seed7,window57.gds,15,7,144.349,67.929
+seed7,window58.gds,15,10,144.349,97.041
+seed7,window59.gds,22,8,211.712,77.633
+seed7,window60.gds,19,11,182.842,106.745
+seed7,window61.gds,18,5,173.219,48.521
+seed7,window62.gds,16,5,153.972,48.521
+seed7,window63.gds,8,5,76.986,48.521
+seed7,window64.gds,18,11,173.219,106.745
+seed7,window65.gds,7,4,67.363,38.816
+seed7,window66.gds,19,10,182.842,97.041
+seed7,window67.gds,16,7,153.972,67.929
+seed7,window68.gds,3,9,28.870,87.337
+seed7,window69.gds,12,3,115.479,29.112
+seed7,window70.gds,2,9,19.247,87.337
+seed7,window71.gds,2,8,19.247,77.633
+seed7,window72.gds,18,4,173.219,38.816
+seed7,window73.gds,12,7,115.479,67.929
+seed7,window74.gds,8,4,76.986,38.816
+seed7,window75.gds,5,9,48.116,87.337
+seed7,window76.gds,23,7,221.335,67.929
+seed7,window77.gds,13,8,125.102,77.633
+seed7,window78.gds,12,12,115.479,116.449
+seed7,window79.gds,16,12,153.972,116.449
+seed7,window80.gds,0,12,0.000,116.449
+seed7,window81.gds,11,14,105.856,135.858
+seed8,window0.gds,19,7,182.842,67.929
+seed8,window1.gds,19,8,182.842,77.633
+seed8,window2.gds,13,6,125.102,58.225
+seed8,window3.gds,10,6,96.233,58.225
+seed8,window4.gds,10,8,96.233,77.633
+seed8,window5.gds,5,4,48.116,38.816
+seed8,window6.gds,8,7,76.986,67.929
+seed8,window7.gds,10,4,96.233,38.816
+seed8,window8.gds,11,6,105.856,58.225
+seed8,window9.gds,20,4,192.465,38.816
+seed8,window10.gds,8,10,76.986,97.041
+seed8,window11.gds,14,7,134.726,67.929
+seed8,window12.gds,5,11,48.116,106.745
+seed8,window13.gds,10,5,96.233,48.521
+seed8,window14.gds,8,8,76.986,77.633
+seed8,window15.gds,19,9,182.842,87.337
+seed8,window16.gds,4,6,38.493,58.225
+seed8,window17.gds,7,11,67.363,106.745
+seed8,window18.gds,21,4,202.088,38.816
+seed8,window19.gds,18,6,173.219,58.225
+seed8,window20.gds,17,6,163.595,58.225
+seed8,window21.gds,7,10,67.363,97.041
+seed8,window22.gds,11,4,105.856,38.816
+seed8,window23.gds,4,4,38.493,38.816
+seed8,window24.gds,5,5,48.116,48.521
+seed8,window25.gds,6,10,57.740,97.041
+seed8,window26.gds,19,4,182.842,38.816
+seed8,window27.gds,13,7,125.102,67.929
+seed8,window28.gds,11,8,105.856,77.633
+seed8,window29.gds,6,11,57.740,106.745
+seed8,window30.gds,6,5,57.740,48.521
+seed8,window31.gds,14,4,134.726,38.816
+seed8,window32.gds,3,5,28.870,48.521
+seed8,window33.gds,13,10,125.102,97.041
+seed8,window34.gds,7,7,67.363,67.929
+seed8,window35.gds,10,7,96.233,67.929
+seed8,window36.gds,5,10,48.116,97.041
+seed8,window37.gds,10,9,96.233,87.337
+seed8,window38.gds,4,11,38.493,106.745
+seed8,window39.gds,17,8,163.595,77.633
+seed8,window40.gds,15,5,144.349,48.521
+seed8,window41.gds,13,9,125.102,87.337
+seed8,window42.gds,11,11,105.856,106.745
+seed8,window43.gds,4,5,38.493,48.521
+seed8,window44.gds,3,8,28.870,77.633
+seed8,window45.gds,11,7,105.856,67.929
+seed8,window46.gds,4,7,38.493,67.929
+seed8,window47.gds,17,9,163.595,87.337
+seed8,window48.gds,19,5,182.842,48.521
+seed8,window49.gds,2,6,19.247,58.225
+seed8,window50.gds,11,10,105.856,97.041
+seed8,window51.gds,22,6,211.712,58.225
+seed8,window52.gds,13,5,125.102,48.521
+seed8,window53.gds,12,11,115.479,106.745
+seed8,window54.gds,12,5,115.479,48.521
+seed8,window55.gds,12,8,115.479,77.633
+seed8,window56.gds,14,11,134.726,106.745
+seed8,window57.gds,15,10,144.349,97.041
+seed8,window58.gds,22,8,211.712,77.633
+seed8,window59.gds,2,5,19.247,48.521
+seed8,window60.gds,19,11,182.842,106.745
+seed8,window61.gds,18,5,173.219,48.521
+seed8,window62.gds,14,12,134.726,116.449
+seed8,window63.gds,3,9,28.870,87.337
+seed8,window64.gds,20,10,192.465,97.041
+seed8,window65.gds,10,11,96.233,106.745
+seed8,window66.gds,16,9,153.972,87.337
+seed8,window67.gds,15,3,144.349,29.112
+seed8,window68.gds,12,7,115.479,67.929
+seed8,window69.gds,9,3,86.609,29.112
+seed8,window70.gds,18,10,173.219,97.041
+seed8,window71.gds,22,3,211.712,29.112
+seed8,window72.gds,10,3,96.233,29.112
+seed8,window73.gds,5,12,48.116,116.449
+seed8,window74.gds,21,3,202.088,29.112
+seed8,window75.gds,4,3,38.493,29.112
+seed8,window76.gds,19,3,182.842,29.112
+seed8,window77.gds,12,12,115.479,116.449
+seed8,window78.gds,1,3,9.623,29.112
+seed8,window79.gds,2,3,19.247,29.112
+seed8,window80.gds,13,1,125.102,9.704
+seed8,window81.gds,8,0,76.986,0.000
+seed9,window0.gds,19,7,182.842,67.929
+seed9,window1.gds,19,8,182.842,77.633
+seed9,window2.gds,19,6,182.842,58.225
+seed9,window3.gds,9,7,86.609,67.929
+seed9,window4.gds,9,8,86.609,77.633
+seed9,window5.gds,14,6,134.726,58.225
+seed9,window6.gds,5,4,48.116,38.816
+seed9,window7.gds,11,6,105.856,58.225
+seed9,window8.gds,9,6,86.609,58.225
+seed9,window9.gds,14,7,134.726,67.929
+seed9,window10.gds,5,6,48.116,58.225
+seed9,window11.gds,9,9,86.609,87.337
+seed9,window12.gds,9,4,86.609,38.816
+seed9,window13.gds,7,5,67.363,48.521
+seed9,window14.gds,19,9,182.842,87.337
+seed9,window15.gds,7,11,67.363,106.745
+seed9,window16.gds,21,4,202.088,38.816
+seed9,window17.gds,18,6,173.219,58.225
+seed9,window18.gds,20,9,192.465,87.337
+seed9,window19.gds,4,4,38.493,38.816
+seed9,window20.gds,5,5,48.116,48.521
+seed9,window21.gds,18,7,173.219,67.929
+seed9,window22.gds,7,6,67.363,58.225
+seed9,window23.gds,21,6,202.088,58.225
+seed9,window24.gds,11,5,105.856,48.521
+seed9,window25.gds,13,7,125.102,67.929
+seed9,window26.gds,6,5,57.740,48.521
+seed9,window27.gds,14,4,134.726,38.816
+seed9,window28.gds,3,5,28.870,48.521
+seed9,window29.gds,14,5,134.726,48.521
+seed9,window30.gds,17,7,163.595,67.929
+seed9,window31.gds,8,6,76.986,58.225
+seed9,window32.gds,8,11,76.986,106.745
+seed9,window33.gds,13,10,125.102,97.041
+seed9,window34.gds,10,9,96.233,87.337
+seed9,window35.gds,9,5,86.609,48.521
+seed9,window36.gds,17,8,163.595,77.633
+seed9,window37.gds,15,8,144.349,77.633
+seed9,window38.gds,9,10,86.609,97.041
+seed9,window39.gds,15,5,144.349,48.521
+seed9,window40.gds,2,4,19.247,38.816
+seed9,window41.gds,21,8,202.088,77.633
+seed9,window42.gds,5,7,48.116,67.929
+seed9,window43.gds,18,9,173.219,87.337
+seed9,window44.gds,11,7,105.856,67.929
+seed9,window45.gds,4,8,38.493,77.633
+seed9,window46.gds,19,5,182.842,48.521
+seed9,window47.gds,21,9,202.088,87.337
+seed9,window48.gds,7,9,67.363,87.337
+seed9,window49.gds,22,4,211.712,38.816
+seed9,window50.gds,12,10,115.479,97.041
+seed9,window51.gds,11,10,105.856,97.041
+seed9,window52.gds,16,6,153.972,58.225
+seed9,window53.gds,13,5,125.102,48.521
+seed9,window54.gds,3,10,28.870,97.041
+seed9,window55.gds,12,11,115.479,106.745
+seed9,window56.gds,14,11,134.726,106.745
+seed9,window57.gds,15,7,144.349,67.929
+seed9,window58.gds,22,8,211.712,77.633
+seed9,window59.gds,2,5,19.247,48.521
+seed9,window60.gds,8,5,76.986,48.521
+seed9,window61.gds,18,11,173.219,106.745
+seed9,window62.gds,16,8,153.972,77.633
+seed9,window63.gds,18,4,173.219,38.816
+seed9,window64.gds,16,9,153.972,87.337
+seed9,window65.gds,14,3,134.726,29.112
+seed9,window66.gds,21,10,202.088,97.041
+seed9,window67.gds,11,3,105.856,29.112
+seed9,window68.gds,10,3,96.233,29.112
+seed9,window69.gds,7,12,67.363,116.449
+seed9,window70.gds,23,7,221.335,67.929
+seed9,window71.gds,3,3,28.870,29.112
+seed9,window72.gds,2,3,19.247,29.112
+seed9,window73.gds,17,12,163.595,116.449
+seed9,window74.gds,15,2,144.349,19.408
+seed9,window75.gds,0,11,0.000,106.745
+seed9,window76.gds,18,14,173.219,135.858
+seed9,window77.gds,5,14,48.116,135.858
+seed9,window78.gds,16,0,153.972,0.000
+seed9,window79.gds,15,16,144.349,155.266
+seed9,window80.gds,22,11,211.712,106.745
+seed9,window81.gds,4,15,38.493,145.562

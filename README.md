@@ -65,7 +65,7 @@ from the release build's own checks and hand-off.
 | Signal layers | M1 to M7 | met; M8 and M9 hold only the grid | met |
 | Static IR drop | <= 2% per rail | 1.00% VDD, 1.95% VSS | 0.95% VDD, 1.92% VSS |
 | Scan | 16 chains, full clock gating | 16 chains, 11,316 scan flops shifted intact, the drain hold's registers among them; 975 single-bit flags and `u_regs.hold` ungated and listed (own checks) | 7 registers unscanned |
-| DRC | no class beyond a stock block's | 0 judged markers in each draw; @@DRCJUDGED@@ of 408 windows judged (see Open items) | 0 judged markers; 249 of 368 windows judged on 1.1 |
+| DRC | no class beyond a stock block's | 0 judged markers in each draw; 231 of 408 windows judged (see Open items) | 0 judged markers; 249 of 368 windows judged on 1.1 |
 | LVS, routing, antennas | clean | clean, 0 router markers; ASAP7 has no antenna rules | clean |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, with all 64 slots bound and reused, slots 48 to 63 invalidated and slot 63 rebound; 100% lines and branches; 29 of 30 and 19 of 20 | 12 runs; 100%; 29 of 30, 19 of 20 |
 | Size | cells <= 100,000; planned 76,200 placed without taps and spares | 47,384 synthesized (sign-off count), 76,792 placed without taps and spares (own checks) | 41,500, 66,703 |
@@ -95,9 +95,9 @@ Release 2.0:
   3 ps or 1%. `make signoff` therefore ends with an error after the sign-off
   and the own checks have passed. The views are committed as written (run
   record Release 2.0; Equuleus-WOU integration notes, Release 2.0).
-- The sign-off's DRC draws judged @@DRCJUDGED@@ of the derivative's 408 windows
-  (the release run's draw and five seeded draws), each with no judged
-  marker; the other @@DRCLEFT@@ windows are not DRC-checked
+- The sign-off's DRC draws judged 231 of the derivative's 408 windows
+  (the release run's draw and nine seeded draws), each with no judged
+  marker; the other 177 windows are not DRC-checked
   (`runs/wou64/drc_windows.txt` lists them).
 - `u_regs.hold` carries a load enable and no clock gate, like the other
   single-bit states, and is listed in `wou64/ungated_registers.txt`.
