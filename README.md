@@ -101,8 +101,12 @@ Release 2.0:
   (`runs/wou64/drc_windows.txt` lists them).
 - `u_regs.hold` carries a load enable and no clock gate, like the other
   single-bit states, and is listed in `wou64/ungated_registers.txt`.
-- Mutants 1 and 99 of the derivative's draws survive; the bench's author
-  judged both unobservable by reasoning, which no proof backs.
+- Mutants 1 (`u_buffer.response_hits[65]` stuck at 0) and 99 (bit 7 of
+  `u_context.count[55]` stuck at 0) of the derivative's draws survive. Each
+  is argued to be unobservable at the ports (line 65's waiting bit clears
+  before its miss entry can be reused; the count's bit 7 is set only when
+  the slot holds all 128 lines, and no line can then be linked to it),
+  by reasoning that no proof backs.
 - Global routing ends 209 tracks over the adjusted capacity, all on edges
   that keep free tracks, and detailed routing is clean.
 - The Murphi models were not run again for the derivative: they model one
