@@ -759,5 +759,7 @@ case, and G1 to G3 the cases that the review found in it.
    * - G3
      - CI with all three configurations in full would take about 21 to 23
        minutes before any layout step.
-     - Coverage, mutants and the layout steps run on ``wou64`` alone.
-     - CI's time, recorded in the run record Release 2.0.
+     - Coverage, mutants and the layout steps run on ``wou64`` alone, and
+       the 1.x function checks run beside the derivative's.
+     - CI's time, recorded in the run record Release 2.0: 1,295 s in series
+       and 1,065 s with the 1.x checks beside the derivative's.

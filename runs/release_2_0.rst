@@ -218,10 +218,31 @@ so each further draw added fewer new windows (82, 49, 29, 21, 14, 10, 9, 7,
 CI
 --
 
-``.ci/run`` on a clean clone of commit ``461903a``, with an empty home and
-build folder, ended ``ci: 9 passed, 0 failed in 1212 s`` (20.2 minutes)
-while the release build ran beside it. The derivative's lock, design, bench,
-coverage and mutants took 810 s of that, the function checks of ``wou`` and
-``wou_eco`` 85 s and 172 s, the flow through global placement 56 s, the
-equivalence proof 11 s (EQUIVALENT, conclusive), the early sign-off 76 s
-and the floorplan check 1 s.
+``.ci/run`` was run three times on a clean clone with an empty home and
+build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Clone
+     - Verdict
+     - Steps
+   * - ``461903a``, with the release build running beside it
+     - 9 passed in 1,212 s
+     - ``wou64`` lock, design, bench, coverage and mutants 810 s;
+       ``wou`` and ``wou_eco`` function checks 85 s and 172 s; flow through
+       global placement 56 s; equivalence 11 s; early sign-off 76 s
+   * - ``444e05f``, alone on the machine
+     - 9 passed in 1,295 s
+     - 847 s; 101 s and 187 s; 63 s; 12 s; 82 s
+   * - ``444e05f`` with the ``scripts/ci.sh`` of the next commit, alone
+     - 9 passed in 1,065 s
+     - 899 s, with the ``wou`` and ``wou_eco`` function checks beside it
+       on four threads each (92 s and 196 s); 69 s; 10 s; 84 s
+
+The run alone took 21.6 minutes, over the 20 that CI aims at, so the
+function checks of the two 1.x configurations now run in the background on
+four threads each while the derivative's checks run on eight, and CI took
+17.8 minutes. In every run the equivalence proof of the placed netlist
+against the derivative's RTL ended EQUIVALENT, a conclusive verdict.

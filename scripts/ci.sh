@@ -23,17 +23,55 @@ run_step() {
   fi
 }
 
-# Check lock, design and bench of release 1.1 and of the patched copy of release 1.2
-run_step signoff_function signoff run signoff/wou.toml --only lock,design,bench -j "$threads" \
-  --out build/ci/signoff_function
+# Report a step that ran in the background, once it has ended
+report_step() {
+  local name="$1"
+  local verdict seconds
+  read -r verdict seconds < "build/ci/$name.status"
+  echo "=== step: $name"
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+    echo "--- $name: PASS ($seconds s)"
+  else
+    failed=$((failed + 1))
+    echo "--- $name: FAIL ($seconds s), last lines of build/ci/$name.log:"
+    tail -n 40 "build/ci/$name.log"
+  fi
+}
+
+# Run a step in the background, with its verdict in a file of its own
+start_step() {
+  local name="$1"
+  shift
+  echo "FAIL 0" > "build/ci/$name.status"
+  (
+    start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+      echo "PASS $((SECONDS - start))" > "build/ci/$name.status"
+    else
+      echo "FAIL $((SECONDS - start))" > "build/ci/$name.status"
+    fi
+  ) &
+}
+
+# Make the patched copies of the sources
 run_step eco_source make eco-src
-run_step signoff_function_eco signoff run signoff/wou_eco.toml --only lock,design,bench -j "$threads" \
+run_step wou64_source make wou64-src
+
+# Check lock, design and bench of release 1.1 and of the patched copy of
+# release 1.2 on four threads each, beside the derivative's checks
+side_threads=4
+start_step signoff_function signoff run signoff/wou.toml --only lock,design,bench -j "$side_threads" \
+  --out build/ci/signoff_function
+start_step signoff_function_eco signoff run signoff/wou_eco.toml --only lock,design,bench -j "$side_threads" \
   --out build/ci/signoff_function_eco
 
 # Check the derivative's sources: lock, design, bench, coverage and mutants
-run_step wou64_source make wou64-src
 run_step signoff_function_wou64 signoff run signoff/wou64.toml --only lock,design,bench,coverage,mutants \
   -j "$threads" --out build/ci/signoff_function_wou64
+wait
+report_step signoff_function
+report_step signoff_function_eco
 
 # Run the derivative's flow through global placement
 run_step flow_place make wou64-place-global THREADS="$threads"

@@ -156,8 +156,10 @@ on the patched copy of release 1.2 (`signoff/wou_eco.toml`) and on the
 derivative (`signoff/wou64.toml`), then, on the derivative alone, coverage
 and mutants, the layout flow through global placement and scan stitching,
 the equivalence proof of that netlist against the derivative's RTL, the
-early sign-off on the stitched DEF and the floorplan check. It ends with a
-line `ci: N passed, N failed in N s`.
+early sign-off on the stitched DEF and the floorplan check. The 1.x function
+checks run in the background beside the derivative's. It ends with a line
+`ci: N passed, N failed in N s`; on a clean clone alone on this machine it
+took 1,065 s (run record Release 2.0).
 
 | Command | What it does |
 | --- | --- |
