@@ -8,6 +8,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR = laypnr -threads $(THREADS) -exit
 -include tools/pnr.mk
 
+# Router settings of the hand-off's timing model sessions
+HANDOFF_MODEL_HOOKS = tools/model_hooks.tcl
+
 # Design sources, as design.json lists them
 RTL_TOP ?= wou
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
