@@ -12,19 +12,21 @@ read_handoff_parasitics $::env(HANDOFF_SPEF)
 
 # Take the corner's stand-alone functional constraints without the drivers
 # A driving cell would be counted into every arc of the model, the one on the
-# clock port most of all, and the chip sets its own drivers.
-set handle [open $handoff_dir/sdc/wou_func_$corner.sdc]
+# clock port most of all, and the chip sets its own drivers. Where the views
+# carry the clock-pin limit, the model is written from the views at the stand-in.
+set view_sdc [expr {[info exists ::env(HANDOFF_STANDIN_SDC)] ? $::env(HANDOFF_STANDIN_SDC) : "sdc/wou_func_$corner.sdc"}]
+set handle [open $handoff_dir/$view_sdc]
 set lines [split [read $handle] \n]
 close $handle
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 set dropped [expr {[llength $lines] - [llength $kept]}]
 if {$dropped == 0} {
-  error "handoff_liberty: no set_driving_cell line in $handoff_dir/sdc/wou_func_$corner.sdc"
+  error "handoff_liberty: no set_driving_cell line in $handoff_dir/$view_sdc"
 }
 set model_sdc $handoff_dir/lib/wou_${corner}_model.sdc
 set handle [open $model_sdc w]
 puts $handle "# Constraints of the timing model at $corner, written by scripts/handoff_liberty.tcl:"
-puts $handle "# sdc/wou_func_$corner.sdc less its $dropped set_driving_cell lines"
+puts $handle "# $view_sdc less its $dropped set_driving_cell lines"
 puts $handle [join $kept \n]
 close $handle
 read_sdc $model_sdc
@@ -34,11 +36,36 @@ read_handoff_parasitics $::env(HANDOFF_SPEF)
 # This session runs in the router. The open timer's writer leaves the grade out
 # of its checks and failed the read-back at every corner (run record Hand-off
 # timing against the sign-off).
+proc write_period_report {file} {
+  set handle [open $file w]
+  puts $handle "Least period of each clock in the model session at $::corner, written by scripts/handoff_liberty.tcl"
+  close $handle
+  report_clock_min_period >> $file
+}
+
+# Write the derivative's models with both timings of gates whose inputs carry one signal
+# The writer's default times the 64 active bits, which a reset clears at once,
+# as switching together into the free-slot search, and then states a longer
+# period and a lower clock-pin slew limit. That transition is never captured
+# with reset released (run record Hand-off views of the derivative), so the
+# model that is handed off times them one by one, as the sign-off does. The
+# other model is kept for the comparison of every arc and limit. The minimum
+# period and the clock-pin limit are set later, by scripts/handoff_model_edit.py.
+if {[info exists ::env(HANDOFF_MODEL_HOOKS)]} {
+  source $::env(HANDOFF_MODEL_HOOKS)
+  foreach {setting suffix} {model_inputs_together together model_inputs_one_by_one written} {
+    $setting
+    set file $handoff_dir/lib/wou_${corner}_$suffix.lib
+    write_timing_model -library_name wou_$corner -cell_name wou $file
+    puts "handoff_liberty: wrote $file with $setting"
+  }
+  write_period_report $period_file
+  puts "handoff_liberty: wrote $period_file"
+  exit
+}
+
 write_timing_model -library_name wou_$corner -cell_name wou $lib_file
-set handle [open $period_file w]
-puts $handle "Least period of each clock in the model session at $corner, written by scripts/handoff_liberty.tcl"
-close $handle
-report_clock_min_period >> $period_file
+write_period_report $period_file
 puts "handoff_liberty: wrote $lib_file and $period_file"
 
 # Set each clock's minimum_period to the block's least period

@@ -29,6 +29,9 @@ MODEL_TOLERANCE_PS = 3.0
 MODEL_TOLERANCE_SHARE = 0.01
 # The model states the least period that its own session reports, to two decimals.
 PERIOD_TOLERANCE_PS = 1.0
+# The writer's own least period, which the model's is set over, is held to the
+# block's within 1%.
+PERIOD_WRITER_SHARE = 0.01
 SLACK_TOLERANCE_PS = 0.01
 
 
@@ -311,7 +314,11 @@ def report_paths(path):
 
 
 def path_figures(path, port, clock):
-    # Setup or hold at an input, or the clock-to-output time, counted from the clock pin
+    # Setup or hold at an input, or the clock-to-output time, counted from the sources
+    # Both timers run the same drivers, so the figures keep them. The open
+    # timer counts the wire from a driven port to its first load into the
+    # port's own row, so a figure with that row taken off would leave out the
+    # block's wire from the pin to its root buffer, which the model's arcs hold.
     rows = path["rows"]
     edges = [index for index, row in enumerate(rows) if row["what"] == "clock %s (rise edge)" % clock]
     stops = ("clock uncertainty", "clock reconvergence pessimism", "library setup time", "library hold time",
@@ -322,7 +329,7 @@ def path_figures(path, port, clock):
         driver = next(row for row in launch if row["what"] == "%s (in)" % clock)
         at_port = next(row for row in launch if row["what"] == "%s (out)" % port)
         table = "cell_rise" if at_port["edge"] == "^" else "cell_fall"
-        return {"value": arrival - driver["delay"], "clock_slew": driver["slew"], "table": table,
+        return {"value": arrival, "clock_slew": driver["slew"], "table": table,
                 "check": "clock to output", "data_slew": None}
     at_port = next(row for row in rows if row["what"] == "%s (in)" % port)
     capture = rows[edges[1]:] if len(edges) > 1 else rows[edges[0]:]
@@ -333,8 +340,8 @@ def path_figures(path, port, clock):
             break
         clock_rows.append(row)
     driver = next(row for row in clock_rows if row["what"] == "%s (in)" % clock)
-    latency = clock_rows[-1]["time"] - edge_time - driver["delay"]
-    through = arrival - at_port["time"]
+    latency = clock_rows[-1]["time"] - edge_time
+    through = arrival - at_port["time"] + at_port["delay"]
     library = next(row for row in rows if row["what"] in ("library setup time", "library hold time"))
     table = "rise_constraint" if at_port["edge"] == "^" else "fall_constraint"
     if library["what"] == "library setup time":
@@ -415,30 +422,89 @@ def run_checks(findings, arguments, handoff):
     check_edges(findings, abstract, read_settings(arguments.settings))
     check_gds(findings, os.path.join(handoff, "wou.gds"), arguments.top, design)
     for corner in arguments.corners:
-        check_liberty(findings, handoff, corner, expected, widths, arguments.top, abstract["size"])
+        check_liberty(findings, handoff, corner, expected, widths, arguments.top, abstract["size"],
+                      ("", "limit") if arguments.clock_limit else ("",))
 
-    findings.section("Timing model against the block's reports")
-    findings.note("The block's value comes from the sample-port report of the corner, read from the clock pin on")
-    findings.note("(the driver of the clock port taken off). The model's value comes from a session that reads the")
-    findings.note("model in a one-cell chip with the block's drivers, loads and design-wide derates and propagated")
-    findings.note("clocks. Tolerance: %.1f ps or %.0f%% of the block's value, whichever is more." % (
-        MODEL_TOLERANCE_PS, 100 * MODEL_TOLERANCE_SHARE))
-    findings.note("")
-    for corner in arguments.corners:
-        compare_model(findings, corner, arguments.ports,
-                      os.path.join(handoff, "reports", "ports_%s_func.rpt" % corner),
-                      os.path.join(handoff, "reports", "readback", "model_%s.rpt" % corner), "core_clk")
+    # Drives of the clock ports to read the model at, with the block's reports of each
+    drives = [("stand-in", "", "")]
+    if arguments.clock_limit:
+        drives.append(("clock-pin limit", "_limit", "limit"))
+        check_clock_limit(findings, handoff, arguments)
 
-    findings.section("Model limits in the chip's session")
-    for corner in arguments.corners:
-        with open(os.path.join(handoff, "reports", "readback", "limits_%s.rpt" % corner)) as handle:
-            broken = [" ".join(line.split()) for line in handle if "(VIOLATED)" in line]
-        findings.check(not broken, "%s: %d limits broken%s" % (corner, len(broken), ": " + "; ".join(broken[:4]) if broken else ""))
+    for title, suffix, folder in drives:
+        findings.section("Timing model against the block's reports, clock ports at the %s" % title)
+        findings.note("The block's value comes from the sample-port report of the corner, the model's from a session")
+        findings.note("that reads the model in a one-cell chip with the block's drivers, loads and design-wide derates")
+        findings.note("and propagated clocks. Both count from the sources, drivers included. Tolerance: %.1f ps or" %
+                      MODEL_TOLERANCE_PS)
+        findings.note("%.0f%% of the block's value, whichever is more." % (100 * MODEL_TOLERANCE_SHARE))
+        findings.note("")
+        for corner in arguments.corners:
+            compare_model(findings, corner, arguments.ports,
+                          os.path.join(handoff, "reports", folder, "ports_%s_func.rpt" % corner),
+                          os.path.join(handoff, "reports", "readback", "model_%s%s.rpt" % (corner, suffix)), "core_clk")
+
+        findings.section("Model limits in the chip's session, clock ports at the %s" % title)
+        for corner in arguments.corners:
+            with open(os.path.join(handoff, "reports", "readback", "limits_%s%s.rpt" % (corner, suffix))) as handle:
+                flagged = [" ".join(line.split()) for line in handle if "(VIOLATED)" in line]
+            # A clock port driven at the limit itself reads it back as a slack of -0.00, from rounding alone
+            broken = [line for line in flagged
+                      if not (folder and re.search(r"/(core_clk|reg_clk) \S+ \S+ -0\.00 \(VIOLATED\)$", line))]
+            at_limit = len(flagged) - len(broken)
+            findings.check(not broken, "%s: %d limits broken%s%s" % (
+                corner, len(broken), ": " + "; ".join(broken[:4]) if broken else "",
+                ", %d clock pins read at the limit itself (slack -0.00)" % at_limit if at_limit else ""))
 
     findings.section("Stand-alone constraints")
     for corner in arguments.corners:
         for mode in arguments.modes:
-            check_constraints(findings, handoff, corner, mode)
+            check_constraints(findings, handoff, corner, mode, "limit" if arguments.clock_limit else "")
+
+
+def worst_slack(path, kind):
+    with open(path) as handle:
+        found = re.search(r"^worst slack %s (-?[\d.]+)$" % kind, handle.read(), re.M)
+    if not found:
+        raise ParseError("%s: no worst %s slack" % (path, kind))
+    return float(found.group(1))
+
+
+def check_clock_limit(findings, handoff, arguments):
+    # The block's limit at its clock pins, the models' limits, and timing at that slew
+    findings.section("Clock-pin slew limit")
+    for corner in arguments.corners:
+        with open(os.path.join(handoff, "reports", "clock_slew_%s.rpt" % corner)) as handle:
+            rows = [line.split() for line in handle if re.match(r"^(core_clk|reg_clk)\s+[\d.]+\s", line)]
+        if len(rows) != 2:
+            raise ParseError("clock_slew_%s.rpt: %d clock rows" % (corner, len(rows)))
+        library = parse_liberty(os.path.join(handoff, "lib", "wou_%s.lib" % corner))
+        pins = model_pins(library)[1]
+        for row in rows:
+            clock, grade, ramp, driven, limit, standin = row[0], row[1], row[2], row[3], float(row[4]), float(row[5])
+            stated = float(pins[clock].attributes.get("max_transition", "nan"))
+            findings.check(abs(stated - limit) < 0.001, "%s %s: limit %.2f ps (ramp %s, driven %s, grade %s), "
+                           "max_transition %.3f ps in the model" % (corner, clock, limit, ramp, driven, grade, stated))
+            findings.check(standin <= limit, "%s %s: the stand-in gives %.2f ps at the model's pin, within the "
+                           "limit of %.2f ps" % (corner, clock, standin, limit))
+        for mode in arguments.modes:
+            for check, kind in (("setup", "max"), ("hold", "min")):
+                slack = worst_slack(os.path.join(handoff, "reports", "limit", "%s_%s_%s.rpt" % (check, corner, mode)),
+                                    kind)
+                findings.check(slack >= 0.0, "%s %s: %s slack %.2f ps with ramps of the limit at the clock ports" % (
+                    corner, mode, check, slack))
+        with open(os.path.join(handoff, "logs", "model_edit_%s.log" % corner)) as handle:
+            edits = re.findall(r"^handoff_model_edit: (\S+) minimum_period ([\d.]+) ps as written, ([\d.]+) ps set",
+                               handle.read(), re.M)
+        if len(edits) != 2:
+            raise ParseError("model_edit_%s.log: %d clocks edited" % (corner, len(edits)))
+        for clock, written, given in edits:
+            share = (float(written) - float(given)) / float(given)
+            findings.check(abs(share) <= PERIOD_WRITER_SHARE, "%s %s: the writer stated a minimum_period of %s ps, "
+                           "the block's timing %s ps (%+.2f%%)" % (corner, clock, written, given, 100 * share))
+        with open(os.path.join(handoff, "reports", "model_settings_%s.rpt" % corner)) as handle:
+            summary = [line.strip() for line in handle if re.match(r"^\d+ (pins|differences)", line)]
+        findings.note("%s models timed one by one and together: %s" % (corner, "; ".join(summary)))
 
 
 def compare_pins(findings, view, expected, directions):
@@ -562,7 +628,7 @@ def check_gds(findings, path, top, design):
             box.left, box.bottom, box.right, box.top))
 
 
-def check_liberty(findings, handoff, corner, expected, widths, top, size):
+def check_liberty(findings, handoff, corner, expected, widths, top, size, folders=("",)):
     lib_path = os.path.join(handoff, "lib", "wou_%s.lib" % corner)
     findings.section("Liberty pins at %s against the netlist" % corner)
     print("handoff_readback: reading %s" % lib_path)
@@ -575,7 +641,9 @@ def check_liberty(findings, handoff, corner, expected, widths, top, size):
     findings.check(sorted(supplies) == sorted(SUPPLIES), "supply pins %s" % " ".join(supplies))
 
     # Limits and figures that the chip's timer will read
-    least = least_periods(os.path.join(handoff, "reports", "least_period_%s.rpt" % corner))
+    sessions = [least_periods(os.path.join(handoff, "reports", folder, "least_period_%s.rpt" % corner))
+                for folder in folders]
+    least = {clock: max(session[clock] for session in sessions) for clock in sessions[0]}
     lines = []
     for clock in ("core_clk", "reg_clk"):
         group = pins[clock]
@@ -600,12 +668,12 @@ def check_liberty(findings, handoff, corner, expected, widths, top, size):
         findings.note(line)
 
 
-def check_constraints(findings, handoff, corner, mode):
+def check_constraints(findings, handoff, corner, mode, folder=""):
     sdc_path = os.path.join(handoff, "sdc", "wou_%s_%s.sdc" % (mode, corner))
     with open(sdc_path) as handle:
         sourced = [line for line in handle if re.match(r"^\s*source\s", line)]
     findings.check(not sourced, "%s: %d source lines" % (sdc_path, len(sourced)))
-    ours = slack_lines(os.path.join(handoff, "reports", "slack_%s_%s.txt" % (corner, mode)))
+    ours = slack_lines(os.path.join(handoff, "reports", folder, "slack_%s_%s.txt" % (corner, mode)))
     theirs = slack_lines(os.path.join(handoff, "reports", "readback", "slack_%s_%s.txt" % (corner, mode)))
     worst = 0.0
     for key in set(ours) | set(theirs):
@@ -642,6 +710,8 @@ def main():
     parser.add_argument("--lef-log", required=True, help="log of the LEF session, with the database's size")
     parser.add_argument("--top", default="wou")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--clock-limit", action="store_true",
+                        help="views at the block's clock-pin limit, the models read back at it too")
     arguments = parser.parse_args()
     handoff = arguments.handoff
     findings = Findings()

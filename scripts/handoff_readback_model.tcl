@@ -3,61 +3,16 @@ source [file join [file dirname [info script]] handoff_views.tcl]
 set model_dir $handoff_dir/reports/readback
 puts "handoff_readback_model: corner $corner"
 
-# Wrap the model in a top whose ports join it one to one
-# The netlist is read by plain string search, because a regular expression
-# over the whole file ran for minutes in the timer's Tcl.
-set handle [open $handoff_dir/wou.v]
-set netlist "\n[read $handle]"
-close $handle
-set start [string first "\nmodule wou (" $netlist]
-set header_end [string first ");" $netlist $start]
-set stop [string first "\nendmodule" $netlist $header_end]
-if {$start < 0 || $header_end < 0 || $stop < 0} {
-  error "handoff_readback_model: no module wou in $handoff_dir/wou.v"
-}
-set port_list [string range $netlist [expr {$start + 13}] [expr {$header_end - 1}]]
-set declarations {}
-foreach line [split [string range $netlist $header_end $stop] \n] {
-  if {[regexp {^\s*(?:input|output)\s+(?:\[\d+:\d+\]\s+)?\w+;} $line]} {
-    lappend declarations $line
-  }
-}
-set names [lmap word [split $port_list ,] {string trim $word}]
-set top_file $model_dir/chip_$corner.v
-set handle [open $top_file w]
-puts $handle "module chip ([join $names {, }]);"
-puts $handle [join [lmap line $declarations {string trim $line}] \n]
-puts $handle "wou u_wou ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
-puts $handle "endmodule"
-close $handle
-puts "handoff_readback_model: [llength $names] ports, [llength $declarations] declarations in $top_file"
-
-# Read the model with the kit's cells, which give the input drivers
-read_handoff_libraries $corner
-read_liberty $handoff_dir/lib/wou_$corner.lib
-read_verilog $top_file
-link_design chip
-
-# Take the clocks, drivers, loads and derates of the block's constraints
-# Only the design-wide derates are taken, because the grade applies them to
-# every cell, the model included, and the macro derates name cells that the
-# chip's netlist does not hold. The clocks are propagated as behind the chip's
-# tree, since an ideal clock takes the model's own tree delay off its arcs.
-set handle [open $handoff_dir/sdc/wou_func_$corner.sdc]
-set taken 0
-foreach line [split [read $handle] \n] {
-  if {[regexp {^(create_clock|set_driving_cell|set_load)\s} $line] ||
-      [regexp {^set_timing_derate [^\[]*$} $line]} {
-    eval $line
-    incr taken
-  }
-}
-close $handle
-set_propagated_clock [all_clocks]
-puts "handoff_readback_model: $taken lines of sdc/wou_func_$corner.sdc taken"
+# Read the model in a one-cell chip with the drivers, loads and derates of the views
+# The stand-in's views drive the clock ports by the chip's driving cell; the
+# views with the clock-pin limit drive them by a ramp of that slew.
+set view_sdc [expr {[info exists ::env(HANDOFF_VIEW_SDC)] ? $::env(HANDOFF_VIEW_SDC) : "sdc/wou_func_$corner.sdc"}]
+set suffix [expr {[info exists ::env(HANDOFF_READBACK_SUFFIX)] ? $::env(HANDOFF_READBACK_SUFFIX) : ""}]
+read_model_in_chip $corner $handoff_dir/lib/wou_$corner.lib $model_dir/chip_$corner.v
+take_chip_constraints $handoff_dir/$view_sdc
 
 # Report every sample port against its clock at the pin
-set file $model_dir/model_$corner.rpt
+set file $model_dir/model_$corner$suffix.rpt
 set handle [open $file w]
 close $handle
 foreach name $sample_ports {
@@ -77,6 +32,6 @@ foreach name $sample_ports {
 puts "handoff_readback_model: wrote $file"
 
 # Report what the chip's timer flags against the model's own limits
-set file $model_dir/limits_$corner.rpt
+set file $model_dir/limits_$corner$suffix.rpt
 report_check_types -min_period -min_pulse_width -max_slew -max_capacitance -violators > $file
 puts "handoff_readback_model: wrote $file"

@@ -2,9 +2,24 @@
 source [file join [file dirname [info script]] handoff_views.tcl]
 set mode $::env(HANDOFF_MODE)
 set project_sdc $::env(HANDOFF_SDC)
-set report_dir $handoff_dir/reports
+set report_dir [expr {[info exists ::env(HANDOFF_REPORT_DIR)] ? $::env(HANDOFF_REPORT_DIR) : "$handoff_dir/reports"}]
+set sdc_dir [expr {[info exists ::env(HANDOFF_SDC_DIR)] ? $::env(HANDOFF_SDC_DIR) : "$handoff_dir/sdc"}]
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 puts "handoff_timing: setup and hold at $corner ($::env(SIGNOFF_ROLE)), mode $mode"
+
+# Take the clock-pin limit of this corner, if the views are to carry it
+set clock_ramps {}
+if {[info exists ::env(HANDOFF_CLOCK_SLEW)]} {
+  set handle [open $::env(HANDOFF_CLOCK_SLEW)]
+  foreach {clock slew} [read $handle] {
+    dict set clock_ramps $clock $slew
+  }
+  close $handle
+  if {[lsort [dict keys $clock_ramps]] ne {core_clk reg_clk}} {
+    error "handoff_timing: $::env(HANDOFF_CLOCK_SLEW) gives no limit of core_clk and reg_clk"
+  }
+  puts "handoff_timing: clock ports driven by ramps of [dict get $clock_ramps core_clk] and [dict get $clock_ramps reg_clk] ps"
+}
 
 # Read the corner, the netlist, its parasitics and the project's constraints
 read_handoff_libraries $corner
@@ -12,7 +27,13 @@ read_verilog $handoff_dir/wou.v
 link_design wou
 read_handoff_parasitics $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $project_sdc
+
+# Drive the clock ports by a ramp of the limit in place of the driving cell
+if {[dict size $clock_ramps] > 0} {
+  read_sdc_with_clock_ramps $project_sdc $clock_ramps
+} else {
+  read_sdc $project_sdc
+}
 
 # Read the parasitics again
 # The port budgets ask the timer for clock arrivals, after which it keeps the
@@ -29,6 +50,9 @@ proc report_header {file title} {
   puts $handle "Corner      $::corner ($::env(SIGNOFF_ROLE) grade of constraints/grade.tcl)"
   puts $handle "Mode        $::mode ($::project_sdc)"
   puts $handle "Parasitics  $::env(HANDOFF_SPEF)"
+  if {[dict size $::clock_ramps] > 0} {
+    puts $handle "Clock pins  ramps of [join [lmap {clock slew} $::clock_ramps {format "%s ps at %s" $slew $clock}] {, }]"
+  }
   puts $handle ""
   close $handle
 }
@@ -69,7 +93,7 @@ if {$mode eq "func"} {
 write_slack_summary $report_dir/slack_${corner}_$mode.txt $sample_ports
 
 # Write the constraints as they stand in this session
-set sdc_file $handoff_dir/sdc/wou_${mode}_$corner.sdc
+set sdc_file $sdc_dir/wou_${mode}_$corner.sdc
 write_sdc -digits 4 $sdc_file.raw
 set handle [open $sdc_file.raw]
 set text [read $handle]
@@ -119,6 +143,9 @@ set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \
 set handle [open $sdc_file w]
 puts $handle "# Constraints of wou, mode $mode, at $corner ($::env(SIGNOFF_ROLE) grade), written by make handoff in one timing"
 puts $handle "# session (scripts/handoff_timing.tcl) from $project_sdc for the layout $::env(HANDOFF_LAYOUT)."
+if {[dict size $clock_ramps] > 0} {
+  puts $handle "# The clock ports take the block's clock-pin limit at this corner as their input transition."
+}
 puts $handle "# Port delays count from the clock at the reference register, whose arrival at this corner is (ps):"
 foreach reference $references {
   regexp {\{([^\}]*)\}} $reference -> name

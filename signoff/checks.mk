@@ -18,7 +18,7 @@ SPARE_PREFIX ?= spare_
 SLVT_MAX_PCT ?= 28
 OWN_CHECKS = check-clock-trunk check-clock-slew check-cells check-clock-gating scan-sim xcheck
 
-.PHONY: own-checks signoff signoff-1.2 handoff check-rc check-clock-timing check-inputs $(OWN_CHECKS)
+.PHONY: own-checks signoff signoff-1.2 handoff handoff-limit check-rc check-clock-timing check-inputs $(OWN_CHECKS)
 
 # Note the content of the layout and netlist under check
 # A result made from another DEF or netlist, even an older one, is then made again.
@@ -191,12 +191,12 @@ handoff_session = $(HANDOFF_ENV) $(2) $(3) $(4) > $(HANDOFF_DIR)/logs/$(1).log 2
   || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_DIR)/logs/$(1).log"; exit 1; }; \
   grep -hE '^(handoff|clock_timing)' $(HANDOFF_DIR)/logs/$(1).log
 
-handoff: private THREADS = $(CHECK_THREADS)
-handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+# Steps that both kinds of hand-off share
+define handoff_copy
 	@echo "handoff: views of $(HANDOFF_LAYOUT) into $(HANDOFF_DIR)"
 	rm -rf $(addprefix $(HANDOFF_DIR)/,lib sdc spef reports logs wou.odb wou.def wou.gds wou.v wou.lef grade.tcl \
 	  views.sha256)
-	mkdir -p $(addprefix $(HANDOFF_DIR)/,lib sdc spef logs reports/clock reports/readback)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,lib sdc/standin spef logs reports/clock reports/readback reports/limit)
 
 	@echo "handoff: copying the database, DEF, GDS, netlist and grade script"
 	cp $(CHECK_ODB) $(HANDOFF_DIR)/wou.odb
@@ -211,16 +211,18 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	    HANDOFF_MACRO_LEF_DIR=$(CHECK_LAYOUT_DIR)/lef,$(HANDOFF_RCX),scripts/handoff_extract.tcl); \
 	done
 	@$(call handoff_session,lef,,$(PNR),scripts/handoff_lef.tcl)
+endef
+
+# Time every corner and mode; the arguments are a log suffix and the session's settings
+define handoff_timing
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
-	  $(call handoff_session,timing_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
-	    HANDOFF_SDC=constraints/wou_$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,$(HANDOFF_STA),\
+	  $(call handoff_session,timing_$${corner}_$$mode$(1),HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=constraints/wou_$$mode.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef $(2),$(HANDOFF_STA),\
 	    scripts/handoff_timing.tcl); \
 	done; done
-	@for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_session,liberty_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,\
-	    $(PNR),scripts/handoff_liberty.tcl); \
-	done
+endef
 
+define handoff_clock_trunk
 	@echo "handoff: clock latency and trunk layers at $(HANDOFF_CORNERS)"
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_session,clock_$$corner,CHECK_CORNER=$$corner CHECK_MODE=func CHECK_NETLIST=$(HANDOFF_DIR)/wou.v \
@@ -242,6 +244,29 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	@python3 scripts/scan_chains.py --netlist $(HANDOFF_DIR)/wou.v --output $(HANDOFF_DIR)/logs/scan_chains.svh \
 	  > $(HANDOFF_DIR)/reports/scan_chains.rpt 2>&1 || { cat $(HANDOFF_DIR)/reports/scan_chains.rpt; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/reports/scan_chains.rpt
+endef
+
+# Read the views back; the argument holds the read-back's own options
+define handoff_readback
+	@$(PYTHON_EXE) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DIR)/wou.def \
+	  --settings flow/settings.tcl --corners $(HANDOFF_CORNERS) --modes $(CHECK_MODES) \
+	  --ports $(foreach port,$(HANDOFF_PORTS),'$(port)') --lef-log $(HANDOFF_DIR)/logs/lef.log \
+	  --report $(HANDOFF_DIR)/reports/readback.rpt $(1); status=$$?; \
+	  ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef; \
+	  if [ $$status -ne 0 ]; then echo "handoff: FAIL, the views are written and the read-back found mismatches"; \
+	  else echo "handoff: PASS"; fi; exit $$status
+endef
+
+# Hand-off of release 1.x: views at the stand-in's drive
+handoff: private THREADS = $(CHECK_THREADS)
+handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+	$(handoff_copy)
+	$(call handoff_timing,,)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,liberty_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef,\
+	    $(PNR),scripts/handoff_liberty.tcl); \
+	done
+	$(handoff_clock_trunk)
 
 	@echo "handoff: reading the views back"
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
@@ -251,13 +276,61 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	$(call handoff_session,readback_model_$$corner,HANDOFF_CORNER=$$corner,$(HANDOFF_STA),\
 	  scripts/handoff_readback_model.tcl); \
 	done
-	@$(PYTHON_EXE) scripts/handoff_readback.py --handoff $(HANDOFF_DIR) --def $(HANDOFF_DIR)/wou.def \
-	  --settings flow/settings.tcl --corners $(HANDOFF_CORNERS) --modes $(CHECK_MODES) \
-	  --ports $(foreach port,$(HANDOFF_PORTS),'$(port)') --lef-log $(HANDOFF_DIR)/logs/lef.log \
-	  --report $(HANDOFF_DIR)/reports/readback.rpt; status=$$?; \
-	  ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef; \
-	  if [ $$status -ne 0 ]; then echo "handoff: FAIL, the views are written and the read-back found mismatches"; \
-	  else echo "handoff: PASS"; fi; exit $$status
+	$(call handoff_readback,)
+
+# Hand-off of the derivative: views at the block's clock-pin limit
+# The stand-in's timing writes the views from which the models are written,
+# with the writer's two timings of gates whose inputs carry one signal. The
+# limit is derived on the block and on the model, the block is timed again
+# with ramps of the limit at its clock ports, which writes the views that are
+# handed off, and the models get the limit and the least period. The models
+# are read back at the stand-in and at the limit.
+handoff-limit: private THREADS = $(CHECK_THREADS)
+handoff-limit: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+	$(handoff_copy)
+	$(call handoff_timing,,HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc/standin)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,liberty_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef \
+	    HANDOFF_STANDIN_SDC=sdc/standin/wou_func_$$corner.sdc HANDOFF_MODEL_HOOKS=$(HANDOFF_MODEL_HOOKS),\
+	    $(PNR),scripts/handoff_liberty.tcl); \
+	  python3 scripts/liberty_compare.py --reference $(HANDOFF_DIR)/lib/wou_$${corner}_written.lib \
+	    --other $(HANDOFF_DIR)/lib/wou_$${corner}_together.lib --report $(HANDOFF_DIR)/reports/model_settings_$$corner.rpt \
+	    --title "Models at $$corner timed one by one (reference) and together (other)" \
+	    || { echo "handoff: the models at $$corner do not compare"; exit 1; }; \
+	done
+
+	@echo "handoff: clock-pin slew limit at $(HANDOFF_CORNERS)"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,clock_slew_chip_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SIDE=chip,$(HANDOFF_STA),\
+	    scripts/handoff_clock_slew.tcl); \
+	  $(call handoff_session,clock_slew_block_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SIDE=block \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef HANDOFF_SDC=constraints/wou_func.sdc,$(HANDOFF_STA),\
+	    scripts/handoff_clock_slew.tcl); \
+	done
+	$(call handoff_timing,_limit,HANDOFF_CLOCK_SLEW=$(HANDOFF_DIR)/reports/clock_slew_$$corner.txt \
+	  HANDOFF_REPORT_DIR=$(HANDOFF_DIR)/reports/limit)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/handoff_model_edit.py --written $(HANDOFF_DIR)/lib/wou_$${corner}_written.lib \
+	    --out $(HANDOFF_DIR)/lib/wou_$$corner.lib --clock-slew $(HANDOFF_DIR)/reports/clock_slew_$$corner.txt \
+	    --least $(HANDOFF_DIR)/reports/least_period_$$corner.rpt $(HANDOFF_DIR)/reports/limit/least_period_$$corner.rpt \
+	    --title "Timing model of wou at $$corner, written by make handoff (scripts/handoff_liberty.tcl and scripts/handoff_model_edit.py) for $(HANDOFF_LAYOUT)" \
+	    > $(HANDOFF_DIR)/logs/model_edit_$$corner.log 2>&1 \
+	    || { cat $(HANDOFF_DIR)/logs/model_edit_$$corner.log; echo "handoff: model edit at $$corner failed"; exit 1; }; \
+	  cat $(HANDOFF_DIR)/logs/model_edit_$$corner.log; \
+	done
+	$(handoff_clock_trunk)
+
+	@echo "handoff: reading the views back at the limit, and the models at the stand-in too"
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(call handoff_session,readback_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode,$(HANDOFF_STA),\
+	    scripts/handoff_readback_netlist.tcl); \
+	done; \
+	$(call handoff_session,readback_model_$$corner,HANDOFF_CORNER=$$corner \
+	  HANDOFF_VIEW_SDC=sdc/standin/wou_func_$$corner.sdc,$(HANDOFF_STA),scripts/handoff_readback_model.tcl); \
+	$(call handoff_session,readback_model_$${corner}_limit,HANDOFF_CORNER=$$corner HANDOFF_READBACK_SUFFIX=_limit,\
+	  $(HANDOFF_STA),scripts/handoff_readback_model.tcl); \
+	done
+	$(call handoff_readback,--clock-limit)
 
 # Copy the views that the chip reads into the checkout
 # The sign-off's rebuilt check holds these committed copies to the views of the

@@ -98,7 +98,7 @@ wou64-worst-paths:
 # Hand-off views of the derivative, in a folder of their own
 W64_HANDOFF_DIR = $(W64_BUILD)/handoff
 wou64-handoff:
-	$(MAKE) --no-print-directory handoff CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) HANDOFF_DIR=$(W64_HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-limit CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) HANDOFF_DIR=$(W64_HANDOFF_DIR)
 
 wou64-handoff-views:
 	$(MAKE) --no-print-directory handoff-views CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) HANDOFF_DIR=$(W64_HANDOFF_DIR) \
