@@ -61,6 +61,22 @@ if {[info exists ::env(HANDOFF_MODEL_HOOKS)]} {
   }
   write_period_report $period_file
   puts "handoff_liberty: wrote $period_file"
+
+  # Write each port's worst slack in this session with both timings
+  # A difference between the two models at a port is the router's own timing
+  # of that port's paths when these slacks move by as much.
+  set slack_file $handoff_dir/reports/model_settings_slack_$corner.csv
+  set handle [open $slack_file w]
+  puts $handle "port,setting,slack_min_ps,slack_max_ps"
+  foreach setting {model_inputs_together model_inputs_one_by_one} {
+    $setting
+    foreach port [get_ports *] {
+      puts $handle [format "%s,%s,%s,%s" [get_full_name $port] $setting [get_property $port slack_min] \
+        [get_property $port slack_max]]
+    }
+  }
+  close $handle
+  puts "handoff_liberty: wrote $slack_file"
   exit
 }
 

@@ -57,6 +57,35 @@ def compare_tables(left, right):
     return worst, None
 
 
+def read_slacks(path):
+    # Worst slack of each port with each setting, from the writer's session
+    slacks = {}
+    with open(path) as handle:
+        header = handle.readline().strip().split(",")
+        if header != ["port", "setting", "slack_min_ps", "slack_max_ps"]:
+            raise ValueError("%s: unexpected header %s" % (path, header))
+        for line in handle:
+            port, setting, early, late = line.strip().split(",")
+            slacks.setdefault(port, {})[setting] = (float(early), float(late))
+    return slacks
+
+
+def expected_change(item, slacks, reference, other):
+    # The change of an arc that the port's slacks foretell, or None
+    pin, label = item[0], item[1]
+    if pin not in slacks or reference not in slacks[pin] or other not in slacks[pin]:
+        return None
+    early = slacks[pin][other][0] - slacks[pin][reference][0]
+    late = slacks[pin][other][1] - slacks[pin][reference][1]
+    if label.startswith("hold_"):
+        return -early
+    if label.startswith("setup_"):
+        return -late
+    if label.startswith("rising_edge") or label.startswith("falling_edge"):
+        return -late if label.endswith("#1") else early
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True, help="model written with the first setting")
@@ -64,6 +93,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--title", default="")
     parser.add_argument("--least", type=float, default=0.005, help="smallest difference listed (ps or fF)")
+    parser.add_argument("--slacks", help="each port's worst slacks with both settings, to account for arc changes")
+    parser.add_argument("--settings", nargs=2, default=["model_inputs_one_by_one", "model_inputs_together"],
+                        help="names of the reference and the other setting in the slack file")
+    parser.add_argument("--own-pins", nargs="*", default=["core_clk", "reg_clk"],
+                        help="pins whose period and limits the writer sets from its own analysis")
     arguments = parser.parse_args()
 
     print("liberty_compare: reading %s and %s" % (arguments.reference, arguments.other))
@@ -128,17 +162,44 @@ def main():
                                       zip(tables[0].variables, worst[1]))
                     differences.append((name, label, table_name, "%.3f" % worst[2], "%.3f" % worst[3], worst[0], where))
 
+    # Account for each difference: the clock pins' own figures, or the port's paths
+    # An arc change is taken as the router's timing of the port's paths when the
+    # port's slack moves by as much, within 0.5 ps or a quarter of the change.
+    # Transitions, capacitances and limits of a port are listed with the rest.
+    kinds = {}
+    if arguments.slacks:
+        slacks = read_slacks(arguments.slacks)
+        for item in differences:
+            if item[0] in arguments.own_pins:
+                kinds[id(item)] = "clock pin"
+                continue
+            foretold = expected_change(item, slacks, *arguments.settings)
+            if foretold is None or item[5] is None:
+                kinds[id(item)] = "other"
+            elif abs(item[5] - foretold) <= max(0.5, 0.25 * abs(item[5])):
+                kinds[id(item)] = "paths %+.2f" % foretold
+            else:
+                kinds[id(item)] = "UNMATCHED %+.2f" % foretold
     lines.append("%d pins, %d limits, %d arcs and %d tables compared at the index points that both models hold"
                  % (len(names), compared["limits"], compared["arcs"], compared["tables"]))
+    if arguments.slacks:
+        counts = {}
+        for kind in kinds.values():
+            key = kind.split()[0]
+            counts[key] = counts.get(key, 0) + 1
+        lines.append("accounted: %d at the clock pins, %d by the ports' own path slacks, %d unmatched, %d other "
+                     "(transitions, capacitances, limits)" % (counts.get("clock", 0), counts.get("paths", 0),
+                                                             counts.get("UNMATCHED", 0), counts.get("other", 0)))
     lines.append("%d differences of %s or more, largest first" % (len(differences), arguments.least))
     lines.append("")
-    lines.append("%-18s %-44s %-16s %12s %12s %9s  %s" % ("pin", "arc or limit", "table", "reference", "other",
-                                                          "change", "at"))
+    lines.append("%-18s %-32s %-16s %11s %11s %9s  %-18s %s" % ("pin", "arc or limit", "table", "reference",
+                                                                  "other", "change", "accounted", "at"))
     ordered = sorted(differences, key=lambda item: -abs(item[5]) if item[5] is not None else -1e9)
     for item in ordered:
         change = "%+.3f" % item[5] if item[5] is not None else "-"
-        lines.append("%-18s %-44s %-16s %12s %12s %9s  %s" % (item[0], item[1], item[2], item[3], item[4], change,
-                                                              item[6] if len(item) > 6 else ""))
+        lines.append("%-18s %-32s %-16s %11s %11s %9s  %-18s %s" % (item[0], item[1], item[2], item[3], item[4],
+                                                                      change, kinds.get(id(item), "-"),
+                                                                      item[6] if len(item) > 6 else ""))
     for fault in faults:
         lines.append("FAIL  " + fault)
     with open(arguments.report, "w") as handle:

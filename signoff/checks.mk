@@ -295,6 +295,7 @@ handoff-limit: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	    $(PNR),scripts/handoff_liberty.tcl); \
 	  python3 scripts/liberty_compare.py --reference $(HANDOFF_DIR)/lib/wou_$${corner}_written.lib \
 	    --other $(HANDOFF_DIR)/lib/wou_$${corner}_together.lib --report $(HANDOFF_DIR)/reports/model_settings_$$corner.rpt \
+	    --slacks $(HANDOFF_DIR)/reports/model_settings_slack_$$corner.csv \
 	    --title "Models at $$corner timed one by one (reference) and together (other)" \
 	    || { echo "handoff: the models at $$corner do not compare"; exit 1; }; \
 	done

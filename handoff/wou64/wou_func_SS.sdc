@@ -1,8 +1,9 @@
 # Constraints of wou, mode func, at SS (slow grade), written by make handoff in one timing
 # session (scripts/handoff_timing.tcl) from constraints/wou_func.sdc for the layout build/wou64/layout/final.def (sha256 1f4f7ff7cee4).
+# The clock ports take the block's clock-pin limit at this corner as their input transition.
 # Port delays count from the clock at the reference register, whose arrival at this corner is (ps):
-#   u_miss.g_entry[1].ppn_q[26]$_DFF_P_/CLK  early 226.02  late 269.18
-#   u_reg_reset_sync.stage2$_DFF_PN0_/CLK  early 120.05  late 140.78
+#   u_miss.g_entry[1].ppn_q[26]$_DFF_P_/CLK  early 212.14  late 252.55
+#   u_reg_reset_sync.stage2$_DFF_PN0_/CLK  early 107.01  late 124.99
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
@@ -2615,12 +2616,10 @@ set_load -pin_load 5.0000 [get_ports {wlk_req_vpn[3]}]
 set_load -pin_load 5.0000 [get_ports {wlk_req_vpn[2]}]
 set_load -pin_load 5.0000 [get_ports {wlk_req_vpn[1]}]
 set_load -pin_load 5.0000 [get_ports {wlk_req_vpn[0]}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {core_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {core_rst_n}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {inv_ack_ready}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {inv_req_valid}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {mesh_credit}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_clk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_req}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_rst_n}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {reg_we}]
@@ -3145,6 +3144,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {wlk_rsp_tag[2]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {wlk_rsp_tag[1]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {wlk_rsp_tag[0]}]
+set_input_transition 38.3900 [get_ports {core_clk}]
+set_input_transition 38.3500 [get_ports {reg_clk}]
 set_case_analysis 0 [get_ports {scan_en}]
 set_timing_derate -early 0.9500
 set_timing_derate -cell_delay -late 1.0920
