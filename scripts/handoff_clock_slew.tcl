@@ -24,7 +24,7 @@ proc drive_clock_ports {command drive} {
 # Read on the model how each drive gives the slew at each clock pin
 # The chip's timer reads the model's clock pin as one lumped capacitance.
 if {$side eq "chip"} {
-  read_model_in_chip $corner $handoff_dir/lib/wou_${corner}_written.lib $clock_dir/chip_$corner.v
+  read_model_in_chip $corner $handoff_dir/models/wou_${corner}_written.lib $clock_dir/chip_$corner.v
   take_chip_constraints $handoff_dir/sdc/standin/wou_func_$corner.sdc
   set handle [open $pin_file w]
   puts $handle "cell,edge_ps,clock,slew_ps"

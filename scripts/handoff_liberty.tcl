@@ -49,13 +49,14 @@ proc write_period_report {file} {
 # period and a lower clock-pin slew limit. That transition is never captured
 # with reset released (run record Hand-off views of the derivative), so the
 # model that is handed off times them one by one, as the sign-off does. The
-# other model is kept for the comparison of every arc and limit. The minimum
-# period and the clock-pin limit are set later, by scripts/handoff_model_edit.py.
+# other model is kept for the comparison of every arc and limit. Both stay in
+# models/, apart from the views in lib/. The minimum period and the clock-pin
+# limit are set later, by scripts/handoff_model_edit.py.
 if {[info exists ::env(HANDOFF_MODEL_HOOKS)]} {
   source $::env(HANDOFF_MODEL_HOOKS)
   foreach {setting suffix} {model_inputs_together together model_inputs_one_by_one written} {
     $setting
-    set file $handoff_dir/lib/wou_${corner}_$suffix.lib
+    set file $handoff_dir/models/wou_${corner}_$suffix.lib
     write_timing_model -library_name wou_$corner -cell_name wou $file
     puts "handoff_liberty: wrote $file with $setting"
   }

@@ -194,9 +194,9 @@ handoff_session = $(HANDOFF_ENV) $(2) $(3) $(4) > $(HANDOFF_DIR)/logs/$(1).log 2
 # Steps that both kinds of hand-off share
 define handoff_copy
 	@echo "handoff: views of $(HANDOFF_LAYOUT) into $(HANDOFF_DIR)"
-	rm -rf $(addprefix $(HANDOFF_DIR)/,lib sdc spef reports logs wou.odb wou.def wou.gds wou.v wou.lef grade.tcl \
-	  views.sha256)
-	mkdir -p $(addprefix $(HANDOFF_DIR)/,lib sdc/standin spef logs reports/clock reports/readback reports/limit)
+	rm -rf $(addprefix $(HANDOFF_DIR)/,lib models sdc spef reports logs wou.odb wou.def wou.gds wou.v wou.lef \
+	  grade.tcl views.sha256)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,lib models sdc/standin spef logs reports/clock reports/readback reports/limit)
 
 	@echo "handoff: copying the database, DEF, GDS, netlist and grade script"
 	cp $(CHECK_ODB) $(HANDOFF_DIR)/wou.odb
@@ -293,8 +293,8 @@ handoff-limit: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	  $(call handoff_session,liberty_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef \
 	    HANDOFF_STANDIN_SDC=sdc/standin/wou_func_$$corner.sdc HANDOFF_MODEL_HOOKS=$(HANDOFF_MODEL_HOOKS),\
 	    $(PNR),scripts/handoff_liberty.tcl); \
-	  python3 scripts/liberty_compare.py --reference $(HANDOFF_DIR)/lib/wou_$${corner}_written.lib \
-	    --other $(HANDOFF_DIR)/lib/wou_$${corner}_together.lib --report $(HANDOFF_DIR)/reports/model_settings_$$corner.rpt \
+	  python3 scripts/liberty_compare.py --reference $(HANDOFF_DIR)/models/wou_$${corner}_written.lib \
+	    --other $(HANDOFF_DIR)/models/wou_$${corner}_together.lib --report $(HANDOFF_DIR)/reports/model_settings_$$corner.rpt \
 	    --slacks $(HANDOFF_DIR)/reports/model_settings_slack_$$corner.csv \
 	    --title "Models at $$corner timed one by one (reference) and together (other)" \
 	    || { echo "handoff: the models at $$corner do not compare"; exit 1; }; \
@@ -311,7 +311,7 @@ handoff-limit: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	$(call handoff_timing,_limit,HANDOFF_CLOCK_SLEW=$(HANDOFF_DIR)/reports/clock_slew_$$corner.txt \
 	  HANDOFF_REPORT_DIR=$(HANDOFF_DIR)/reports/limit)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  python3 scripts/handoff_model_edit.py --written $(HANDOFF_DIR)/lib/wou_$${corner}_written.lib \
+	  python3 scripts/handoff_model_edit.py --written $(HANDOFF_DIR)/models/wou_$${corner}_written.lib \
 	    --out $(HANDOFF_DIR)/lib/wou_$$corner.lib --clock-slew $(HANDOFF_DIR)/reports/clock_slew_$$corner.txt \
 	    --least $(HANDOFF_DIR)/reports/least_period_$$corner.rpt $(HANDOFF_DIR)/reports/limit/least_period_$$corner.rpt \
 	    --title "Timing model of wou at $$corner, written by make handoff (scripts/handoff_liberty.tcl and scripts/handoff_model_edit.py) for $(HANDOFF_LAYOUT)" \
