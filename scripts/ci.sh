@@ -66,12 +66,16 @@ start_step signoff_function signoff run signoff/wou.toml --only lock,design,benc
 start_step signoff_function_eco signoff run signoff/wou_eco.toml --only lock,design,bench -j "$side_threads" \
   --out build/ci/signoff_function_eco
 
+# Prove that the derivative's active slots and free lines change together only in reset
+start_step proofs_reset make wou64-proofs-reset
+
 # Check the derivative's sources: lock, design, bench, coverage and mutants
 run_step signoff_function_wou64 signoff run signoff/wou64.toml --only lock,design,bench,coverage,mutants \
   -j "$threads" --out build/ci/signoff_function_wou64
 wait
 report_step signoff_function
 report_step signoff_function_eco
+report_step proofs_reset
 
 # Run the derivative's flow through global placement
 run_step flow_place make wou64-place-global THREADS="$threads"

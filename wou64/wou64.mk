@@ -108,3 +108,13 @@ wou64-handoff-views:
 W64_SIGNOFF_OUT ?= $(BUILD)/signoff/wou64
 wou64-signoff:
 	signoff run signoff/wou64.toml --record -j $(CHECK_THREADS) --out $(W64_SIGNOFF_OUT)
+
+# Formal proofs of the derivative: reset and the searches, the slot counts, mutant 1
+include wou64/proofs.mk
+include wou64/proofs_mutant1.mk
+
+# The reset proofs alone, which take under a minute each
+W64_PROOFS_RESET = $(filter reset_% lines_%,$(W64_PROOFS))
+.PHONY: wou64-proofs-reset
+wou64-proofs-reset: $(W64_STAMP) $(W64_PROOF_FILES)
+	@$(call W64_PROVE_LIST,$(W64_PROOFS_RESET),,$(W64_PROOFS_DIR))
