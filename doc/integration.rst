@@ -11,7 +11,8 @@ edge. What is seen at the ports is defined in Equuleus-WOU interface, and how
 the block is built in Equuleus-WOU plan.
 
 Section Release 2.0 gives the derivative at 64 slots, with its own outline
-and views in ``handoff/wou64/``, and what differs from release 1.2. The rest
+and views in ``handoff/wou64/`` (written again for release 2.0.1 on the same
+layout), and what differs from release 1.2. The rest
 of these notes is for release 1.2, the layout of release 1.1 (DEF sha256
 ``d96e3982d3aaeea5``) with one metal-only change: the drain hold, and the fix
 of a translation fill after a flush, made from spare cells with wires on M2
@@ -965,7 +966,8 @@ those of release 1.2, except ``ID`` and the 16 more ``SLOT[s]`` registers.
 Figures in this section are marked
 *release 2.0 build* (its hand-off and own checks) or *release 2.0 run* (the
 sign-off of the release run on the same layout), both in run record
-Release 2.0.
+Release 2.0, and *release 2.0.1 build* (the views written again, run record
+Release 2.0.1).
 
 What differs from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1077,27 +1079,79 @@ for ``core_clk`` at SS on the larger die. The port registers lie within
 15.5 ps of the mean at SS, 10.8 ps at TT and 8.7 ps at FF (release 2.0 run,
 sign-off). Balance your clock to these figures.
 
-The SS model states a ``max_transition`` of 32 ps on ``core_clk``, against
-73 to 74 ps at TT and FF and on release 1.2, and the read-back's stand-in
-for your timer drives the pin at 39.3 ps, so it reports that limit as
-broken. The router's model writer warned that paths into
-``u_context.free_index`` fail when a reset makes the inputs of their gates
-switch together, lowered the slew limit of the clock pin for them, and
-wrote a least period of 1,139.9 ps at SS, which the hand-off script
-replaces with the block's own 1,018.8 ps. The 64 ``active`` bits that feed
-that search are cleared together only by the core reset, which holds
-``free_index`` in reset in the same cycles, so by this reasoning the path
-never carries such a transition into a capture; the sign-off, which does
-not model inputs switching together, gives those paths more than 100 ps of
-setup slack at SS. The block was timed with a ``BUFx4_ASAP7_75t_R`` at the
-pin, which gives about 42 ps at the first buffer, and every clock-tree pin
-stayed within 45 ps (release 2.0 build, own checks). Drive ``core_clk`` with
-no more slew than that buffer gives at SS, and expect your timer to flag the
-model's 32 ps limit until the views are written again (see Open points).
-Two arcs of the models also read later than the block: ``wlk_req_valid``'s
-clock-to-output at SS by 5.09 ps and ``mesh_valid``'s at FF by 3.19 ps,
-against a read-back tolerance of 3 ps or 1%. Both errors are on the safe
-side for your setup checks.
+Timing models and clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.1 gives the same layout new views in ``handoff/wou64/``. Each
+model times the inputs of every gate one by one, as the sign-off does, and
+states the block's least period of each clock and the block's limit at each
+clock pin (release 2.0.1 build, hand-off read-back report):
+
+.. list-table:: Clock pins of the models
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Corner
+     - ``core_clk`` least period
+     - ``reg_clk`` least period
+     - ``core_clk`` limit at the pin
+     - ``reg_clk`` limit at the pin
+     - Stand-in at the pin
+   * - SS
+     - 1,018.76 ps
+     - 684.74 ps
+     - 38.39 ps
+     - 38.35 ps
+     - 39.31 ps, 38.14 ps
+   * - TT
+     - 718.37 ps
+     - 463.73 ps
+     - 38.14 ps
+     - 38.11 ps
+     - 25.46 ps, 24.74 ps
+   * - FF
+     - 585.18 ps
+     - 354.54 ps
+     - 37.75 ps
+     - 37.72 ps
+     - 18.41 ps, 17.91 ps
+
+The limit is the ``max_transition`` of the clock pin in each model and the
+input transition of the clock port in each SDC view. It is the largest slew
+that your timer may read at the pin on the model for every pin of the
+block's clock tree to stay within the grade's 45 ps, root buffer inputs
+included. The wire from each clock pin to its root buffer runs 37 µm up a
+macro channel and adds its own slew, 6.6 ps at SS by the sign-off's timer,
+so the limit lies well below 45 ps. Setup and hold were timed with ramps of
+the limit at both clock ports at every corner and in both modes, with the
+same slack as with the stand-in: +92.24 ps setup at SS and +11.23 ps hold
+at FF (release 2.0.1 build, hand-off timing at the limit).
+
+Drive each clock pin with at least a ``BUFx4f_ASAP7_75t_R`` or its
+equivalent next to the pin. That buffer gives 34.97 ps at the ``core_clk``
+pin at SS on the model. The read-back's stand-in, a ``BUFx4_ASAP7_75t_R``,
+gives 39.31 ps there and breaks the SS limit of ``core_clk`` by 0.92 ps, so
+your timer will flag it with that driver (see Open points).
+
+The router's model writer, left at its default, times the inputs of a gate
+that carry one signal as switching together, and treats registers that a
+reset clears at once the same way. At SS it then warned that paths into
+``u_context.free_index`` fail, lowered the ``core_clk`` pin limit to 32 ps
+and stated a least period of 1,139.9 ps. The 64 ``active`` bits behind that
+search change together only while ``core_reset_q`` holds the search's
+registers in reset, which a formal proof on the derivative's RTL shows for
+functional use (run record Proofs of the derivative), so the views are
+written with every input timed one by one. The writer's least period then
+lies within 0.01% of the block's at every corner.
+
+Capture after a scan load only on the 100 MHz shift clock. The last shift
+edge loads all 64 ``active`` bits at once, and ``core_reset_q`` is on a
+chain, so the capture edge can take ``free_index`` from such a transition
+with reset released. That path is not timed for a 900 MHz capture.
+
+Every sample port's arcs in the models lie within 2.6 ps of the block's own
+timing, with the clock ports at the stand-in and at the limit (release
+2.0.1 build, hand-off read-back report).
 
 Open points
 -----------
@@ -1116,10 +1170,13 @@ Open points
   ``hold``, ``hold_drain``, ``snapshot_quiet``, ``swept_early`` and
   ``swept_response``) are on no scan chain, so scan leaves their stuck-at
   faults untested (the scan chains are those of release 1.1).
-- Release 2.0: the read-back of the views in ``handoff/wou64/`` found three
-  mismatches, the 32 ps slew limit of ``core_clk`` in the SS model and two
-  clock-to-output arcs 5.09 ps (SS) and 3.19 ps (FF) late (see Release 2.0,
-  Power and clocks). The views are committed as written.
+- Release 2.0.1: the read-back's stand-in driver, a ``BUFx4_ASAP7_75t_R``,
+  gives 39.31 ps at the ``core_clk`` pin at SS on the model, over the
+  block's limit there of 38.39 ps, so the hand-off read-back fails on it
+  and ``make signoff`` ends with an error (see Release 2.0, Timing models
+  and clock pins). Raising the limit needs the root buffers at the clock
+  pins, which the channel at the foot of the pins does not allow without a
+  new floorplan.
 - Release 2.0: the sign-off's DRC draws judged 231 of the derivative's
   408 windows (run record Release 2.0); run DRC on the whole block in your
   chip flow.

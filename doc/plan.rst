@@ -1564,6 +1564,38 @@ Release 1.2 review, D5, for its new runs). The Murphi models check one slot
 rule that counts slots, so they are unchanged by the slot count and were not
 run again for the derivative.
 
+Release 2.0.1: the derivative's hand-off views
+----------------------------------------------
+
+Release 2.0.1 keeps the derivative's layout (final DEF sha256
+``1f4f7ff7cee4``) and writes its views again, so that a chip team can read
+them as they are. The hand-off of the derivative (``make wou64-handoff``)
+differs from that of release 1.x in three ways.
+
+The timing models are written with the inputs of every gate timed one by
+one, as the sign-off times the block. The router's writer otherwise times
+inputs that carry one signal, and registers that one reset changes at once,
+as switching together. It then judged that the free-slot search, fed by the
+64 ``active`` bits that only ``core_reset_q`` clears together, fails, and
+lowered the ``core_clk`` pin limit for it. A formal proof shows that more
+than one ``active`` bit changes at an edge only while ``core_reset_q`` is
+asserted in functional use, so ``free_index`` is then held in reset and no
+such transition is captured. Scan capture runs on the 100 MHz shift clock,
+where that path has time. Both models are written and every arc and limit
+compared, and each difference is accounted for in the run record.
+
+The clock pins carry the block's own slew limit, at each corner the largest
+slew that the chip's timer may read on the model for every clock-tree pin to
+stay within the grade's 45 ps. The hand-off derives it on the block, times
+setup and hold with ramps of that slew at the clock ports, writes it into
+the models and the SDC views, and reads the views back at the stand-in and
+at the limit. The models are edited only in that limit and in the least
+period.
+
+The read-back counts every figure from its sources, drivers included, so
+the block's figures keep the wire from each pin to its first buffer, as the
+models' arcs do.
+
 
 Known risks
 -----------
