@@ -763,3 +763,120 @@ case, and G1 to G3 the cases that the review found in it.
        the 1.x function checks run beside the derivative's.
      - CI's time, recorded in the run record Release 2.0: 1,295 s in series
        and 1,065 s with the 1.x checks beside the derivative's.
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0.1 (Equuleus-WOU plan, Release 2.0.1: the
+derivative's hand-off views) was reviewed before the work against the
+budgets and the purpose of the hand-off, where a chip team takes the views
+into its own timing at the grade. H1 to H7 are the plan's items, each with
+its failing case, and J1 to J4 the cases that the review found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - The router's model writer warned that paths into
+       ``u_context.free_index`` fail when a parent's resets switch the
+       inputs of gates together, stated 1,139.9 ps at SS against the
+       block's 1,018.8 ps and lowered the ``core_clk`` pin limit to 32 ps.
+     - Traced in the writer's session: the fan-in of ``free_index`` holds
+       the 64 ``active`` bits, which only ``core_reset_q`` changes
+       together; ``u_buffer.free`` lies outside it. One by one the paths
+       have +119.5 ps at SS, together they need 28.9 ps more than the
+       clock. Release 1.2's writer stated its period within 0.22 ps.
+     - Run record Hand-off views of the derivative, section The writer's
+       warning.
+   * - H2
+     - Without a proof, a model written with the inputs timed one by one
+       could hide a real capture of a reset transition.
+     - SBY proves on the derivative's RTL, with ``core_rst_n``, ``scan_en``
+       and every input free and ``scan_en`` assumed low, that more than one
+       ``active`` bit changes at an edge only while ``core_reset_q`` is
+       asserted, and that more than one line of ``u_buffer.free`` is set
+       only then too. The models are written one by one, and every arc and
+       limit is compared with the writer's default at each corner.
+     - ``make wou64-proofs-reset`` (PASS, in CI), which fails on sources
+       whose reset is taken from the first synchronizer stage (run record
+       Proofs of the derivative); the model comparison (run record Hand-off
+       views of the derivative).
+   * - H3
+     - The writer's limit on the clock pins followed the 80 ps data limit,
+       so a chip timer would accept a clock edge that the block was never
+       timed at.
+     - The hand-off derives at each corner the largest pin slew that keeps
+       every clock-tree pin within 45 ps: 38.39 and 38.35 ps at SS, 38.14
+       and 38.11 at TT, 37.75 and 37.72 at FF for ``core_clk`` and
+       ``reg_clk``. Setup and hold are timed with ramps of it, and it stands
+       in the models and the SDC views. It lies below the stand-in's
+       39.31 ps at SS for ``core_clk``. Moving the root buffers to the pins
+       was tried twice and needs a new floorplan, so it is not done.
+     - The read-back at the limit and at the stand-in in ``make signoff``;
+       the SS stand-in's 0.92 ps over the limit is a listed miss (run
+       record Hand-off views of the derivative, section Clock-pin limit).
+   * - H4
+     - ``mesh_valid`` at FF and ``wlk_req_valid`` at SS read 3.19 and
+       5.09 ps late in the model.
+     - Traced: both timers read the paths alike, and the read-back took the
+       open timer's port row off the block's figure, which holds the wire
+       from the pin to the root buffer. The read-back now counts from the
+       sources, and the arcs read +0.97 and +2.51 ps.
+     - The read-back of every corner in the release build; release 1.2's
+       views read back with it with no mismatch.
+   * - H5
+     - The views of release 2.0 did not hold.
+     - ``handoff/wou64/`` written again, read back at SS, TT and FF in both
+       modes, held by ``[[rebuilt]]``; the integration notes give each
+       model's least period and clock-pin limit.
+     - The sign-off's rebuilt check in the release build; the read-back
+       report.
+   * - H6
+     - Mutants 99 and 1 of the derivative rested on reasoning alone.
+     - A proof that no slot is linked while its count is 128 (the slot count
+       proof), and a proof that mutant 1's response term always equals the
+       design's, which takes ten assertions of the slot count proof as
+       assumptions. No port sequence that shows mutant 1 was found, so no
+       phase was added to the bench patch.
+     - ``make wou64-proof-mutant1``: 15 of 15 runs proved in 127 s, and a
+       failure on a planted early free of a miss entry. The slot count proof
+       had not concluded at this release, so both mutants stay survivors
+       (run record Proofs of the derivative).
+   * - H7
+     - A release whose views fail their read-back, and whose build's
+       sign-off report is emptied by the release run.
+     - The release build, ``make signoff`` from a clean checkout, and the
+       release run with ``--out`` in a folder of its own.
+     - Run record Release 2.0.1.
+   * - J1
+     - A clock-pin limit of 45 ps or more would let a chip drive the pin
+       at a slew that takes the tree past 45 ps.
+     - The limit is derived on the block and the model at each corner
+       (H3), with the ramp and the driven bounds both taken.
+     - Hand-off timing at the limit at SS, TT and FF; the read-back at the
+       limit.
+   * - J2
+     - Scan shift loads all 64 ``active`` bits at once with
+       ``core_reset_q`` on a chain, and a bench assertion covers only the
+       bench's sequences.
+     - The formal proof (H2) with ``core_rst_n`` and ``scan_en`` free and
+       ``scan_en`` assumed low; capture on the 100 MHz shift clock in the
+       integration notes; both models written and compared.
+     - The proof's run; the model comparison (run record Hand-off views of
+       the derivative); Equuleus-WOU integration notes, Release 2.0,
+       Timing models and clock pins.
+   * - J3
+     - The FF mismatch was not read beyond any table, so fixing the
+       warning could not by itself clean the read-back.
+     - The long arcs are an item of their own (H4).
+     - The read-back of every corner in the release build.
+   * - J4
+     - The planned test for mutant 99 already runs in ``registers``.
+     - A proof that no slot is linked while its count is 128 (H6).
+     - The slot count proof, not concluded at this release; mutant 99 stays
+       a survivor.

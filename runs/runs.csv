@@ -57,3 +57,5 @@ wou64_outline,47384,11320,64,5_1_groute,16.3,0.0,5.7,207,not run,78061,10680.9,5
 wou64_outline,47384,11320,64,final,27.2,0.0,10.2,207,0,78724,10732.4,51.5,sign-off figures (run so64_b): 28 passed; rebuilt and record failed with no views committed and no record rows; 9 read-back mismatches; dropped; fillers not counted
 wou64_first,47384,11320,64,final,84.1,0.0,8.1,209,not run,79776,10849.9,52.2,router's figures; hold at FF; fillers not counted; kept as the derivative's layout
 release_2_0,47384,11320,64,final,92.2,0.0,11.2,209,0,79776,10849.9,52.2,make signoff from a clean checkout of 85f3508; sign-off figures of the release run at 3b14421; SIGNOFF PASS; 885 spare cells; fillers not counted
+wou64_root_at_pin,47384,11320,64,final,21.6,0.0,11.6,223,not run,79411,10736.0,51.8,trial for release 2.0.1: root buffers moved to the clock pins after the tree and legalized back 37 um from the pin; router's figures (sign-off slack check: +29.5 setup at SS; +10.9 hold at FF, shift mode); not kept; fillers not counted
+wou64_wide_pin_net,47384,11320,64,final,85.5,0.0,8.8,223,not run,79766,10849.3,52.1,trial for release 2.0.1: clock pin nets on a rule of twice the width on M6 and M7; the router tapered the whole M7 run from the pin; router's figures; not kept; fillers not counted

@@ -241,7 +241,7 @@ derivative's netlist in a scratch folder, not committed:
    * - Root buffers moved to their pins after the tree is built
      - The legalizer put ``clkbuf_0_core_clk`` back at (113.08, 36.99) µm,
        37 µm from the pin; ramp bound 38.41 ps at SS; setup +29.5 ps at SS
-       and hold +12.2 ps at FF by the sign-off's slack check
+       and hold +10.9 ps at FF by the sign-off's slack check
      - No row lies within 35 µm of the south edge there: the channel
        blockage and the macro row's end blockages cover it.
    * - The pin nets on a rule of twice the width on M6 and M7
