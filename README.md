@@ -10,45 +10,51 @@ writes of different PASIDs may pass each other. Misses go to the IOMMU
 walker and PASID invalidations come in on the north edge, and a register
 port on its own clock sits on the south edge. The block is one flat level on
 ASAP7 at 900 MHz for a long-life grade, with 20 SRAM macros. It comes as two
-products: release 1.2, the level `wou` with 48 slots, and release 2.0, the
+products: release 1.2, the level `wou` with 48 slots, and release 2.0.1, the
 derivative at 64 slots, signed off as the level `wou64`. The slot count sets
 how many processes can hold writes in one copy at once.
 
 
 ![Routed layout of release 2.0, the 64-slot derivative](runs/wou64_route_small.png)
 
-**Status: release 2.0, the 64-slot derivative, signed off, SIGNOFF PASS.** The
-release build ran `make signoff` from a clean checkout of commit 85f3508
-with an empty build folder: the release 1.2 layouts rebuilt to their
-recorded digests (`make release-digests`, both equal), then the
-derivative's synthesis, layout to GDS, hand-off views, the whole sign-off
-of `signoff/wou64.toml` with `--record` (SIGNOFF PASS wou64, 29 checks passed, the rebuilt check among them) and the own checks
-on its layout (all passed). The hand-off's read-back of its views found 3
-mismatches (see Open items), so `make signoff` ended with exit status 2
-although the sign-off passed. The release run, `signoff run
-signoff/wou64.toml --release` at commit 3b14421, which adds the recorded
-figures, ended SIGNOFF PASS wou64 with 30 checks passed, the record check among them (run record Release 2.0).
+**Status: release 2.0.1, the 64-slot derivative, signed off, SIGNOFF PASS; its hand-off read-back fails on one listed miss.** Release 2.0.1
+keeps the layout of release 2.0 (final DEF sha256 1f4f7ff7cee4) and writes
+its hand-off views again (run record Release 2.0.1). The release build ran
+`make signoff` from a clean checkout of commit 45c9177 with an empty
+build folder: the release 1.2 layouts rebuilt to their recorded digests
+(`make release-digests`, both equal), then the derivative's synthesis,
+layout to GDS (the same final DEF), hand-off views, the whole sign-off of
+`signoff/wou64.toml` with `--record` (SIGNOFF PASS wou64, 29 checks passed, the rebuilt check of the new views among them) and the own checks
+(all passed). The hand-off's read-back fails on one listed miss: the
+read-back's stand-in driver gives 39.31 ps at the `core_clk` pin at SS,
+over the block's limit there of 38.39 ps (see Open items), so `make
+signoff` ended with exit status 2. The release run, `signoff run
+signoff/wou64.toml --release --out build/signoff/wou64_release` at commit
+45c9177, ended SIGNOFF PASS wou64 with 30 checks passed, the record check among them.
 
 **Release 1.2 stays signed off, SIGNOFF PASS,** and rebuildable from the
 same checkout: `make signoff` rebuilt its 1.1 final DEF (sha256
 d96e3982d3aaeea5) and its ECO's final DEF (sha256 c9faa6149518) byte for
 byte, and `make signoff-1.2` runs its own release procedure (run record
 Release 1.2). Its figures below are those of its release build of commit
-fc3a0d8.
+fc3a0d8. Its committed views read back clean with the read-back of release
+2.0.1.
 
 The design, its floorplan and its clocking are in Equuleus-WOU plan (the
-derivative in its section Release 2.0: the 64-slot derivative), the ports
-and registers in Equuleus-WOU interface, what the chip team needs in
-Equuleus-WOU integration notes, and the release notes of 1.0 to 2.0, all in
-doc/. The views that the chip reads are committed in `handoff/wou64/` for
-release 2.0, `handoff/` for release 1.2 and `handoff/release_1_1/`. The
-sign-off figures of release 2.0 below come from the release run, which
+derivative in its sections Release 2.0: the 64-slot derivative and Release
+2.0.1: the derivative's hand-off views), the ports and registers in
+Equuleus-WOU interface, what the chip team needs in Equuleus-WOU integration
+notes, and the release notes of 1.0 to 2.0.1, all in doc/. The views that
+the chip reads are committed in `handoff/wou64/` for release 2.0.1,
+`handoff/` for release 1.2 and `handoff/release_1_1/`. The sign-off figures
+of the derivative below come from the release run of release 2.0.1, which
 signed off the release build's layout again (the release build's own main
-figures are its record rows in runs/signoff.csv, which the release run's record
-check matched), and the rest
-from the release build's own checks and hand-off.
+figures are its record rows in runs/signoff.csv, which the release run's
+record check matched), and the rest from the release build's own checks and
+hand-off. The tools that the project needs, the `signoff` command among
+them, and which step each runs, are listed in tools/README.rst.
 
-| Target | Limit | Release 2.0 (64 slots) | Release 1.2 (48 slots) |
+| Target | Limit | Release 2.0.1 (64 slots) | Release 1.2 (48 slots) |
 | --- | --- | --- | --- |
 | core_clk at SS, 0.63 V, 100 C, with the grade | 900 MHz, setup slack >= 0 | +92.2 ps | +27.6 ps |
 | Hold, unaged at TT and FF | >= 0 | +11.2 ps (FF) | +5.8 ps (FF) |
@@ -70,7 +76,8 @@ from the release build's own checks and hand-off.
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass, with all 64 slots bound and reused, slots 48 to 63 invalidated and slot 63 rebound; 100% lines and branches; 29 of 30 and 19 of 20 | 12 runs; 100%; 29 of 30, 19 of 20 |
 | Size | cells <= 100,000; planned 76,200 placed without taps and spares | 47,384 synthesized (sign-off count), 76,792 placed without taps and spares (own checks) | 41,500, 66,703 |
 | Spare cells | 1 to 2% of the placed cells | 885 in 59 clusters, 1.14%; reach 20.2 to 22.4 um by kind (`runs/wou64/spare_reach.txt`) | 679 left, 1.01% |
-| Hand-off views | read back against the block, committed views rebuilt equal | rebuilt 10 of 10; read-back: 3 mismatches (see Open items) | read-back passes; rebuilt 10 of 10 |
+| Hand-off views | read back against the block, committed views rebuilt equal | rebuilt 10 of 10; read-back: every sample arc within 2.6 ps at the stand-in and at the clock-pin limit, least periods within 0.01%; 1 miss, the stand-in over the SS `core_clk` limit (see Open items) | read-back passes; rebuilt 10 of 10 |
+| Clock-pin limit (models and SDC views) | every clock-tree pin within 45 ps | `core_clk` 38.39 ps at SS, 38.14 at TT, 37.75 at FF; `reg_clk` 38.35, 38.11, 37.72 ps; setup and hold met at it | not stated |
 | Power at TT, workload | reported | 118.1 mW, of it about 100 mW in the macros (estimate) | 116.3 mW |
 
 The RTL of release 1.x was frozen at commit d87b6a0, with one change at
@@ -84,29 +91,39 @@ of changes). Its layout reads `wou64/settings.tcl` after the shared settings.
 
 ## Open items
 
-Release 2.0:
+Release 2.0.1:
 
-- The hand-off's read-back of the views in `handoff/wou64/` found three
-  mismatches: the SS model's `core_clk` slew limit of 32 ps (73 to 74 ps at
-  TT and FF), which the router's model writer lowered because it judged that
-  paths into `u_context.free_index` fail when a reset switches the inputs of
-  their gates together, and the clock-to-output arcs of `wlk_req_valid` at
-  SS (+5.09 ps) and `mesh_valid` at FF (+3.19 ps) against a tolerance of
-  3 ps or 1%. `make signoff` therefore ends with an error after the sign-off
-  and the own checks have passed. The views are committed as written (run
-  record Release 2.0; Equuleus-WOU integration notes, Release 2.0).
+- The hand-off's read-back fails on one item: the read-back's stand-in
+  driver, a `BUFx4_ASAP7_75t_R`, gives 39.31 ps at the `core_clk` pin at SS
+  on the model, 0.92 ps over the block's limit there (38.39 ps), so `make
+  signoff` ends with an error after the sign-off and the own checks have
+  passed. The limit lies 6.6 ps under the grade's 45 ps because the wire
+  from the pin to the root buffer runs 37 µm up a macro channel; a
+  `BUFx4f_ASAP7_75t_R` at the pin gives 34.97 ps. Moving the root buffers
+  to the pins was tried twice and needs rows at the foot of that channel, a
+  new floorplan and so a release 2.1 (run record Hand-off views of the
+  derivative).
+- The models are written with every input timed one by one. Of the arcs in
+  which they differ from the writer's default, 301 at SS (288 to 314 at the
+  other corners), setup and hold arcs of input buses up to 11.45 ps, are
+  not matched by the same session's port slacks; they are attributed to the
+  writer's treatment of inputs that a parent's reset switches together, not
+  proved harmless (same run record).
+- Mutants 99 (bit 7 of `u_context.count[55]` stuck at 0 in the increment)
+  and 1 (`u_buffer.response_hits[65]` stuck at 0) of the derivative's draws
+  still survive. The slot count proof, which states that no slot is linked
+  while its count is 128 (`make wou64-proofs`), had not concluded when this
+  release landed. Mutant 1 has a formal proof that its response term always
+  equals the design's (`make wou64-proof-mutant1`, 15 of 15 runs in 127 s),
+  but it takes ten facts of the slot count proof as assumptions, and no
+  port sequence that shows it was found. Neither is recorded as equivalent
+  (run record Proofs of the derivative).
 - The sign-off's DRC draws judged 231 of the derivative's 408 windows
-  (the release run's draw and nine seeded draws), each with no judged
-  marker; the other 177 windows are not DRC-checked
+  (release 2.0's release run's draw and nine seeded draws), each with no
+  judged marker; the other 177 windows are not DRC-checked
   (`runs/wou64/drc_windows.txt` lists them).
 - `u_regs.hold` carries a load enable and no clock gate, like the other
   single-bit states, and is listed in `wou64/ungated_registers.txt`.
-- Mutants 1 (`u_buffer.response_hits[65]` stuck at 0) and 99 (bit 7 of
-  `u_context.count[55]` stuck at 0) of the derivative's draws survive. Each
-  is argued to be unobservable at the ports (line 65's waiting bit clears
-  before its miss entry can be reused; the count's bit 7 is set only when
-  the slot holds all 128 lines, and no line can then be linked to it),
-  by reasoning that no proof backs.
 - Global routing ends 209 tracks over the adjusted capacity, all on edges
   that keep free tracks, and detailed routing is clean.
 - The Murphi models were not run again for the derivative: they model one
@@ -157,20 +174,22 @@ derivative (`signoff/wou64.toml`), then, on the derivative alone, coverage
 and mutants, the layout flow through global placement and scan stitching,
 the equivalence proof of that netlist against the derivative's RTL, the
 early sign-off on the stitched DEF and the floorplan check. The 1.x function
-checks run in the background beside the derivative's. It ends with a line
-`ci: N passed, N failed in N s`; on a clean clone alone on this machine it
-took 1,065 s (run record Release 2.0).
+checks and the derivative's reset proofs run in the background beside the
+derivative's function checks. It ends with a line `ci: N passed, N failed
+in N s`; on a clean clone alone on this machine it took 1,065 s before the
+reset proofs were added (run record Release 2.0).
 
 | Command | What it does |
 | --- | --- |
-| `make signoff` | Release 2.0: the release 1.2 layouts rebuilt to their digests (`make release-digests`), then the derivative's synthesis, layout to GDS, hand-off views, whole sign-off of `signoff/wou64.toml` with `--record`, and own checks |
+| `make signoff` | Release 2.0.1: the release 1.2 layouts rebuilt to their digests (`make release-digests`), then the derivative's synthesis, layout to GDS, hand-off views with their read-back, whole sign-off of `signoff/wou64.toml` with `--record`, and own checks |
 | `make signoff-1.2` | Release 1.2: synthesis and the 1.1 layout to GDS, the ECO on it, the ECO's hand-off views, its whole sign-off with `--record` and its own checks |
 | `make signoff-1.1` | The whole sign-off of the 1.1 layout on its own configuration |
 | `make release-digests` | Rebuild the 1.1 final DEF and the ECO's final DEF and compare them with the digests on record; run it after any change to a shared script or setting |
 | `make wou64-src`, `make wou64-bench`, `make wou64-synth` | The derivative's sources in `build/wou64/src` (the 1.2 patches and `wou64/`'s), its bench and its synthesis |
 | `make wou64-place-global`, `make wou64-place`, `make wou64-placed-paths`, `make wou64-global-route`, `make wou64-gds` | The derivative's layout stages, and its ten worst placed setup paths before the first route |
 | `make wou64-own-checks`, `make wou64-worst-paths`, `make wou64-layout-check` | The own checks, the worst routed paths and the floorplan check of the derivative |
-| `make wou64-handoff`, `make wou64-handoff-views` | The derivative's hand-off views in `build/wou64/handoff`, read back against the block, and their copy into `handoff/wou64/` |
+| `make wou64-handoff`, `make wou64-handoff-views` | The derivative's hand-off views in `build/wou64/handoff`: models timed one by one and compared with the writer's default, the clock-pin limit, timing at it, the views read back at the stand-in and at the limit; and their copy into `handoff/wou64/` |
+| `make wou64-proofs`, `make wou64-proofs-reset`, `make wou64-proofs-bad`, `make wou64-proof-mutant1`, `make wou64-proof-mutant1-bad` | The derivative's formal proofs (reset and the free searches, the slot counts, mutant 1), and the same on sources with a planted fault, where each must fail |
 | `make wou64-equiv`, `make wou64-equiv-place` | Equivalence of the derivative's synthesized or placed netlist with its RTL |
 | `make bench` | The thirteen testbench runs on the 1.1 RTL, with the slot index bounds; `flush_response` fails there (design review, X7) |
 | `make xcheck` | Four-state check that no control output is unknown after each reset |
@@ -197,8 +216,9 @@ The project needs the `signoff` command, which is its sign-off, and the
 installed synthesis tool, router, simulator and equivalence checker; their
 versions and the step that each one runs are in the README of tools/. It also
 uses Verilator, OpenROAD, OpenSTA, KLayout, Python 3, rsync and patch as
-installed (`.ci/run` installs the last two where they are missing), the
-ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and Rumur for `make model`.
+installed (`.ci/run` installs the last two where they are missing), SBY
+with Yosys and Yices for the formal proofs, the ASAP7 platform in
+`$FLOW_HOME/platforms/asap7`, and Rumur for `make model`.
 
 ## Layout of the repository
 
@@ -211,10 +231,10 @@ ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and Rumur for `make model`.
 | `flow/` | Layout stages and settings, the ECO stage and the digest check of release 1.2 |
 | `tools/` | Everything that names a tool of the flow |
 | `scripts/` | The project's own checks and generators |
-| `signoff/` | Sign-off configurations of release 1.1 (`wou.toml`), 1.2 (`wou_eco.toml`) and 2.0 (`wou64.toml`), the specification's limits and the clock gating list |
-| `doc/` | Plan, interface, design review, models, integration notes and release notes 1.0 to 2.0 |
+| `signoff/` | Sign-off configurations of release 1.1 (`wou.toml`), 1.2 (`wou_eco.toml`) and 2.0.1 (`wou64.toml`), the specification's limits and the clock gating list |
+| `doc/` | Plan, interface, design review, models, integration notes and release notes 1.0 to 2.0.1 |
 | `eco/` | The release 1.2 ECO: RTL and bench patches, the metal patch of spare cells, its make include and ungated-register list |
-| `wou64/` | The derivative: its RTL and bench patches, layout settings, make include and ungated-register list |
-| `handoff/` | LEF abstract, Liberty models and stand-alone SDC of release 1.2; release 1.1's in `handoff/release_1_1/`, release 2.0's in `handoff/wou64/` |
+| `wou64/` | The derivative: its RTL and bench patches, layout settings, make includes, formal proofs and ungated-register list |
+| `handoff/` | LEF abstract, Liberty models and stand-alone SDC of release 1.2; release 1.1's in `handoff/release_1_1/`, release 2.0.1's in `handoff/wou64/` |
 | `runs/` | Run table, run records, layout pictures and report excerpts |
 | `tests/cases/` | Test inputs written by the project |
