@@ -2,7 +2,7 @@
 
 W64_PROOFS_DIR = $(W64_BUILD)/proofs
 W64_PROVE = wou64/proofs/prove.sh
-W64_PROOF_FILES = $(wildcard wou64/proofs/*.sv wou64/proofs/*.v wou64/proofs/*.sby) $(W64_PROVE)
+W64_PROOF_FILES = $(wildcard wou64/proofs/*.sv wou64/proofs/*.svh wou64/proofs/*.v wou64/proofs/*.sby) $(W64_PROVE)
 
 # One entry per proof: name, sby file, task, verdict expected on the derivative's sources
 # The witness run refutes two lines changing in one edge outside reset, so its
@@ -11,13 +11,14 @@ W64_PROOFS = \
   reset_active:reset_search:active:PASS \
   reset_lines:reset_search:lines:PASS \
   lines_witness:reset_search:witness:FAIL \
-  slot_count:slot_count::PASS
+  slot_bindings:slot_count:bindings:PASS \
+  slot_count:slot_count:counts:PASS
 
 # The same proofs on sources with a planted fault, where each must fail
 W64_PROOFS_BAD = \
   reset_active:reset_search:active:FAIL:reset \
   reset_lines:reset_search:lines:FAIL:reset \
-  slot_count:slot_count::FAIL:count
+  slot_count:slot_count:counts:FAIL:count
 
 # Run each entry of a list in turn, and fail at the end if any verdict was not the one expected
 # The runs are serial: each solver takes one thread.

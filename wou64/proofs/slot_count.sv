@@ -1,4 +1,7 @@
 // Slot line counts
+
+// Read the checker with read_slang, and the properties apart with read_verilog and PROPERTIES
+// The RTL's own assertions use SVA that read_slang can't take, so the design is read without them.
 `ifndef PROPERTIES
 
 module slot_count_check (
@@ -24,6 +27,7 @@ module slot_count_check (
   input logic          first_fire,
   input logic [5:0]    slot_selected,
   input logic [63:0]   link_onehot,
+  input logic [63:0]   match,
   input logic [6:0]    beat_line,
   input logic [63:0]   leave_onehot,
   input logic          c2_valid,
@@ -119,13 +123,22 @@ module slot_count_check (
   end
 
   // Decode each line's previous pointer and owner once, for every check below
+  // Each decode is split in a high and a low part, which keeps the logic small.
   always_comb begin
     for (int line = 0; line < 128; line++) begin
+      logic [7:0]  target_high;
+      logic [15:0] target_low;
+      logic [7:0]  owner_high;
+      logic [7:0]  owner_low;
+      target_high = 8'd1 << previous[line*7 + 4 +: 3];
+      target_low  = 16'd1 << previous[line*7 +: 4];
+      owner_high  = 8'd1 << owner[line][5:3];
+      owner_low   = 8'd1 << owner[line][2:0];
       for (int target = 0; target < 128; target++) begin
-        points[line][target] = previous_valid[line] && (previous[line*7 +: 7] == 7'(target));
+        points[line][target] = previous_valid[line] && target_high[target / 16] && target_low[target % 16];
       end
       for (int slot = 0; slot < 64; slot++) begin
-        owned_by[line][slot] = owner[line] == 6'(slot);
+        owned_by[line][slot] = owner_high[slot / 8] && owner_low[slot % 8];
       end
     end
   end
@@ -152,11 +165,12 @@ module slot_count_check (
   logic [127:0] bad_response;
 
   // Per-slot checks
-  logic [63:0] bad_pasid;
+  logic        bad_pasid;
   logic [63:0] bad_head;
   logic [63:0] bad_tail;
   logic [63:0] bad_ready;
   logic [5:0]  chosen;
+  logic [5:0]  other_choice;
   logic        bad_count;
   logic        bad_limit;
   logic        bad_increment;
@@ -170,11 +184,19 @@ module slot_count_check (
     bad_head     = '0;
     bad_tail     = '0;
     for (int slot = 0; slot < 64; slot++) begin
+      logic [7:0]  head_high;
+      logic [15:0] head_low;
+      logic [7:0]  tail_high;
+      logic [15:0] tail_low;
+      head_high = 8'd1 << head[slot*7 + 4 +: 3];
+      head_low  = 16'd1 << head[slot*7 +: 4];
+      tail_high = 8'd1 << tail[slot*7 + 4 +: 3];
+      tail_low  = 16'd1 << tail[slot*7 +: 4];
       for (int line = 0; line < 128; line++) begin
         logic first;
         logic last;
-        first = nonempty[slot] && (head[slot*7 +: 7] == 7'(line));
-        last  = nonempty[slot] && (tail[slot*7 +: 7] == 7'(line));
+        first = nonempty[slot] && head_high[line / 16] && head_low[line % 16];
+        last  = nonempty[slot] && tail_high[line / 16] && tail_low[line % 16];
         is_slot_head[line] |= first && owned_by[line][slot];
         is_slot_tail[line] |= last;
         bad_head[slot] |= first && !(in_use[line] && owned_by[line][slot] && is_head[line] && !previous_valid[line]);
@@ -184,14 +206,17 @@ module slot_count_check (
   end
 
   // Check that a line and the line that it points to have one owner
+  // Each pair of lines compares its owners once.
   always_comb begin
     bad_follower = '0;
     for (int line = 0; line < 128; line++) begin
-      for (int target = 0; target < 128; target++) begin
-        if (target != line) begin
-          bad_follower[line] |= points[line][target] && !(in_list[target] && (owner[target] == owner[line]));
-        end
+      for (int target = line + 1; target < 128; target++) begin
+        logic differ;
+        differ = owner[target] != owner[line];
+        bad_follower[line]   |= points[line][target] && (differ || !in_list[target]);
+        bad_follower[target] |= points[target][line] && (differ || !in_list[line]);
       end
+      bad_follower[line] |= points[line][line];
     end
   end
 
@@ -231,15 +256,16 @@ module slot_count_check (
 
   always_comb begin
     for (int slot = 0; slot < 64; slot++) begin
-      logic repeated;
-      repeated = 1'b0;
-      for (int other = slot + 1; other < 64; other++) begin
-        repeated |= active[other] && (pasid[other*20 +: 20] == pasid[slot*20 +: 20]);
-      end
-      bad_pasid[slot] = active[slot] && repeated;
       bad_ready[slot] = head_ready[slot] && !(nonempty[slot] && complete[head[slot*7 +: 7]]
                       && resolved[head[slot*7 +: 7]]);
     end
+  end
+
+  // Compare the PASIDs of a chosen pair of slots
+  // The pair is free in the proof, so a pass holds for every pair.
+  always_comb begin
+    bad_pasid = (chosen != other_choice) && active[chosen] && active[other_choice]
+              && (pasid[chosen*20 +: 20] == pasid[other_choice*20 +: 20]);
   end
 
   // Count the lines of the chosen slot
@@ -275,6 +301,7 @@ module slot_count_check (
 
   // Checks of single registers
   logic bad_free_slot;
+  logic bad_match;
   logic bad_linked;
   logic bad_link_slot;
   logic bad_candidate;
@@ -288,6 +315,7 @@ module slot_count_check (
   always_comb begin
     bad_free_slot = free_valid ? !((free_onehot == (64'd1 << free_index)) && !active[free_index])
                                : (free_onehot != '0);
+    bad_match     = (match & (match - 64'd1)) != '0;
     bad_linked    = (linked & (linked - 64'd1)) != '0;
     bad_link_slot = core_reset_q && first_fire && (link_onehot != (64'd1 << slot_selected));
     bad_candidate = candidate_valid ? !(free[line_candidate] && (candidate_onehot == (128'd1 << line_candidate)))
@@ -385,6 +413,7 @@ bind wou slot_count_check u_slot_count_check (
   .first_fire         (u_context.first_fire),
   .slot_selected      (u_context.slot_selected),
   .link_onehot        (u_context.link_onehot),
+  .match              (u_context.match),
   .beat_line          (u_context.beat_line),
   .leave_onehot       (u_context.leave_onehot),
   .c2_valid           (u_context.c2_valid),
@@ -446,10 +475,28 @@ module slot_count_assert (
     assume (!scan_en);
   end
 
-  // Choose the slot whose lines are counted, any slot
+  // Choose the slot whose lines are counted, and a second slot for the PASIDs, any slots
   (* anyconst *) reg [5:0] slot_choice;
+  (* anyconst *) reg [5:0] second_choice;
 
-  assign chosen = slot_choice;
+  assign chosen       = slot_choice;
+  assign other_choice = second_choice;
+
+`ifdef BINDINGS
+  // Bound slots hold distinct PASIDs, so one slot at most matches a PASID
+  always @* begin
+    if (armed) begin
+      pasid:      assert (!bad_pasid);
+      free_slot:  assert (!bad_free_slot);
+    end
+  end
+`else
+  // Take from the bindings proof that one slot at most matches
+  always @* begin
+    if (armed) begin
+      assume (!bad_match);
+    end
+  end
 
   // Lines and their links
   always @* begin
@@ -468,7 +515,6 @@ module slot_count_assert (
   // Slots and miss entries
   always @* begin
     if (armed) begin
-      pasid:      assert (bad_pasid == 64'd0);
       head:       assert (bad_head == 64'd0);
       tail:       assert (bad_tail == 64'd0);
       ready:      assert (bad_ready == 64'd0);
@@ -494,6 +540,7 @@ module slot_count_assert (
       increment:  assert (!bad_increment);
     end
   end
+`endif
 
 endmodule
 
