@@ -176,8 +176,8 @@ the equivalence proof of that netlist against the derivative's RTL, the
 early sign-off on the stitched DEF and the floorplan check. The 1.x function
 checks and the derivative's reset proofs run in the background beside the
 derivative's function checks. It ends with a line `ci: N passed, N failed
-in N s`; on a clean clone alone on this machine it took 1,065 s before the
-reset proofs were added (run record Release 2.0).
+in N s`; on a clean clone of commit 947da24 on this machine it passed 10
+steps in 1,086 s, beside the slot count proof's own runs.
 
 | Command | What it does |
 | --- | --- |
