@@ -81,7 +81,23 @@ proof, a k-induction over those invariants with the ingress, the teardown
 engine and the register port cut to free outputs, had not concluded when
 this release landed: runs of up to 60 minutes ended without a verdict while
 the invariants were still being strengthened. Mutant 99 stays a survivor,
-and ``make wou64-proofs`` fails until that proof passes.
+and ``make wou64-proofs`` fails until that proof passes. Its last runs,
+11:10 to 11:56: ``slot_bindings`` (a free pair of active slots has distinct
+PASIDs) timed out at 600 s, and ``slot_count`` ended UNKNOWN after 378 s
+with the induction failing on ``link_slot``. In that trace ``match`` has two
+bits set while the check's ``bad_match`` reads 0, against the assumption
+``!bad_match``. The netlist computes ``bad_match`` correctly, so whether the
+trace is shown wrongly or the assumption is not applied under ``multiclock
+on`` is not known; it must be settled before the split into ``bindings``
+and ``counts`` is relied on. On the planted fault (a reset that leaves every
+count at 255) ``slot_count`` fails at step 1, in 167 s.
+
+In the witness trace of ``lines_witness``, at the edge after cycle 275,
+line 9 is taken for a write that binds slot 4 while the faulted line 0 of
+slot 0 leaves, so ``free[9]`` falls and ``free[0]`` rises with
+``core_reset_q`` high: the take and the leave are independent branches of
+the buffer's line update. The witness assumes every tag invalid (faults
+write no fill) and starts from a zero state.
 
 Mutant 1
 --------
