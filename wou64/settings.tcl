@@ -8,3 +8,6 @@
 # routed cells fill 52.2% of the core; sizing from its own routed area instead
 # routed to 51.5% with less setup slack, so the estimate stands.
 set routed_cell_area 10700.0
+
+# Clock entry at the pins
+source [file join [file dirname [info script]] clock_entry.tcl]

@@ -54,6 +54,10 @@ W64_LAYOUT_TARGETS = floorplan place-global place placed-paths cts global-route 
 $(addprefix wou64-,$(W64_LAYOUT_TARGETS)): wou64-%: wou64-synth
 	$(MAKE) --no-print-directory $* $(W64_LAYOUT_VARS) THREADS=$(W64_THREADS)
 
+# The settings source the clock entry's script, so every stage reads it too
+W64_CLOCK_ENTRY = wou64/clock_entry.tcl
+$(foreach stage,$(LAYOUT_STAGES),$(W64_LAYOUT_DIR)/$(stage).odb): $(W64_LAYOUT_DIR)/sums/$(W64_CLOCK_ENTRY).sum
+
 wou64-layout-image: wou64-place
 	$(MAKE) --no-print-directory layout-image $(W64_LAYOUT_VARS) THREADS=$(W64_THREADS) LAYOUT_IMAGE=runs/wou64_place.png
 wou64-route-image: wou64-fill
@@ -61,8 +65,10 @@ wou64-route-image: wou64-fill
 
 # The floorplan check on the placed derivative, against its own settings
 W64_CHECK_DEF ?= $(W64_LAYOUT_DIR)/3_4_place.def
+# and a row within reach of each clock pin for its entry buffer
 wou64-layout-check:
 	python3 scripts/check_floorplan.py --def $(W64_CHECK_DEF) --settings $(W64_SETTINGS) --settings flow/settings.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 wou64/check_clock_entry.py --def $(W64_CHECK_DEF)
 
 # Equivalence of the derivative's netlists with its RTL
 wou64-equiv: wou64-synth
