@@ -229,7 +229,7 @@ def faces(orient, side):
     return east_facing if side == "east" else not east_facing
 
 
-def check_macros(boxes, core):
+def check_macros(boxes, core, entry_channel):
     print("macros")
     report(len(boxes) == 20, "%d macros" % len(boxes))
     for way in range(4):
@@ -255,8 +255,12 @@ def check_macros(boxes, core):
         order = sorted(south, key=lambda word: boxes[south[word]][2])
         for west, east in zip(order[0::2], order[1::2]):
             gap = boxes[south[east]][2] - boxes[south[west]][4]
+            # A derivative may widen the middle channel for an island of rows at its foot
+            widest = CHANNEL_MIN_UM
+            if entry_channel and (west, east) == ("u_data3", "u_data4"):
+                widest = entry_channel + 0.01
             report(faces(boxes[south[west]][1], "east") and faces(boxes[south[east]][1], "west")
-                   and 0 < gap < CHANNEL_MIN_UM,
+                   and 0 < gap < widest,
                    "south pair %s and %s mirrored, pins facing a %.2f um channel" % (west, east, gap))
         expected = ["u_head1"] + ["u_data%d" % index for index in range(8)] + ["u_head0"]
         report(order == expected,
@@ -409,7 +413,8 @@ def main():
     core = check_outline(design, sizes, float(settings.get("core_margin", 0)),
                          float(settings.get("routed_cell_area", 0)))
     boxes = macro_boxes(design, sizes, macro_masters)
-    check_macros(boxes, core)
+    entry_channel = float(settings["clock_entry_channel_width"]) if "clock_entry_channel_width" in settings else None
+    check_macros(boxes, core, entry_channel)
     check_channels(design, boxes, core)
     check_pins(design, boxes)
     sync_pattern = settings.get("sync_first_stage_pattern", "*sync*stage1*").replace("*", ".*")

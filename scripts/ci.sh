@@ -77,8 +77,8 @@ report_step signoff_function
 report_step signoff_function_eco
 report_step proofs_reset
 
-# Run the derivative's flow through global placement
-run_step flow_place make wou64-place-global THREADS="$threads"
+# Run the derivative's flow through global placement and its legalization
+run_step flow_place make wou64-place THREADS="$threads"
 
 # Prove the placed netlist equal to the derivative's RTL
 run_step equivalence make wou64-equiv-place W64_PLACE_NETLIST=build/wou64/layout/3_2_stitch.v THREADS="$threads"
@@ -87,8 +87,9 @@ run_step equivalence make wou64-equiv-place W64_PLACE_NETLIST=build/wou64/layout
 run_step signoff_early signoff run signoff/wou64.toml --early build/wou64/layout/3_2_stitch.def -j "$threads" \
   --out build/ci/signoff_early
 
-# Hold the placed design to the floorplan and scan targets
-run_step floorplan_check make wou64-layout-check W64_CHECK_DEF=build/wou64/layout/3_2_stitch.def
+# Hold the legal placement to the floorplan and scan targets
+# Global placement leaves cells in the blocked channels, which the legalizer moves out.
+run_step floorplan_check make wou64-layout-check W64_CHECK_DEF=build/wou64/layout/3_4_place.def
 
 echo "ci: $passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]

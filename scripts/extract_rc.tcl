@@ -27,6 +27,10 @@ if {$routed == 0} {
 }
 puts "extract_rc: $routed nets with routes"
 
+# Give the vias the kit's resistance, as the sign-off's extraction does
+source [file join [file dirname [info script]] via_resistance.tcl]
+set_via_resistance $platform_dir extract_rc
+
 # Extract with the kit's one set of rules
 # ASAP7 ships a single rule set, so the same parasitics serve every corner.
 define_process_corner -ext_model_index 0 nominal

@@ -29,22 +29,8 @@ if {$routed == 0} {
 puts "handoff_extract: $routed of [llength $nets] nets have routes"
 
 # Give the vias the kit's resistance
-# The technology LEF of ASAP7 states no cut resistance, so every via would be
-# extracted at 0 ohm. The platform's RC settings hold the kit's values (kohm).
-set handle [open $platform_dir/setRC.tcl]
-set cuts [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $handle]]
-close $handle
-if {[llength $cuts] == 0} {
-  error "handoff_extract: no via resistance in $platform_dir/setRC.tcl"
-}
-foreach {line name kohm} $cuts {
-  set layer [[ord::get_db_tech] findLayer $name]
-  if {$layer eq "NULL"} {
-    error "handoff_extract: $platform_dir/setRC.tcl names via layer $name, which the technology LEF lacks"
-  }
-  $layer setResistance [expr {$kohm * 1000.0}]
-  puts [format "handoff_extract: %s %.1f ohm a cut" $name [$layer getResistance]]
-}
+source [file join [file dirname [info script]] via_resistance.tcl]
+set_via_resistance $platform_dir handoff_extract
 
 # Choose the corner's model of the kit's rules
 # ASAP7 ships a single model, so every corner takes model 0, each in a run of

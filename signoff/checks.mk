@@ -30,7 +30,7 @@ check-inputs:
 $(CHECK_SUMS)/def.sum $(CHECK_SUMS)/netlist.sum: check-inputs ;
 
 # Extract the routed layout
-$(CHECK_SPEF): $(CHECK_SUMS)/def.sum scripts/extract_rc.tcl
+$(CHECK_SPEF): $(CHECK_SUMS)/def.sum scripts/extract_rc.tcl scripts/via_resistance.tcl
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$@ \
 	  openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/extract_rc.tcl > $(@D)/extract.log 2>&1 \
