@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock entry check of a derivative DEF: a row within reach of each clock pin."""
+"""Clock entry check of a derivative DEF: a row within reach of each clock pin, and no cell in
+the middle south channel above its foot."""
 
 import argparse
 import glob
@@ -8,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from def_reader import Def, ParseError  # noqa: E402
+from def_reader import Def, Lef, ParseError  # noqa: E402
 
 CLOCK_PORTS = ["core_clk", "reg_clk"]
 REACH_UM = 5.0
@@ -51,6 +52,8 @@ def main():
                                                              os.path.join(os.environ.get("FLOW_HOME", ""),
                                                                           "platforms", "asap7")))
     parser.add_argument("--reach-um", type=float, default=REACH_UM)
+    parser.add_argument("--channel", action="store_true",
+                        help="check the channel too; cells are legal only after detailed placement")
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -84,7 +87,34 @@ def main():
             "pass" if ok else "FAIL", port, best[1], best[0], args.reach_um))
         failures += not ok
 
-    print("clock entry check: %s" % ("PASS" if failures == 0 else "FAIL, %d clock pins out of reach" % failures))
+    # The channel between the middle pair holds no cell above the reach of the pins
+    if not args.channel:
+        print("clock entry check: %s, channel not checked" % ("PASS" if failures == 0 else "FAIL, %d faults" % failures))
+        return 1 if failures else 0
+    lef = Lef()
+    lef.read_platform(args.platform)
+    pair = {}
+    for name, (master, x, y, orient) in design.components.items():
+        for word in ("u_data3", "u_data4"):
+            if re.search(r"(^|[./])%s([./]|$)" % word, name) and master == "fakeregfile_128x64" and x is not None:
+                width, height = lef.sizes[master]
+                pair[word] = (x, y, x + round(width * design.dbu), y + round(height * design.dbu))
+    if len(pair) != 2:
+        print("FAIL  middle south pair u_data3 and u_data4 not found")
+        failures += 1
+    else:
+        x0, x1 = pair["u_data3"][2], pair["u_data4"][0]
+        y0 = min(row[2] for row in rows) + round(args.reach_um * design.dbu)
+        y1 = pair["u_data3"][3]
+        inside = [name for name, (master, x, y, orient) in design.components.items()
+                  if x is not None and x0 < x < x1 and y0 < y < y1]
+        ok = not inside
+        print("%s  middle south channel %.3f um wide, %d cells between %.3f and %.3f um%s" % (
+            "pass" if ok else "FAIL", (x1 - x0) / design.dbu, len(inside), y0 / design.dbu, y1 / design.dbu,
+            ", first %s" % inside[0] if inside else ""))
+        failures += not ok
+
+    print("clock entry check: %s" % ("PASS" if failures == 0 else "FAIL, %d faults" % failures))
     return 1 if failures else 0
 
 

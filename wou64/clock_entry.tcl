@@ -5,17 +5,8 @@
 # call the procedures below through the stage hooks at the end of this file.
 # The buffers stand in the island from the floorplan on, and join the clock nets only once the
 # tree is built: the tree builder then builds the tree as for release 2.0, with its root at the
-# channel mouth, and the entry buffer goes in between the pin and that root.
-
-set clock_entry_ports {core_clk reg_clk}
-set clock_entry_master BUFx16f_ASAP7_75t_SL
-# Middle south channel, between u_data3 and u_data4, wide enough for a tapped row after its
-# halos: the tapper's minimum row width of 14.0 um plus two sites, and 2 um halos each side
-set clock_entry_channel_width 18.5
-# Rows of the island, counted from the core's south edge
-set clock_entry_rows 4
-# Longest wire from a clock pin to its entry buffer's input, as a Manhattan distance
-set clock_entry_reach 5.0
+# channel mouth, and the entry buffer goes in between the pin and that root. The settings that
+# size the island stand in wou64/settings.tcl.
 
 proc entry_um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -1,5 +1,5 @@
 # Close view of the clock entry at the foot of the middle south channel
-# AREA is the window in um; with LEF_DIR and ROUTED set, the signal wires on M2 to M7 are drawn too.
+# AREA is the window in um; with LEF_DIR and ROUTED set, the clock wires on M2 to M7 are drawn too.
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
@@ -19,6 +19,7 @@ foreach layer $hidden {
 }
 lappend options -display_option {Nets/Power false}
 lappend options -display_option {Nets/Ground false}
+lappend options -display_option {Nets/Signal false}
 lappend options -display_option {Misc/Instances/Names true}
 lappend options -display_option {Blockages/Placement true}
 save_image -area $::env(AREA) -width 1200 {*}$options [file normalize $::env(IMAGE)]

@@ -10,4 +10,13 @@
 set routed_cell_area 10700.0
 
 # Clock entry at the pins
+set clock_entry_ports {core_clk reg_clk}
+set clock_entry_master BUFx16f_ASAP7_75t_SL
+# Middle south channel, between u_data3 and u_data4, wide enough for a tapped row after its
+# halos: the tapper's minimum row width of 14.0 um plus two sites, and 2 um halos each side
+set clock_entry_channel_width 18.5
+# Rows of the island, counted from the core's south edge
+set clock_entry_rows 4
+# Longest wire from a clock pin to its entry buffer's input, as a Manhattan distance
+set clock_entry_reach 5.0
 source [file join [file dirname [info script]] clock_entry.tcl]

@@ -65,10 +65,12 @@ wou64-route-image: wou64-fill
 
 # The floorplan check on the placed derivative, against its own settings
 W64_CHECK_DEF ?= $(W64_LAYOUT_DIR)/3_4_place.def
-# and a row within reach of each clock pin for its entry buffer
+# and a row within reach of each clock pin for its entry buffer; the channel above the island
+# is checked on legal placements only, since global placement leaves cells in blocked areas
+W64_ENTRY_CHANNEL = $(if $(filter %3_1_gplace.def %3_2_stitch.def,$(W64_CHECK_DEF)),,--channel)
 wou64-layout-check:
 	python3 scripts/check_floorplan.py --def $(W64_CHECK_DEF) --settings $(W64_SETTINGS) --settings flow/settings.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 wou64/check_clock_entry.py --def $(W64_CHECK_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 wou64/check_clock_entry.py --def $(W64_CHECK_DEF) $(W64_ENTRY_CHANNEL)
 
 # Equivalence of the derivative's netlists with its RTL
 wou64-equiv: wou64-synth
@@ -97,6 +99,7 @@ W64_CHECK_VARS = CHECKS_DIR=$(W64_BUILD)/checks CHECK_LAYOUT_DIR=$(W64_LAYOUT_DI
 .PHONY: wou64-own-checks wou64-worst-paths wou64-handoff wou64-handoff-views wou64-signoff
 wou64-own-checks: $(W64_STAMP) $(W64_UNGATED)
 	$(MAKE) --no-print-directory own-checks $(W64_CHECK_VARS)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 wou64/check_clock_entry.py --def $(W64_LAYOUT_DIR)/final.def --channel
 
 wou64-worst-paths:
 	$(MAKE) --no-print-directory worst-paths $(W64_CHECK_VARS)
