@@ -126,23 +126,34 @@ own-checks-test: $(CHECK_NETLIST) $(CHECK_DEF)
 	python3 tests/own_checks_test.py --dir $(OWN_TEST_DIR) --platform $(PLATFORM_DIR) \
 	  --exceptions signoff/ungated_registers.txt --planned $(PLANNED_CELLS)
 
-# Rebuild release 1.2's layouts to their digests, then build and sign off the
-# derivative: synthesis, layout to GDS, hand-off views, the whole sign-off of
-# signoff/wou64.toml and the own checks
+# Rebuild release 1.2's layouts to their digests and write release 1.2.1's
+# views on them, held by release 1.2's rebuilt check; then build and sign off
+# the derivative: synthesis, layout to GDS against its recorded digest,
+# hand-off views, the whole sign-off of signoff/wou64.toml and the own checks
 # The sign-off holds the committed views to the ones just built, so the views
 # come first. The 1.x layouts are not signed off again here; their records
 # stand in runs/signoff.csv, and make signoff-1.2 signs off release 1.2 again.
 SIGNOFF_OUT ?= $(BUILD)/signoff/wou
 signoff:
 	$(MAKE) --no-print-directory release-digests
-	$(MAKE) --no-print-directory wou64-gds
-	@test -s $(W64_LAYOUT_DIR)/final.def && test -s $(W64_LAYOUT_DIR)/final.v && test -s $(W64_LAYOUT_DIR)/final.gds \
-	  || { echo "signoff: the derivative's layout flow left no final DEF, netlist or GDS"; exit 1; }
 	@status=0; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(MAKE) --no-print-directory eco-rebuilt || status=1; \
+	$(MAKE) --no-print-directory wou64-gds || exit 1; \
+	test -s $(W64_LAYOUT_DIR)/final.def && test -s $(W64_LAYOUT_DIR)/final.v && test -s $(W64_LAYOUT_DIR)/final.gds \
+	  || { echo "signoff: the derivative's layout flow left no final DEF, netlist or GDS"; exit 1; }; \
+	$(MAKE) --no-print-directory wou64-digest || status=1; \
 	$(MAKE) --no-print-directory wou64-handoff || status=1; \
 	$(MAKE) --no-print-directory wou64-signoff || status=1; \
 	$(MAKE) --no-print-directory wou64-own-checks || status=1; \
 	exit $$status
+
+# Release 1.2's rebuilt check on the views of make eco-handoff
+ECO_REBUILT_OUT ?= $(BUILD)/signoff/wou_eco_rebuilt
+.PHONY: eco-rebuilt
+eco-rebuilt:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/wou_eco.toml --only rebuilt --out $(ECO_REBUILT_OUT)
 
 # Rebuild and sign off release 1.2: the 1.1 layout, the ECO on it, the ECO's
 # hand-off views, its sign-off and the own checks

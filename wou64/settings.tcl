@@ -20,3 +20,21 @@ set clock_entry_rows 4
 # Longest wire from a clock pin to its entry buffer's input, as a Manhattan distance
 set clock_entry_reach 5.0
 source [file join [file dirname [info script]] clock_entry.tcl]
+
+# Clock tree aim
+# The router's estimates leave out the vias, which the sign-off's parasitics hold. With the
+# flow's aim of 25 ps, the first layout with the clock entry read up to 50.6 ps at SS on the
+# sign-off's parasitics, on a gated net of twelve leaf buffers held to M6 and M7, where each
+# pin takes a stack of five or six vias. An aim of 20 ps kept every tree pin within 38.6 ps;
+# 16 ps built 6,700 buffers and read 52 ps at a level 3 buffer. The router's options take the
+# aim when its hooks are read, so they are read again.
+set clock_max_slew 20
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# Setup margin of the repair after routing
+# At the flow's 5 ps the repair left the tree of 20 ps at +15.0 ps on the router's timing, on
+# the drain's 64-bit ordering chain with its capture clock 47 ps early; at 40 ps it repaired
+# to +43.5 ps.
+set route_setup_margin 40

@@ -72,6 +72,14 @@ wou64-layout-check:
 	python3 scripts/check_floorplan.py --def $(W64_CHECK_DEF) --settings $(W64_SETTINGS) --settings flow/settings.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 wou64/check_clock_entry.py --def $(W64_CHECK_DEF) $(W64_ENTRY_CHANNEL)
 
+# The layout of release 2.1, against the digest of run record Clock entry of the derivative
+W64_RELEASE_DEF_SHA256 = 52248cb54f6ab2677cbb892ee0e026c05fda0bcb76b6e8df00cec18c8cc55d31
+.PHONY: wou64-digest
+wou64-digest:
+	@found=$$(sha256sum $(W64_LAYOUT_DIR)/final.def 2>/dev/null | cut -d' ' -f1); \
+	if [ "$$found" = "$(W64_RELEASE_DEF_SHA256)" ]; then echo "wou64-digest: $(W64_LAYOUT_DIR)/final.def sha256 $$found, as recorded"; \
+	else echo "wou64-digest: FAIL: $(W64_LAYOUT_DIR)/final.def sha256 $${found:-missing}, recorded $(W64_RELEASE_DEF_SHA256)"; exit 1; fi
+
 # Equivalence of the derivative's netlists with its RTL
 wou64-equiv: wou64-synth
 	$(MAKE) --no-print-directory equiv-run EQUIV_NETLIST=$(W64_NETLIST) EQUIV_DIR=$(W64_BUILD)/equiv \
