@@ -85,6 +85,15 @@ proc worst_pin {clock} {
   return [list $worst $where]
 }
 
+# Slew of every pin of one clock's tree
+proc tree_slews {clock} {
+  set slews {}
+  foreach pin [dict get $::pins_of $clock] {
+    dict set slews [get_full_name $pin] [get_property $pin slew_max]
+  }
+  return $slews
+}
+
 # Find the largest ramp at each clock port that keeps its tree within the limit
 # A ramp of a given slew at the port is what the chip's timer reads at the
 # model's pin when it drives the pin by that ramp.
@@ -130,6 +139,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 set driven {}
+set drive_slews {}
 foreach drive $drives {
   drive_clock_ports set_driving_cell $drive
   foreach clock {core_clk reg_clk} {
@@ -139,10 +149,14 @@ foreach drive $drives {
     lassign [worst_pin $clock] slew pin
     set port_slew [get_property [get_ports $clock] slew_max]
     lappend driven [list $clock [dict get $chip_slew $clock $drive] $slew $pin $port_slew $drive]
+    dict set drive_slews $clock $drive [tree_slews $clock]
   }
 }
 
 # Find each clock's driven limit between the drives around the crossing
+# The pin that passes the limit is taken at both drives: a slower pin that the
+# drive does not reach, behind the entry buffer, would else stand in for it at
+# the sharper drive and move the crossing.
 set clock_limit {}
 set lines {}
 set notes {}
@@ -157,12 +171,13 @@ foreach clock {core_clk reg_clk} {
       if {$previous eq ""} {
         error "handoff_clock_slew: the sharpest drive takes the $clock tree to $slew ps at $pin"
       }
-      lassign $previous last_chip last_slew
+      lassign $previous last_chip last_slew last_drive
+      set last_slew [dict get $drive_slews $clock $last_drive $pin]
       set share [expr {($bound - $last_slew) / ($slew - $last_slew)}]
       set driven_limit [expr {$last_chip + $share * ($chip - $last_chip)}]
       break
     }
-    set previous [list $chip $slew]
+    set previous [list $chip $slew [lindex $point 5]]
   }
   lassign [dict get $ramp_limit $clock] ramp ramp_slew ramp_pin
   if {$driven_limit eq ""} {
