@@ -121,6 +121,20 @@ wou64-handoff-views:
 	$(MAKE) --no-print-directory handoff-views CHECK_LAYOUT_DIR=$(W64_LAYOUT_DIR) HANDOFF_DIR=$(W64_HANDOFF_DIR) \
 	  HANDOFF_COMMITTED=handoff/wou64
 
+# Trace the largest SS model arcs that the model comparison leaves unmatched
+# Any hand-off folder of the derivative can be given as HANDOFF_DIR. The trace
+# reads the folder's layout, parasitics, model constraints and comparison, and
+# writes reports/model_arcs_SS.rpt and logs/model_arcs_SS.log there.
+W64_MODEL_ARCS ?= 3
+.PHONY: wou64-model-arcs
+wou64-model-arcs: HANDOFF_DIR = $(W64_HANDOFF_DIR)
+wou64-model-arcs:
+	@mkdir -p $(HANDOFF_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=SS HANDOFF_MODEL_HOOKS=$(HANDOFF_MODEL_HOOKS) \
+	  MODEL_ARC_COUNT=$(W64_MODEL_ARCS) $(PNR) scripts/model_arc_trace.tcl > $(HANDOFF_DIR)/logs/model_arcs_SS.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/model_arcs_SS.log; echo "wou64: model arc trace failed, see $(HANDOFF_DIR)/logs/model_arcs_SS.log"; exit 1; }
+	@grep '^model_arc_trace:' $(HANDOFF_DIR)/logs/model_arcs_SS.log
+
 # Whole sign-off of the derivative on its own configuration
 W64_SIGNOFF_OUT ?= $(BUILD)/signoff/wou64
 wou64-signoff:
