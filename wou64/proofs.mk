@@ -6,11 +6,23 @@ W64_PROOF_FILES = $(wildcard wou64/proofs/*.sv wou64/proofs/*.svh wou64/proofs/*
 
 # One entry per proof: name, sby file, task, verdict expected on the derivative's sources
 # The witness run refutes two lines changing in one edge outside reset, so its
-# counterexample is the trace of such an edge.
+# counterexample is the trace of such an edge. The PASID gate's second run leaves
+# scan_en free, and must fail, to show that the assumption of scan_en low is applied.
+# The pair runs check the solver on the slot match: Yices 2.7.0 misjudges x & (x - 1)
+# on a 64-bit vector of single bits, and ABC proves the same assertion. A yices run that
+# passes means the solver changed, and the slot count proof may no longer need its workaround.
+# The two reset proofs run again under ABC's pdr, which does not rest on that solver; they
+# are kept out of the CI list by their names.
 W64_PROOFS = \
+  pairs_yices:pairs_solver:yices:FAIL \
+  pairs_abc:pairs_solver:abc:PASS \
   reset_active:reset_search:active:PASS \
   reset_lines:reset_search:lines:PASS \
+  pdr_active:reset_search:active_pdr:PASS \
+  pdr_lines:reset_search:lines_pdr:PASS \
   lines_witness:reset_search:witness:FAIL \
+  pasid_gate:reset_search:pasid:PASS \
+  pasid_gate_scan:reset_search:pasid_scan:FAIL \
   slot_bindings:slot_count:bindings:PASS \
   slot_count:slot_count:counts:PASS
 

@@ -144,8 +144,8 @@ wou64-signoff:
 include wou64/proofs.mk
 include wou64/proofs_mutant1.mk
 
-# The reset proofs alone, which take under a minute each
-W64_PROOFS_RESET = $(filter reset_% lines_%,$(W64_PROOFS))
+# The reset proofs and the PASID gate's pair, which take under a minute each
+W64_PROOFS_RESET = $(filter reset_% lines_% pasid_%,$(W64_PROOFS))
 .PHONY: wou64-proofs-reset
 wou64-proofs-reset: $(W64_STAMP) $(W64_PROOF_FILES)
 	@$(call W64_PROVE_LIST,$(W64_PROOFS_RESET),,$(W64_PROOFS_DIR))

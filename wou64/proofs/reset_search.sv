@@ -10,7 +10,10 @@ module reset_search_check (
   input wire [63:0]  active,
   input wire [63:0]  free_onehot,
   input wire [127:0] free,
-  input wire [3:0]   tag_valid
+  input wire [3:0]   tag_valid,
+  input wire [1279:0] pasid,
+  input wire          bind_fire,
+  input wire [63:0]   bind_onehot
 );
 
 // Leave the body out for read_slang, which takes the bind
@@ -52,11 +55,15 @@ module reset_search_check (
   wire [127:0] free_cleared = ~free & free_before;
 
   // Assume scan_en low, as in function
+  // SCAN_FREE leaves it free, to show that the assumption is applied.
+`ifndef SCAN_FREE
   always @* begin
     assume (!scan_en);
   end
+`endif
 
 `ifndef WITNESS
+`ifndef PASID
   // Synchronizer states after arming
   // Both stages are low until the next edge. After it the second stage is never high alone,
   // and the register behind it is never high while the first stage alone is.
@@ -81,6 +88,39 @@ module reset_search_check (
     end
     if (cleaned) begin
       free_slot_single: assert ($onehot0(free_onehot));
+    end
+  end
+`endif
+`endif
+
+`ifdef PASID
+  // Sample each slot's PASID and gate enable at every edge
+  // A register on core_clk takes the values of the step before the edge, which are the ones
+  // that the gate's latch holds while the clock is high.
+  reg          sampled;
+  reg [1279:0] pasid_before;
+  reg [63:0]   loading;
+  wire [1279:0] loaded_bits;
+
+  initial sampled = 1'b0;
+
+  always @(posedge core_clk) begin
+    sampled      <= 1'b1;
+    pasid_before <= pasid;
+    loading      <= bind_onehot & {64{bind_fire}};
+  end
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 64; slot = slot + 1) begin : g_slot
+      assign loaded_bits[slot*20 +: 20] = {20{loading[slot]}};
+    end
+  endgenerate
+
+  // Change a PASID only at an edge that binds its slot
+  always @* begin
+    if (sampled) begin
+      pasid_hold: assert (((pasid ^ pasid_before) & ~loaded_bits) == 1280'd0);
     end
   end
 `endif
@@ -135,6 +175,9 @@ bind wou reset_search_check u_reset_search_check (
   .active        (u_context.active),
   .free_onehot   (u_context.free_onehot),
   .free          (u_buffer.free),
-  .tag_valid     ({u_tlb.tag_data[3][63], u_tlb.tag_data[2][63], u_tlb.tag_data[1][63], u_tlb.tag_data[0][63]})
+  .tag_valid     ({u_tlb.tag_data[3][63], u_tlb.tag_data[2][63], u_tlb.tag_data[1][63], u_tlb.tag_data[0][63]}),
+  .pasid         (u_context.pasid),
+  .bind_fire     (u_context.bind_fire),
+  .bind_onehot   (u_context.bind_onehot)
 );
 `endif

@@ -97,10 +97,28 @@ module slot_count_check (
     if (!core_reset_q) begin
       armed <= 1'b1;
     end
-    if (core_reset_q && first_fire) begin
-      owner[beat_line] <= slot_selected;
+    for (int line = 0; line < 128; line++) begin
+      if (core_reset_q && first_fire && (beat_line == 7'(line))) begin
+        owner[line] <= slot_selected;
+      end
     end
   end
+
+  // Select a line's owner and a slot's head or tail with a decoded index
+  // An indexed part-select of these arrays brings a multiplier into the solver's problem.
+  function automatic logic [5:0] owner_of(input logic [127:0][5:0] owners, input logic [6:0] line);
+    owner_of = '0;
+    for (int index = 0; index < 128; index++) begin
+      owner_of |= {6{line == 7'(index)}} & owners[index];
+    end
+  endfunction
+
+  function automatic logic [6:0] line_of(input logic [447:0] lines, input logic [5:0] slot);
+    line_of = '0;
+    for (int index = 0; index < 64; index++) begin
+      line_of |= {7{slot == 6'(index)}} & lines[index*7 +: 7];
+    end
+  endfunction
 
   // Line facts
   logic [127:0]        in_use;
@@ -262,10 +280,20 @@ module slot_count_check (
   end
 
   // Compare the PASIDs of a chosen pair of slots
-  // The pair is free in the proof, so a pass holds for every pair.
+  // The pair is free in the proof, so a pass holds for every pair. Each PASID is selected
+  // with a decoded slot rather than an indexed part-select, which keeps a multiplier out of
+  // the solver's problem.
   always_comb begin
+    logic [19:0] chosen_pasid;
+    logic [19:0] other_pasid;
+    chosen_pasid = '0;
+    other_pasid  = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      chosen_pasid |= {20{chosen == 6'(slot)}} & pasid[slot*20 +: 20];
+      other_pasid  |= {20{other_choice == 6'(slot)}} & pasid[slot*20 +: 20];
+    end
     bad_pasid = (chosen != other_choice) && active[chosen] && active[other_choice]
-              && (pasid[chosen*20 +: 20] == pasid[other_choice*20 +: 20]);
+              && (chosen_pasid == other_pasid);
   end
 
   // Count the lines of the chosen slot
@@ -277,7 +305,10 @@ module slot_count_check (
     for (int line = 0; line < 128; line++) begin
       held[line] = in_use[line] && (owner[line] == chosen);
     end
-    value         = count[chosen*8 +: 8];
+    value = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      value |= {8{chosen == 6'(slot)}} & count[slot*8 +: 8];
+    end
     bad_count     = ({1'b0, value} + 9'(linked[chosen])) != lines_of(held);
     bad_limit     = value > 8'd128;
     bad_increment = core_reset_q && linked[chosen] && !leave_onehot[chosen] && value[7];
@@ -312,29 +343,45 @@ module slot_count_check (
   logic bad_beat;
   logic bad_entries;
 
+  // Find a second match and a second link bit by bit
+  // Yices 2.7.0 misjudges x & (x - 1) on a 64-bit vector that is a concatenation of single
+  // bits, such as match, in either direction, so that form must not be used here.
+  always_comb begin
+    logic match_seen;
+    logic linked_seen;
+    match_seen  = 1'b0;
+    linked_seen = 1'b0;
+    bad_match   = 1'b0;
+    bad_linked  = 1'b0;
+    for (int slot = 0; slot < 64; slot++) begin
+      bad_match   |= match_seen && match[slot];
+      bad_linked  |= linked_seen && linked[slot];
+      match_seen  |= match[slot];
+      linked_seen |= linked[slot];
+    end
+  end
+
   always_comb begin
     bad_free_slot = free_valid ? !((free_onehot == (64'd1 << free_index)) && !active[free_index])
                                : (free_onehot != '0);
-    bad_match     = (match & (match - 64'd1)) != '0;
-    bad_linked    = (linked & (linked - 64'd1)) != '0;
     bad_link_slot = core_reset_q && first_fire && (link_onehot != (64'd1 << slot_selected));
     bad_candidate = candidate_valid ? !(free[line_candidate] && (candidate_onehot == (128'd1 << line_candidate)))
                                     : (candidate_onehot != '0);
 
     bad_pending = pending_valid && !(in_use[pending_line] && in_use[pending_previous]
-                && (pending_line != pending_previous) && (owner[pending_line] == owner[pending_previous])
+                && (pending_line != pending_previous) && (owner_of(owner, pending_line) == owner_of(owner, pending_previous))
                 && !previous_valid[pending_line] && !is_head[pending_line] && !drained[pending_line]
-                && !drained[pending_previous] && nonempty[owner[pending_line]] && !pointed[pending_previous]);
+                && !drained[pending_previous] && nonempty[owner_of(owner, pending_line)] && !pointed[pending_previous]);
 
     bad_picked = picked_new && !(picked_valid && !head_ready[picked_slot]);
     if (picked_valid) begin
-      bad_picked |= !(in_use[picked_line] && (owner[picked_line] == picked_slot)
+      bad_picked |= !(in_use[picked_line] && (owner_of(owner, picked_line) == picked_slot)
                     && complete[picked_line] && resolved[picked_line]);
       if (picked_new) begin
-        bad_picked |= !(nonempty[picked_slot] && (head[picked_slot*7 +: 7] == picked_line));
+        bad_picked |= !(nonempty[picked_slot] && (line_of(head, picked_slot) == picked_line));
       end else begin
         bad_picked |= is_head[picked_line] || has_successor[picked_line]
-                    || (nonempty[picked_slot] && (tail[picked_slot*7 +: 7] == picked_line));
+                    || (nonempty[picked_slot] && (line_of(tail, picked_slot) == picked_line));
       end
     end
 
@@ -343,30 +390,30 @@ module slot_count_check (
       bad_flight |= !(picked_valid && !picked_new && (flight_line == picked_line) && (flight_slot == picked_slot));
     end
     if (flight_valid && flight_last) begin
-      bad_flight |= !(in_use[flight_line] && (owner[flight_line] == flight_slot)
+      bad_flight |= !(in_use[flight_line] && (owner_of(owner, flight_line) == flight_slot)
                     && complete[flight_line] && resolved[flight_line]
                     && !is_head[flight_line] && !has_successor[flight_line]
-                    && !(nonempty[flight_slot] && (tail[flight_slot*7 +: 7] == flight_line))
+                    && !(nonempty[flight_slot] && (line_of(tail, flight_slot) == flight_line))
                     && !(picked_valid && (picked_line == flight_line)));
     end
 
-    bad_leave = leave_valid && !(in_use[leave_line] && (owner[leave_line] == leave_slot)
+    bad_leave = leave_valid && !(in_use[leave_line] && (owner_of(owner, leave_line) == leave_slot)
               && complete[leave_line] && resolved[leave_line]
               && !is_head[leave_line] && !has_successor[leave_line]
-              && !(nonempty[leave_slot] && (tail[leave_slot*7 +: 7] == leave_line))
+              && !(nonempty[leave_slot] && (line_of(tail, leave_slot) == leave_line))
               && !(picked_valid && (picked_line == leave_line))
               && !(flight_valid && flight_last && (flight_line == leave_line)));
 
     bad_beat = (c2_first && !c2_valid) || (c3_first && !c3_valid);
     if (open_valid) begin
-      bad_beat |= !(in_use[open_line] && (owner[open_line] == open_slot) && !complete[open_line]);
+      bad_beat |= !(in_use[open_line] && (owner_of(owner, open_line) == open_slot) && !complete[open_line]);
     end
     if (c2_valid) begin
-      bad_beat |= !(in_use[c2_line] && (owner[c2_line] == c2_slot) && !complete[c2_line]);
+      bad_beat |= !(in_use[c2_line] && (owner_of(owner, c2_line) == c2_slot) && !complete[c2_line]);
       bad_beat |= c2_first && (resolved[c2_line] || waiting[c2_line] || response_hits[c2_line]);
     end
     if (c3_valid) begin
-      bad_beat |= !(in_use[c3_line] && (owner[c3_line] == c3_slot) && !complete[c3_line]);
+      bad_beat |= !(in_use[c3_line] && (owner_of(owner, c3_line) == c3_slot) && !complete[c3_line]);
       bad_beat |= c3_first && (resolved[c3_line] || waiting[c3_line] || response_hits[c3_line]);
     end
     bad_beat |= c2_valid && c3_valid && (c2_line == c3_line) && !(c3_first && !c3_last && !c2_first && c2_last);
@@ -375,7 +422,7 @@ module slot_count_check (
     bad_beat |= join_valid && ((c2_valid && c2_first && (c2_line == join_line))
                             || (c3_valid && c3_first && (c3_line == join_line)));
     if (join_valid) begin
-      bad_beat |= !(in_use[join_line] && (owner[join_line] == join_slot) && waiting[join_line]
+      bad_beat |= !(in_use[join_line] && (owner_of(owner, join_line) == join_slot) && waiting[join_line]
                     && !resolved[join_line]);
     end
 
