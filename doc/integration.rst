@@ -819,6 +819,67 @@ drives at most about 36 µm (run record Drain hold in metal). A spare
 tie-high that starts to drive a net counts as an added cell in the
 sign-off's frozen check, because it has no pin on any net before.
 
+Clock pins of release 1.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 gives release 1.2's layout new views in ``handoff/``. They
+differ from release 1.2's in the ``max_transition`` of the clock pins of
+each model and in the drive of the clock ports of each SDC view, which is a
+ramp of the limit in place of the stand-in. Figures in this subsection are
+marked *release 1.2.1 hand-off* and come from ``make eco-handoff`` in the
+default build folder on 2026-12-26, from 15:39 to 16:19 (run record Views
+of release 1.2.1, run 5), whose views are the committed ones.
+
+The limit is the largest slew that your timer may read at the pin on the
+model for every pin of the block's clock tree to stay within the grade's
+45 ps. The root buffers of both trees stand 37 µm up the macro channel from
+the pins, at y = 36.99 µm, and the sign-off's timer adds the slew of that
+wire to the edge at the pin, so the limit lies about 6 ps under 45 ps. It
+replaces the 74 ps that release 1.2's models stated at the clock pins,
+which is the cells' own limit, so keep your clock edge within the limit of
+this table and not within 74 ps:
+
+.. list-table:: Clock-pin limits and drivers, read on the model (release 1.2.1 hand-off, read-back report)
+   :header-rows: 1
+   :widths: 10 16 16 29 29
+
+   * - Corner
+     - ``core_clk`` limit
+     - ``reg_clk`` limit
+     - ``BUFx4f_ASAP7_75t_R`` at the pin
+     - ``BUFx4_ASAP7_75t_R`` at the pin
+   * - SS
+     - 39.00 ps
+     - 38.95 ps
+     - 33.78 ps, 34.75 ps
+     - 38.15 ps, 39.10 ps
+   * - TT
+     - 38.76 ps
+     - 38.72 ps
+     - 21.70 ps, 22.31 ps
+     - 24.74 ps, 25.33 ps
+   * - FF
+     - 38.40 ps
+     - 38.35 ps
+     - 15.59 ps, 16.01 ps
+     - 17.92 ps, 18.32 ps
+
+Drive each clock pin with at least a ``BUFx4f_ASAP7_75t_R`` or its
+equivalent next to the pin. Of the buffers ``HB1xp67``, ``HB2xp67``,
+``BUFx2``, ``BUFx3``, ``BUFx4``, ``BUFx4f``, ``BUFx5``, ``BUFx6f`` and
+``BUFx8``, each read at the pin with a sharp edge into it, it is the
+weakest that keeps both pins within the limit at SS. With an edge of 45 ps
+into it, it gives 34.38 ps and 35.34 ps there. The stand-in of the block's
+constraints, a ``BUFx4_ASAP7_75t_R``, breaks the SS limit of ``reg_clk`` by
+0.15 ps, so your timer will flag that pin with it.
+
+With ramps of the limit at both clock ports, the block keeps a setup slack
+of +27.56 ps at SS, as with the stand-in, and a hold slack of +6.87 ps at
+FF (+5.84 ps with the stand-in). Its least periods do not change, so each
+model's ``minimum_period`` stays. Every sample arc of the models lies
+within 2.07 ps of the block's own timing at the limit (release 1.2.1
+hand-off, read-back report).
+
 Macros
 ------
 

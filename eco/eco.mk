@@ -37,11 +37,13 @@ eco-bench: $(ECO_STAMP)
 	$(MAKE) --no-print-directory -C $(ECO_SRC) bench BUILD=$(abspath $(ECO_BUILD))/src_build
 
 # Hand-off views of the ECO's layout
+# Release 1.2.1 hands off release 1.2's views with the block's clock-pin limit
+# edited in, on the same layout.
 ECO_LAYOUT_DIR = $(ECO_BUILD)/layout
 ECO_HANDOFF_DIR = $(ECO_BUILD)/handoff
 .PHONY: eco-handoff eco-handoff-views eco-own-checks eco-signoff
 eco-handoff:
-	$(MAKE) --no-print-directory handoff CHECK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-limit-edit CHECK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 
 eco-handoff-views:
 	$(MAKE) --no-print-directory handoff-views CHECK_LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR)

@@ -9,9 +9,12 @@ puts "handoff_clock_slew: corner $corner, $side side"
 # Drives of the clock ports, from the stand-in's to weaker ones
 # The timer leaves a load on an input port out of its driving cell's delay,
 # so slower edges come from weaker buffers than the stand-in's and from
-# slower edges into them. The first is the stand-in's.
+# slower edges into them. The first is the stand-in's. The two weakest
+# inverters reach past the limit at FF, where a pin that loads one entry
+# buffer reads at most 33 ps behind HB1xp67.
 set drives {}
-foreach cell {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R} {
+foreach cell {BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+              INVxp67_ASAP7_75t_R INVxp33_ASAP7_75t_R} {
   foreach edge {0 50 100 150 200 300} {
     lappend drives [list $cell $edge]
   }
@@ -23,8 +26,11 @@ proc drive_clock_ports {command drive} {
 
 # Read on the model how each drive gives the slew at each clock pin
 # The chip's timer reads the model's clock pin as one lumped capacitance.
+# A frozen release's views read their own finished model, which differs from
+# the writer's only in its periods.
 if {$side eq "chip"} {
-  read_model_in_chip $corner $handoff_dir/models/wou_${corner}_written.lib $clock_dir/chip_$corner.v
+  set model [expr {[info exists ::env(HANDOFF_CHIP_MODEL)] ? $::env(HANDOFF_CHIP_MODEL) : "models/wou_${corner}_written.lib"}]
+  read_model_in_chip $corner $handoff_dir/$model $clock_dir/chip_$corner.v
   take_chip_constraints $handoff_dir/sdc/standin/wou_func_$corner.sdc
   set handle [open $pin_file w]
   puts $handle "cell,edge_ps,clock,slew_ps"

@@ -31,6 +31,12 @@ def clock_limits(path):
     return limits
 
 
+def write_edited(tool, path, lines, changed):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    print("%s: wrote %s, %d lines changed of %d" % (tool, path, changed, len(lines)))
+
+
 def pin_span(lines, clock):
     # Lines of one pin group, found by its braces
     starts = [number for number, line in enumerate(lines) if line.strip() == 'pin("%s") {' % clock]
@@ -48,23 +54,30 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--written", required=True, help="model as the writer left it")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--least", nargs="+", required=True, help="least period reports; the longest period is set")
+    parser.add_argument("--least", nargs="+", help="least period reports; the longest period is set")
     parser.add_argument("--clock-slew", required=True, help="clock-pin limits, one clock and slew a line")
-    parser.add_argument("--title", required=True)
+    parser.add_argument("--title")
+    parser.add_argument("--limit-only", action="store_true",
+                        help="set the clock-pin limits alone in a finished model, whose title and periods stay")
     arguments = parser.parse_args()
+    if not arguments.limit_only and (arguments.least is None or arguments.title is None):
+        parser.error("--least and --title are needed unless --limit-only is given")
+    if arguments.limit_only and (arguments.least or arguments.title):
+        parser.error("--limit-only keeps the title and periods, so it takes no --least or --title")
 
     with open(arguments.written) as handle:
         written = handle.read().split("\n")
-    periods = {clock: max(least_periods(path)[clock] for path in arguments.least) for clock in CLOCKS}
     limits = clock_limits(arguments.clock_slew)
     edited = list(written)
     expected = set()
 
     # Replace the writer's stamp by the file's title
-    if not re.match(r"^/\* generated-by: .* \*/$", written[0]):
-        sys.exit("handoff_model_edit: the model does not begin with the writer's stamp")
-    edited[0] = "/* %s */" % arguments.title
-    expected.add(0)
+    if not arguments.limit_only:
+        periods = {clock: max(least_periods(path)[clock] for path in arguments.least) for clock in CLOCKS}
+        if not re.match(r"^/\* generated-by: .* \*/$", written[0]):
+            sys.exit("handoff_model_edit: the model does not begin with the writer's stamp")
+        edited[0] = "/* %s */" % arguments.title
+        expected.add(0)
 
     # Set each clock pin's limit and minimum period
     for clock in CLOCKS:
@@ -80,6 +93,10 @@ def main():
         stated_limit = float(re.search(r"([\d.]+);", written[number]).group(1))
         edited[number] = re.sub(r"[\d.]+;$", "%.5f;" % limits[clock], written[number])
         expected.add(number)
+        if arguments.limit_only:
+            print("handoff_model_edit: %s max_transition %.3f ps as written, %.2f ps set" % (
+                clock, stated_limit, limits[clock]))
+            continue
 
         types = [number for number in body if written[number].strip() == "timing_type : minimum_period;"]
         if len(types) != 1:
@@ -97,11 +114,9 @@ def main():
     # Refuse any other change
     changed = {number for number, (old, new) in enumerate(zip(written, edited)) if old != new}
     if len(written) != len(edited) or not changed <= expected:
-        sys.exit("handoff_model_edit: lines %s changed besides the title, periods and clock-pin limits" %
-                 sorted(changed - expected))
-    with open(arguments.out, "w") as handle:
-        handle.write("\n".join(edited))
-    print("handoff_model_edit: wrote %s, %d lines changed of %d" % (arguments.out, len(changed), len(written)))
+        sys.exit("handoff_model_edit: lines %s changed besides the %s" % (
+            sorted(changed - expected), "clock-pin limits" if arguments.limit_only else "title, periods and clock-pin limits"))
+    write_edited("handoff_model_edit", arguments.out, edited, len(changed))
     return 0
 
 

@@ -430,6 +430,8 @@ def run_checks(findings, arguments, handoff):
     if arguments.clock_limit:
         drives.append(("clock-pin limit", "_limit", "limit"))
         check_clock_limit(findings, handoff, arguments)
+    if arguments.limit_edit:
+        check_limit_edit(findings, handoff, arguments)
 
     for title, suffix, folder in drives:
         findings.section("Timing model against the block's reports, clock ports at the %s" % title)
@@ -452,14 +454,30 @@ def run_checks(findings, arguments, handoff):
             broken = [line for line in flagged
                       if not (folder and re.search(r"/(core_clk|reg_clk) \S+ \S+ -0\.00 \(VIOLATED\)$", line))]
             at_limit = len(flagged) - len(broken)
+            # Where the notes name a driver for the clock pins, the stand-in's own edge there is a figure, not a fault
+            stand_in = []
+            if arguments.clock_driver and not folder:
+                stand_in = [line for line in broken if re.search(r"^u_wou/(core_clk|reg_clk) ", line)]
+                broken = [line for line in broken if line not in stand_in]
             findings.check(not broken, "%s: %d limits broken%s%s" % (
                 corner, len(broken), ": " + "; ".join(broken[:4]) if broken else "",
                 ", %d clock pins read at the limit itself (slack -0.00)" % at_limit if at_limit else ""))
+            for line in stand_in:
+                findings.note("      %s: the stand-in's clock pin over the limit, reported only: %s" % (corner, line))
+
+    if arguments.clock_driver:
+        check_clock_driver(findings, handoff, arguments)
 
     findings.section("Stand-alone constraints")
+    if arguments.limit_edit:
+        findings.note("The views keep the reference registers of the stand-in's sessions, which count the port budgets")
+        findings.note("from a register near the mean clock arrival. The project's constraints at the limit take their own,")
+        findings.note("so each path of a port budget may differ by the arrival between the two registers at the limit.")
+        findings.note("")
     for corner in arguments.corners:
         for mode in arguments.modes:
-            check_constraints(findings, handoff, corner, mode, "limit" if arguments.clock_limit else "")
+            check_constraints(findings, handoff, corner, mode, "limit" if arguments.clock_limit else "",
+                              reference_shifts(handoff, corner, mode) if arguments.limit_edit else None)
 
 
 def worst_slack(path, kind):
@@ -485,14 +503,23 @@ def check_clock_limit(findings, handoff, arguments):
             stated = float(pins[clock].attributes.get("max_transition", "nan"))
             findings.check(abs(stated - limit) < 0.001, "%s %s: limit %.2f ps (ramp %s, driven %s, grade %s), "
                            "max_transition %.3f ps in the model" % (corner, clock, limit, ramp, driven, grade, stated))
-            findings.check(standin <= limit, "%s %s: the stand-in gives %.2f ps at the model's pin, within the "
-                           "limit of %.2f ps" % (corner, clock, standin, limit))
+            if arguments.clock_driver:
+                findings.note("      %s %s: the stand-in gives %.2f ps at the model's pin, %.2f ps %s the limit of %.2f ps "
+                              "(reported only, the notes name %s)" % (
+                                  corner, clock, standin, abs(limit - standin), "under" if standin <= limit else "over",
+                                  limit, arguments.clock_driver))
+            else:
+                findings.check(standin <= limit, "%s %s: the stand-in gives %.2f ps at the model's pin, within the "
+                               "limit of %.2f ps" % (corner, clock, standin, limit))
         for mode in arguments.modes:
             for check, kind in (("setup", "max"), ("hold", "min")):
                 slack = worst_slack(os.path.join(handoff, "reports", "limit", "%s_%s_%s.rpt" % (check, corner, mode)),
                                     kind)
                 findings.check(slack >= 0.0, "%s %s: %s slack %.2f ps with ramps of the limit at the clock ports" % (
                     corner, mode, check, slack))
+        # Views with the limit edited in keep the periods and the one model of the 1.x procedure
+        if arguments.limit_edit:
+            continue
         with open(os.path.join(handoff, "logs", "model_edit_%s.log" % corner)) as handle:
             edits = re.findall(r"^handoff_model_edit: (\S+) minimum_period ([\d.]+) ps as written, ([\d.]+) ps set",
                                handle.read(), re.M)
@@ -505,6 +532,92 @@ def check_clock_limit(findings, handoff, arguments):
         with open(os.path.join(handoff, "reports", "model_settings_%s.rpt" % corner)) as handle:
             summary = [line.strip() for line in handle if re.match(r"^\d+ (pins|differences)", line)]
         findings.note("%s models timed one by one and together: %s" % (corner, "; ".join(summary)))
+
+
+def limit_rows(handoff, corner):
+    with open(os.path.join(handoff, "reports", "clock_slew_%s.rpt" % corner)) as handle:
+        rows = [line.split() for line in handle if re.match(r"^(core_clk|reg_clk)\s+[\d.]+\s", line)]
+    if len(rows) != 2:
+        raise ParseError("clock_slew_%s.rpt: %d clock rows" % (corner, len(rows)))
+    return {row[0]: float(row[4]) for row in rows}
+
+
+def changed_lines(ours, theirs):
+    with open(ours) as handle:
+        left = handle.read().split("\n")
+    with open(theirs) as handle:
+        right = handle.read().split("\n")
+    if len(left) != len(right):
+        return None
+    return [(old, new) for old, new in zip(left, right) if old != new]
+
+
+def check_limit_edit(findings, handoff, arguments):
+    # The views against the stand-in's, line by line: only the clock pins' limit may differ
+    findings.section("Views against the stand-in's, line by line")
+    for corner in arguments.corners:
+        limits = limit_rows(handoff, corner)
+        changes = changed_lines(os.path.join(handoff, "models", "wou_%s_standin.lib" % corner),
+                                os.path.join(handoff, "lib", "wou_%s.lib" % corner))
+        expected = sorted("max_transition : %.5f;" % limit for limit in limits.values())
+        found = sorted(new.strip() for old, new in changes or [])
+        ok = changes is not None and found == expected and all(
+            re.match(r"^\s*max_transition : [\d.]+;$", old) for old, new in changes)
+        findings.check(ok, "%s model: %s lines differ from the stand-in's, %s" % (
+            corner, "other" if changes is None else len(changes), "; ".join(
+                "%s -> %s" % (old.strip(), new.strip()) for old, new in (changes or [])[:4])))
+        for mode in arguments.modes:
+            view = "wou_%s_%s.sdc" % (mode, corner)
+            changes = changed_lines(os.path.join(handoff, "sdc", "standin", view), os.path.join(handoff, "sdc", view))
+            expected = sorted("set_input_transition %.4f [get_ports {%s}]" % (limit, clock)
+                              for clock, limit in limits.items())
+            found = sorted(new for old, new in changes or [])
+            ok = changes is not None and found == expected and all(
+                re.match(r"^set_driving_cell .*\[get_ports \{(core_clk|reg_clk)\}\]$", old) for old, new in changes)
+            findings.check(ok, "%s %s SDC view: %s lines differ from the stand-in's, %s" % (
+                corner, mode, "other" if changes is None else len(changes), "; ".join(new for old, new in (changes or []))))
+
+
+def check_clock_driver(findings, handoff, arguments):
+    # The named driver at each clock pin of the model, and the others of the list beside it
+    findings.section("Clock pins driven by the named driver %s" % arguments.clock_driver)
+    findings.note("The chip's timer reads the model with each driver right at the pin, no wire between, and a")
+    findings.note("sharp edge into the driver (0 ps) or the grade's clock slew limit (45 ps).")
+    findings.note("")
+    for corner in arguments.corners:
+        limits = limit_rows(handoff, corner)
+        readings = {}
+        with open(os.path.join(handoff, "reports", "readback", "clock_drivers_%s.csv" % corner)) as handle:
+            if handle.readline().strip() != "cell,edge_ps,clock,slew_ps":
+                raise ParseError("clock_drivers_%s.csv: no header" % corner)
+            for line in handle:
+                cell, edge, clock, slew = line.strip().split(",")
+                readings[(cell, int(edge), clock)] = float(slew)
+        cells = sorted({cell for cell, edge, clock in readings}, key=lambda cell: -readings[(cell, 0, "core_clk")])
+        if arguments.clock_driver not in cells:
+            raise ParseError("clock_drivers_%s.csv: no reading of %s" % (corner, arguments.clock_driver))
+        findings.note("      %-6s %-22s %9s %9s %9s %9s" % ("corner", "driver", "core_clk", "at 45 ps", "reg_clk", "at 45 ps"))
+        for cell in cells:
+            findings.note("      %-6s %-22s %9.2f %9.2f %9.2f %9.2f" % (
+                corner, cell, readings[(cell, 0, "core_clk")], readings[(cell, 45, "core_clk")],
+                readings[(cell, 0, "reg_clk")], readings[(cell, 45, "reg_clk")]))
+        meeting = [cell for cell in cells if all(readings[(cell, 0, clock)] <= limits[clock] for clock in limits)]
+        findings.note("      %s: limits %s; weakest driver of the list within them: %s" % (
+            corner, ", ".join("%s %.2f ps" % item for item in sorted(limits.items())),
+            meeting[0] if meeting else "none"))
+        for clock, limit in sorted(limits.items()):
+            slew = readings[(arguments.clock_driver, 0, clock)]
+            findings.check(slew <= limit, "%s %s: %s gives %.2f ps at the model's pin, within the limit of %.2f ps" % (
+                corner, clock, arguments.clock_driver, slew, limit))
+        with open(os.path.join(handoff, "reports", "readback", "clock_driver_%s_driver.txt" % corner)) as handle:
+            session = handle.read().strip()
+        if session != arguments.clock_driver:
+            raise ParseError("the chip's session at %s drove the clock pins by %s, not %s" % (
+                corner, session, arguments.clock_driver))
+        with open(os.path.join(handoff, "reports", "readback", "limits_%s_driver.rpt" % corner)) as handle:
+            flagged = [" ".join(line.split()) for line in handle if "(VIOLATED)" in line]
+        findings.check(not flagged, "%s: %d limits broken in the chip's session with %s%s" % (
+            corner, len(flagged), arguments.clock_driver, ": " + "; ".join(flagged[:4]) if flagged else ""))
 
 
 def compare_pins(findings, view, expected, directions):
@@ -668,23 +781,66 @@ def check_liberty(findings, handoff, corner, expected, widths, top, size, folder
         findings.note(line)
 
 
-def check_constraints(findings, handoff, corner, mode, folder=""):
+def check_constraints(findings, handoff, corner, mode, folder="", shifts=None):
     sdc_path = os.path.join(handoff, "sdc", "wou_%s_%s.sdc" % (mode, corner))
     with open(sdc_path) as handle:
         sourced = [line for line in handle if re.match(r"^\s*source\s", line)]
     findings.check(not sourced, "%s: %d source lines" % (sdc_path, len(sourced)))
     ours = slack_lines(os.path.join(handoff, "reports", folder, "slack_%s_%s.txt" % (corner, mode)))
     theirs = slack_lines(os.path.join(handoff, "reports", "readback", "slack_%s_%s.txt" % (corner, mode)))
+    # A path of a port budget moves by as much as its reference register moved, and any other not at all
+    shifts = shifts or {}
+    moves = [0.0] + [abs(move) for shift in shifts.values() for move in shift[2:]]
     worst = 0.0
+    excess = 0.0
     for key in set(ours) | set(theirs):
         if key not in ours or key not in theirs or len(ours[key]) != len(theirs[key]):
-            worst = float("inf")
+            worst = excess = float("inf")
             continue
         for left, right in zip(ours[key], theirs[key]):
-            worst = max(worst, max(abs(a - b) for a, b in zip(left, right)))
-    findings.check(worst <= SLACK_TOLERANCE_PS,
+            for a, b in zip(left, right):
+                worst = max(worst, abs(a - b))
+                excess = max(excess, min(abs(abs(a - b) - move) for move in moves) - SLACK_TOLERANCE_PS)
+    moved = ["%s %s in the views, %s at the limit, %+.3f ps early and %+.3f ps late" % (clock, *shift)
+             for clock, shift in sorted(shifts.items()) if shift[0] != shift[1]]
+    findings.check(excess <= 0.0,
                    "%s %s: %d endpoints of the project's constraints on the database against the stand-alone "
-                   "constraints on the netlist, largest difference %.3f ps" % (corner, mode, len(ours), worst))
+                   "constraints on the netlist, largest difference %.3f ps%s" % (
+                       corner, mode, len(ours), worst, "; reference registers: " + "; ".join(moved) if moved else ""))
+
+
+def reference_registers(path):
+    # Each clock's reference register in an SDC view, and the arrivals that its header gives
+    with open(path) as handle:
+        text = handle.read()
+    pairs = set(re.findall(r"-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^}]*)\}\]", text))
+    clocks = {}
+    for clock, pin in pairs:
+        if clock in clocks:
+            raise ParseError("%s: %s counts from two reference registers" % (path, clock))
+        clocks[clock] = pin
+    arrivals = {name: (float(early), float(late)) for name, early, late in
+                re.findall(r"^#\s+(\S+)\s+early (-?[\d.]+)\s+late (-?[\d.]+)$", text, re.M)}
+    return clocks, arrivals
+
+
+def reference_shifts(handoff, corner, mode):
+    # Arrival at the views' reference registers less that at the limit session's own, both at the limit
+    views = reference_registers(os.path.join(handoff, "sdc", "wou_%s_%s.sdc" % (mode, corner)))[0]
+    limit, at_limit = reference_registers(os.path.join(handoff, "sdc", "limit", "wou_%s_%s.sdc" % (mode, corner)))
+    with open(os.path.join(handoff, "reports", "readback", "references_%s_%s.txt" % (corner, mode))) as handle:
+        in_views = {name: (float(early), float(late)) for name, early, late in
+                    re.findall(r"^(\S+) early (-?[\d.]+) late (-?[\d.]+)$", handle.read(), re.M)}
+    if sorted(views) != sorted(limit):
+        raise ParseError("%s %s: the views count from %s, the limit session from %s" % (
+            corner, mode, " ".join(sorted(views)), " ".join(sorted(limit))))
+    shifts = {}
+    for clock, pin in views.items():
+        other = limit[clock]
+        if pin not in in_views or other not in at_limit:
+            raise ParseError("%s %s: no arrival at the reference register of %s" % (corner, mode, clock))
+        shifts[clock] = (pin, other, in_views[pin][0] - at_limit[other][0], in_views[pin][1] - at_limit[other][1])
+    return shifts
 
 
 def least_periods(path):
@@ -712,6 +868,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--clock-limit", action="store_true",
                         help="views at the block's clock-pin limit, the models read back at it too")
+    parser.add_argument("--limit-edit", action="store_true",
+                        help="the limit is edited into the views at the stand-in, which are kept beside them")
+    parser.add_argument("--clock-driver", help="the cell that the integration notes name for the clock pins")
     arguments = parser.parse_args()
     handoff = arguments.handoff
     findings = Findings()

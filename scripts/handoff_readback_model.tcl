@@ -11,6 +11,18 @@ set suffix [expr {[info exists ::env(HANDOFF_READBACK_SUFFIX)] ? $::env(HANDOFF_
 read_model_in_chip $corner $handoff_dir/lib/wou_$corner.lib $model_dir/chip_$corner.v
 take_chip_constraints $handoff_dir/$view_sdc
 
+# Drive the clock ports by the cell that the integration notes name, if one is given
+# The driver takes the place of the views' ramps and stands right at the pin,
+# with a sharp edge into it, as the stand-in does in the block's constraints.
+proc drive_clock_pins {cell edge} {
+  set_driving_cell -lib_cell $cell -pin Y -input_transition_rise $edge -input_transition_fall $edge \
+    [get_ports {core_clk reg_clk}]
+}
+if {[info exists ::env(HANDOFF_CLOCK_DRIVER)]} {
+  drive_clock_pins $::env(HANDOFF_CLOCK_DRIVER) 0
+  puts "handoff_readback_model: clock ports driven by $::env(HANDOFF_CLOCK_DRIVER)"
+}
+
 # Report every sample port against its clock at the pin
 set file $model_dir/model_$corner$suffix.rpt
 set handle [open $file w]
@@ -35,3 +47,29 @@ puts "handoff_readback_model: wrote $file"
 set file $model_dir/limits_$corner$suffix.rpt
 report_check_types -min_period -min_pulse_width -max_slew -max_capacitance -violators > $file
 puts "handoff_readback_model: wrote $file"
+
+# Name the driver of this session beside its limits, for the read-back to match
+if {[info exists ::env(HANDOFF_CLOCK_DRIVER)]} {
+  set handle [open $model_dir/clock_driver_$corner$suffix.txt w]
+  puts $handle $::env(HANDOFF_CLOCK_DRIVER)
+  close $handle
+}
+
+# Read the clock pins' slew with each driver of a list, sharp and with a slow edge into it
+# The slow edge is the grade's 45 ps, the slowest that a clock-tree pin of the
+# chip may carry into the driver.
+if {[info exists ::env(HANDOFF_DRIVER_CELLS)]} {
+  set file $model_dir/clock_drivers_$corner.csv
+  set handle [open $file w]
+  puts $handle "cell,edge_ps,clock,slew_ps"
+  foreach cell $::env(HANDOFF_DRIVER_CELLS) {
+    foreach edge {0 45} {
+      drive_clock_pins $cell $edge
+      foreach clock {core_clk reg_clk} {
+        puts $handle [format "%s,%s,%s,%.3f" $cell $edge $clock [get_property [get_pins u_wou/$clock] slew_max]]
+      }
+    }
+  }
+  close $handle
+  puts "handoff_readback_model: wrote $file, [llength $::env(HANDOFF_DRIVER_CELLS)] drivers"
+}

@@ -18,7 +18,7 @@ SPARE_PREFIX ?= spare_
 SLVT_MAX_PCT ?= 28
 OWN_CHECKS = check-clock-trunk check-clock-slew check-cells check-clock-gating scan-sim xcheck
 
-.PHONY: own-checks signoff signoff-1.2 handoff handoff-limit check-rc check-clock-timing check-inputs $(OWN_CHECKS)
+.PHONY: own-checks signoff signoff-1.2 handoff handoff-limit handoff-limit-edit check-rc check-clock-timing check-inputs $(OWN_CHECKS)
 
 # Note the content of the layout and netlist under check
 # A result made from another DEF or netlist, even an older one, is then made again.
@@ -180,7 +180,9 @@ CHECK_ODB ?= $(CHECK_LAYOUT_DIR)/final.odb
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_PORTS ?= tl_data[0] tl_valid tl_ready mesh_credit mesh_valid mesh_data[255] wlk_rsp_ppn[0] wlk_req_valid \
   inv_req_valid inv_ack_valid
-HANDOFF_LAYOUT = $(CHECK_DEF) (sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-12))
+# Name the layout by its place in the default build folder
+# The views carry this name, so a build in another folder writes them equal.
+HANDOFF_LAYOUT = $(patsubst $(BUILD)/%,build/%,$(CHECK_DEF)) (sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-12))
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_DIR)/wou.odb \
   HANDOFF_PORTS="$(HANDOFF_PORTS)" HANDOFF_LAYOUT="$(HANDOFF_LAYOUT)"
 
@@ -269,8 +271,7 @@ define handoff_readback
 endef
 
 # Hand-off of release 1.x: views at the stand-in's drive
-handoff: private THREADS = $(CHECK_THREADS)
-handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+define handoff_standin
 	$(handoff_copy)
 	$(call handoff_timing,,)
 	@for corner in $(HANDOFF_CORNERS); do \
@@ -288,6 +289,24 @@ handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	  scripts/handoff_readback_model.tcl); \
 	done
 	$(call handoff_readback,)
+endef
+
+handoff: private THREADS = $(CHECK_THREADS)
+handoff: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+	$(handoff_standin)
+
+# Read the views back at the limit, and the models at the stand-in too
+define handoff_readback_sessions
+	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
+	  $(call handoff_session,readback_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode,$(HANDOFF_STA),\
+	    scripts/handoff_readback_netlist.tcl); \
+	done; \
+	$(call handoff_session,readback_model_$$corner,HANDOFF_CORNER=$$corner \
+	  HANDOFF_VIEW_SDC=sdc/standin/wou_func_$$corner.sdc,$(HANDOFF_STA),scripts/handoff_readback_model.tcl); \
+	$(call handoff_session,readback_model_$${corner}_limit,HANDOFF_CORNER=$$corner HANDOFF_READBACK_SUFFIX=_limit,\
+	  $(HANDOFF_STA),scripts/handoff_readback_model.tcl); \
+	done
+endef
 
 # Hand-off of the derivative: views at the block's clock-pin limit
 # The stand-in's timing writes the views from which the models are written,
@@ -333,16 +352,72 @@ handoff-limit: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
 	$(handoff_clock_trunk)
 
 	@echo "handoff: reading the views back at the limit, and the models at the stand-in too"
-	@for corner in $(HANDOFF_CORNERS); do for mode in $(CHECK_MODES); do \
-	  $(call handoff_session,readback_$${corner}_$$mode,HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode,$(HANDOFF_STA),\
-	    scripts/handoff_readback_netlist.tcl); \
-	done; \
-	$(call handoff_session,readback_model_$$corner,HANDOFF_CORNER=$$corner \
-	  HANDOFF_VIEW_SDC=sdc/standin/wou_func_$$corner.sdc,$(HANDOFF_STA),scripts/handoff_readback_model.tcl); \
-	$(call handoff_session,readback_model_$${corner}_limit,HANDOFF_CORNER=$$corner HANDOFF_READBACK_SUFFIX=_limit,\
-	  $(HANDOFF_STA),scripts/handoff_readback_model.tcl); \
-	done
+	$(handoff_readback_sessions)
 	$(call handoff_readback,--clock-limit)
+
+# Hand-off of a frozen 1.x layout with the block's clock-pin limit
+# The 1.x procedure writes its views and reads them back, and they are kept
+# in models/ and sdc/standin/. The limit is derived as for the derivative and
+# the block is timed again with ramps of it at its clock ports. The views then
+# differ from the 1.x ones in the clock pins' max_transition of each model and
+# the clock ports' drive of each SDC view alone, and are read back at the
+# limit, at the stand-in and with the driver that the integration notes name.
+# The driver is the weakest buffer of the list that keeps both clock pins of
+# release 1.2's SS model within the limit (run record Views of release 1.2.1).
+HANDOFF_CLOCK_DRIVER ?= BUFx4f_ASAP7_75t_R
+HANDOFF_DRIVER_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+handoff-limit-edit: private THREADS = $(CHECK_THREADS)
+handoff-limit-edit: $(CHECK_ODB) $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_GDS)
+	$(handoff_standin)
+
+	@echo "handoff: keeping the views at the stand-in in models/ and sdc/standin/"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  mv $(HANDOFF_DIR)/lib/wou_$$corner.lib $(HANDOFF_DIR)/models/wou_$${corner}_standin.lib || exit 1; \
+	  for mode in $(CHECK_MODES); do \
+	    mv $(HANDOFF_DIR)/sdc/wou_$${mode}_$$corner.sdc $(HANDOFF_DIR)/sdc/standin/ || exit 1; \
+	  done; \
+	done
+	mv $(HANDOFF_DIR)/reports/readback $(HANDOFF_DIR)/reports/readback_standin
+	mv $(HANDOFF_DIR)/reports/readback.rpt $(HANDOFF_DIR)/reports/readback_standin.rpt
+	mkdir -p $(HANDOFF_DIR)/reports/readback $(HANDOFF_DIR)/sdc/limit
+
+	@echo "handoff: clock-pin slew limit at $(HANDOFF_CORNERS)"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,clock_slew_chip_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SIDE=chip \
+	    HANDOFF_CHIP_MODEL=models/wou_$${corner}_standin.lib,$(HANDOFF_STA),scripts/handoff_clock_slew.tcl); \
+	  $(call handoff_session,clock_slew_block_$$corner,HANDOFF_CORNER=$$corner HANDOFF_SIDE=block \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/spef/wou_$$corner.spef HANDOFF_SDC=constraints/wou_func.sdc,$(HANDOFF_STA),\
+	    scripts/handoff_clock_slew.tcl); \
+	done
+	$(call handoff_timing,_limit,HANDOFF_CLOCK_SLEW=$(HANDOFF_DIR)/reports/clock_slew_$$corner.txt \
+	  HANDOFF_REPORT_DIR=$(HANDOFF_DIR)/reports/limit HANDOFF_SDC_DIR=$(HANDOFF_DIR)/sdc/limit)
+
+	@echo "handoff: the limit into the models and SDC views"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/handoff_model_edit.py --limit-only --written $(HANDOFF_DIR)/models/wou_$${corner}_standin.lib \
+	    --out $(HANDOFF_DIR)/lib/wou_$$corner.lib --clock-slew $(HANDOFF_DIR)/reports/clock_slew_$$corner.txt \
+	    > $(HANDOFF_DIR)/logs/model_edit_$$corner.log 2>&1 \
+	    || { cat $(HANDOFF_DIR)/logs/model_edit_$$corner.log; echo "handoff: model edit at $$corner failed"; exit 1; }; \
+	  cat $(HANDOFF_DIR)/logs/model_edit_$$corner.log; \
+	  for mode in $(CHECK_MODES); do \
+	    python3 scripts/handoff_sdc_edit.py --view $(HANDOFF_DIR)/sdc/standin/wou_$${mode}_$$corner.sdc \
+	      --out $(HANDOFF_DIR)/sdc/wou_$${mode}_$$corner.sdc --clock-slew $(HANDOFF_DIR)/reports/clock_slew_$$corner.txt \
+	      > $(HANDOFF_DIR)/logs/sdc_edit_$${mode}_$$corner.log 2>&1 \
+	      || { cat $(HANDOFF_DIR)/logs/sdc_edit_$${mode}_$$corner.log; echo "handoff: SDC edit of $$mode at $$corner failed"; \
+	           exit 1; }; \
+	    tail -1 $(HANDOFF_DIR)/logs/sdc_edit_$${mode}_$$corner.log; \
+	  done; \
+	done
+
+	@echo "handoff: reading the views back at the limit, at the stand-in and with $(HANDOFF_CLOCK_DRIVER)"
+	$(handoff_readback_sessions)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,readback_model_$${corner}_driver,HANDOFF_CORNER=$$corner HANDOFF_READBACK_SUFFIX=_driver \
+	    HANDOFF_CLOCK_DRIVER=$(HANDOFF_CLOCK_DRIVER) HANDOFF_DRIVER_CELLS="$(HANDOFF_DRIVER_CELLS)",\
+	    $(HANDOFF_STA),scripts/handoff_readback_model.tcl); \
+	done
+	$(call handoff_readback,--clock-limit --limit-edit --clock-driver $(HANDOFF_CLOCK_DRIVER))
 
 # Copy the views that the chip reads into the checkout
 # The sign-off's rebuilt check holds these committed copies to the views of the
