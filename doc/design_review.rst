@@ -32,8 +32,11 @@ points that the work found and the weaknesses that remain open. They have
 not had a separate review. The table Release 1.0 review lists the points
 on which a chip team taking release 1.0 as it stood would have sent the
 hand-off back, each with the fix of release 1.1 on the same RTL. The last
-table, Release 1.1 review, lists the change of release 1.2, made in metal on
-the 1.1 layout, and the cases that a review of its plan named.
+table Release 1.1 review lists the change of release 1.2, made in metal on
+the 1.1 layout, and the cases that a review of its plan named. The tables
+Release 1.2 review, Release 2.0 review and Release 2.0.1 review do the same
+for the plans of releases 2.0, 2.0.1 and 2.1; the last lists the clock
+entry of release 2.1 and the clock-pin limits of release 1.2.1.
 
 Ordinary operation
 ------------------
@@ -880,3 +883,136 @@ its failing case, and J1 to J4 the cases that the review found in it.
      - A proof that no slot is linked while its count is 128 (H6).
      - The slot count proof, not concluded at this release; mutant 99 stays
        a survivor.
+
+Release 2.0.1 review
+--------------------
+
+The plan of release 2.1 (Equuleus-WOU plan, Release 2.1: the derivative's
+clock entry) was reviewed against the budgets, the limits and the mode
+changes before the work. K1 to K8 are the plan's items, each with its
+failing case, and L1 to L5 the cases that the review found in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - Release 2.0.1's root buffers stand 37 µm up the channel between
+       ``u_data3`` and ``u_data4``, where no row reaches the south edge, so
+       the clock-pin limit was 37.7 to 38.4 ps and the read-back's BUFx4
+       stand-in (39.31 ps at SS) broke it.
+     - The middle south channel widens to 18.5 µm, an island of three
+       tapped rows stays at its foot and the channel above it is blocked.
+       An entry buffer per clock stands fixed in the island from the taps
+       on, its input 1.46 µm from its pin, and goes in between the pin and
+       the tree's root at the channel mouth once the tree is built. Only
+       the derivative's settings and scripts changed; ``flow/`` is as
+       released.
+     - The floorplan check (a row within 5 µm of wire of each clock pin),
+       which fails on the 2.0.1 floorplan at 36.955 µm; the tree stage's
+       entry check, which failed on the first trial; the close views of the
+       channel foot (run record Clock entry of the derivative).
+   * - K2
+     - A new layout could miss a target that 2.0 met.
+     - The tree is aimed at 20 ps, since with the flow's 25 ps five tree
+       pins passed 45 ps at SS on the sign-off's parasitics; the repair
+       after routing aims at 40 ps of setup. Setup at SS is +53.0 ps
+       against 2.0's +92.2 ps: the same endpoints (the free-slot search,
+       the drain's ordering chain, the buffer's line search) with 60 to
+       80 ps more in cells, brought up to the repair's margin.
+     - SIGNOFF_2_1; own checks (clock slew, trunk, cells, gating, scan,
+       entry) in the release build.
+   * - K3
+     - The limit must reach 44 ps, and an interpolation between two drives
+       took a pin that no drive reaches as the one that passes the limit,
+       which put the SS ``core_clk`` bound at 40.99 ps; at FF no drive of
+       the family reached the ramp bound at all.
+     - The driven bound interpolates the pin that passes the limit at both
+       drives, and two weaker inverters join the family. LIMITS_2_1
+     - The hand-off's limit derivation, timing at the limit and read-back
+       in ``make signoff``.
+   * - K4
+     - Release 1.2's models state 74 ps at the clock pins, so a chip that
+       follows its notes can put more than 45 ps on its root buffers.
+     - Release 1.2's layout, unchanged (final DEF ``c9faa6149518``), gets its
+       limit derived as for the derivative (39.00 ps for ``core_clk`` and
+       38.95 ps for ``reg_clk`` at SS, a ramp binding at the root buffer's
+       input), timed at it, and written into the clock pins'
+       ``max_transition`` of each model and the clock ports' input
+       transition of each SDC view, two lines each, by ``make
+       eco-handoff``. The notes name ``BUFx4f_ASAP7_75t_R``, the weakest
+       buffer of the list that keeps both SS pins within the limit.
+     - The read-back of ``make eco-handoff``: the views against the 1.x
+       procedure's, line by line; the models at the stand-in, at the limit
+       and with the named driver; release 1.2's rebuilt check on the
+       committed views (run records Views of release 1.2.1 and Release
+       2.1).
+   * - K5
+     - The ``scan_en`` assumption could not be shown applied, and the slot
+       count proof's induction trace was unexplained.
+     - ``pasid_gate`` passes and ``pasid_gate_scan`` (``scan_en`` free)
+       fails at step 1. The trace is a wrong answer of Yices 2.7.0 on
+       ``x & (x - 1)`` over a vector of single bits; the check now searches
+       bit by bit. The last attempt (6,094 s of solver time) left
+       ``slot_count`` undecided at 3,002 s, so mutants 99 and 1 stay
+       survivors.
+     - ``make wou64-proofs-reset`` (in CI), ``make wou64-proofs`` (fails
+       on ``slot_count``, listed in ``signoff/pending``), run record Proofs
+       of the derivative.
+   * - K6
+     - 301 SS port arcs in which the one-by-one models differ from the
+       writer's default were put down to a reset without proof.
+     - Traced: 300 of them come from the router's ordinary timing of one
+       net on two inputs of a gate, and the comparison had matched each
+       against the other edge's slack. The three largest (``tl_pasid[9]``,
+       ``[3]``, ``[5]`` setup, +10.8 to +11.5 ps) are ingress AO32 cells
+       with the port bit on A2 and A3, which switch together in function.
+       5.83 ps of the rising ``inv_ack_ready`` setup stay unexplained.
+     - ``make wou64-model-arcs``; run record Model arcs of the derivative;
+       integration notes, Release 2.0, Timing models and clock pins.
+   * - K7
+     - 2.0.1's read-back miss stood in no pending list.
+     - Every miss of an own check stands in ``signoff/pending`` under a key
+       without a colon, with its figure.
+     - ``signoff/pending``.
+   * - K8
+     - A release whose build and run disagree, or whose earlier release
+       cannot be rebuilt.
+     - The release build and the release run with a folder of its own;
+       release 2.0.1 stays buildable from commit 45c9177.
+     - Run record Release 2.1.
+   * - L1
+     - Moving the root alone to the pin puts the channel wire ahead of the
+       root's whole load (``reg_clk`` level 1 would reach 47 to 52 ps).
+     - The entry buffer drives the wire into the root alone (K1).
+     - The own clock-slew check at every tree pin, level 1 included:
+       38.5 ps at SS, 32.0 at TT, 29.4 at FF (release build, own checks).
+   * - L2
+     - An island 18.0 µm wide leaves rows under the tapper's minimum.
+     - 18.5 µm, rows of 14.418 µm after the halos.
+     - The floorplan check on the 2.0.1 floorplan (fails) and on the new
+       one (passes at 1.315 µm).
+   * - L3
+     - Port buffers and synchronizers would be legalized into the island
+       before the tree.
+     - Entry buffers fixed in the island from the taps on, blockages over
+       its free sites until the fill.
+     - The tree stage's entry check; the clock entry check's channel test
+       on the legal placement; the close view of the placed channel foot.
+   * - L4
+     - Release 1.2's limit would come out near 38.4 ps, and the BUFx4
+       stand-in would fail its read-back.
+     - The notes name the weakest driver that meets the limit at SS,
+       ``BUFx4f_ASAP7_75t_R`` (33.78 and 34.75 ps at the pins), and the
+       read-back times the models with it; the stand-in's figure (39.10 ps
+       at ``reg_clk``, 0.15 ps over) is reported beside it, not judged.
+     - The read-back of release 1.2.1's views in ``make signoff``.
+   * - L5
+     - ``reset_active`` without the ``scan_en`` assumption would still
+       pass, so it could not show the assumption applied.
+     - The PASID gate's pair of runs (K5).
+     - ``pasid_gate`` PASS, ``pasid_gate_scan`` FAIL, in CI.

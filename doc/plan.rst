@@ -1597,6 +1597,65 @@ the block's figures keep the wire from each pin to its first buffer, as the
 models' arcs do.
 
 
+Release 2.1: the derivative's clock entry
+-----------------------------------------
+
+Release 2.0.1's clock-pin limit (37.7 to 38.4 ps) lay 6.6 ps under the
+grade's 45 ps because each clock pin drove the 37 µm of wire up the middle
+south channel, between ``u_data3`` and ``u_data4``, into the root buffer at
+the channel's mouth, and the chip's ramp at the pin adds to that wire's
+slew. Release 2.1 puts an entry buffer at each pin on a new layout of the
+same netlist. The RTL, the bench, the patches, the outline (230.958 ×
+164.970 µm) and the shared flow in ``flow/``, which rebuilds release 1.2,
+are unchanged; only ``wou64/settings.tcl`` and ``wou64/clock_entry.tcl``
+differ (run record Clock entry of the derivative).
+
+Floorplan
+~~~~~~~~~
+
+The south row keeps its ten buffer macros in mirrored pairs, but its two
+halves stand 4.25 µm further apart, so that the middle channel under the
+clock pins is 18.5 µm wide. After the macros' 2 µm halos its rows are
+14.5 µm long, over the tapper's minimum row of 14.0 µm plus two sites. The
+channel is blocked from 2.160 µm up to the row's top at 34.800 µm; below it
+an island of the core's first rows keeps three tapped rows, 1.350 to
+2.160 µm above the core's edge. The row keeps 43.5 µm free at each end of
+the south edge, and the other channels stay as in release 2.0.
+
+Each clock has an entry buffer, a ``BUFx16f_ASAP7_75t_SL`` like the roots,
+placed and fixed in the island after the taps at the free place whose input
+lies nearest its pin: 1.463 µm of wire for ``core_clk`` and 1.467 µm for
+``reg_clk``. Placement blockages keep every other cell out of the island
+until the last ECO round, so that no port buffer, synchronizer or repair
+buffer is legalized into it, and the fill closes its rows at the end.
+
+Clocking
+~~~~~~~~
+
+The tree builder builds each tree from its pin as in release 2.0, with its
+root legalized at the channel's mouth. Right after the tree, and before
+its repair, each entry buffer goes in between its pin and that root: the
+pin drives the entry buffer alone, which drives the channel wire (34.56
+and 34.61 µm) into the root alone, and the rest of the tree keeps its
+structure. The entry buffer adds its own delay to the insertion delay of
+every sink of its clock.
+
+The tree is aimed at 20 ps of slew, not the flow's 25 ps. At 25 ps five
+tree pins passed 45 ps at SS on the sign-off's parasitics, up to 50.6 ps on
+a leaf net under the drain's flit gate with stacks of five or six vias at
+each of its 13 pins; the tree builder's own estimate leaves the vias out.
+At 20 ps the worst tree pin reads 38.5 ps at SS. The repair after routing
+aims at 40 ps of setup, since the tighter tree made the drain's ordering
+chain capture up to 47 ps early and the flow's 5 ps margin left it at
++15.0 ps.
+
+Every stage from the taps on checks that each entry buffer stands fixed,
+its input within 5 µm of wire of its pin, and from the tree on that the
+pin drives it alone and it drives the root alone. The floorplan check
+(``make wou64-layout-check``) fails when no row lies within 5 µm of wire of
+a clock pin, and on legal placements when any cell stands in the channel
+above the island.
+
 Known risks
 -----------
 

@@ -59,3 +59,7 @@ wou64_first,47384,11320,64,final,84.1,0.0,8.1,209,not run,79776,10849.9,52.2,rou
 release_2_0,47384,11320,64,final,92.2,0.0,11.2,209,0,79776,10849.9,52.2,make signoff from a clean checkout of 85f3508; sign-off figures of the release run at 3b14421; SIGNOFF PASS; 885 spare cells; fillers not counted
 wou64_root_at_pin,47384,11320,64,final,21.6,0.0,11.6,223,not run,79411,10736.0,51.8,trial for release 2.0.1: root buffers moved to the clock pins after the tree and legalized back 37 um from the pin; router's figures (sign-off slack check: +29.5 setup at SS; +10.9 hold at FF, shift mode); not kept; fillers not counted
 wou64_wide_pin_net,47384,11320,64,final,85.5,0.0,8.8,223,not run,79766,10849.3,52.1,trial for release 2.0.1: clock pin nets on a rule of twice the width on M6 and M7; the router tapered the whole M7 run from the pin; router's figures; not kept; fillers not counted
+wou64_entry_aim25,47384,11320,64,final,48.0,0.0,8.9,200,not run,not read,not read,not read,trial for release 2.1: entry buffers at the clock pins spliced in after the tree; tree aim 25 ps; router's figures; five tree pins over 45 ps at SS on the sign-off's parasitics (50.58 ps); not kept
+wou64_entry_aim20,47384,11320,64,final,15.0,0.0,8.5,199,not run,79991,not read,not read,trial for release 2.1: tree aim 20 ps; router's figures; the drain's ordering chain at +15.0 ps with the repair's 5 ps margin; not kept
+wou64_entry_aim16,47384,11320,64,final,14.4,0.0,10.8,239,not run,86584,not read,not read,trial for release 2.1: tree aim 16 ps; 6702 core_clk tree buffers; 52.05 ps at a tree pin at SS; router's figures; not kept
+wou64_entry,47384,11320,64,final,43.5,0.0,11.3,199,not run,80552,10986.2,52.5,tree aim 20 ps and repair margin 40 ps; router's figures; hold at FF; final DEF 52248cb54f6a; kept as release 2.1's layout; fillers not counted
