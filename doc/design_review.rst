@@ -932,7 +932,11 @@ failing case, and L1 to L5 the cases that the review found in it.
        which put the SS ``core_clk`` bound at 40.99 ps; at FF no drive of
        the family reached the ramp bound at all.
      - The driven bound interpolates the pin that passes the limit at both
-       drives, and two weaker inverters join the family. LIMITS_2_1
+       drives, and two weaker inverters join the family. The limits are
+       44.29 and 44.25 ps at SS, 44.26 ps at TT and 44.33 ps at FF for
+       ``core_clk`` and ``reg_clk``, each bound by a ramp at an SRAM
+       driver's or a tree buffer's input or by the driven bound; setup
+       +52.98 ps and hold +31.51 ps at SS with ramps of the limit.
      - The hand-off's limit derivation, timing at the limit and read-back
        in ``make signoff``.
    * - K4

@@ -209,3 +209,52 @@ The close views of the channel foot, placed
 entry buffers above the pins, and the two clock wires up the blocked
 channel to the roots at its mouth. Pin to entry input 1.463 and 1.467 um,
 entry output to root input 34.56 and 34.61 um.
+
+The clock-pin limit
+-------------------
+
+The hand-off's limit derivation (``scripts/handoff_clock_slew.tcl``) needed
+two changes for the entry buffer, each made once the first derivation on
+the kept layout had been read:
+
+- Between two drives of the stand-in's family, the driven bound took the
+  tree's slowest pin at each. With the entry buffer at the pin, the slowest
+  pin at the sharper drive is behind it (an SRAM driver's input at 38.55 ps
+  at SS, which no drive moves), so the line drawn to the entry input's
+  61.3 ps under ``HB1xp67`` crossed 45 ps at 40.99 ps at the pin. The bound
+  now takes the crossing pin's own slew at both drives: 44.52 ps at SS.
+- At FF no drive of the family reached past the ramp bound at the pin, so
+  the driven bound could not be found there. Two weaker inverters,
+  ``INVxp67_ASAP7_75t_R`` and ``INVxp33_ASAP7_75t_R``, join the family; with
+  them the SS ``core_clk`` bound comes out at 44.30 ps.
+
+``make wou64-handoff CHECK_THREADS=4`` on the kept layout, in the default
+build folder on 2026-12-26 from 15:39 to 16:19, then derived these limits
+(``reports/clock_slew_*.rpt`` of the hand-off; the ramp keeps the entry
+buffer's input at 45.00 ps at every corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner, clock
+     - Ramp bound
+     - Driven bound
+     - Limit
+   * - SS ``core_clk``, ``reg_clk``
+     - 44.448, 44.448 ps
+     - 44.299, 44.251 ps
+     - 44.29, 44.25 ps
+   * - TT
+     - 44.404, 44.404 ps
+     - 44.262, 44.263 ps
+     - 44.26, 44.26 ps
+   * - FF
+     - 44.336, 44.336 ps
+     - 44.551, 44.545 ps
+     - 44.33, 44.33 ps
+
+All six are over the 44 ps that release 2.1 asks for. The stand-in,
+``BUFx4_ASAP7_75t_R``, gives 19.83 ps at the SS ``core_clk`` pin, and the
+read-back ended ``PASS, 0 mismatches``. The release build derives them
+again (run record Release 2.1).

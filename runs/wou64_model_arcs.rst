@@ -265,3 +265,25 @@ not checked, for example by a circuit simulation of ``AO32x2`` with ``A2``
 and ``A3`` tied. The kit's tables hold one input switching, which is how the
 sign-off's timer times every gate. ``make wou64-model-arcs`` traces SS only,
 and the TT and FF counts above come from runs of the script by hand.
+
+On release 2.1's hand-off
+-------------------------
+
+``make wou64-model-arcs THREADS=2`` on the hand-off of release 2.1's layout
+(``build/wou64/handoff`` of the default build folder, final DEF sha256
+``52248cb54f6a``), on 2026-12-26, stopped with exit status 2 before timing
+any arc::
+
+   Error: model_arc_trace.tcl, 40 model_arc_trace: no trace for a rising_edge cell_rise arc in build/wou64/handoff/reports/model_settings_SS.rpt: inv_ack_valid      rising_edge core_clk #2          cell_rise            545.690     545.150    -0.540  UNMATCHED +0.00 ...
+
+The SS comparison of that layout leaves 349 arcs unmatched (318 at TT, 292
+at FF): 249 setup and 53 hold arcs, and 47 clock-to-output arcs, the second
+``rising_edge`` arc of outputs such as ``inv_ack_valid``, ``inv_req_ready``
+and ``mesh_be[10]``, each 0.54 ps earlier with the default. That is just
+over the comparison's tolerance of 0.5 ps, and the ports' own slacks do not
+move. The trace takes setup and hold arcs only, so none of release 2.1's
+arcs is traced, and ``signoff/pending`` lists the miss. The largest
+unmatched setup and hold arcs there are of the same kind as release 2.0.1's
+(``tl_valid`` hold +13.12 ps, ``inv_req_pasid[10]`` setup +10.85 ps,
+``tl_pasid[12]`` setup +10.75 ps, ``inv_ack_ready`` setup +9.37 ps), and
+the integration notes give their figures beside the default's.

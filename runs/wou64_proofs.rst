@@ -80,6 +80,40 @@ These figures come from ``make wou64-proofs-reset``, run from 14:04 to
 derivative's sources (RTL and patches unchanged since commit ee42f2d) with the proof files committed with this record. The five
 runs of ``make wou64-proofs-reset`` took 148 s together.
 
+The two reset proofs by a second engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the SMT solver was seen to answer wrongly on the slot match (see The
+solver and the slot match), ``make wou64-proofs`` also runs the two reset
+proofs under ABC's ``pdr``, which does not use that solver, as ``pdr_active``
+and ``pdr_lines`` (tasks ``active_pdr`` and ``lines_pdr`` of
+``reset_search.sby``, limits of 2,400 s). The SMT runs' ``$onehot0``
+checks are lowered by Yosys to a bit count, not to ``x & (x - 1)``, so the
+fault seen there does not bear on them directly. Both ran on 2026-12-26
+from 15:27, one thread each, on the sources of commit 28aa2f3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Run
+     - Engine
+     - Verdict
+     - Time
+   * - ``pdr_active``
+     - ABC ``pdr``
+     - PASS
+     - 1,565 s
+   * - ``pdr_lines``
+     - ABC ``pdr``
+     - TIMEOUT, undecided
+     - 2,403 s
+
+``reset_active`` is so proved by both engines. ``pdr_lines`` is undecided,
+so it is a failure of ``make wou64-proofs``, listed in ``signoff/pending``;
+``reset_lines`` rests on the SMT solver alone. The limit of 600 s on the
+SMT tasks was tried once on ``reset_active`` (PASS in 19 s).
+
 The scan_en assumption
 ----------------------
 
