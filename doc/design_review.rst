@@ -914,8 +914,11 @@ failing case, and L1 to L5 the cases that the review found in it.
        released.
      - The floorplan check (a row within 5 µm of wire of each clock pin),
        which fails on the 2.0.1 floorplan at 36.955 µm; the tree stage's
-       entry check, which failed on the first trial; the close views of the
-       channel foot (run record Clock entry of the derivative).
+       entry check, which fails on the 2.0.1 floorplan with the entry
+       buffers 37.103 and 37.107 µm from their pins
+       (``tests/cases/clock_entry_2_0_1_floorplan.tcl``) and failed on the
+       first trial; the close views of the channel foot (run record Clock
+       entry of the derivative).
    * - K2
      - A new layout could miss a target that 2.0 met.
      - The tree is aimed at 20 ps, since with the flow's 25 ps five tree

@@ -74,6 +74,27 @@ in the channel above the island). The tree stage's check failed on the
 first trial below, on a tree that had put a buffer between the pin and the
 entry buffer.
 
+The tree stage's check was also run on release 2.0.1's floorplan, on
+2026-12-26 at 16:28, in a folder of its own with four threads:
+
+.. code-block:: text
+
+   make cts LAYOUT_DIR=build/t21/tree201 LAYOUT_NETLIST=build/wou64/synth/wou_synth.v \
+     LAYOUT_SETTINGS=tests/cases/clock_entry_2_0_1_floorplan.tcl THREADS=4
+
+``tests/cases/clock_entry_2_0_1_floorplan.tcl`` reads the derivative's
+settings with the middle channel left at release 2.0.1's 10 um, so that
+the macros stay where release 2.0.1 put them, lets each entry buffer take
+the free place nearest its pin in the rows up to 3 um above the channel's
+mouth, since there is no island, and leaves out the entry checks before the
+tree. (The run above named the same file under ``build/t21``.) The entry
+buffers stood 37.103 and 37.107 um of wire from their pins, and the tree
+stage failed after splicing them in::
+
+   4_1_cts: clock entry: clock_entry_core_clk/A lies 37.103 um from its pin, over 5.0 um
+   4_1_cts: clock entry: clock_entry_reg_clk/A lies 37.107 um from its pin, over 5.0 um
+   Error: cts.tcl, 202 4_1_cts: 2 faults at the clock entry
+
 The shared floorplan check held every south pair to a channel under 18 um;
 it now allows the middle pair up to the derivative's
 ``clock_entry_channel_width`` when the settings set it, and release 1.x's
