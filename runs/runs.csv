@@ -63,3 +63,4 @@ wou64_entry_aim25,47384,11320,64,final,48.0,0.0,8.9,200,not run,not read,not rea
 wou64_entry_aim20,47384,11320,64,final,15.0,0.0,8.5,199,not run,79991,not read,not read,trial for release 2.1: tree aim 20 ps; router's figures; the drain's ordering chain at +15.0 ps with the repair's 5 ps margin; not kept
 wou64_entry_aim16,47384,11320,64,final,14.4,0.0,10.8,239,not run,86584,not read,not read,trial for release 2.1: tree aim 16 ps; 6702 core_clk tree buffers; 52.05 ps at a tree pin at SS; router's figures; not kept
 wou64_entry,47384,11320,64,final,43.5,0.0,11.3,199,not run,80552,10986.2,52.5,tree aim 20 ps and repair margin 40 ps; router's figures; hold at FF; final DEF 52248cb54f6a; kept as release 2.1's layout; fillers not counted
+wou64_entry_pins_2_0_1,47384,11320,64,5_1_groute,9.8,0.0,5.2,152,not run,79872,10971.7,52.5,trial after the release build of release 2.1 started: its settings with every pin put back at release 2.0.1's place; router's figures at global route (placed +54.3; after the tree +26.4); hold at FF; not routed; not kept

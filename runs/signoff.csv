@@ -16,19 +16,19 @@ wou,timed_endpoints,59097
 wou,wire_length_um,513192
 wou64,bench_hit_bytes_per_cycle,32
 wou64,bench_hit_latency_cycles,7
-wou64,cell_area_um2,10788.7
-wou64,core_area_um2,18903.3
+wou64,cell_area_um2,10924.3
+wou64,core_area_um2,27057.7
 wou64,die_area_um2,38101.1
 wou64,excepted_endpoints,186
 wou64,exceptions,11
-wou64,hold_slack_ns,0.011225
+wou64,hold_slack_ns,0.01184
 wou64,max_delays_ns,1
 wou64,period_ns,1.111
-wou64,power_mw,118.139
-wou64,setup_slack_ns,0.092237
+wou64,power_mw,119.89
+wou64,setup_slack_ns,0.052976
 wou64,synth_cells,47384
 wou64,timed_endpoints,65688
-wou64,wire_length_um,580437
+wou64,wire_length_um,586307
 wou_eco,bench_hit_bytes_per_cycle,32
 wou_eco,bench_hit_latency_cycles,7
 wou_eco,cell_area_um2,9435.13

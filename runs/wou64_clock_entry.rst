@@ -178,6 +178,48 @@ the east half must move its outer macro first, and an instance held
 against repair cannot be connected (it is held once its pins are on their
 nets).
 
+Release 2.0.1's pins on the new floorplan
+-----------------------------------------
+
+The pin placer ran again on the moved south row, so the kept layout's
+abstract has 1,002 of its 1,040 pins elsewhere along their edges than
+release 2.0.1's, by up to 35.1 um, 489 on the edge's other layer; only the
+outline, each port's edge and the clock pins stayed (Equuleus-WOU
+integration notes, Release 2.1: the clock entry and its views). One trial,
+after the release build had started, put every pin back where release
+2.0.1's abstract has it, right after the pin placer, through a settings
+file of its own on top of the derivative's (``build/t21/pins201``, eight
+threads, to global route only, not kept):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Router's figures
+     - Release 2.0.1's pins
+     - Release 2.1 (kept)
+     - Release 2.0
+   * - Setup at SS, placed
+     - +54.3 ps
+     - +90.9 ps
+     - +56.0 ps
+   * - Setup at SS, after the tree
+     - +26.4 ps
+     - +22.3 ps
+     - +22.6 ps
+   * - Setup at SS, global route
+     - +9.8 ps
+     - +13.4 ps
+     - +81.2 ps
+   * - Global routing overflow
+     - 152 tracks
+     - 199 tracks
+     - 209 tracks
+
+So the clock entry does not itself need the pins to move, and a later
+release could keep release 2.0.1's pins; that layout was not routed or
+signed off, and release 2.1 keeps the pins of its own layout.
+
 The own extraction
 ------------------
 
