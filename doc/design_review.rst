@@ -924,11 +924,19 @@ failing case, and L1 to L5 the cases that the review found in it.
      - The tree is aimed at 20 ps, since with the flow's 25 ps five tree
        pins passed 45 ps at SS on the sign-off's parasitics; the repair
        after routing aims at 40 ps of setup. Setup at SS is +53.0 ps
-       against 2.0's +92.2 ps: the same endpoints (the free-slot search,
-       the drain's ordering chain, the buffer's line search) with 60 to
-       80 ps more in cells, brought up to the repair's margin.
-     - SIGNOFF_2_1; own checks (clock slew, trunk, cells, gating, scan,
-       entry) in the release build.
+       against 2.0's +92.2 ps, on the same kinds of path (the free-slot
+       search, the drain's ordering chain, the buffer's line search): at
+       global routing 2.0's repair reached +81.2 ps and 2.1's +13.4 ps, and
+       the repair after routing brought 2.1 to +43.5 ps by the router's
+       timer. Why the repair at global routing gained less was not traced.
+     - The release build of ``fd6303d``: ``SIGNOFF PASS wou64: 28
+       passed`` (setup +53.0 ps at SS, hold +11.8 ps, port registers
+       13.2 ps, IR 1.77%), the own checks (clock slew 38.5, 32.0 and
+       29.4 ps in both modes, 284 trunk nets on M6 and M7, SLVT 8.4%, 885
+       spares at 1.13% with reach 19.4 to 21.9 µm, scan, gating, the clock
+       entry check) and the release run (run record Release 2.1). The
+       loss against 2.0 lies in the repair at global routing (run record
+       Release 2.1, Setup against release 2.0).
    * - K3
      - The limit must reach 44 ps, and an interpolation between two drives
        took a pin that no drive reaches as the one that passes the limit,
@@ -978,7 +986,10 @@ failing case, and L1 to L5 the cases that the review found in it.
        against the other edge's slack. The three largest (``tl_pasid[9]``,
        ``[3]``, ``[5]`` setup, +10.8 to +11.5 ps) are ingress AO32 cells
        with the port bit on A2 and A3, which switch together in function.
-       5.83 ps of the rising ``inv_ack_ready`` setup stay unexplained.
+       5.83 ps of the rising ``inv_ack_ready`` setup stay unexplained. On
+       release 2.1's hand-off the trace stops at the first of 47
+       clock-to-output arcs (0.54 ps each), which it does not take; listed
+       in ``signoff/pending``.
      - ``make wou64-model-arcs``; run record Model arcs of the derivative;
        integration notes, Release 2.0, Timing models and clock pins.
    * - K7
@@ -990,7 +1001,8 @@ failing case, and L1 to L5 the cases that the review found in it.
      - A release whose build and run disagree, or whose earlier release
        cannot be rebuilt.
      - The release build and the release run with a folder of its own;
-       release 2.0.1 stays buildable from commit 45c9177.
+       release 2.0.1 stays buildable from commit 45c9177, whose layout was
+       rebuilt to its digest (``1f4f7ff7cee4``) during this work.
      - Run record Release 2.1.
    * - L1
      - Moving the root alone to the pin puts the channel wire ahead of the

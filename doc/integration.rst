@@ -827,8 +827,9 @@ differ from release 1.2's in the ``max_transition`` of the clock pins of
 each model and in the drive of the clock ports of each SDC view, which is a
 ramp of the limit in place of the stand-in. Figures in this subsection are
 marked *release 1.2.1 hand-off* and come from ``make eco-handoff`` in the
-default build folder on 2026-12-26, from 15:39 to 16:19 (run record Views
-of release 1.2.1, run 5), whose views are the committed ones.
+release build of release 2.1, ``make signoff`` from a clean checkout of
+commit ``fd6303d`` (run record Release 2.1; run record Views of release
+1.2.1 gives the procedure), whose views are the committed ones.
 
 The limit is the largest slew that your timer may read at the pin on the
 model for every pin of the block's clock tree to stay within the grade's
@@ -1188,11 +1189,10 @@ the limit at both clock ports at every corner and in both modes, with the
 same slack as with the stand-in: +92.24 ps setup at SS and +11.23 ps hold
 at FF (release 2.0.1 build, hand-off timing at the limit).
 
-Drive each clock pin with at least a ``BUFx4f_ASAP7_75t_R`` or its
-equivalent next to the pin. That buffer gives 34.97 ps at the ``core_clk``
-pin at SS on the model. The read-back's stand-in, a ``BUFx4_ASAP7_75t_R``,
-gives 39.31 ps there and breaks the SS limit of ``core_clk`` by 0.92 ps, so
-your timer will flag it with that driver (see Open points).
+With release 2.0.1's views, the read-back's stand-in, a
+``BUFx4_ASAP7_75t_R``, gave 39.31 ps at the ``core_clk`` pin at SS and broke
+that limit by 0.92 ps. Release 2.1 replaces these views (see Release 2.1:
+the clock entry and its views).
 
 The router's model writer, left at its default, times the inputs of a gate
 that carry one signal as switching together, and treats registers that a
@@ -1214,6 +1214,156 @@ Every sample port's arcs in the models lie within 2.6 ps of the block's own
 timing, with the clock ports at the stand-in and at the limit (release
 2.0.1 build, hand-off read-back report).
 
+Release 2.1: the clock entry and its views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 lays the derivative out again with an entry buffer at each
+clock pin, on the same netlist and outline (final DEF sha256
+``52248cb54f6a``), and ``handoff/wou64/`` holds its views. Figures in this
+subsection are marked *release 2.1 build* and come from the release build
+of release 2.1 (run record Release 2.1).
+
+Take the new abstract as a whole. The outline, the port set, each port's
+edge and the clock pins are those of release 2.0.1, with ``core_clk`` on M7
+at x = 114.45 µm and ``reg_clk`` at x = 116.50 µm of the south edge, but the
+pin placer, which ran again on the moved south row and its wider
+middle region for the scan ports and resets, put 1,002 of the 1,040 pins
+elsewhere along their edge, by up to 35.1 µm, 489 of them on the edge's
+other layer, and the order along each edge changed. The least pitches stay
+0.096 µm on M4 and M5 and 0.128 µm on M6 and M7. Your routes to the copies
+follow the new pins:
+
+.. list-table:: Pins by edge, release 2.1 (abstract of the release 2.1 build)
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span along the edge, layers
+   * - West
+     - ``tl_*``
+     - 375
+     - y = 28.9 to 118.8 µm; 215 on M4, 160 on M6
+   * - East
+     - ``mesh_*``
+     - 343
+     - y = 2.0 to 114.2 µm; 205 on M4, 138 on M6
+   * - North
+     - ``wlk_*``, ``inv_*``
+     - 200
+     - x = 32.6 to 187.1 µm; 120 on M5, 80 on M7
+   * - South
+     - ``reg_*``, clocks, resets, ``scan_*``
+     - 120
+     - x = 2.0 to 120.3 µm; 65 on M5, 55 on M7; register port x = 2.0 to
+       43.4 µm, ``reg_rst_n`` at 97.93 µm, ``core_rst_n`` at 112.53 µm
+
+Each clock pin drives an entry buffer 1.5 µm of wire from it, which drives
+the wire up the macro channel to the tree's root, so the pin no longer
+sees that wire. The limit at the clock pins is near the grade's 45 ps, the
+largest slew that your timer may read at the pin on the model for every
+pin of the block's clock tree, the entry buffer's input first, to stay
+within 45 ps (release 2.1 build, hand-off read-back report):
+
+.. list-table:: Clock pins of the release 2.1 models
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Corner
+     - ``core_clk`` least period
+     - ``reg_clk`` least period
+     - ``core_clk`` limit at the pin
+     - ``reg_clk`` limit at the pin
+     - Stand-in at the pin
+   * - SS
+     - 1,058.02 ps
+     - 642.47 ps
+     - 44.29 ps
+     - 44.25 ps
+     - 19.83 ps, 19.85 ps
+   * - TT
+     - 737.28 ps
+     - 431.37 ps
+     - 44.26 ps
+     - 44.26 ps
+     - 13.39 ps, 13.40 ps
+   * - FF
+     - 612.62 ps
+     - 327.94 ps
+     - 44.33 ps
+     - 44.33 ps
+     - 10.04 ps, 10.05 ps
+
+No particular driver is needed at the clock pins: keep the edge that your
+timer reads at each pin within the limit of this table, as for any clock
+net of the grade. The stand-in of the block's constraints, a
+``BUFx4_ASAP7_75t_R``, gives 19.83 ps at the SS pins. With ramps of the
+limit at both clock ports, setup at SS is +52.98 ps and hold is +31.51 ps
+at SS and +11.95 ps at FF, in both modes (release 2.1 build, hand-off
+timing at the limit).
+
+The entry buffer adds its delay to every sink of its clock, and the tree
+below it was built anew. The sign-off measured a mean ``core_clk`` arrival
+at the registers of 250.8 ps at SS, 189.5 ps at TT and 159.1 ps at FF, 3.1,
+4.7 and 5.5 ps later than release 2.0, and a mean ``reg_clk`` arrival of
+126.5, 97.5 and 83.7 ps, 3.9 and 1.2 ps earlier at SS and TT and 0.3 ps
+later at FF. The port registers lie within 13.2 ps of the mean at SS,
+9.9 ps at TT and 8.5 ps at FF (release 2.1 build, sign-off). Balance your
+clock to these figures; the figures of Power and clocks above are release
+2.0's.
+
+As in release 2.0.1, the models time the inputs of every gate one by one,
+and the model comparison lists the arcs in which the writer's default
+differs. At SS 349 arcs are left unmatched by the ports' own slacks (301 in
+release 2.0.1). In release 2.0.1's trace, 300 of its 301 arcs were the
+router's ordinary timing of one net on two inputs of a gate, matched on
+their own edge, such as the rising setup arcs of ``tl_pasid[9]``, ``[3]``
+and ``[5]``, 20.33, 27.90 and 17.82 ps in the model against 31.78, 38.94
+and 28.66 ps with the default; the rising setup arc of ``inv_ack_ready``
+(167.18 ps in the model, 177.49 ps with the default) kept 5.83 ps
+unexplained (run record Model arcs of the derivative). On release 2.1's
+layout the largest unmatched arcs at SS are these (release 2.1 build,
+model comparison):
+
+.. list-table:: Largest unmatched arcs at SS, release 2.1
+   :header-rows: 1
+   :widths: 24 28 16 16 16
+
+   * - Port
+     - Arc
+     - Model
+     - Default
+     - Change
+   * - ``tl_valid``
+     - hold, rising data
+     - 120.96 ps
+     - 134.08 ps
+     - +13.12 ps
+   * - ``inv_req_pasid[10]``
+     - setup, rising data
+     - 58.94 ps
+     - 69.79 ps
+     - +10.85 ps
+   * - ``tl_pasid[12]``
+     - setup, rising data
+     - 13.03 ps
+     - 23.78 ps
+     - +10.75 ps
+   * - ``inv_ack_ready``
+     - setup, rising data
+     - 109.46 ps
+     - 118.83 ps
+     - +9.37 ps
+
+The model, with the inputs timed one by one, is the one that agrees with
+the block's own timing. 47 of the 349 are clock-to-output arcs of outputs
+such as ``inv_ack_valid`` and ``mesh_be[10]``, each 0.54 ps earlier with
+the default, just over the comparison's tolerance of 0.5 ps, while the
+ports' slacks do not move; release 2.0.1 had none. The trace of release
+2.0.1's arcs takes only setup and hold arcs and stops on these, so they were
+not traced (see Open points).
+
 Open points
 -----------
 
@@ -1231,13 +1381,15 @@ Open points
   ``hold``, ``hold_drain``, ``snapshot_quiet``, ``swept_early`` and
   ``swept_response``) are on no scan chain, so scan leaves their stuck-at
   faults untested (the scan chains are those of release 1.1).
-- Release 2.0.1: the read-back's stand-in driver, a ``BUFx4_ASAP7_75t_R``,
-  gives 39.31 ps at the ``core_clk`` pin at SS on the model, over the
-  block's limit there of 38.39 ps, so the hand-off read-back fails on it
-  and ``make signoff`` ends with an error (see Release 2.0, Timing models
-  and clock pins). Raising the limit needs the root buffers at the clock
-  pins, which the channel at the foot of the pins does not allow without a
-  new floorplan.
+- Release 2.1: the pins of the abstract stand elsewhere than release
+  2.0.1's along their edges (1,002 of 1,040, by up to 35.1 µm), so routes
+  made to release 2.0.1's abstract do not fit (see Release 2.1: the clock
+  entry and its views).
+- Release 2.1: 47 clock-to-output arcs at SS in which the writer's default
+  reads 0.54 ps earlier than the models were not traced, since the trace
+  (``make wou64-model-arcs``) takes only setup and hold arcs and stops on
+  them; the largest unmatched setup and hold arcs were traced only on
+  release 2.0.1's layout.
 - Release 2.0: the sign-off's DRC draws judged 231 of the derivative's
   408 windows (run record Release 2.0); run DRC on the whole block in your
   chip flow.

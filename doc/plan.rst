@@ -1638,7 +1638,10 @@ its repair, each entry buffer goes in between its pin and that root: the
 pin drives the entry buffer alone, which drives the channel wire (34.56
 and 34.61 µm) into the root alone, and the rest of the tree keeps its
 structure. The entry buffer adds its own delay to the insertion delay of
-every sink of its clock.
+every sink of its clock; with the tree built anew below it, the mean
+``core_clk`` arrival at the registers is 250.8 ps at SS, 3.1 ps later than
+release 2.0's, and the mean ``reg_clk`` arrival 126.5 ps, 3.9 ps earlier
+(sign-off of release 2.1's release build).
 
 The tree is aimed at 20 ps of slew, not the flow's 25 ps. At 25 ps five
 tree pins passed 45 ps at SS on the sign-off's parasitics, up to 50.6 ps on

@@ -9,10 +9,12 @@ limit at its clock pins. ``make eco-handoff`` writes them from the layout,
 and the run record Views of release 1.2.1 holds the run. Release 1.2's note
 is Equuleus-WOU release 1.2.
 
-The figures below come from run 5 of that record: ``make eco-handoff
-CHECK_THREADS=4`` in the default build folder, on 2026-12-26 from 15:39 to
-16:19, on the scripts of the commit that brings this note in, whose views
-are the committed ones.
+The figures below come from the release build of release 2.1, ``make
+signoff THREADS=4`` from a clean checkout of commit ``fd6303d`` with an
+empty build folder (run record Release 2.1). Its ``make eco-handoff`` wrote
+these views equal to the committed ones and its read-back passed with no
+mismatch, and release 1.2's rebuilt check passed 10 of 10 on them; run 5
+of run record Views of release 1.2.1 gave the same figures.
 
 Why the views changed
 ---------------------
@@ -86,8 +88,8 @@ What stays open
   read-back allows each path that difference and no more.
 * The views were read back in the open timer alone. Your timer may read
   the lumped clock pin otherwise.
-* The sign-off was not run on the new views in this run. The rebuilt check
-  of ``signoff/wou_eco.toml`` reads ``build/eco/handoff``, so it holds the
-  committed views to the next build made in the default build folder.
+* Only release 1.2's rebuilt check was run on the new views; release 1.2's
+  whole sign-off was not run again, since its layout and netlist did not
+  change.
 * Everything else that release 1.2 left open stays open (Equuleus-WOU
   release 1.2).
