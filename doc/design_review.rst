@@ -1002,7 +1002,7 @@ failing case, and L1 to L5 the cases that the review found in it.
        cannot be rebuilt.
      - The release build and the release run with a folder of its own;
        release 2.0.1 stays buildable from commit 45c9177, whose layout was
-       rebuilt to its digest (``1f4f7ff7cee4``) during this work.
+       rebuilt to its digest (``1f4f7ff7cee4``) in a clone of it.
      - Run record Release 2.1.
    * - L1
      - Moving the root alone to the pin puts the channel wire ahead of the
