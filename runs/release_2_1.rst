@@ -216,7 +216,8 @@ CI
 
 ``.ci/run`` on a clean clone of commit ``d8d1ec7`` with an empty home and
 build folder, beside the release build: ``ci: 10 passed, 0 failed in 1215
-s``. A first attempt on commit ``fd6303d`` ran with an emptied environment
+s``; and on commit ``2a0dffd``, the release's last documents: ``ci: 10
+passed, 0 failed in 1206 s``. A first attempt on commit ``fd6303d`` ran with an emptied environment
 by mistake (no ``FLOW_HOME``) and failed 4 steps on it; it is not counted.
 
 Open

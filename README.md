@@ -202,8 +202,9 @@ the equivalence proof of that netlist against the derivative's RTL, the
 early sign-off on the stitched DEF and the floorplan check. The 1.x function
 checks and the derivative's reset proofs run in the background beside the
 derivative's function checks. It ends with a line `ci: N passed, N failed
-in N s`; on a clean clone of commit d8d1ec7 on this machine, with an empty
-home, it passed 10 steps in 1,215 s, beside release 2.1's release build.
+in N s`; on a clean clone of commit 2a0dffd on this machine, with an empty
+home, it passed 10 steps in 1,206 s (1,215 s on d8d1ec7, beside release
+2.1's release build).
 
 | Command | What it does |
 | --- | --- |
