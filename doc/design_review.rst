@@ -36,7 +36,9 @@ table Release 1.1 review lists the change of release 1.2, made in metal on
 the 1.1 layout, and the cases that a review of its plan named. The tables
 Release 1.2 review, Release 2.0 review and Release 2.0.1 review do the same
 for the plans of releases 2.0, 2.0.1 and 2.1; the last lists the clock
-entry of release 2.1 and the clock-pin limits of release 1.2.1.
+entry of release 2.1 and the clock-pin limits of release 1.2.1. The table
+Documents of releases 2.1 and 1.2 lists the cases in which the plan stated
+the RTL of both releases wrongly.
 
 Ordinary operation
 ------------------
@@ -1035,3 +1037,43 @@ failing case, and L1 to L5 the cases that the review found in it.
        pass, so it could not show the assumption applied.
      - The PASID gate's pair of runs (K5).
      - ``pasid_gate`` PASS, ``pasid_gate_scan`` FAIL, in CI.
+
+Documents of releases 2.1 and 1.2
+---------------------------------
+
+In these cases the RTL of both releases does what the requirements need and
+the plan stated it wrongly. Only the documents changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - Every slot bound, the drain hold set and one write of every PASID
+       but X held. An invalidation of X, whose slot holds no write, is
+       taken, and ``inv_ack_ready`` stays low. A write of a new PASID Y
+       then takes X's slot while the acknowledgement is still offered,
+       which the plan's rule (no write, no miss entry and no invalidation)
+       forbids. The block excludes only slots in teardown.
+     - Equuleus-WOU plan, Slots, and Equuleus-WOU interface, Slots and
+       Same slot, exclude a slot in teardown; the interface's ``SLOT[s]``
+       row says when a slot is in teardown.
+     - No bench run was added for this case, and whether a present run
+       reaches it was not checked.
+   * - M2
+     - The plan held the rate while the mesh's credit round trip is at most
+       16 cycles and took a flit's credit one cycle before ``mesh_valid``.
+       The credit is taken two cycles before ``mesh_valid`` and a returned
+       credit is used two cycles after its ``mesh_credit`` cycle, so a
+       mesh that turns a credit round in 16 cycles of its own slows a
+       stream of hits below 32 bytes a cycle.
+     - Equuleus-WOU plan, Data flow and pipeline and Lists and the drain,
+       and Equuleus-WOU integration notes, Resets: the mesh returns each
+       credit at most 12 cycles after its flit's ``mesh_valid`` cycle.
+     - ``workload`` returns each credit 2 to 6 cycles after its flit's
+       ``mesh_valid`` cycle, so it measures no return at 12 cycles or
+       more; none was added for this change.

@@ -192,19 +192,19 @@ Clocks
      - Shift mode
      - Source
    * - ``core_clk``
-     - 900 MHz (1.111 ns)
+     - Up to 900 MHz (1.111 ns), at least 1.5 times as fast as ``reg_clk``
      - 100 MHz (10 ns)
      - The chip's core clock, and the tester's shift clock in shift mode.
    * - ``reg_clk``
-     - 200 MHz (5.0 ns), asynchronous to ``core_clk``
+     - 100 to 200 MHz (10 to 5.0 ns), asynchronous to ``core_clk``
      - 100 MHz, in phase with ``core_clk``
      - The register host's clock, and the tester's shift clock in shift mode.
 
-The block builds a tree from each clock pin, routed on M6 and M7 down
-to the last buffer level, so you deliver one clock edge to each pin. All
-crossings between the two clocks are inside the block, through synchronizers,
-so the chip needs no relation between them. Balance your tree to the block
-by the insertion delay below.
+The block builds a tree from each clock pin, routed on M6 and M7 down to the
+last buffer level, so you deliver one clock edge to each pin. All crossings
+between the two clocks are inside the block, through synchronizers, so the
+chip needs no phase relation between them, only the frequencies in the table.
+Balance your tree to the block by the insertion delay below.
 
 .. list-table:: Clock arrival, late, functional mode (release build, hand-off clock trunk report)
    :header-rows: 1
@@ -594,7 +594,9 @@ them through synchronizers of their own.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles, with ``reg_clk`` running
      - None. The register host may keep running, and its access in flight
-       is abandoned.
+       is abandoned. A host that holds ``reg_req`` and its fields across the
+       reset has the access carried out after the release, so a write may
+       take effect twice.
 
 The block forgets every write, miss entry, slot, credit and counter on
 ``core_rst_n``, so each ``core_clk`` partner must forget its side of each
@@ -609,10 +611,15 @@ channel at the same time:
 * The transaction layer must start again with the first beat of a write. A
   second beat sent after the reset would be taken as a write of its own.
 
+Outside reset too, the mesh must return each credit at most 12 cycles after
+the cycle in which its flit's ``mesh_valid`` is high, or a stream of hits
+falls below 32 bytes a cycle (28.8 GB/s at 900 MHz).
+
 After ``core_rst_n`` is released, ``tl_ready``, ``inv_req_ready`` and
-``wlk_rsp_ready`` stay low for the reset sweep of 256 cycles. A register
-access can be made at any time, and one in flight across either reset ends
-as stated in Equuleus-WOU interface, section Resets.
+``wlk_rsp_ready`` stay low for the reset sweep of 256 cycles, and rise at most
+261 ``core_clk`` cycles after the release. A register access can be made at
+any time, and one in flight across either reset ends as stated in Equuleus-WOU
+interface, section Resets.
 
 Inside the block both resets are bounded to 1.0 ns from the pin to the
 synchronizers and to the outputs that they force low. At SS they reach the

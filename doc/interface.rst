@@ -31,7 +31,9 @@ Ports
 Every ``core_clk`` port is sampled and driven on the rising edge of
 ``core_clk``; every ``reg_`` port on the rising edge of ``reg_clk``. Every
 output is driven from a register, except that ready and valid outputs are
-also forced low while their domain's reset is asserted (see `Resets`_).
+also forced low while their domain's reset is asserted (see `Resets`_). On
+every valid/ready channel, valid and its fields stay unchanged from the
+cycle in which valid rises until the handshake.
 
 West edge, transaction layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,7 +99,8 @@ another write is sent between them, although a cycle without a credit may
 separate them. There is no ready: the block sends a flit only when it holds a
 credit. The credit counter starts at ``MESH_CREDITS`` after reset, loses one
 for each flit sent and gains one in each cycle with ``mesh_credit`` high. A
-credit returned while the counter is at ``MESH_CREDITS`` is lost.
+returned credit that would take it above ``MESH_CREDITS`` is lost (see
+`Mesh credits`_).
 
 North edge, walker
 ~~~~~~~~~~~~~~~~~~
@@ -120,8 +123,7 @@ Port                    Dir   Width Meaning
 ``wlk_rsp_fault``       in    1     The walk failed.
 ======================= ===== ===== =========================================
 
-Both channels are valid/ready. A request holds its fields while
-``wlk_req_valid`` is high and not taken. At most one request per tag is
+Both channels are valid/ready. At most one request per tag is
 outstanding. The walker may answer requests in any order, at any latency.
 A response whose tag has no outstanding request is taken and ignored.
 ``wlk_req_did_valid`` is high only when the slot has recorded a domain ID
@@ -163,8 +165,10 @@ and holds all four until it sees ``reg_ack`` high, which lasts one
 ``reg_clk`` cycle. The host drops ``reg_req`` in the cycle after the ack and
 keeps it low for at least one cycle before the next access. ``reg_rdata`` is
 0 when ``reg_ack`` is low and after a write. The access is carried out in the
-``core_clk`` domain, so its latency is a few cycles of each clock.
-``reg_addr[1:0]`` is ignored.
+``core_clk`` domain. At the rated clocks ``reg_ack`` rises at most six
+``reg_clk`` cycles after ``reg_req``, unless a reset is asserted during the
+access or ended less than 20 ``core_clk`` cycles or four ``reg_clk`` cycles
+before ``reg_req`` rose (see `Resets`_). ``reg_addr[1:0]`` is ignored.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,14 +176,17 @@ Clocks, resets and test
 =================== ===== ===== =============================================
 Port                Dir   Width Meaning
 =================== ===== ===== =============================================
-``core_clk``        in    1     900 MHz core clock.
-``reg_clk``         in    1     200 MHz register clock, asynchronous.
+``core_clk``        in    1     Core clock.
+``reg_clk``         in    1     Register clock, asynchronous.
 ``core_rst_n``      in    1     Reset of the ``core_clk`` domain, active low.
 ``reg_rst_n``       in    1     Reset of the ``reg_clk`` domain, active low.
 ``scan_en``         in    1     Scan shift enable; low in functional use.
 ``scan_in``         in    16    Scan chain inputs.
 ``scan_out``        out   16    Scan chain outputs (low until stitched).
 =================== ===== ===== =============================================
+
+Outside scan shift, ``core_clk`` runs at up to 900 MHz and ``reg_clk`` at 100
+to 200 MHz, with ``core_clk`` at least 1.5 times as fast as ``reg_clk``.
 
 Ordering
 --------
@@ -227,18 +234,19 @@ and ``tl_valid`` are both high, the block takes only one of them in a cycle.
 
 When the PASID holds no slot, or its slot holds no earlier write that has not
 left, the acknowledgement is offered as soon as the invalidation has passed
-the match stage: ``inv_ack_valid`` rises in the third cycle after the
-handshake, later by one cycle for each cycle with ``tl_ready`` low after the
-handshake, for each walker response taken from the cycle before the
-handshake on, and for each fall of ``tl_ready`` in between. A translation
-cache flush holds ``tl_ready`` low, so it lengthens the wait by up to 256
-cycles, and more when it is started again. The drain hold does not lengthen
-it. Otherwise the acknowledgement is offered when the last earlier write of
-that PASID has left (its last flit sent, or retired), which under the drain
-hold waits for the hold to be released. An invalidation also makes every translation of the PASID stale
-and clears its domain ID, so a later write of the PASID misses and is walked
-again with ``wlk_req_did_valid`` low, and can't join a miss entry made before
-the invalidation. Later writes never delay the acknowledgement.
+the match stage: ``inv_ack_valid`` rises at the earliest in the third cycle
+after the handshake, and at the latest one cycle later for each cycle with
+``tl_ready`` low after the handshake, each fall of ``tl_ready`` and each
+walker response taken from the cycle before the handshake, counted until it
+rises. A translation cache flush holds ``tl_ready`` low, so it lengthens the
+wait by up to 256 cycles, and more when it is started again. The drain hold
+does not lengthen it. Otherwise it rises at the latest in the cycle after the
+last earlier write of that PASID sends its last flit or is retired, or at the
+bound above if that is later. Under the drain hold that write waits for the
+hold to be released. An invalidation also makes every translation of the PASID
+stale and clears its domain ID, so a later write of the PASID misses and is
+walked again with ``wlk_req_did_valid`` low, and can't join a miss entry made
+before the invalidation. Later writes never delay the acknowledgement.
 
 Slots
 -----
@@ -246,7 +254,7 @@ Slots
 A PASID takes a slot at its first write. A slot is free, active or in
 teardown, and a slot once bound is never free again until reset. If no slot
 is free, the least recently used active slot that holds no write (not yet
-left), no miss entry and no pending invalidation is taken. The order of use
+left), no miss entry and is not in teardown is taken. The order of use
 is the one of about four cycles before the binding, so a slot that became
 takeable within those cycles may be passed over for a more recently used
 one.
@@ -288,16 +296,17 @@ write has sent part of its flits.
 
 Hold changes at the ``core_clk`` edge that ends the cycle in which the
 ``CONTROL`` write is carried out, and the drain acts on it one ``core_clk``
-cycle later. The same edge raises the access's acknowledge in the
-``core_clk`` domain, and ``reg_ack`` follows at least two ``reg_clk`` cycles
-(about nine ``core_clk`` cycles) later. Hold is therefore in force at the
-drain, or released, 0 ``core_clk`` cycles after ``reg_ack`` at the latest.
-The first flit of a write that was issued in the cycle before the drain took
-hold reaches ``mesh_valid`` within the next two ``core_clk`` cycles, which
-also lie before ``reg_ack``. After ``reg_ack`` of a ``hold_set`` write, the
-mesh therefore sees only the remaining flit of a write that was part-sent,
-and after ``reg_ack`` of a ``STATUS`` read that returns ``quiet`` at 1, it
-sees no flit until hold is released.
+cycle later. The same edge raises the access's acknowledge in the ``core_clk``
+domain, and ``reg_ack`` follows at least two ``reg_clk`` cycles later, which
+last at least three ``core_clk`` cycles within the clock limits (see `Clocks,
+resets and test`_) and about nine at 900 and 200 MHz. Hold is therefore in
+force at the drain, or released, 0 ``core_clk`` cycles after ``reg_ack`` at
+the latest. The first flit of a write that was issued in the cycle before the
+drain took hold reaches ``mesh_valid`` within the next two ``core_clk``
+cycles, which also lie before ``reg_ack``. After ``reg_ack`` of a ``hold_set``
+write, the mesh therefore sees only the remaining flit of a write that was
+part-sent, and after ``reg_ack`` of a ``STATUS`` read that returns ``quiet``
+at 1, it sees no flit until hold is released.
 
 An invalidation is acknowledged only once every earlier write of its PASID
 has left, so under hold an invalidation whose PASID holds writes waits until
@@ -325,7 +334,8 @@ released through a two-stage synchronizer in its own domain.
   invalidation source must be reset with ``core_rst_n``. After release the
   block clears the translation cache and the context and domain memories
   (256 cycles), and ``tl_ready``, ``inv_req_ready`` and ``wlk_rsp_ready``
-  rise when that sweep ends. A register access in flight completes once the
+  rise when that sweep ends, at most 261 ``core_clk`` cycles after
+  ``core_rst_n`` rises. A register access in flight completes once the
   reset has ended. A read then returns either the value before the reset or
   the reset value, and a write to ``CONTROL`` may take effect twice. Every
   bit that it writes is a command, so the second time has no further effect,
@@ -336,7 +346,9 @@ released through a two-stage synchronizer in its own domain.
 ``reg_rst_n``
   Must be held low for at least 4 ``reg_clk`` cycles. ``reg_ack`` is low
   during it. A register access in flight is abandoned, and a write in flight
-  may or may not take effect. The ``core_clk`` domain keeps running.
+  may or may not take effect. A host that holds ``reg_req`` and its fields
+  across the reset has the access carried out after the release, so a write
+  may take effect twice. The ``core_clk`` domain keeps running.
 
 Registers
 ---------
@@ -382,8 +394,13 @@ Address   Name              Kind  Fields
 0x0100 +  ``SLOT[s]``       RO    For slot s (0 to ``NUM_SLOTS`` - 1):
 4s                                [31:30] state (0 free, 1 active,
                                   2 teardown), [27:20] writes held,
-                                  [19:0] PASID.
+                                  [19:0] PASID. A slot is in teardown
+                                  from the invalidation that finds a
+                                  write held by it until the
+                                  acknowledgement's handshake.
 ========= ================= ===== ===========================================
+
+Bits not listed read 0, and so does ``SLOT[s]`` of a free slot.
 
 A flush makes every cached translation invalid (256 cycles) while writes are
 held off, and is also started by the block itself before any slot's epoch
@@ -435,8 +452,8 @@ Same slot
 A write counts as held by its slot from the cycle in which its first beat is
 matched to the slot until its last flit is sent or it is retired, including while its flits wait in the
 drain for a credit. ``SLOT[s]`` counts it as a write held for that time. A
-slot that holds a write, a miss entry or an outstanding invalidation is never
-taken for another PASID.
+slot that holds a write or a miss entry, or is in teardown, is never taken
+for another PASID.
 
 A write of a PASID that takes a slot over from another PASID never hits a
 translation of the slot's earlier PASID. This holds for the write that binds
@@ -476,9 +493,12 @@ translation or their data.
 A walker response taken while a flush runs translates the writes that wait
 on its entry and records the domain ID as at any other time, but does not
 fill the cache. On release 1.1 a response taken in the last two sets of the
-sweep still filled it; release 1.2 drops that fill. ``CONTROL.flush`` written while a flush or the reset sweep
-runs starts the sweep again from its first set, so writes are held off for
-up to 256 cycles more. The cache is empty when it ends, as before.
+sweep still filled it; release 1.2 drops that fill. ``CONTROL.flush``
+written while a flush runs starts the flush again from its first set, so
+writes are held off for up to 256 cycles more. A ``CONTROL.flush`` written
+during the reset sweep starts the reset sweep again, so ``tl_ready``,
+``inv_req_ready`` and ``wlk_rsp_ready`` stay low and ``STATUS.ready`` reads
+0 until it ends. The cache is empty when either ends.
 
 Invalidation against writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,9 +524,9 @@ the two apart.
 Mesh credits
 ~~~~~~~~~~~~
 
-A credit returned in the cycle in which a flit is sent is counted, so the
-counter is unchanged in that cycle. Such a credit is not lost, even when the
-counter was at ``MESH_CREDITS`` before the flit.
+A credit returned in cycle t is counted together with the credit of a flit
+sent in cycle t + 3, and is lost only if the counter would then exceed
+``MESH_CREDITS``.
 
 Register access against reset and clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

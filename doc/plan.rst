@@ -113,7 +113,8 @@ resource on the hit path is used twice per beat:
   path.
 * Each slot keeps its own head-ready bit, so C4 needs no lookup by line.
 * The mesh returns one credit per flit. With 16 credits the rate holds while
-  the mesh's credit round trip is at most 16 cycles.
+  the mesh returns each credit at most 12 cycles after the cycle in which
+  its flit's ``mesh_valid`` is high.
 
 Every port is registered at the block edge, and no combinational path runs
 from an input to an output. The only exception is the ready and valid
@@ -253,7 +254,7 @@ A slot is free from reset until it is first bound, and then active or in
 teardown. Slots never return to free except by reset, so the bound slot count
 in ``STATUS`` is the number of slots bound since reset. A new PASID takes the
 lowest free slot. If there is none, it takes the least recently used active
-slot that holds no write, no miss entry and no invalidation. A line counts
+slot that holds no write, no miss entry and is not in teardown. A line counts
 as held by its slot from C1 until its last flit is sent or it is retired, not
 only while it is on the slot's list. If no slot can be taken, ``tl_ready``
 stays low until one can.
@@ -344,7 +345,7 @@ one every two cycles. Writes of different PASIDs can leave at one flit a
 cycle. Both halves of a line and both headers are read at the line's first
 step, and the memories hold their outputs for the second flit.
 
-A flit's credit is taken when its read is issued in C5, one cycle before
+A flit's credit is taken when its read is issued in C5, two cycles before
 ``mesh_valid``. The credit counter starts at ``MESH_CREDITS`` (16) and
 gains one for each cycle with ``mesh_credit`` asserted, and a credit that
 would take it above 16 is dropped. A two-beat line's two flits are sent back
